@@ -6,14 +6,14 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 
 export FLOW_HOME PDK_ROOT
-export SCRIPTS_DIR = flow/scripts
+export SCRIPTS_DIR ?= flow/scripts
 export SYNTH_NETLIST = $(FLOW)/1_synth.v
 FLOW = build/flow
 export LAYOUT_DIR ?= $(FLOW)
 export REPORTS_DIR = $(LAYOUT_DIR)/reports
 LOGS = $(LAYOUT_DIR)/logs
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-HASH = python3 flow/scripts/stage_hash.py
+HASH = python3 $(SCRIPTS_DIR)/stage_hash.py
 STAGE_TIME = echo "$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.log
 
 export MACRO_LIB_FILES = $(addprefix $(FLOW)/views/,$(notdir $(KIT_MACRO_LIB_FILES)))
@@ -27,9 +27,9 @@ all: place
 # run-time copies of the SRAM views
 views: $(FLOW)/views/views.key
 $(FLOW)/views/views.key: FORCE
-	@$(HASH) $@ --files $(KIT_MACRO_LIB_FILES) $(KIT_MACRO_LEF_FILES) flow/scripts/macro_views.py
+	@$(HASH) $@ --files $(KIT_MACRO_LIB_FILES) $(KIT_MACRO_LEF_FILES) $(SCRIPTS_DIR)/macro_views.py
 $(MACRO_LIB_FILES) $(MACRO_LEF_FILES) &: $(FLOW)/views/views.key
-	python3 flow/scripts/macro_views.py --lib $(KIT_MACRO_LIB_FILES) --lef $(KIT_MACRO_LEF_FILES) --out $(FLOW)/views
+	python3 $(SCRIPTS_DIR)/macro_views.py --lib $(KIT_MACRO_LIB_FILES) --lef $(KIT_MACRO_LEF_FILES) --out $(FLOW)/views
 
 # synthesis
 synth: $(FLOW)/1_synth.v
@@ -51,22 +51,22 @@ FLOORPLAN_SETTINGS = FLOORPLAN_OUTLINE CORE_ASPECT_RATIO CORE_WIDTH FIRST_UTILIZ
 floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 $(LAYOUT_DIR)/2_floorplan.key: FORCE $(FLOW)/1_synth.v
 	@$(HASH) $@ --files $(FLOW)/1_synth.v $(FLOW)/1_synth.stat $(SDC_FILE) $(MACRO_LIB_FILES) $(MACRO_LEF_FILES) \
-		flow/scripts/floorplan.py flow/scripts/pins.py flow/scripts/load.tcl flow/scripts/floorplan.tcl \
-		flow/scripts/pdn.tcl tools/tools.mk --values $(foreach name,$(FLOORPLAN_SETTINGS),"$(name)=$($(name))")
+		$(SCRIPTS_DIR)/floorplan.py $(SCRIPTS_DIR)/pins.py $(SCRIPTS_DIR)/load.tcl $(SCRIPTS_DIR)/floorplan.tcl \
+		$(SCRIPTS_DIR)/pdn.tcl tools/tools.mk --values $(foreach name,$(FLOORPLAN_SETTINGS),"$(name)=$($(name))")
 $(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/2_floorplan.key
 	@mkdir -p $(LOGS) $(REPORTS_DIR)
-	python3 flow/scripts/floorplan.py --bank-lef $(word 1,$(MACRO_LEF_FILES)) --table-lef $(word 2,$(MACRO_LEF_FILES)) \
+	python3 $(SCRIPTS_DIR)/floorplan.py --bank-lef $(word 1,$(MACRO_LEF_FILES)) --table-lef $(word 2,$(MACRO_LEF_FILES)) \
 		--synth-stat $(FLOW)/1_synth.stat --tcl $(LAYOUT_DIR)/2_floorplan_plan.tcl --json $(LAYOUT_DIR)/2_floorplan_plan.json
-	python3 flow/scripts/pins.py --netlist $(FLOW)/1_synth.v --top $(DESIGN_NAME) --plan $(LAYOUT_DIR)/2_floorplan_plan.json \
+	python3 $(SCRIPTS_DIR)/pins.py --netlist $(FLOW)/1_synth.v --top $(DESIGN_NAME) --plan $(LAYOUT_DIR)/2_floorplan_plan.json \
 		--tcl $(LAYOUT_DIR)/2_floorplan_pins.tcl
-	@start=$$(date +%s); $(call run_pnr,flow/scripts/floorplan.tcl,$(LOGS)/2_floorplan.log); $(STAGE_TIME)
+	@start=$$(date +%s); $(call run_pnr,$(SCRIPTS_DIR)/floorplan.tcl,$(LOGS)/2_floorplan.log); $(STAGE_TIME)
 
 # scan flop swap
 scan: $(LAYOUT_DIR)/3_scan.odb
 $(LAYOUT_DIR)/3_scan.key: FORCE $(LAYOUT_DIR)/2_floorplan.odb
-	@$(HASH) $@ --files $(LAYOUT_DIR)/2_floorplan.def $(SDC_FILE) $(SHIFT_SDC_FILE) flow/scripts/scan_swap.tcl flow/scripts/load.tcl
+	@$(HASH) $@ --files $(LAYOUT_DIR)/2_floorplan.def $(SDC_FILE) $(SHIFT_SDC_FILE) $(SCRIPTS_DIR)/scan_swap.tcl $(SCRIPTS_DIR)/load.tcl
 $(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/3_scan.key
-	@start=$$(date +%s); $(call run_pnr,flow/scripts/scan_swap.tcl,$(LOGS)/3_scan.log); $(STAGE_TIME)
+	@start=$$(date +%s); $(call run_pnr,$(SCRIPTS_DIR)/scan_swap.tcl,$(LOGS)/3_scan.log); $(STAGE_TIME)
 	@grep "flip-flops swapped" $(LOGS)/3_scan.log
 
 # placement: global placement, then repair and detailed placement
@@ -74,15 +74,15 @@ $(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/3_scan.key
 PLACE_SETTINGS = PLACE_DENSITY PADDED_CELLS PLACE_SEED GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN \
 	MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
 $(LAYOUT_DIR)/4_1_global.key: FORCE $(LAYOUT_DIR)/3_scan.odb
-	@$(HASH) $@ --files $(LAYOUT_DIR)/3_scan.def $(SDC_FILE) $(SHIFT_SDC_FILE) flow/scripts/global_place.tcl flow/scripts/load.tcl \
+	@$(HASH) $@ --files $(LAYOUT_DIR)/3_scan.def $(SDC_FILE) $(SHIFT_SDC_FILE) $(SCRIPTS_DIR)/global_place.tcl $(SCRIPTS_DIR)/load.tcl \
 		--values $(foreach name,$(PLACE_SETTINGS),"$(name)=$($(name))")
 $(LAYOUT_DIR)/4_1_global.odb: $(LAYOUT_DIR)/4_1_global.key
-	@start=$$(date +%s); $(call run_pnr,flow/scripts/global_place.tcl,$(LOGS)/4_1_global.log); $(STAGE_TIME)
-# scan stitching by location, by flow/scripts/scan_stitch.tcl where it stands
-STITCH_SCRIPT = $(wildcard flow/scripts/scan_stitch.tcl)
+	@start=$$(date +%s); $(call run_pnr,$(SCRIPTS_DIR)/global_place.tcl,$(LOGS)/4_1_global.log); $(STAGE_TIME)
+# scan stitching by location, by $(SCRIPTS_DIR)/scan_stitch.tcl where it stands
+STITCH_SCRIPT = $(wildcard $(SCRIPTS_DIR)/scan_stitch.tcl)
 stitch: $(LAYOUT_DIR)/4_1_stitch.odb
 $(LAYOUT_DIR)/4_1_stitch.key: FORCE $(LAYOUT_DIR)/4_1_global.odb
-	@$(HASH) $@ --files $(LAYOUT_DIR)/4_1_global.def $(SDC_FILE) $(SHIFT_SDC_FILE) flow/scripts/load.tcl $(STITCH_SCRIPT)
+	@$(HASH) $@ --files $(LAYOUT_DIR)/4_1_global.def $(SDC_FILE) $(SHIFT_SDC_FILE) $(SCRIPTS_DIR)/load.tcl $(STITCH_SCRIPT)
 $(LAYOUT_DIR)/4_1_stitch.odb: $(LAYOUT_DIR)/4_1_stitch.key
 ifneq ($(STITCH_SCRIPT),)
 	@start=$$(date +%s); $(call run_pnr,$(STITCH_SCRIPT),$(LOGS)/4_1_stitch.log); $(STAGE_TIME)
@@ -94,26 +94,26 @@ else
 endif
 
 $(LAYOUT_DIR)/4_2_place.key: FORCE $(LAYOUT_DIR)/4_1_stitch.odb
-	@$(HASH) $@ --files $(LAYOUT_DIR)/4_1_stitch.def $(SDC_FILE) $(SHIFT_SDC_FILE) flow/scripts/place.tcl flow/scripts/load.tcl \
+	@$(HASH) $@ --files $(LAYOUT_DIR)/4_1_stitch.def $(SDC_FILE) $(SHIFT_SDC_FILE) $(SCRIPTS_DIR)/place.tcl $(SCRIPTS_DIR)/load.tcl \
 		--values $(foreach name,$(PLACE_SETTINGS),"$(name)=$($(name))")
 $(LAYOUT_DIR)/4_2_place.odb: $(LAYOUT_DIR)/4_2_place.key
-	@start=$$(date +%s); $(call run_pnr,flow/scripts/place.tcl,$(LOGS)/4_2_place.log); $(STAGE_TIME)
+	@start=$$(date +%s); $(call run_pnr,$(SCRIPTS_DIR)/place.tcl,$(LOGS)/4_2_place.log); $(STAGE_TIME)
 
 # slow-corner timing and global-route congestion of the placed design
 report: $(REPORTS_DIR)/4_place_report.log
 $(LAYOUT_DIR)/4_place_report.key: FORCE $(LAYOUT_DIR)/4_2_place.odb
-	@$(HASH) $@ --files $(LAYOUT_DIR)/4_2_place.def $(SDC_FILE) $(SHIFT_SDC_FILE) flow/scripts/place_report.tcl flow/scripts/load.tcl \
+	@$(HASH) $@ --files $(LAYOUT_DIR)/4_2_place.def $(SDC_FILE) $(SHIFT_SDC_FILE) $(SCRIPTS_DIR)/place_report.tcl $(SCRIPTS_DIR)/load.tcl \
 		--values "MACRO_EXTENSION=$(MACRO_EXTENSION)" "ROUTING_LAYER_ADJUSTMENT=$(ROUTING_LAYER_ADJUSTMENT)"
 $(REPORTS_DIR)/4_place_report.log: $(LAYOUT_DIR)/4_place_report.key
-	@start=$$(date +%s); $(call run_pnr,flow/scripts/place_report.tcl,$(LOGS)/4_place_report.log); $(STAGE_TIME)
+	@start=$$(date +%s); $(call run_pnr,$(SCRIPTS_DIR)/place_report.tcl,$(LOGS)/4_place_report.log); $(STAGE_TIME)
 	@cp $(LOGS)/4_place_report.log $@
 	@grep -E "^(wns|tns|worst slack)|overflow|Total" $@ | tail -12
 
 # layout picture, drawn by OpenROAD from the DEF
 image: $(LAYOUT_DIR)/4_place.png
-$(LAYOUT_DIR)/4_place.png: $(LAYOUT_DIR)/4_2_place.odb flow/scripts/image.tcl
+$(LAYOUT_DIR)/4_place.png: $(LAYOUT_DIR)/4_2_place.odb $(SCRIPTS_DIR)/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LAYOUT_DIR)/4_2_place.def IMAGE_PNG=$@ \
-		openroad -no_init -no_splash -exit flow/scripts/image.tcl > $(LOGS)/4_place_image.log 2>&1 \
+		openroad -no_init -no_splash -exit $(SCRIPTS_DIR)/image.tcl > $(LOGS)/4_place_image.log 2>&1 \
 		|| { tail -20 $(LOGS)/4_place_image.log; exit 1; }
 
 place: $(LAYOUT_DIR)/4_2_place.odb report image
@@ -123,10 +123,10 @@ CTS_SETTINGS = CTS_MAX_SKEW CTS_ARGS PADDED_CELLS CTS_INSERTION_TARGET CTS_ROOT_
 	SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
 cts: $(LAYOUT_DIR)/5_1_cts.odb
 $(LAYOUT_DIR)/5_1_cts.key: FORCE $(LAYOUT_DIR)/4_2_place.odb
-	@$(HASH) $@ --files $(LAYOUT_DIR)/4_2_place.def $(SDC_FILE) $(SHIFT_SDC_FILE) flow/scripts/cts.tcl flow/scripts/report.tcl \
-		flow/scripts/load.tcl $(CTS_ESTIMATE_TCL) --values $(foreach name,$(CTS_SETTINGS),"$(name)=$($(name))")
+	@$(HASH) $@ --files $(LAYOUT_DIR)/4_2_place.def $(SDC_FILE) $(SHIFT_SDC_FILE) $(SCRIPTS_DIR)/cts.tcl $(SCRIPTS_DIR)/report.tcl \
+		$(SCRIPTS_DIR)/load.tcl $(CTS_ESTIMATE_TCL) --values $(foreach name,$(CTS_SETTINGS),"$(name)=$($(name))")
 $(LAYOUT_DIR)/5_1_cts.odb: $(LAYOUT_DIR)/5_1_cts.key
-	@start=$$(date +%s); $(call run_pnr,flow/scripts/cts.tcl,$(LOGS)/5_1_cts.log); $(STAGE_TIME)
+	@start=$$(date +%s); $(call run_pnr,$(SCRIPTS_DIR)/cts.tcl,$(LOGS)/5_1_cts.log); $(STAGE_TIME)
 	@grep -E "^clk_sym: root|^worst slack|^tns" $(LOGS)/5_1_cts.log | tail -5
 
 # global route, repair on its wires and antenna repair
@@ -134,36 +134,36 @@ ROUTE_SETTINGS = MACRO_EXTENSION PADDED_CELLS ROUTING_LAYER_ADJUSTMENT GRT_ALLOW
 	HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
 global-route: $(LAYOUT_DIR)/5_2_grt.odb
 $(LAYOUT_DIR)/5_2_grt.key: FORCE $(LAYOUT_DIR)/5_1_cts.odb
-	@$(HASH) $@ --files $(LAYOUT_DIR)/5_1_cts.def $(SDC_FILE) $(SHIFT_SDC_FILE) flow/scripts/global_route.tcl flow/scripts/report.tcl \
-		flow/scripts/load.tcl --values $(foreach name,$(ROUTE_SETTINGS),"$(name)=$($(name))")
+	@$(HASH) $@ --files $(LAYOUT_DIR)/5_1_cts.def $(SDC_FILE) $(SHIFT_SDC_FILE) $(SCRIPTS_DIR)/global_route.tcl $(SCRIPTS_DIR)/report.tcl \
+		$(SCRIPTS_DIR)/load.tcl --values $(foreach name,$(ROUTE_SETTINGS),"$(name)=$($(name))")
 $(LAYOUT_DIR)/5_2_grt.odb: $(LAYOUT_DIR)/5_2_grt.key
-	@start=$$(date +%s); $(call run_pnr,flow/scripts/global_route.tcl,$(LOGS)/5_2_grt.log); $(STAGE_TIME)
+	@start=$$(date +%s); $(call run_pnr,$(SCRIPTS_DIR)/global_route.tcl,$(LOGS)/5_2_grt.log); $(STAGE_TIME)
 	@grep -E "^\[INFO GRT-9038\] Overflow|^worst slack|^tns" $(LOGS)/5_2_grt.log | tail -6
 
 # detailed route
 $(LAYOUT_DIR)/5_3_route.key: FORCE $(LAYOUT_DIR)/5_2_grt.odb
-	@$(HASH) $@ --files $(LAYOUT_DIR)/5_2_grt.def $(SDC_FILE) $(SHIFT_SDC_FILE) flow/scripts/detail_route.tcl flow/scripts/load.tcl \
+	@$(HASH) $@ --files $(LAYOUT_DIR)/5_2_grt.def $(SDC_FILE) $(SHIFT_SDC_FILE) $(SCRIPTS_DIR)/detail_route.tcl $(SCRIPTS_DIR)/load.tcl \
 		$(POST_DETAIL_ROUTE_TCL) $(RCX_RULES_MAX) --values "DETAILED_ROUTE_TIME_LIMIT=$(DETAILED_ROUTE_TIME_LIMIT)" \
 		"HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN)" "SLEW_MARGIN=$(SLEW_MARGIN)" "CAP_MARGIN=$(CAP_MARGIN)" \
 		"SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN)" "PADDED_CELLS=$(PADDED_CELLS)" "MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER)" \
 		"MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)"
 $(LAYOUT_DIR)/5_3_route.odb: $(LAYOUT_DIR)/5_3_route.key
-	@start=$$(date +%s); $(call run_pnr,flow/scripts/detail_route.tcl,$(LOGS)/5_3_route.log); $(STAGE_TIME)
+	@start=$$(date +%s); $(call run_pnr,$(SCRIPTS_DIR)/detail_route.tcl,$(LOGS)/5_3_route.log); $(STAGE_TIME)
 
 # fill, checks and the final database; the DEF is written before extraction
 $(LAYOUT_DIR)/6_final.key: FORCE $(LAYOUT_DIR)/5_3_route.odb
-	@$(HASH) $@ --files $(LAYOUT_DIR)/5_3_route.def $(SDC_FILE) $(SHIFT_SDC_FILE) flow/scripts/final.tcl flow/scripts/report.tcl \
-		flow/scripts/load.tcl --values "FILL_CELLS=$(FILL_CELLS)"
+	@$(HASH) $@ --files $(LAYOUT_DIR)/5_3_route.def $(SDC_FILE) $(SHIFT_SDC_FILE) $(SCRIPTS_DIR)/final.tcl $(SCRIPTS_DIR)/report.tcl \
+		$(SCRIPTS_DIR)/load.tcl --values "FILL_CELLS=$(FILL_CELLS)"
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.key
-	@start=$$(date +%s); $(call run_pnr,flow/scripts/final.tcl,$(LOGS)/6_final.log); $(STAGE_TIME)
+	@start=$$(date +%s); $(call run_pnr,$(SCRIPTS_DIR)/final.tcl,$(LOGS)/6_final.log); $(STAGE_TIME)
 	@grep -E "faults|violations|^worst slack|^tns" $(LOGS)/6_final.log
 
 # parasitics at each corner, and timing on them
 $(LAYOUT_DIR)/6_spef.key: FORCE $(LAYOUT_DIR)/6_final.odb
-	@$(HASH) $@ --files $(LAYOUT_DIR)/6_final.def $(SDC_FILE) $(SHIFT_SDC_FILE) flow/scripts/extract.tcl flow/scripts/report.tcl \
-		flow/scripts/load.tcl $(RCX_RULES_MAX) $(RCX_RULES_NOM) $(RCX_RULES_MIN)
+	@$(HASH) $@ --files $(LAYOUT_DIR)/6_final.def $(SDC_FILE) $(SHIFT_SDC_FILE) $(SCRIPTS_DIR)/extract.tcl $(SCRIPTS_DIR)/report.tcl \
+		$(SCRIPTS_DIR)/load.tcl $(RCX_RULES_MAX) $(RCX_RULES_NOM) $(RCX_RULES_MIN)
 $(LAYOUT_DIR)/6_final_ss.spef: $(LAYOUT_DIR)/6_spef.key
-	@start=$$(date +%s); $(call run_pnr,flow/scripts/extract.tcl,$(LOGS)/6_spef.log); $(STAGE_TIME)
+	@start=$$(date +%s); $(call run_pnr,$(SCRIPTS_DIR)/extract.tcl,$(LOGS)/6_spef.log); $(STAGE_TIME)
 	@grep -E "^worst slack|^tns" $(LOGS)/6_spef.log
 
 route: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef image-route
@@ -172,10 +172,10 @@ route: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef image-route
 CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 	$(SRAM_DIR)/gds/$(BANK_MACRO).gds $(SRAM_DIR)/gds/$(TABLE_MACRO).gds
 gds: $(LAYOUT_DIR)/6_final.gds
-$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/scripts/stream.py
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb $(SCRIPTS_DIR)/stream.py
 	@start=$$(date +%s); klayout -zz -rd design=$(DESIGN_NAME) -rd def_file=$(LAYOUT_DIR)/6_final.def -rd gds_file=$@ \
 		-rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES)" \
-		-rd cell_gds="$(CELL_GDS)" -r flow/scripts/stream.py > $(LOGS)/6_gds.log 2>&1 \
+		-rd cell_gds="$(CELL_GDS)" -r $(SCRIPTS_DIR)/stream.py > $(LOGS)/6_gds.log 2>&1 \
 		|| { tail -20 $(LOGS)/6_gds.log; exit 1; }; $(STAGE_TIME)
 	@tail -2 $(LOGS)/6_gds.log
 
@@ -185,22 +185,22 @@ HANDOFF_CORNERS = ss tt ff
 handoff: $(HANDOFF)/$(DESIGN_NAME).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib \
 	$(HANDOFF)/$(DESIGN_NAME)_$(corner).spef) $(HANDOFF)/$(DESIGN_NAME).gds
 	@ls -l $(HANDOFF)
-$(HANDOFF)/$(DESIGN_NAME).lef: $(LAYOUT_DIR)/6_final_ss.spef flow/scripts/handoff.tcl
+$(HANDOFF)/$(DESIGN_NAME).lef: $(LAYOUT_DIR)/6_final_ss.spef $(SCRIPTS_DIR)/handoff.tcl
 	@mkdir -p $(HANDOFF)
-	@start=$$(date +%s); $(call run_pnr,flow/scripts/handoff.tcl,$(LOGS)/6_handoff.log); $(STAGE_TIME)
+	@start=$$(date +%s); $(call run_pnr,$(SCRIPTS_DIR)/handoff.tcl,$(LOGS)/6_handoff.log); $(STAGE_TIME)
 	cp $(SHIFT_SDC_FILE) $(HANDOFF)/$(DESIGN_NAME)_shift.sdc
 $(HANDOFF)/view.sdc: $(SDC_FILE)
 	@mkdir -p $(HANDOFF)
 	grep -v "^set_driving_cell" $(SDC_FILE) > $@
-$(HANDOFF)/$(DESIGN_NAME)_%.lib: $(LAYOUT_DIR)/6_final_ss.spef $(HANDOFF)/view.sdc flow/scripts/timing_view.tcl
-	@start=$$(date +%s); VIEW_CORNER=$* $(call run_pnr,flow/scripts/timing_view.tcl,$(LOGS)/6_view_$*.log); $(STAGE_TIME)
+$(HANDOFF)/$(DESIGN_NAME)_%.lib: $(LAYOUT_DIR)/6_final_ss.spef $(HANDOFF)/view.sdc $(SCRIPTS_DIR)/timing_view.tcl
+	@start=$$(date +%s); VIEW_CORNER=$* $(call run_pnr,$(SCRIPTS_DIR)/timing_view.tcl,$(LOGS)/6_view_$*.log); $(STAGE_TIME)
 $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(LAYOUT_DIR)/6_final_ss.spef
 	cp $(LAYOUT_DIR)/6_final_$*.spef $@
 $(HANDOFF)/$(DESIGN_NAME).gds: $(LAYOUT_DIR)/6_final.gds
 	cp $< $@
 
 # clock tree figures at every corner and mode, and a tighter limit that must fail
-CLOCK_REPORT = python3 flow/scripts/clock_report.py --def $(LAYOUT_DIR)/6_final.def \
+CLOCK_REPORT = python3 $(SCRIPTS_DIR)/clock_report.py --def $(LAYOUT_DIR)/6_final.def \
 	--spef $(LAYOUT_DIR)/6_final_CORNER.spef --logs $(LOGS) --insertion $(INSERTION_MIN) $(INSERTION_MAX) \
 	--skew $(SKEW_MAX)
 clock-report: $(LAYOUT_DIR)/6_final_ss.spef
@@ -212,21 +212,21 @@ clock-report-detects: $(LAYOUT_DIR)/6_final_ss.spef
 
 # hold buffers' share of the cell area
 hold-area: $(LAYOUT_DIR)/6_final.odb
-	python3 flow/scripts/hold_area.py --def $(LAYOUT_DIR)/6_final.def --lef $(SC_LEF) --limit $(HOLD_AREA_LIMIT)
+	python3 $(SCRIPTS_DIR)/hold_area.py --def $(LAYOUT_DIR)/6_final.def --lef $(SC_LEF) --limit $(HOLD_AREA_LIMIT)
 
 # picture of the routed design
 image-route: $(LAYOUT_DIR)/6_final.png
-$(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.odb flow/scripts/image.tcl
+$(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.odb $(SCRIPTS_DIR)/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LAYOUT_DIR)/6_final.def IMAGE_PNG=$@ \
-		openroad -no_init -no_splash -exit flow/scripts/image.tcl > $(LOGS)/6_final_image.log 2>&1 \
+		openroad -no_init -no_splash -exit $(SCRIPTS_DIR)/image.tcl > $(LOGS)/6_final_image.log 2>&1 \
 		|| { tail -20 $(LOGS)/6_final_image.log; exit 1; }
 
 # the flow through detailed routing, held to its checks; open items stand in signoff/pending
 ci-flow: $(LAYOUT_DIR)/6_final_ss.spef
 	@for mode in func shift; do \
-		CHECK_MODE=$$mode $(call run_pnr,flow/scripts/flow_checks.tcl,$(LOGS)/flow_checks_$$mode.log); \
+		CHECK_MODE=$$mode $(call run_pnr,$(SCRIPTS_DIR)/flow_checks.tcl,$(LOGS)/flow_checks_$$mode.log); \
 	done
-	python3 flow/scripts/flow_checks.py --results $(REPORTS_DIR)/flow_checks_func.txt $(REPORTS_DIR)/flow_checks_shift.txt \
+	python3 $(SCRIPTS_DIR)/flow_checks.py --results $(REPORTS_DIR)/flow_checks_func.txt $(REPORTS_DIR)/flow_checks_shift.txt \
 		--logs $(LOGS)/flow_checks_func.log $(LOGS)/flow_checks_shift.log --pending signoff/pending --design $(DESIGN_NAME)
 
 # the plan's first outline, at the starting utilization, beside the working one

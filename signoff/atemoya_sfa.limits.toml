@@ -87,3 +87,22 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_carrier_msym_per_s"
 min = 200.0
+
+# outline at the starting utilization of 55% (cells over the core less the macros): 3.796 mm2 of
+# macros and 1.013 mm2 of cells at the first global placement give a core of 5.638 mm2, and the
+# floorplan's 10 um margins a die of 3.023 x 1.899 mm
+[[goal]]
+figure = "die_area_um2"
+max = 5742000
+
+# die plan
+[[goal]]
+figure = "die_plan_area_um2"
+value = "die_area_um2"
+max = 7000000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.584
+max = 1.616
