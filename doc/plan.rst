@@ -295,10 +295,42 @@ asynchronous reset. The select registers at the SRAM pins are copies without
 reset and take the cleared value at the next edge, and data registers and the
 arrays that the sweep rewrites have no reset.
 
-Clock gates are one per lane, driven by the carrier enable, and one per
-register group of ``sfa_regs``, the gain table included. A lane being
-disabled drives ``sym_valid`` low from a flop on the ungated clock before its
-gate closes.
+Clock gates
+~~~~~~~~~~~
+
+There is one clock gate per lane and one per register group of ``sfa_regs``,
+the MODCOD table included. The enable pin of every gate is driven by a flop
+on the ungated clock beside the gate. The flop is set by the symbol-domain
+reset, so the gate is open while the reset is asserted. The registers behind
+it then take their reset values on clock edges too, which matters to a
+simulation that starts in reset and never sees a reset edge. No path runs
+from the reset tree to an enable pin, because the gate's clock arrives early
+at the top of its branch and such a path would not meet setup.
+
+===================  ===================================================  ==================================
+gate                 enable flop                                          effect of the first edge after
+                                                                          release
+===================  ===================================================  ==================================
+lane c               the lane's ``clock_enable``, set at a strobe that    the lane is idle and takes its idle
+                     finds carrier c enabled or while a ticket is         state again
+                     handed back, and cleared once a stopped lane has
+                     drained
+control group        copy of the group's write strobe                     none, the group loads only on its
+                                                                          strobe
+credit limits        copy of the group's write strobe                     none
+PL scrambler inits   copy of the group's write strobe                     none
+SF scrambler inits   copy of the group's write strobe                     none
+MODCOD table         copy of the group's write strobe                     none
+===================  ===================================================  ==================================
+
+Each enable flop clears on the first edge after release, so its gate passes
+that edge as well. A register group loads only while its write strobe is
+high, and the strobe is still low at that edge. A lane at that edge has no
+frame, ticket or read in flight. The few lane registers that the edge can
+change from their reset values are recomputed on every edge and are read
+only once a superframe has started, so nothing is seen at the ports. A lane
+being disabled drives ``sym_valid`` low from a flop on the ungated clock
+before its gate closes.
 
 Port budgets
 ------------
@@ -581,10 +613,12 @@ about 4.3 mm from the pin. At about 0.55 ns/mm for buffered wire at ss, that
 gives 2.4 ns of trunk and about 1.1 ns of local levels and gates. This puts
 the insertion delay near the bottom of the required window of 3.5 to 4.0 ns,
 which the top level needs to balance this tree against the encoder's and the
-shaper's. Skew is at most 0.6 ns at ss across all sinks, the fourteen macros
-included. If the tree comes out short of 3.5 ns, delay is added once at the
-root, where it does not change skew. The tree is not allowed to grow to hide
-skew.
+shaper's. The window holds at every sink, register and SRAM clock pins alike,
+at ss in both modes, so the earliest and the latest sink are judged and not the
+mean. Skew is at most 0.6 ns at every corner across all sinks, the fourteen
+macros included. If the tree comes out short of 3.5 ns, delay is added once at
+the root, where it does not change skew. The tree is not allowed to grow to
+hide skew.
 
 Gated branches are balanced with the rest of the tree. The lane gates sit at
 their lanes, and the register-group gates sit beside their groups.

@@ -38,6 +38,7 @@ def main():
     args = parser.parse_args()
 
     failed = []
+    outside = []
     jobs = [(corner, mode) for corner in args.corners for mode in args.modes]
     with ThreadPoolExecutor(max_workers=3) as pool:
         results = list(pool.map(lambda job: measure(*job, args), jobs))
@@ -70,13 +71,22 @@ def main():
             print(f"clock {label} {clock}: {len(values)} sinks, insertion min {low:.3f} max {high:.3f} "
                   f"mean {mean:.3f} ns, skew {high - low:.3f} ns"
                   + (f", SRAM clock pins {min(macros):.3f} to {max(macros):.3f} ns" if macros else ""))
-            if clock == "clk_sym" and corner == args.judged_corner and mode == "func":
-                if not args.insertion[0] <= mean <= args.insertion[1]:
-                    failed.append(f"{label}: clk_sym mean insertion delay {mean:.3f} ns outside "
-                                  f"{args.insertion[0]} to {args.insertion[1]} ns")
-                if high - low > args.skew:
-                    failed.append(f"{label}: clk_sym skew {high - low:.3f} ns over {args.skew} ns")
+            # the top level balances its tree against the window, so every sink must lie in it
+            if clock == "clk_sym" and corner == args.judged_corner:
+                for name, value in sorted(sinks.items(), key=lambda item: item[1]):
+                    if not args.insertion[0] <= value <= args.insertion[1]:
+                        outside.append((label, name, value))
+                if low < args.insertion[0] or high > args.insertion[1]:
+                    failed.append(f"{label}: clk_sym sinks from {low:.3f} to {high:.3f} ns, outside "
+                                  f"{args.insertion[0]} to {args.insertion[1]} ns at "
+                                  f"{sum(1 for item in outside if item[0] == label)} sinks")
+            if clock == "clk_sym" and high - low > args.skew:
+                failed.append(f"{label}: clk_sym skew {high - low:.3f} ns over {args.skew} ns")
 
+    low_limit, high_limit = args.insertion
+    outside.sort(key=lambda item: max(low_limit - item[2], item[2] - high_limit), reverse=True)
+    for label, name, value in outside[:20]:
+        print(f"outside the window: {label} {name} {value:.3f} ns")
     for line in failed:
         print(f"FAIL {line}")
     if failed:
