@@ -23,8 +23,11 @@ beside this file.
    10, scan controls free for design repair, detailed route, +0.403, 0, "+0.111", "3,537", 0, "35%"
    11, repair on extracted wires after routing, detailed route, +0.403, 0, "+0.165 (shift +0.165)", "3,537", 0, "87,845 placed / 36%"
    12, "a free site beside and2_0 (DRC npc.2)", detailed route and sign-off, +0.341, 0, "+0.156 (shift +0.156)", "3,560", 0, "36%"
+   13, "55% outline, channels from measured demand", global route, -4.743, n/a, -0.214, "223,812", n/a, "58.5%"
+   14, "55% outline, wider east region, channels by column", global route, -5.482, n/a, +0.122, "88,840", n/a, "58.0%"
+   15, "55% outline, channels without rows", global route, -8.874, n/a, -0.721, "73,606", n/a, "57.5%"
 
 Records: ``01_cell_count.rst`` (runs 1 and 2, and the choice of ``NUM_CARRIERS``),
 ``02_crossings.rst`` (runs 2 to 4), ``03_first_route.rst`` (runs 5 and 6),
 ``04_timing_closure.rst`` (runs 7 to 11), ``05_signoff.rst`` (the sign-off runs on runs 11 and
-12).
+12), ``08_outline.rst`` (runs 13 to 15).
