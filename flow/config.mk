@@ -30,6 +30,8 @@ export PLANNED_CELL_AREA = 1000000
 export CORE_MARGIN_SITES = 22
 export CORE_MARGIN_ROWS = 4
 export WEST_STRIP = 90
+# the gap between the queue table and the field; empty gives it the width of a column gap
+export WEST_GAP ?=
 export MACRO_HALO = 5
 export CHANNEL_MOUTH = 20
 export CHANNEL_MOUTH_BLOCKAGES = 0
@@ -68,6 +70,13 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # clock tree and post-tree repair
 export CTS_MAX_SKEW = 0
+# Sign-off holds register clock pins to 0.15 ns at tt, and tt slews at the clock pins run at 1/1.5
+# to 1/1.8 of those at ss, so the leaves aim at 0.20 ns at ss. The tree builder keeps a tenth of
+# that for routing.
+export CTS_MAX_SINK_SLEW = 0.20
+# Double spacing on the upper levels keeps their coupling, and with it the spread that routing
+# adds to the sinks, down.
+export CTS_NDR = half
 export CTS_INSERTION_TARGET = 3.55
 export CTS_ROOT_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s25_2
 export CTS_ROOT_TRIM_CELL = sky130_fd_sc_hd__clkbuf_8

@@ -13,7 +13,7 @@ estimate_parasitics -placement
 # trees for both clocks
 # The SRAM clock pins stay on clk_sym, so the tree builder balances them with the registers.
 set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
-clock_tree_synthesis {*}$::env(CTS_ARGS) -apply_ndr none
+clock_tree_synthesis {*}$::env(CTS_ARGS) -apply_ndr $::env(CTS_NDR)
 report_cts
 estimate_parasitics -placement
 

@@ -149,8 +149,9 @@ def main():
         channels[name] += spare * planned[name] / sum(planned[n] for n in inner)
 
     gap = snap(widths["gap"], SITE_WIDTH)
+    west_gap = snap(setting("WEST_GAP"), SITE_WIDTH) if os.environ.get("WEST_GAP") else gap
     field_width = 3 * bank["width"] + 2 * gap
-    field_x = snap(x0 + west_strip + table["width"] + gap, SITE_WIDTH, x0)
+    field_x = snap(x0 + west_strip + table["width"] + west_gap, SITE_WIDTH, x0)
     east_width = x0 + core_width - field_x - field_width
     if east_width < 0:
         raise SystemExit(f"core of {core_width:.1f} um leaves no room east of the bank field")
@@ -177,7 +178,7 @@ def main():
                                       "column": column, "row": row + 1, "pair": pair}
 
     # queue table: stacked at mid-height with the write ports facing each other
-    table_x = field_x - gap - table["width"]
+    table_x = field_x - west_gap - table["width"]
     table_channel = widths["table_write"]
     middle = y0 + core_height / 2
     tables = {
@@ -191,14 +192,15 @@ def main():
     spans = [(y0, row_y[0])] + [(row_y[r] + bank["height"], row_y[r + 1]) for r in range(3)] + [(row_y[3] + bank["height"], y0 + core_height)]
     for low, high in spans:
         if high - low > 1:
-            mouths.append([grid(field_x - gap), grid(low), grid(field_x), grid(high)])
+            mouths.append([grid(field_x - west_gap), grid(low), grid(field_x), grid(high)])
             mouths.append([grid(field_x + field_width), grid(low), grid(field_x + field_width + mouth), grid(high)])
 
     # channels and column gaps of the field, where placement density is capped
     channel_boxes = [[grid(field_x), grid(low), grid(field_x + field_width), grid(high)] for low, high in spans if high - low > 1]
     for column in range(4):
         right = field_x + column * (bank["width"] + gap)
-        channel_boxes.append([grid(right - gap), grid(y0), grid(right), grid(y0 + core_height)])
+        width = west_gap if column == 0 else gap
+        channel_boxes.append([grid(right - width), grid(y0), grid(right), grid(y0 + core_height)])
 
     die = [0.0, 0.0, grid(core_width + 2 * margin_x), grid(core_height + 2 * margin_y)]
     core = [grid(x0), grid(y0), grid(x0 + core_width), grid(y0 + core_height)]
@@ -213,6 +215,7 @@ def main():
         "derived": {name: round(value, 2) for name, value in widths.items() if name != "signals"},
         "signals": widths["signals"],
         "gap": gap,
+        "west_gap": west_gap,
         "field": [grid(field_x), grid(field_x + field_width)],
         "east_width": round(east_width, 2),
         "banks": banks,
