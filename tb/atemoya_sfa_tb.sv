@@ -256,6 +256,7 @@ module atemoya_sfa_tb;
   bit enc_hold [NC];
   bit enc_stall [NC];
   int credits [NC];
+  longint credit_cyc [NC];
   bit page_active = 0;
   int page_carrier = 0;
   int page_beat = 0;
@@ -399,6 +400,7 @@ module atemoya_sfa_tb;
       if (c >= NC) fail($sformatf("credit for carrier %0d, which does not exist", c));
       else begin
         credits[c]++;
+        credit_cyc[c] = cyc;
         if (credits[c] > sh_credit_max[c])
           fail($sformatf("carrier %0d holds %0d credits, above its limit %0d", c, credits[c], sh_credit_max[c]));
       end
@@ -558,6 +560,10 @@ module atemoya_sfa_tb;
   logic [63:0] cand_x [NC][4];
   logic [63:0] cand_prev_x [NC][4];
   int cand_bad [NC][4];
+
+  // frame whose credits must all be back by its last payload symbol
+  int probe_frame [NC];
+  longint probe_payload_end [NC];
 
   function automatic void checker_reset_all();
     for (int c = 0; c < NC; c++) begin
@@ -952,6 +958,7 @@ module atemoya_sfa_tb;
       for (int k = 0; k < cand_n[c]; k++) begin
         if (!cand_alive[c][k]) continue;
         frame_symbol(c, k, t, ei, eq, kind);
+        if (kind == 1 && cand_f[c][k] == probe_frame[c]) probe_payload_end[c] = ck_cu_cyc[c] + n / 2;
         // after an underrun, zero words and data words mix in an order the check cannot predict
         if (kind == 1 && f_underrun_ok[cand_f[c][k]]) begin
           if (underrun_symbol(c, k, t, gi, gq)) continue;
@@ -990,11 +997,27 @@ module atemoya_sfa_tb;
     end
   endfunction
 
+  // a page is read before its last bits are mapped, and the lane reads a few words ahead, so
+  // the frame's last credit must not come after its last payload symbol
+  function automatic void check_probe(input int c);
+    int f;
+    f = probe_frame[c];
+    probe_frame[c] = -1;
+    if (credits[c] != sh_credit_limit[c])
+      fail($sformatf("carrier %0d: frame %0d has ended with %0d of %0d credits back", c, f, credits[c], sh_credit_limit[c]));
+    else if (credit_cyc[c] > probe_payload_end[c])
+      fail($sformatf("carrier %0d: the last credit of frame %0d came at cycle %0d, after its last payload symbol at cycle %0d",
+                     c, f, credit_cyc[c], probe_payload_end[c]));
+    else $display("carrier %0d: frame %0d had every credit back %0d cycles before its last payload symbol",
+                  c, f, probe_payload_end[c] - credit_cyc[c]);
+  endfunction
+
   function automatic void finish_frame(input int c);
     if (cand_n[c] > 1) resolve(c, 0);
     if (cand_n[c] > 0) begin
       f_done[cand_f[c][0]] = 1;
       ck_frames[c]++;
+      if (cand_f[c][0] == probe_frame[c]) check_probe(c);
     end
     cand_n[c] = 0;
     ck_current[c] = -1;
@@ -1480,10 +1503,14 @@ module atemoya_sfa_tb;
     return n;
   endfunction
 
+  function automatic bit traffic_drained();
+    return encoder_idle() && frames_waiting() <= skips_left() && carriers_quiet();
+  endfunction
+
   task automatic drain(input int max_cycles);
     int n;
     n = 0;
-    while (!(encoder_idle() && frames_waiting() <= skips_left() && carriers_quiet())) begin
+    while (!traffic_drained()) begin
       @(negedge clk_sym);
       n++;
       if (n >= max_cycles) begin
@@ -2193,14 +2220,44 @@ module atemoya_sfa_tb;
       end
     end
 
-    // full recovery: traffic with symbols checked
+    // full recovery: two frames queued on one queue of every carrier, then traffic with symbols checked
     expected_drops = 0;
-    light_traffic(120, 200);
-    wait_sym(1000);
-    start_strobes(0);
+    setup_workload(120);
+    queued_pairs();
+    plan_traffic(200, 120 - 8, 0);
     drain(6 * 120 * 45);
     check_credits("at the end");
     read_counters(0, 0, 0, 15, 0, 1);
+  endtask
+
+  // the second frame of every carrier is enqueued behind the first before the first strobe,
+  // so that each first page carries a link to the next frame of its queue
+  task automatic queued_pairs();
+    int first [NC];
+    int second [NC];
+    int sent [NC];
+    int n;
+    bit loaded;
+    for (int c = 0; c < NC; c++) begin
+      first[c] = new_frame(c, workload_queue(c, 0), 2, 3);
+      second[c] = new_frame(c, workload_queue(c, 0), 2, 6);
+      sent[c] = sent_order[c].size();
+    end
+    n = 0;
+    loaded = 0;
+    while (!loaded && n < 8000) begin
+      @(negedge clk_sym);
+      n++;
+      loaded = 1;
+      for (int c = 0; c < NC; c++) if (f_eligible[second[c]] == 0) loaded = 0;
+    end
+    if (!loaded) fail("queued pairs: not every carrier's second frame was enqueued before the strobes");
+    start_strobes(0);
+    for (int c = 0; c < NC; c++) wait_until_done(second[c], 4 * sh_sf_length * 45, "queued pairs");
+    for (int c = 0; c < NC; c++)
+      if (sent_order[c].size() < sent[c] + 2 || sent_order[c][sent[c]] != first[c] || sent_order[c][sent[c] + 1] != second[c])
+        fail($sformatf("carrier %0d sent frames %p, expected %0d then %0d from queue %0d",
+                       c, sent_order[c], first[c], second[c], workload_queue(c, 0)));
   endtask
 
   task automatic test_early_stall();
@@ -2271,6 +2328,45 @@ module atemoya_sfa_tb;
     return pages;
   endfunction
 
+  // an idle queue whose carrier moves while every lane holds tickets and sends frames of other queues
+  localparam int IDLE_QUEUE = 251;
+  int idle_moves = 0;
+
+  task automatic move_idle_queue();
+    logic [15:0] addr;
+    logic [31:0] word;
+    logic [31:0] data;
+    int resp;
+    addr = A_QUEUE + 16'(8 * IDLE_QUEUE + 4);
+    word = queue_word(1, 0, (idle_moves + 1) % NC, 0);
+    bus_access(1, addr, word, 3'd2, data, resp);
+    if (resp != RESP_OKAY)
+      fail($sformatf("carrier move %0d of idle queue %0d got response %0d, not OKAY", idle_moves, IDLE_QUEUE, resp));
+    else shadow_write(addr, word);
+    idle_moves++;
+  endtask
+
+  task automatic move_idle_queue_until(input longint stop);
+    while (cyc < stop) move_idle_queue();
+  endtask
+
+  task automatic move_idle_queue_while_busy(input int max_cycles);
+    longint stop;
+    stop = cyc + max_cycles;
+    while (!traffic_drained() && cyc < stop) move_idle_queue();
+  endtask
+
+  // one medium frame on every carrier with nothing behind it
+  task automatic medium_credit_probe();
+    for (int c = 0; c < NC; c++) begin
+      ck_skip[c] = 0;
+      probe_frame[c] = new_frame(c, workload_queue(c, 0), 1, 2);
+    end
+    drain(3 * sh_sf_length * 45);
+    for (int c = 0; c < NC; c++)
+      if (probe_frame[c] >= 0) fail($sformatf("carrier %0d: medium frame %0d was not seen to its end", c, probe_frame[c]));
+  endtask
+
   task automatic test_enable();
     int held;
     bit matched;
@@ -2279,7 +2375,7 @@ module atemoya_sfa_tb;
     light_traffic(200, 700);
     wait_sym(1000);
     start_strobes(0);
-    wait_sym(200 * 45 / 2);
+    move_idle_queue_until(cyc + 200 * 45 / 2);
     reg_write(A_CARRIER_ENABLE, ((1 << NC) - 1) & ~(1 << 3));
     enc_hold[3] = 1;
     while (sof_due < 0 || sof_start[3]) @(negedge clk_sym);
@@ -2295,15 +2391,21 @@ module atemoya_sfa_tb;
     end
     if (!matched) fail($sformatf("disabled carrier 3 holds %0d credits with %0d pages queued; limit %0d", credits[3], held, sh_credit_limit[3]));
     ck_skip[3] = 1;
-    wait_sym(200 * 45 / 2);
+    move_idle_queue_until(cyc + 200 * 45 / 2);
     reg_write(A_CARRIER_ENABLE, (1 << NC) - 1);
     enc_hold[3] = 0;
+    move_idle_queue_while_busy(8 * 200 * 45);
     drain(8 * 200 * 45);
+    reg_expect(A_QUEUE + 16'(8 * IDLE_QUEUE + 4), sh_queue_w1[IDLE_QUEUE], "QUEUE_W1 of the idle queue after its moves");
+    $display("idle queue %0d moved to another carrier %0d times while frames flowed", IDLE_QUEUE, idle_moves);
     if (ck_frames[3] == 0) fail("carrier 3 sent no frame after it was enabled again");
     for (int q = 0; q < 256; q++) while (exp_fifo[q].size() > 0) void'(exp_fifo[q].pop_front());
     check_credits("at the end");
     // the released ticket is not a drop
     read_counters(0, 0, 0, 15, 0, 1);
+
+    medium_credit_probe();
+    check_credits("after the medium frames");
   endtask
 
   function automatic bit queue_frames_done(input int q);
@@ -2913,6 +3015,8 @@ module atemoya_sfa_tb;
       ck_prev_start[c] = 0;
       ck_sf_len[c] = 0;
       enc_resume[c] = 0;
+      credit_cyc[c] = 0;
+      probe_frame[c] = -1;
     end
     build_y_table();
     $display("test %s, symbol clock %0.2f ns, fabric clock %0.2f ns", test_name, period_ns, fab_period_ns);
