@@ -485,10 +485,10 @@ module atemoya_sfa
   // carrier lanes
   for (genvar lane = 0; lane < NUM_CARRIERS; lane++) begin : g_lane
 
-    // the enable is a flop of the lane that is set in reset, so the gate stays open in reset
+    // the gate stays open in reset so that every lane register takes its reset value
     sfa_clock_gate u_clock_gate (
       .clk         (clk_sym),
-      .enable      (lane_clock_enable[lane]),
+      .enable      (lane_clock_enable[lane] | ~sym_rst_n),
       .test_enable (scan_en),
       .gated_clk   (lane_clk[lane])
     );
