@@ -8,6 +8,7 @@ check:
 	@$(MAKE) --no-print-directory check-step STEP=function COMMAND="signoff run signoff/atemoya_sfa.toml --only lock,design,bench,mutants,coverage --out build/signoff/function"
 	@$(MAKE) --no-print-directory check-step STEP=model COMMAND="python3 -m pytest -q -p no:cacheprovider model"
 	@$(MAKE) --no-print-directory check-step STEP=flow COMMAND="$(MAKE) --no-print-directory ci-flow"
+	@$(MAKE) --no-print-directory check-step STEP=eco COMMAND="$(MAKE) --no-print-directory eco-checks equiv-b"
 	@$(MAKE) --no-print-directory check-step STEP=early COMMAND="$(MAKE) --no-print-directory early"
 	@$(MAKE) --no-print-directory check-step STEP=floorplan COMMAND="$(MAKE) --no-print-directory check-floorplan check-floorplan-detects"
 	@$(MAKE) --no-print-directory check-step STEP=scan COMMAND="$(MAKE) --no-print-directory scan-shift scan-shift-detects"
@@ -36,10 +37,14 @@ model:
 
 .PHONY: model
 
-# the whole sign-off from a clean checkout: the layout to GDS, the command, and the project's own checks
+# the whole sign-off from a clean checkout: the layout to GDS, the command, and the project's own checks,
+# then the same for stepping B
 signoff:
 	$(MAKE) --no-print-directory route gds handoff
 	$(MAKE) --no-print-directory clock-report hold-area scan-shift xcheck equiv check-floorplan
 	signoff run signoff/atemoya_sfa.toml -j $(THREADS) --out build/signoff/atemoya_sfa
+	$(MAKE) --no-print-directory stepping-b eco-checks eco-clock-report eco-hold-area equiv-b
+	signoff run signoff/atemoya_sfa_b.toml -D stepping_a=$(ECO_START) -D stepping_b=$(STEPPING_B_DIR) -j $(THREADS) \
+		--out build/signoff/atemoya_sfa_b
 
 .PHONY: signoff

@@ -308,10 +308,63 @@ Liberty will report these 304 pins and needs the same listing.
 Status
 ------
 
-Stepping A is routed and stepping B is not started. As the README states,
+Stepping A is routed, and stepping B is built from it (see `Stepping B`_). As the README states,
 the block is **not signed off**. Run 6 routed with no DRC or antenna
 violation, a setup WNS of -0.90 ns at ss, and hold of +0.107 ns in func and
 -0.158 ns in shift at ff, with the clock figures above. Static drop has not
 been measured, and the sign-off command has not run in full. Open items
 stand with their figures in ``signoff/pending`` and ``tb/pending``, and the
 README's table gives every target against its measured figure.
+
+Stepping B
+----------
+
+Stepping B is the same block for a second operator, whose qualification
+asks for a wider hold margin and faster edges. It is an ECO on stepping A's
+routed database with no RTL change, so the ports, pins, outline, SRAMs,
+flops and clock tree are those of stepping A, and the abstract, pin table,
+power grid and clock figures above hold for both. Only its own constraints
+and the cells that the ECO adds or resizes differ.
+
+=========================  ====================  ====================
+figure                     stepping A            stepping B
+=========================  ====================  ====================
+hold uncertainty           0.04 ns               0.06 ns
+maximum transition         1.5 ns on data nets,  1.0 ns on every net
+                           1.0 ns on clock nets
+setup uncertainty, OCV     0.3 ns, 5%            0.3 ns, 5%
+=========================  ====================  ====================
+
+The constraints of stepping B are stepping A's with one more file read after
+them in each mode, ``eco/atemoya_sfa_b.sdc``, which sets the hold uncertainty
+and the transition limit. The top must time stepping B with these.
+
+``make stepping-b`` reads stepping A's final database and parasitics and
+writes stepping B's under ``build/stepping_b``. ``eco/stepping_b.tcl``
+repairs transitions, then hold in both modes, then setup, by sizing and
+buffering alone, with the flops and the clock tree held. It routes what
+changed and fills the rows again. Each round starts from an extraction of
+the one before, and the rounds end when one starts with every limit met.
+
+=============================  =====================================================
+file                           contents
+=============================  =====================================================
+``6_final.odb``, ``.def``      routed database of stepping B
+``6_final.v``                  routed netlist, fill cells left out
+``6_final_CORNER.spef``        parasitics for ss, tt and ff, as for stepping A
+``6_final.gds``                layout merged with the kit's cell and SRAM layouts
+``stepping_a.v``               stepping A's netlist as the ECO read it, the start of
+                               the equivalence proof
+``reports/eco_counts.txt``     cells added, resized and moved against stepping A
+=============================  =====================================================
+
+``make equiv-b`` proves stepping B's netlist equal to stepping A's, register
+by register and with the scan inputs free, so the proof covers both modes.
+The sign-off configuration is ``signoff/atemoya_sfa_b.toml``. Its frozen
+table keeps stepping A's ports, pin shapes and order, outline, logic and
+clock tree, and a goal bounds the cells added, resized or moved at 4% of
+stepping A's placed cells. The figures of stepping B on run 12 are in the
+run record "Stepping B on run 12". Liberty views and an abstract of stepping B
+are not built, because its pins and outline equal stepping A's. The top
+times stepping B flat, from its netlist and SPEF.
+

@@ -1,0 +1,106 @@
+# stepping B: hold and transition ECO on stepping A's routed database
+STEPPING_B_DIR ?= build/stepping_b
+ECO_START ?= $(LAYOUT_DIR)
+ECO_REPORTS = $(STEPPING_B_DIR)/reports
+ECO_LOGS = $(STEPPING_B_DIR)/logs
+ECO_SDC = $(STEPPING_B_DIR)/atemoya_sfa_b.sdc
+ECO_SHIFT_SDC = $(STEPPING_B_DIR)/atemoya_sfa_b_shift.sdc
+ECO_TIME = echo "$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(ECO_LOGS)/times.log
+
+# repair margins and the share of stepping A's cells that the ECO may add, resize or move
+export ECO_SLEW_MARGIN = 10
+export ECO_HOLD_MARGIN = 0.02
+ECO_SHARE_LIMIT = 4.0
+
+# Stepping A's files are named by their absolute paths, so that make takes them as they stand
+# and never runs A's stages for the ECO. Build A first (make route).
+ECO_START_FILES = $(addprefix $(abspath $(ECO_START))/,6_final.odb 6_final.def 6_final_ss.spef 6_final_ff.spef)
+
+# stepping A's stage scripts serve B with B's folders and constraints
+ECO_ENV = ECO_START=$(ECO_START) STEPPING_B_DIR=$(STEPPING_B_DIR) LAYOUT_DIR=$(STEPPING_B_DIR) \
+	REPORTS_DIR=$(ECO_REPORTS) SDC_FILE=$(ECO_SDC) SHIFT_SDC_FILE=$(ECO_SHIFT_SDC)
+
+.PHONY: stepping-b eco-checks eco-frozen eco-frozen-detects eco-share eco-clock-report eco-hold-area
+
+stepping-b: $(STEPPING_B_DIR)/6_final_ss.spef $(STEPPING_B_DIR)/6_final.gds
+
+# constraints by mode: stepping A's, then B's own
+$(ECO_SDC): $(SDC_FILE) eco/atemoya_sfa_b.sdc
+	@mkdir -p $(@D)
+	cat $^ > $@
+$(ECO_SHIFT_SDC): $(SHIFT_SDC_FILE) eco/atemoya_sfa_b.sdc
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+# rounds of transition, hold and setup repair, incremental routing and fill
+# A repaired net has no extracted parasitics until the next extraction, so each round starts from
+# an extraction of the one before, and rounds end when one starts clean. Between rounds
+# OpenROAD extracts from the DEF: net by net the router's own extraction read up to 36% less
+# capacitance beside new wires (0.101 against 0.140 pF), and its slews passed where the sign-off's
+# did not. Stepping B's parasitics then come from stepping A's extraction script.
+ECO_ROUNDS = 4
+$(addprefix $(STEPPING_B_DIR)/,6_final.odb 6_final.def 6_final.v) &: $(ECO_START_FILES) eco/stepping_b.tcl \
+		eco/extract_round.tcl $(ECO_SDC) $(ECO_SHIFT_SDC) $(SCRIPTS_DIR)/load.tcl
+	@rm -rf $(STEPPING_B_DIR)/round_* $(ECO_REPORTS) && mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	@start=$$(date +%s); from=$(ECO_START); \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		dir=$(STEPPING_B_DIR)/round_$$round; mkdir -p $$dir/reports; \
+		$(ECO_ENV) ECO_ROUND=$$round ECO_FROM=$$from ECO_ROUND_DIR=$$dir \
+			$(call run_pnr,eco/stepping_b.tcl,$(ECO_LOGS)/6_eco_$$round.log); \
+		echo "round $$round"; \
+		grep -E "^(before|eco):|^nets to route|faults|violations:" $(ECO_LOGS)/6_eco_$$round.log; \
+		if grep -q "^touched 0$$" $$dir/reports/eco_counts.txt; then break; fi; \
+		from=$$dir; \
+		test $$round -eq $(ECO_ROUNDS) && break; \
+		ECO_ROUND_DIR=$$dir openroad -threads $(THREADS) -no_init -no_splash -exit eco/extract_round.tcl \
+			> $(ECO_LOGS)/6_eco_$${round}_rcx.log 2>&1 || { tail -20 $(ECO_LOGS)/6_eco_$${round}_rcx.log; exit 1; }; \
+	done; \
+	for file in 6_final.odb 6_final.def 6_final.v; do cp $$from/$$file $(STEPPING_B_DIR)/$$file; done; \
+	cp $$from/reports/* $(ECO_REPORTS)/; \
+	echo "$(notdir $(STEPPING_B_DIR)) $$(( $$(date +%s) - start )) s" >> $(ECO_LOGS)/times.log
+
+# parasitics at each corner, and timing on them
+$(STEPPING_B_DIR)/6_final_ss.spef: $(STEPPING_B_DIR)/6_final.odb $(SCRIPTS_DIR)/extract.tcl $(SCRIPTS_DIR)/report.tcl
+	@start=$$(date +%s); $(ECO_ENV) $(call run_pnr,$(SCRIPTS_DIR)/extract.tcl,$(ECO_LOGS)/6_spef.log); $(ECO_TIME)
+	@grep -E "^worst slack|^tns" $(ECO_LOGS)/6_spef.log
+	@echo "transition misses: $$(grep -c VIOLATED $(ECO_REPORTS)/6_final_drv.rpt) pins"
+
+$(STEPPING_B_DIR)/6_final.gds: $(STEPPING_B_DIR)/6_final.odb $(SCRIPTS_DIR)/stream.py
+	@start=$$(date +%s); klayout -zz -rd design=$(DESIGN_NAME) -rd def_file=$(STEPPING_B_DIR)/6_final.def -rd gds_file=$@ \
+		-rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES)" \
+		-rd cell_gds="$(CELL_GDS)" -r $(SCRIPTS_DIR)/stream.py > $(ECO_LOGS)/6_gds.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/6_gds.log; exit 1; }; $(ECO_TIME)
+	@tail -2 $(ECO_LOGS)/6_gds.log
+
+# the checks of stepping A's flow against B's constraints and pending rows, the share and the frozen objects
+eco-checks: $(STEPPING_B_DIR)/6_final_ss.spef
+	@for mode in func shift; do \
+		CHECK_MODE=$$mode $(ECO_ENV) $(call run_pnr,$(SCRIPTS_DIR)/flow_checks.tcl,$(ECO_LOGS)/flow_checks_$$mode.log); \
+	done
+	python3 $(SCRIPTS_DIR)/flow_checks.py --results $(ECO_REPORTS)/flow_checks_func.txt $(ECO_REPORTS)/flow_checks_shift.txt \
+		--logs $(ECO_LOGS)/flow_checks_func.log $(ECO_LOGS)/flow_checks_shift.log --pending signoff/pending \
+		--design $(DESIGN_NAME)_b
+	@$(MAKE) --no-print-directory eco-share eco-frozen eco-frozen-detects
+
+eco-share: $(STEPPING_B_DIR)/6_final.odb
+	@cat $(ECO_REPORTS)/eco_counts.txt
+	@awk '$$1 == "share_pct" { found = 1; if ($$2 > $(ECO_SHARE_LIMIT)) { print "FAIL share " $$2 "% over $(ECO_SHARE_LIMIT)%"; exit 1 } } \
+		END { if (!found) { print "FAIL no share in the counts"; exit 1 } }' $(ECO_REPORTS)/eco_counts.txt
+
+# no flop or macro moved or resized, and a damaged DEF that must fail
+ECO_FROZEN = python3 eco/frozen_objects.py --start $(ECO_START)/6_final.def --lib $(SLOW_LIB) --lef $(MACRO_LEF_FILES)
+eco-frozen: $(STEPPING_B_DIR)/6_final.odb
+	$(ECO_FROZEN) --final $(STEPPING_B_DIR)/6_final.def
+eco-frozen-detects: $(STEPPING_B_DIR)/6_final.odb
+	@python3 eco/damage_def.py --def $(STEPPING_B_DIR)/6_final.def --out $(STEPPING_B_DIR)/frozen_bad.def
+	@if $(ECO_FROZEN) --final $(STEPPING_B_DIR)/frozen_bad.def > $(ECO_LOGS)/frozen_bad.log 2>&1; then \
+		cat $(ECO_LOGS)/frozen_bad.log; echo "the damaged layout passed"; exit 1; \
+	else grep FAIL $(ECO_LOGS)/frozen_bad.log; echo "the damaged layout was caught"; fi
+
+# clock tree and hold-buffer figures of stepping A's targets, on B
+eco-clock-report: $(STEPPING_B_DIR)/6_final_ss.spef
+	SDC_FILE=$(ECO_SDC) SHIFT_SDC_FILE=$(ECO_SHIFT_SDC) python3 $(SCRIPTS_DIR)/clock_report.py \
+		--def $(STEPPING_B_DIR)/6_final.def --spef $(STEPPING_B_DIR)/6_final_CORNER.spef --logs $(ECO_LOGS) \
+		--insertion $(INSERTION_MIN) $(INSERTION_MAX) --skew $(SKEW_MAX) --slew-limit $(CLOCK_SLEW_LIMIT)
+eco-hold-area: $(STEPPING_B_DIR)/6_final.odb
+	python3 $(SCRIPTS_DIR)/hold_area.py --def $(STEPPING_B_DIR)/6_final.def --lef $(SC_LEF) --limit $(HOLD_AREA_LIMIT)
