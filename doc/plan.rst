@@ -299,38 +299,32 @@ Clock gates
 ~~~~~~~~~~~
 
 There is one clock gate per lane and one per register group of ``sfa_regs``,
-the MODCOD table included. The enable pin of every gate is driven by a flop
-on the ungated clock beside the gate. The flop is set by the symbol-domain
-reset, so the gate is open while the reset is asserted. The registers behind
-it then take their reset values on clock edges too, which matters to a
-simulation that starts in reset and never sees a reset edge. No path runs
-from the reset tree to an enable pin, because the gate's clock arrives early
-at the top of its branch and such a path would not meet setup.
+the MODCOD table included. Each gate's enable is the lane's or the group's own
+enable ORed with the inverted symbol-domain reset, so the gate is open while
+the reset is asserted. The registers behind it then take their reset values on
+clock edges too, which matters to a simulation that starts in reset and never
+sees a reset edge.
 
-===================  ===================================================  ==================================
-gate                 enable flop                                          effect of the first edge after
-                                                                          release
-===================  ===================================================  ==================================
-lane c               the lane's ``clock_enable``, set at a strobe that    the lane is idle and takes its idle
-                     finds carrier c enabled or while a ticket is         state again
-                     handed back, and cleared once a stopped lane has
-                     drained
-control group        copy of the group's write strobe                     none, the group loads only on its
-                                                                          strobe
-credit limits        copy of the group's write strobe                     none
-PL scrambler inits   copy of the group's write strobe                     none
-SF scrambler inits   copy of the group's write strobe                     none
-MODCOD table         copy of the group's write strobe                     none
-===================  ===================================================  ==================================
+===================  ==========================================================
+gate                 enable
+===================  ==========================================================
+lane c               the lane's ``clock_enable`` (set at a strobe that finds
+                     carrier c enabled or while a ticket is handed back, and
+                     cleared once a stopped lane has drained), or reset
+control group        the group's write strobe, or reset
+credit limits        the group's write strobe, or reset
+PL scrambler inits   the group's write strobe, or reset
+SF scrambler inits   the group's write strobe, or reset
+MODCOD table         the group's write strobe, or reset
+===================  ==========================================================
 
-Each enable flop clears on the first edge after release, so its gate passes
-that edge as well. A register group loads only while its write strobe is
-high, and the strobe is still low at that edge. A lane at that edge has no
-frame, ticket or read in flight. The few lane registers that the edge can
-change from their reset values are recomputed on every edge and are read
-only once a superframe has started, so nothing is seen at the ports. A lane
-being disabled drives ``sym_valid`` low from a flop on the ungated clock
-before its gate closes.
+The reset term runs from the end of the reset's buffer tree to the gate's
+enable pin, while the gate's clock arrives early at the top of its branch. The
+path meets setup after timing repair (run 18). A form with the enable taken
+from a flop set in reset, beside the gate, was built and proved equal, but its
+netlist did not place and route on the working outline (run 17), so it is not
+used. A lane being disabled drives ``sym_valid`` low from a flop on the
+ungated clock before its gate closes.
 
 Port budgets
 ------------

@@ -1,5 +1,7 @@
 include = "signoff/atemoya_sfa.limits.toml"
 design = "design.json"
+# doubles every tool's time-out, since the flat layout keeps the rtl and equiv proofs long
+patience = 2
 
 [files]
 synth = "build/flow/1_synth.v"
