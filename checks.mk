@@ -39,12 +39,24 @@ model:
 
 # the whole sign-off from a clean checkout: the layout to GDS, the command, and the project's own checks,
 # then the same for stepping B
+# Every check runs even when one before it fails, so that one run gives every verdict; the target
+# fails at the end if any did. The figures of both runs go to runs/signoff.csv for the record check.
+SIGNOFF_A_CHECKS = clock-report hold-area scan-shift xcheck equiv check-floorplan
+SIGNOFF_B_CHECKS = eco-checks eco-clock-report eco-hold-area equiv-b
 signoff:
 	$(MAKE) --no-print-directory route gds handoff
-	$(MAKE) --no-print-directory clock-report hold-area scan-shift xcheck equiv check-floorplan
-	signoff run signoff/atemoya_sfa.toml -j $(THREADS) --out build/signoff/atemoya_sfa
-	$(MAKE) --no-print-directory stepping-b eco-checks eco-clock-report eco-hold-area equiv-b
+	@failed=""; \
+	for step in $(SIGNOFF_A_CHECKS); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	signoff run signoff/atemoya_sfa.toml -j $(THREADS) --record --out build/signoff/atemoya_sfa || failed="$$failed signoff-a"; \
+	$(MAKE) --no-print-directory stepping-b || { echo "failed:$$failed stepping-b"; exit 1; }; \
+	for step in $(SIGNOFF_B_CHECKS); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
 	signoff run signoff/atemoya_sfa_b.toml -D stepping_a=$(ECO_START) -D stepping_b=$(STEPPING_B_DIR) -j $(THREADS) \
-		--out build/signoff/atemoya_sfa_b
+		--record --out build/signoff/atemoya_sfa_b || failed="$$failed signoff-b"; \
+	echo "failed:$${failed:- none}"; \
+	test -z "$$failed"
 
 .PHONY: signoff

@@ -87,6 +87,9 @@ export GRT_ALLOW_CONGESTION ?= 0
 export GRT_SLEW_MARGIN = 25
 export ANTENNA_RATIO_MARGIN = 30
 export DETAILED_ROUTE_TIME_LIMIT = 5400
+# The sign-off's extraction read up to 14% more slew than the router's on run 18 (1.537 against
+# the 1.5 ns limit), so the repair on the routed wires keeps slews 20% under the limits.
+export ROUTED_SLEW_MARGIN = 20
 
 # fill and extraction
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8

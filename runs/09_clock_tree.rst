@@ -1,0 +1,86 @@
+Clock tree for the clock-pin slew, and the gate-enable rewrite
+==============================================================
+
+Run 12 met setup and hold but not the sign-off's 150 ps limit on register clock pins at tt
+(259 ps, 14,455 of 19,101 pins over), and its ``clk_sym`` sinks spread from 3.767 to 4.263 ns at
+ss, so the insertion window of 3.5 to 4.0 ns held on the mean only. ``make clock-report`` now
+judges every sink, and on run 12 it fails:
+
+.. code-block:: text
+
+   FAIL ss func: clk_sym sinks from 3.767 to 4.263 ns, outside 3.5 to 4.0 ns at 4337 sinks
+   FAIL ss shift: clk_sym sinks from 3.767 to 4.263 ns, outside 3.5 to 4.0 ns at 4337 sinks
+
+Sink slew
+---------
+
+On run 12 the tt slew at a register clock pin is 1/1.51 to 1/1.84 of its ss slew (median
+1/1.61). The leaves were therefore built for 0.20 ns at ss (``CTS_MAX_SINK_SLEW``), of which the
+tree builder keeps a tenth for routing. Trees built for 0.18 to 0.22 ns took 1,800 to 3,900
+buffers, and their latency moved by up to 0.5 ns from one aim to the next without a trend
+(3.53 to 4.03 ns at the tree stage), so the aim was not tuned further. Wider buffer spacing,
+clkbuf_16 trunks or leaves, copies of the clock gates and a skew limit with reserve gave no
+earlier tree (3.62 to 5.70 ns). Routed, the 0.20 ns tree keeps every register clock pin under
+0.12 ns at tt and the SRAM clock pins under 0.15 ns.
+
+Spread after routing
+--------------------
+
+The tree builder's estimate of run 16's spread was 0.12 ns, and the routed tree spread over
+0.39 ns. Per sink, the routed insertion delay is the global-route estimate plus 0.83 ns within
+33 ps (standard deviation), so the spread is already there at global route, where the late
+sinks sit behind the register-group gates of ``sfa_regs`` and at the channel mouths. Upsizing
+the drivers of the late leaves on the global routes (three rounds, about 600 drivers) moved nothing,
+because the delay accrues above the leaves. A tree balanced on the flow's wire values instead of
+the extraction rules had 0.10 ns of spread at the tree stage but 0.44 ns routed (run 16b).
+Double spacing on the upper half of the tree (``CTS_NDR = half``) cut the coupling that the
+routed trunk picks up beside dense logic and brought the spread to 0.34 ns (run 16c); on the
+root levels only it gave 0.38 ns (run 16d).
+
+Gate enables
+------------
+
+The lane and register-group clock gates take their enable with the inverted symbol reset, which
+comes from the end of the reset's buffer tree. They were rewritten with the enable from a flop
+beside each gate that is set in reset, and the reads past the ends of the ingress walker's and
+the queue table's link tables were padded into range (commit fb0f03a). That RTL passed the
+bench, coverage, scan shift and the four-state check, and its equivalence proof passed without
+the reference's X as don't-care. Its netlist, however, placed far worse on the working outline:
+the west region overflowed at placement by 6,600 to 37,000 tracks against 3,100 for the
+frozen RTL, whichever of the rewritten files was taken back alone or in threes, and global
+placement split the queue table and register logic across the two table macros. Run 17 records
+the attempts on it. The one that routed (placement density 0.58) met setup and hold, but its
+clock nets detoured round the congestion, so skew rose to 0.636 ns, 195 sinks came out over
+4.0 ns and five register clock pins reached 0.185 ns at tt. The frozen RTL routes with the new
+tree and meets the window, and the reset-to-gate path meets setup after repair (+0.065 ns worst
+on run 18), so stepping A keeps the frozen RTL and the rewrite stays in the history.
+
+.. csv-table::
+   :header: "run", "netlist", "tree", "placement density", "overflow at global route", "setup / hold (ns)", "clk_sym at ss (ns)", "worst clock pin at tt (ns)"
+
+   12, frozen, "stock aim (0.33 ns)", 0.60, "2,169", "+0.341 / +0.156", "3.767 to 4.263", 0.313
+   16, frozen, "0.20 ns, rules", 0.60, "2,409", "+0.170 / +0.143", "3.656 to 4.042", "0.148 (SRAM), 0.115"
+   16b, frozen, "0.20 ns, flow wires", 0.60, "2,957", "+0.263 / +0.137", "3.642 to 4.079", "0.130 (SRAM), 0.116"
+   16c, frozen, "0.20 ns, double spacing, half", 0.60, "2,959", "+0.065 / +0.147", "3.573 to 3.912", "0.146 (SRAM), 0.115"
+   16d, frozen, "0.20 ns, double spacing, root", 0.60, "2,670", "+0.167 / +0.151", "3.637 to 4.013", "0.149 (SRAM), 0.115"
+   17, rewritten, as 16c, 0.60, "30,558", "-4.491 / +0.124 on global routes", n/a, n/a
+   17b, rewritten, as 16c, 0.55, "6,740", "-3.870 / +0.116", n/a, n/a
+   17c, rewritten, as 16c, 0.58, "5,759", "+0.409 / +0.113", "3.559 to 4.195", 0.185
+   18, frozen, as 16c, 0.60, "2,529", "+0.065 / +0.147", "3.573 to 3.912", "0.146 (SRAM), 0.115"
+
+Runs 16 to 16d took the placement of the frozen RTL from the flow of commit 1765057 with the
+tree settings in the table (16b and 16d with ``CTS_NDR`` none and root_only, 16b with the
+extraction rules sourced after the tree); 17 to 17c ran the rewritten RTL of commit fb0f03a
+with the settings of commit 7594c66 and ``GRT_ALLOW_CONGESTION = 1`` from 17b on. Run 18 is the
+flow of the final commit. Two other attempts on the rewritten RTL, a 41.4 um gap beside the
+queue table with the middle channel 10 um wider (26,988 tracks at global route) and fences for
+the register file and the ingress flops in the halves of the west region (163,195), did worse.
+
+Open
+----
+
+Global route still ends with 2,529 tracks over the router's reserve (all with free tracks
+beneath it), at the gap between the queue table and the field and at the middle channel's
+east mouth, so detailed routing starts with overflow, though it ends with no violation. The
+gate enables still come from the reset tree, and the equivalence proof still needs the
+reference's X as don't-care. Both stand in the README's open items.
