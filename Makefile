@@ -251,6 +251,6 @@ clean-layout:
 		$(HANDOFF) $(REPORTS_DIR)
 
 -include tools/verify.mk
--include tools/eco.mk
 include eco/eco.mk
+-include tools/eco.mk
 include checks.mk
