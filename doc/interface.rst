@@ -265,8 +265,12 @@ a one-CU dummy frame.
 The next frame of a carrier is chosen when its lane asks for a ticket, which
 it does from 2 CUs before the end of its current frame (from CU 6 of a
 superframe, counting SOSF and SFFI as one frame), and again in every CU until
-it has one. The choice is made among the carrier's eligible queues: enabled,
-assigned to the carrier, and holding a frame whose first page is written.
+it has one. A carrier that starts a superframe from idle, after reset or after
+it was disabled, asks for its first ticket from CU 6 as well, so a frame that
+was eligible before the strobe has no precedence over one that becomes
+eligible before CU 6. The choice is made among the carrier's eligible queues:
+enabled, assigned to the carrier, and holding a frame whose first page is
+written.
 Each carrier has a round-robin pointer, 0 after reset. The first eligible
 queue at or after the pointer is taken, wrapping past 255, and the pointer
 moves to the queue after it. The queue of the carrier's open frame (one still

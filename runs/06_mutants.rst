@@ -28,14 +28,17 @@ the first two of the new bench checks below, fell under the bar:
            note: survivor 11 (all): rtl/sfa_page_return.sv:48: 'CARRIER_BITS'(lane) >= pointer' stuck at 0 in 'asking[lane] && CARRIER_BITS'(lane) >= pointer'
            note: survivor 13 (all): rtl/sfa_clock_gate.sv:8: g_lane[0].u_clock_gate.test_enable inverted at pin SCE of u_regs.u_control_gate.u_gate
 
-The later runs, with every check below, caught survivor 5, but their draw held a new mutant
-that the bench cannot catch, so the check still fails:
+The later runs, with the three checks below, caught survivor 5, but their draw held a new
+mutant that the bench did not catch, so the check still failed:
 
 .. code-block:: text
 
    FAIL  mutants      1 of 2 items passed, 1125 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
            note: survivor 29 (all): rtl/sfa_lane.sv:437: '!in_superframe' stuck at 0, in the logic of g_lane[3].u_lane.want_ticket
+
+The rewrite was then reverted (commit f4477b3), so the RTL is again that of commit 3e32c39.
+The last runs in `Figures`_ are on it.
 
 Caught by new checks
 --------------------
@@ -100,11 +103,52 @@ its own write strobe is high, and that strobe is what opens the gate, so the ext
 load nothing and only the power changes. This holds for the RTL as it stands and has to be
 looked at again if the group's enables change.
 
+**Survivor 29.** Lane 3 asks for a ticket only when its CU count is 2 or less, and no longer
+also while it is outside a superframe. The count is above 2 outside a superframe only after an
+early strobe has cut the lane's frame and stopped the carrier. When the carrier is enabled
+again, the design raises its request in the first SOSF cycle of the lane (four cycles after
+the strobe is sampled) and drops it in the next, because the lane is then inside the
+superframe with 8 CUs to go. The scheduler registers the request and may launch a decision
+for it, but its pick stage issues a dequeue only while the request is still up three cycles
+later, so that decision always ends without a ticket. Both the design and the mutant
+therefore choose the first frame from CU 6. At every other idle start the count is 0 (after
+reset) or 1 (after a superframe ended), so the mutant asks exactly as the design does. The
+only trace of the mutant is a launch slot in the scheduler's carrier round robin, which can
+move the order of other carriers' decisions by a few cycles inside the CU, and the
+specification gives no cycle for a decision.
+
+A trace of the design in a scratch run of the same case shows the one-cycle request and the
+decision at CU 6 (the strobe is sampled at cycle 10860 of the trace):
+
+.. code-block:: text
+
+   cyc 10865 ... seg 1 frame_cus 8 want_ticket 1 | want 0 ...
+   cyc 10866 ... seg 1 frame_cus 8 want_ticket 0 | want 1 launch 1 ...
+   cyc 11136 ... seg 2 frame_cus 2 want_ticket 1 | want 0 ...
+   cyc 11141 ... seg 2 frame_cus 2 want_ticket 1 | want 1 ... pick_carrier 3 pick_wanted 1 pick_found 1 issue 1 pick_queue 97
+
+The interface specification (Superframe and frames) left the first choice after an idle start
+open. It now states that a carrier starting from idle asks from CU 6 as well, so a frame that
+was eligible before the strobe has no precedence. The ``test=enable`` run ends with a check
+of it on carrier 3. The carrier is stopped by an early strobe in its SFFI (CU count 5) while
+it is being disabled, queue 150 gets a whole short frame, and the carrier is enabled again.
+The frame for queue 140, which comes first from the carrier's pointer, starts 20 cycles
+before the next strobe, so its first page is written after the SOSF has started and its last
+beat before CU 6. The check fails unless queue 140's frame goes out first. It passes on the
+design and on the mutant, and it fails on a copy of the lane that keeps asking through the
+first CU of the SOSF, which chooses before CU 6:
+
+.. code-block:: text
+
+   design:    idle start: carrier 3 chose queue 140 at CU 6 over queue 150, which was eligible before the strobe
+   mutant 29: idle start: carrier 3 chose queue 140 at CU 6 over queue 150, which was eligible before the strobe
+   early ask: ERROR cycle 90899: idle start: carrier 3 sent frame 59 first after it was enabled again, expected frame 60 of queue 140, then 59 of queue 150
+
 Not testable from the specification
 -----------------------------------
 
-Three survivors change behaviour that the interface specification leaves free or states the
-other way round, so no test written from it can catch them without failing the design.
+Two survivors change only when pages and their credits return, which the interface
+specification leaves free at the ports, so no test written from it can catch them there.
 
 **Survivor 8.** Lane 7 no longer counts as a request after the pointer in bank 4's arbiter, so
 it is granted the bank only when no other lane asks for it. The grant order is free (Meeting
@@ -116,40 +160,114 @@ eight words, four of them from bank 4. The other seven lanes can thus keep bank 
 about 28 cycles, and after that they ask it for at most 0.66 words a cycle between them. Lane 7
 keeps about eight words buffered or in flight, which last 42 cycles at the highest rate (8PSK
 without spreading), and a walk start of its own is covered by the 45-cycle PLHEADER. The wait
-does move lane 7's page frees, and with them its credits, by up to about 28 cycles.
+does move lane 7's page frees, and with them its credits, by up to about 28 cycles. The
+specification (Credits) returns a credit when the lane has read the page, but gives no latency
+for it and no order between carriers.
+
+The Meeting points table does bound the grant wait itself at N-1 cycles, which this mutant
+can break for lane 7 on bank 4. A check of that bound on the crossbar stands with the unit
+checks (see `Unit checks`_). On a copy of the crossbar with the mutant, none of the eleven
+runs makes lane 7 wait more than seven cycles, so the check does not fire, and the sign-off
+could not count it anyway, as the unit checks stay out of its bench.
 
 **Survivor 11.** Lane 4 is passed over in the round-robin pick of page returns whenever
 another lane asks at the same time. Each lane has at most one free and one release waiting,
-so lane 4 waits a few cycles at most, and only the time of its credits moves.
+so lane 4 waits a few cycles at most, and only the time of its credits moves. The
+specification states no order or wait for the page returns of different lanes, and the
+Meeting points table says of frees only that one free list takes every free and one
+allocation in a cycle. Credit return order and timing between lanes are free within the
+stated bounds, so no bound is left that the delay breaks.
 
-**Survivor 29.** A lane asks for a ticket while it is outside a superframe, whatever its CU
-count, and the mutant removes that term for lane 3. The count is above 2 outside a
-superframe only after an early strobe has cut the lane's frame and stopped the carrier. When
-the carrier is enabled again, the design then asks for its first ticket at the strobe, and
-the mutant asks at CU 6 of the new superframe, which is when the interface specification
-(Superframe and frames) has a lane ask. The two can pick different frames only when a frame
-of a queue nearer the round-robin pointer becomes eligible between the strobe and CU 6, and
-there the specification sides with the mutant. The same early request happens in the design
-at the first strobe after a reset, so the specification and the RTL disagree on when the
-first ticket of a newly enabled carrier is chosen. That is left open, and no test of it has
-been added.
+Unit checks
+-----------
+
+The RTL reads several tables at an index that its own logic keeps in range. A number past the
+end would read a default in simulation and could go unseen, so ``tb/sfa_unit_checks.sv`` binds
+concurrent assertions into the units. The last one holds the crossbar to the grant wait of the
+Meeting points table.
+
+===================  ======================================================
+unit                 assertion, at every ``clk`` edge out of reset
+===================  ======================================================
+``sfa_ingress``      ``walk_active |-> walk_page < 96``
+``sfa_ingress``      ``take_spare |-> spare_pair < 6``
+``sfa_ingress``      ``write_beat && !take_spare |-> selected_pair < 6``
+``sfa_queue_table``  ``do_dequeue && !empty |-> head < 96``
+``sfa_queue_table``  ``link_write |-> tail < 96``
+``sfa_page_return``  ``pointer < NUM_CARRIERS``
+``sfa_read_xbar``    a lane's request is granted after at most N-1 cycles of waiting
+===================  ======================================================
+
+All eleven runs pass with them, under Verilator and in the simulator. Each was seen to fail
+once in a scratch run that forces its signal to a bad value for one use (walk page 100, pairs 6
+and 7, head 96, tail 127, pointer 8, and every grant held low), in the simulator for all seven
+and under Verilator for the first six:
+
+.. code-block:: text
+
+   ERROR: tb/sfa_unit_checks.sv:21: ingress walks page 100, past the last page
+   ERROR: tb/sfa_unit_checks.sv:70: page return pointer at lane 8
+   ERROR: tb/sfa_unit_checks.sv:100: lane 0 waits more than 7 cycles for its bank
+
+The sign-off's design check refuses a bench that binds into the design's units, so the file is
+not among the bench's files in ``design.json``:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 2 s
+           fail bench/inside: 4 places where the bench reaches inside the design: tb/sfa_unit_checks.sv:104 bind sfa_ingress, ...
+
+The checks therefore run only when the file is compiled with the bench by hand, between
+``tb/sfa_tb_pkg.sv`` and ``tb/atemoya_sfa_tb.sv``. Neither CI nor the sign-off runs them, and
+the sign-off's mutant runs simulate the mutated design as one flat module, which the binds
+would not reach.
 
 Figures
 -------
 
-=================================  ===========================  ===========================  ===========================
-figure                             frozen RTL, bench as before  rewritten RTL, two checks    rewritten RTL, every check
-=================================  ===========================  ===========================  ===========================
-all mutants caught                 26 of 30 (86.7%)             25 of 30 (83.3%)             25 of 30 (83.3%)
-control mutants caught             18 of 20 (90%)               19 of 20 (95%)               19 of 20 (95%)
-bench runs passing                 11 of 11                     11 of 11                     11 of 11
-bench simulation time (Verilator)  14.7 s                       18.4 s                       16.6 s
-=================================  ===========================  ===========================  ===========================
+=================================  ================  ================  ================  ================
+figure                             frozen RTL,       rewritten RTL,    rewritten RTL,    frozen RTL,
+                                   bench as before   two checks        three checks      this bench
+=================================  ================  ================  ================  ================
+all mutants caught                 26 of 30 (86.7%)  25 of 30 (83.3%)  25 of 30 (83.3%)  27 of 30 (90%)
+control mutants caught             18 of 20 (90%)    19 of 20 (95%)    19 of 20 (95%)    19 of 20 (95%)
+bench runs passing                 11 of 11          11 of 11          11 of 11          11 of 11
+bench simulation time (Verilator)  14.7 s            18.4 s            16.6 s            15.2 s
+lines, branches covered                                                98.6%, 97.4%      98.6%, 97.4%
+=================================  ================  ================  ================  ================
 
-The last two columns are ``signoff run signoff/atemoya_sfa.toml --only lock,design,bench``
-and ``--only mutants`` on the rewritten RTL. The last column was run twice, the second time
-with doubled proof time-outs, and gave the same draw and survivors. The ``--only coverage``
-run on the same RTL gave 98.6% of lines and 97.4% of branches, and every run of the bench also
-passes in the simulator. With survivors 7, 8, 11, 13 and 29 the all-module draw stays one
-mutant under its bar, and survivor 106 is the only one of the control draw. None of them can
-be caught by a test written from the specification.
+The last column comes from these two runs on the frozen RTL with the bench of this record:
+
+.. code-block:: text
+
+   signoff run signoff/atemoya_sfa.toml --only lock,design,bench,coverage -j 2 --out build/tb_work2/bench
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  coverage     3 of 3 items passed, 92 s
+   PASS  bench        15 of 15 items passed, 94 s
+
+   signoff run signoff/atemoya_sfa.toml --only mutants -j 2 --out build/tb_work2/mutants
+   PASS  mutants      2 of 2 items passed, 893 s
+           note: survivor 7 (all): rtl/sfa_page_state.sv:67: u_page_state.beats is never reset
+           note: survivor 8 (all): rtl/sfa_read_xbar.sv:59: u_read_xbar.g_arbiter[4].late_request[7] stuck at 0 in 'late_seen | late_request[lane]', in the logic of u_read_xbar.g_arbiter[4].late_seen
+           note: survivor 19 (all): rtl/atemoya_sfa.sv:491: sym_rst_n stuck at 0 in '~sym_rst_n', in the logic of g_lane[2].u_clock_gate.enable
+           note: survivor 106 (control): rtl/sfa_scheduler.sv:456: u_scheduler.frame_valid is never reset
+
+The check passes because the revert brought back the frozen RTL's draw, in which the checks
+written for survivors 4 and 103 now catch those mutants (numbered 3 and 103 in this draw) and
+no mutant of the lane's ticket request is drawn. The idle-start check and the unit checks catch none of this draw's survivors. Survivor
+19 returned with the frozen RTL. It keeps lane 2's clock gate closed during a symbol reset, so
+the lane's registers with an asynchronous reset are cleared without a clock edge, and no run
+shows a difference. Whether a lane register without reset could carry a value from before
+the reset to the ports was not examined. The draw of the rewritten RTL, with survivor 29 in it,
+would still stand one mutant under its bar, since survivor 29 is equivalent at the ports.
+
+The following failed or was not run:
+
+* The unit checks are outside the sign-off bench and CI, because the design check refuses
+  binds into the design. They were run by hand, with all eleven runs under Verilator and in
+  the simulator.
+* The grant-wait check does not catch survivor 8 on the bench's traffic, and no stimulus was
+  built that crowds bank 4 enough to make lane 7 wait more than seven cycles.
+* Gate simulation, and the rest of the sign-off, were not run for this change. The bench
+  change touches no RTL.

@@ -2367,6 +2367,67 @@ module atemoya_sfa_tb;
       if (probe_frame[c] >= 0) fail($sformatf("carrier %0d: medium frame %0d was not seen to its end", c, probe_frame[c]));
   endtask
 
+  // A carrier that starts from idle chooses its first frame from CU 6, like any superframe. Carrier 3 is
+  // stopped by an early strobe in its SFFI and enabled again. Queue 150 holds a frame before the strobe,
+  // and the first page of a frame on queue 140, which comes first from the pointer, is written after it.
+  localparam int IDLE_LOW_QUEUE = 140;
+  localparam int IDLE_HIGH_QUEUE = 150;
+
+  function automatic int pointer_distance(input int c, input int q);
+    return (q - ck_ptr[c] + 256) % 256;
+  endfunction
+
+  task automatic idle_start_case();
+    int low;
+    int high;
+    int sent;
+    int n;
+    longint strobe_cyc;
+    reg_write(A_QUEUE + 16'(8 * IDLE_LOW_QUEUE + 4), queue_word(1, 0, 3, 1));
+    reg_write(A_QUEUE + 16'(8 * IDLE_HIGH_QUEUE + 4), queue_word(1, 0, 3, 1));
+    reg_write(A_CREDIT_LIMIT + 4 * 3, 20);
+    if (pointer_distance(3, IDLE_LOW_QUEUE) > pointer_distance(3, IDLE_HIGH_QUEUE))
+      fail($sformatf("idle start: carrier 3's pointer at queue %0d puts queue %0d ahead of queue %0d",
+                     ck_ptr[3], IDLE_HIGH_QUEUE, IDLE_LOW_QUEUE));
+
+    // early strobe while the carrier is being disabled
+    while (!(ck_active[3] && ck_cu[3] == 0 && ck_fill[3] == 10)) @(negedge clk_sym);
+    reg_write(A_CARRIER_ENABLE, ((1 << NC) - 1) & ~(1 << 3));
+    if (ck_cu[3] > 4) fail($sformatf("idle start: the disable took until CU %0d", ck_cu[3]));
+    strobe_next = cyc;
+    wait_sym(20);
+
+    // one frame whole before the restart, the other held back
+    high = new_frame(3, IDLE_HIGH_QUEUE, 2, 5);
+    n = 0;
+    while (f_complete[high] == 0 && n < 2000) begin
+      @(negedge clk_sym);
+      n++;
+    end
+    enc_hold[3] = 1;
+    low = new_frame(3, IDLE_LOW_QUEUE, 2, 3);
+    reg_write(A_CARRIER_ENABLE, (1 << NC) - 1);
+    sent = sent_order[3].size();
+
+    // the held frame starts 20 cycles before the strobe, so its first page is written after it
+    while (cyc < strobe_next - 20) @(negedge clk_sym);
+    enc_hold[3] = 0;
+    while (!(sof_due > cyc && sof_start[3])) @(negedge clk_sym);
+    strobe_cyc = sof_due - 9;
+    wait_until_done(high, 3 * sh_sf_length * 45, "idle start");
+    wait_until_done(low, 3 * sh_sf_length * 45, "idle start");
+
+    if (f_eligible[low] <= strobe_cyc + 8 || f_complete[low] == 0 || f_complete[low] >= strobe_cyc + 8 + 6 * 45)
+      fail($sformatf("idle start: frame %0d eligible at cycle %0d and complete at %0d, not between SOSF at %0d and CU 6",
+                     low, f_eligible[low], f_complete[low], strobe_cyc + 8));
+    else if (sent_order[3].size() < sent + 2 || sent_order[3][sent] != low || sent_order[3][sent + 1] != high)
+      fail($sformatf("idle start: carrier 3 sent frame %0d first after it was enabled again, expected frame %0d of queue %0d, then %0d of queue %0d",
+                     sent_order[3].size() > sent ? sent_order[3][sent] : -1, low, IDLE_LOW_QUEUE, high, IDLE_HIGH_QUEUE));
+    else $display("idle start: carrier 3 chose queue %0d at CU 6 over queue %0d, which was eligible before the strobe",
+                  IDLE_LOW_QUEUE, IDLE_HIGH_QUEUE);
+    check_credits("after the idle start");
+  endtask
+
   task automatic test_enable();
     int held;
     bit matched;
@@ -2406,6 +2467,7 @@ module atemoya_sfa_tb;
 
     medium_credit_probe();
     check_credits("after the medium frames");
+    idle_start_case();
   endtask
 
   function automatic bit queue_frames_done(input int q);
