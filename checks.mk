@@ -2,23 +2,28 @@
 
 CHECK_LOG := build/check
 
+# The function checks, mostly simulation, run beside the flow and its checks.
 check:
 	@mkdir -p $(CHECK_LOG)
 	@rm -f $(CHECK_LOG)/results
-	@$(MAKE) --no-print-directory check-step STEP=function COMMAND="signoff run signoff/atemoya_sfa.toml --only lock,design,bench,mutants,coverage --out build/signoff/function"
-	@$(MAKE) --no-print-directory check-step STEP=model COMMAND="python3 -m pytest -q -p no:cacheprovider model"
-	@$(MAKE) --no-print-directory check-step STEP=flow COMMAND="$(MAKE) --no-print-directory ci-flow"
-	@$(MAKE) --no-print-directory check-step STEP=eco COMMAND="$(MAKE) --no-print-directory eco-checks equiv-b"
-	@$(MAKE) --no-print-directory check-step STEP=early COMMAND="$(MAKE) --no-print-directory early"
-	@$(MAKE) --no-print-directory check-step STEP=floorplan COMMAND="$(MAKE) --no-print-directory check-floorplan check-floorplan-detects"
-	@$(MAKE) --no-print-directory check-step STEP=scan COMMAND="$(MAKE) --no-print-directory scan-shift scan-shift-detects"
-	@$(MAKE) --no-print-directory check-step STEP=xcheck COMMAND="$(MAKE) --no-print-directory xcheck"
-	@$(MAKE) --no-print-directory check-step STEP=equiv COMMAND="$(MAKE) --no-print-directory equiv"
-	@passed=$$(grep -c ' pass$$' $(CHECK_LOG)/results || true); \
+	@$(MAKE) --no-print-directory check-step STEP=function \
+		COMMAND="signoff run signoff/atemoya_sfa.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/function" & \
+	function=$$!; \
+	$(MAKE) --no-print-directory check-step STEP=model COMMAND="python3 -m pytest -q -p no:cacheprovider model"; \
+	$(MAKE) --no-print-directory check-step STEP=flow COMMAND="$(MAKE) --no-print-directory ci-flow"; \
+	$(MAKE) --no-print-directory check-step STEP=eco COMMAND="$(MAKE) --no-print-directory eco-checks equiv-b"; \
+	$(MAKE) --no-print-directory check-step STEP=early COMMAND="$(MAKE) --no-print-directory early"; \
+	$(MAKE) --no-print-directory check-step STEP=floorplan COMMAND="$(MAKE) --no-print-directory check-floorplan check-floorplan-detects"; \
+	$(MAKE) --no-print-directory check-step STEP=scan COMMAND="$(MAKE) --no-print-directory scan-shift scan-shift-detects"; \
+	$(MAKE) --no-print-directory check-step STEP=xcheck COMMAND="$(MAKE) --no-print-directory xcheck"; \
+	$(MAKE) --no-print-directory check-step STEP=units COMMAND="$(MAKE) --no-print-directory unit-checks"; \
+	$(MAKE) --no-print-directory check-step STEP=equiv COMMAND="$(MAKE) --no-print-directory equiv"; \
+	wait $$function; \
+	passed=$$(grep -c ' pass$$' $(CHECK_LOG)/results || true); \
 	failed=$$(grep -c ' fail$$' $(CHECK_LOG)/results || true); \
 	cat $(CHECK_LOG)/results; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 -a $$passed -eq 10
 
 check-step:
 	@echo "== $(STEP): $(COMMAND)"
