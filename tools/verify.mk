@@ -100,3 +100,15 @@ equiv: $(EQUIV_STAGE)
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	tail -5 run.log; echo "equivalence $$(( $$(date +%s) - start )) s, exit $$status"; \
 	test $$status -eq 0
+
+# the bench with its bound range and grant assertions, which the sign-off bench may not hold
+UNIT_CHECK_RUNS = scenario_a reset_both enable
+.PHONY: unit-checks
+unit-checks:
+	@mkdir -p $(DFT)/unit_checks
+	@for run in $(UNIT_CHECK_RUNS); do \
+		$(SIM) sim $(SIM_MODELS) $(RTL_FILES) tb/sfa_tb_pkg.sv tb/sfa_unit_checks.sv tb/atemoya_sfa_tb.sv \
+			--top atemoya_sfa_tb --seed 1 +test=$$run > $(DFT)/unit_checks/$$run.log 2>&1; status=$$?; \
+		grep -E "PASS|FAIL|ERROR|Assertion|error" $(DFT)/unit_checks/$$run.log | tail -3; \
+		test $$status -eq 0 || { echo "unit checks: run $$run failed"; exit 1; }; \
+	done; echo "unit checks: $(UNIT_CHECK_RUNS) pass"
