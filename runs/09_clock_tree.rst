@@ -52,13 +52,12 @@ placement split the queue table and register logic across the two table macros. 
 the attempts on it. The one that routed (placement density 0.58) met setup and hold, but its
 clock nets detoured round the congestion, so skew rose to 0.636 ns, 195 sinks came out over
 4.0 ns and five register clock pins reached 0.185 ns at tt. The frozen RTL routes with the new
-tree and meets the window, and the reset-to-gate path meets setup after repair (+0.065 ns worst
-on run 18), so stepping A keeps the frozen RTL and the rewrite stays in the history.
+tree and meets the window, and the reset-to-gate path meets setup after repair (run 18), so stepping A keeps the frozen RTL and the rewrite stays in the history.
 
 .. csv-table::
    :header: "run", "netlist", "tree", "placement density", "overflow at global route", "setup / hold (ns)", "clk_sym at ss (ns)", "worst clock pin at tt (ns)"
 
-   12, frozen, "stock aim (0.33 ns)", 0.60, "2,169", "+0.341 / +0.156", "3.767 to 4.263", 0.313
+   12, frozen, "stock aim (0.33 ns)", 0.60, "3,560", "+0.341 / +0.156", "3.767 to 4.263", 0.313
    16, frozen, "0.20 ns, rules", 0.60, "2,409", "+0.170 / +0.143", "3.656 to 4.042", "0.148 (SRAM), 0.115"
    16b, frozen, "0.20 ns, flow wires", 0.60, "2,957", "+0.263 / +0.137", "3.642 to 4.079", "0.130 (SRAM), 0.116"
    16c, frozen, "0.20 ns, double spacing, half", 0.60, "2,959", "+0.065 / +0.147", "3.573 to 3.912", "0.146 (SRAM), 0.115"
@@ -66,20 +65,24 @@ on run 18), so stepping A keeps the frozen RTL and the rewrite stays in the hist
    17, rewritten, as 16c, 0.60, "30,558", "-4.491 / +0.124 on global routes", n/a, n/a
    17b, rewritten, as 16c, 0.55, "6,740", "-3.870 / +0.116", n/a, n/a
    17c, rewritten, as 16c, 0.58, "5,759", "+0.409 / +0.113", "3.559 to 4.195", 0.185
-   18, frozen, as 16c, 0.60, "2,529", "+0.065 / +0.147", "3.573 to 3.912", "0.146 (SRAM), 0.115"
+   18, frozen, "as 16c, routed repair 20% under the slew limit", 0.60, "2,959", "+0.587 / +0.147", "3.573 to 3.910", "under 0.15"
 
 Runs 16 to 16d took the placement of the frozen RTL from the flow of commit 1765057 with the
 tree settings in the table (16b and 16d with ``CTS_NDR`` none and root_only, 16b with the
 extraction rules sourced after the tree); 17 to 17c ran the rewritten RTL of commit fb0f03a
 with the settings of commit 7594c66 and ``GRT_ALLOW_CONGESTION = 1`` from 17b on. Run 18 is the
-flow of the final commit. Two other attempts on the rewritten RTL, a 41.4 um gap beside the
+flow of the final commit. On run 18 before that margin the sign-off's electrical check found
+four pins over the 1.5 ns limit (worst 1.537 ns at ss), which the repair on the routed wires,
+on the router's own extraction, had passed, so that repair now keeps slews 20% under the
+limits. The sign-off's clocks, slack and electrical checks then passed on run 18, with setup
++0.544 ns and hold +0.148 ns. Two other attempts on the rewritten RTL, a 41.4 um gap beside the
 queue table with the middle channel 10 um wider (26,988 tracks at global route) and fences for
 the register file and the ingress flops in the halves of the west region (163,195), did worse.
 
 Open
 ----
 
-Global route still ends with 2,529 tracks over the router's reserve (all with free tracks
+Global route still ends with 2,959 tracks over the router's reserve (all with free tracks
 beneath it), at the gap between the queue table and the field and at the middle channel's
 east mouth, so detailed routing starts with overflow, though it ends with no violation. The
 gate enables still come from the reset tree, and the equivalence proof still needs the

@@ -26,8 +26,14 @@ beside this file.
    13, "55% outline, channels from measured demand", global route, -4.743, n/a, -0.214, "223,812", n/a, "58.5%"
    14, "55% outline, wider east region, channels by column", global route, -5.482, n/a, +0.122, "88,840", n/a, "58.0%"
    15, "55% outline, channels without rows", global route, -8.874, n/a, -0.721, "73,606", n/a, "57.5%"
+   16, "tree for 0.20 ns sink slew at ss", detailed route, +0.170, 0, +0.143, "2,409", 0, "36%"
+   16c, "as 16, double spacing on the upper half of the tree", detailed route, +0.065, 0, +0.147, "2,959", 0, "36%"
+   17, "rewritten gate enables and padded reads (three placements)", detailed route, "-3.870 to +0.409", n/a, "+0.113 to +0.124", "5,759 to 30,558", 0, "36%"
+   18, "frozen RTL, tree of 16c, routed repair 20% under the slew limit", detailed route and sign-off, +0.587, 0, +0.147, "2,959", 0, "36%"
+   19, "stepping B, ECO on run 18", detailed route and sign-off, +0.591, 0, "+0.126 (0.06 ns uncertainty)", n/a, 0, "0.81% of cells changed"
 
 Records: ``01_cell_count.rst`` (runs 1 and 2, and the choice of ``NUM_CARRIERS``),
 ``02_crossings.rst`` (runs 2 to 4), ``03_first_route.rst`` (runs 5 and 6),
 ``04_timing_closure.rst`` (runs 7 to 11), ``05_signoff.rst`` (the sign-off runs on runs 11 and
-12), ``08_outline.rst`` (runs 13 to 15).
+12), ``08_outline.rst`` (runs 13 to 15), ``09_clock_tree.rst`` (runs 16 to 18),
+``07_stepping_b.rst`` (stepping B), ``06_mutants.rst`` (the mutant survivors).
