@@ -308,13 +308,12 @@ Liberty will report these 304 pins and needs the same listing.
 Status
 ------
 
-Stepping A is routed, and stepping B is built from it (see `Stepping B`_). As the README states,
-the block is **not signed off**. Run 6 routed with no DRC or antenna
-violation, a setup WNS of -0.90 ns at ss, and hold of +0.107 ns in func and
--0.158 ns in shift at ff, with the clock figures above. Static drop has not
-been measured, and the sign-off command has not run in full. Open items
-stand with their figures in ``signoff/pending`` and ``tb/pending``, and the
-README's table gives every target against its measured figure.
+Stepping A is run 18 and stepping B is run 19 of the run table. Their sign-off verdicts, the
+figures of both and the items still open stand in the README, and each open item stands with
+its figure in ``signoff/pending``. Timing, the clock window and skew, the clock-pin slew, the
+electrical limits, routing, antennas, DRC and LVS are met on run 18. The outline is the working
+one (6.88 mm² at 1.6:1), not the 55% outline of the specification, and global route ends with
+overflow above the router's reserve before detailed routing, which finishes without violations.
 
 Stepping B
 ----------
@@ -363,8 +362,8 @@ by register and with the scan inputs free, so the proof covers both modes.
 The sign-off configuration is ``signoff/atemoya_sfa_b.toml``. Its frozen
 table keeps stepping A's ports, pin shapes and order, outline, logic and
 clock tree, and a goal bounds the cells added, resized or moved at 4% of
-stepping A's placed cells. The figures of stepping B on run 12 are in the
-run record "Stepping B on run 12". Liberty views and an abstract of stepping B
+stepping A's placed cells. The figures of stepping B are in the run record
+"Stepping B on run 12", with a section on run 19. Liberty views and an abstract of stepping B
 are not built, because its pins and outline equal stepping A's. The top
 times stepping B flat, from its netlist and SPEF.
 
