@@ -96,3 +96,24 @@ for each later one and 1.5 for each extraction between rounds, then half a minut
 extraction and the GDS. Not run on stepping B: the whole sign-off, so the bench, gate
 simulation, coverage, mutants, the RTL match, crossings, power, IR drop and the macros and grid
 checks are unchecked on it.
+
+Stepping B on run 18 (run 19)
+-----------------------------
+
+The same ECO on stepping A's run 18, in the whole ``make signoff`` of commit 5896c39 onwards
+(see the README for the run's commit), found 1,135 pins over 1.0 ns (worst 1.24 ns). Two rounds
+cleared them and the third started clean. Hold and setup again needed no repair.
+
+.. csv-table::
+   :header: "figure", "run 18 under B's constraints", "stepping B (run 19)"
+
+   "pins over 1.0 ns, ss", "1,135 (worst 1.24 ns)", "0"
+   "setup WNS func / shift, ss (ns)", "+0.587 / +7.102", "+0.591 (func)"
+   "hold WNS func, ss / ff (ns)", "+0.296 / +0.127", "+0.126 (ff)"
+   "cells added / resized / moved", "", "413 / 319 / 0"
+   "share of run 18's 90,731 cells", "", "0.81% (limit 4%)"
+   "clk_sym sinks at ss (ns), skew", "3.573 to 3.910, 0.337", "3.574 to 3.912, 0.338"
+   "hold buffers (share of cell area)", "558 (0.27%)", "558 (0.26%)"
+
+The equivalence proof of B against A (``make equiv-b``) passes, and the frozen-object check
+finds every flop and macro of A unchanged and catches its damaged case.
