@@ -33,4 +33,5 @@ ECO share, frozen objects with the damaged case, and the equivalence of B with A
 
 The record check was not compared in this run, since ``--record`` writes the file that it
 compares against. No fault is listed for the project's own ``[[fault]]`` entries, so that check
-had nothing to judge. CI (``make check``) was not run on this commit in a fresh clone.
+had nothing to judge. CI (``bash .ci/run``, which runs ``make check``) passed on commit 6532a86 in a fresh clone
+with an empty HOME: 10 passed, 0 failed, in 634 s, stepping B's ECO and its checks included.

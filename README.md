@@ -21,7 +21,8 @@ folder, which rebuilt both steppings and ran the project's own checks (all passe
 sign-off runs: **SIGNOFF OPEN** for stepping A (28 checks passed) and for stepping B (29
 passed), each with only the die-area goal open, which stands in [signoff/pending](signoff/pending)
 with its figure. Neither stepping is therefore signed off. Later commits change the bench's
-extra assertions, CI and documents only. Excerpts: [runs/excerpts/signoff_a_run18.txt](runs/excerpts/signoff_a_run18.txt),
+extra assertions, CI and documents only. `bash .ci/run` (`make check`) passed on commit
+6532a86 in a fresh clone with an empty HOME: 10 passed, 0 failed, in 634 s. Excerpts: [runs/excerpts/signoff_a_run18.txt](runs/excerpts/signoff_a_run18.txt),
 [runs/excerpts/signoff_b_run19.txt](runs/excerpts/signoff_b_run19.txt); record:
 [runs/10_signoff.rst](runs/10_signoff.rst).
 
@@ -64,7 +65,6 @@ Open:
   rewritten RTL that fixed both did not place and route on the working outline
   ([runs/09_clock_tree.rst](runs/09_clock_tree.rst)).
 - Mutant survivors 7, 8, 19 and 106 are explained in [runs/06_mutants.rst](runs/06_mutants.rst).
-- CI's time with the ECO step was not measured on a clean machine in this revision.
 
 The RTL of commit 3e32c39 is frozen; later work changes the bench, the layout and the ECO.
 
