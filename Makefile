@@ -20,7 +20,7 @@ export MACRO_LIB_FILES = $(addprefix $(FLOW)/views/,$(notdir $(KIT_MACRO_LIB_FIL
 export MACRO_LEF_FILES = $(addprefix $(FLOW)/views/,$(notdir $(KIT_MACRO_LEF_FILES)))
 
 .PHONY: all views synth floorplan scan place report image first-outline early stitch \
-	check-floorplan check-floorplan-detects clean-layout cts global-route route gds handoff \
+	check-floorplan check-floorplan-detects clean-layout cts global-route route gds handoff handoff-a \
 	clock-report clock-report-detects hold-area image-route ci-flow FORCE
 all: place
 
@@ -179,21 +179,23 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb $(SCRIPTS_DIR)/stream.py
 		|| { tail -20 $(LOGS)/6_gds.log; exit 1; }; $(STAGE_TIME)
 	@tail -2 $(LOGS)/6_gds.log
 
-# views for the chip: abstract, timing per corner, netlist, parasitics and constraints
+# views for the chip: abstract, timing per corner, netlist, parasitics and constraints, for both steppings
 HANDOFF = $(LAYOUT_DIR)/handoff
 HANDOFF_CORNERS = ss tt ff
-handoff: $(HANDOFF)/$(DESIGN_NAME).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib \
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF) HANDOFF_NAME=$(DESIGN_NAME) HANDOFF_WRITE_SDC=1
+handoff: handoff-a handoff-b
+handoff-a: $(HANDOFF)/$(DESIGN_NAME).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib \
 	$(HANDOFF)/$(DESIGN_NAME)_$(corner).spef) $(HANDOFF)/$(DESIGN_NAME).gds
 	@ls -l $(HANDOFF)
 $(HANDOFF)/$(DESIGN_NAME).lef: $(LAYOUT_DIR)/6_final_ss.spef $(SCRIPTS_DIR)/handoff.tcl
 	@mkdir -p $(HANDOFF)
-	@start=$$(date +%s); $(call run_pnr,$(SCRIPTS_DIR)/handoff.tcl,$(LOGS)/6_handoff.log); $(STAGE_TIME)
+	@start=$$(date +%s); $(HANDOFF_ENV) $(call run_pnr,$(SCRIPTS_DIR)/handoff.tcl,$(LOGS)/6_handoff.log); $(STAGE_TIME)
 	cp $(SHIFT_SDC_FILE) $(HANDOFF)/$(DESIGN_NAME)_shift.sdc
 $(HANDOFF)/view.sdc: $(SDC_FILE)
 	@mkdir -p $(HANDOFF)
 	grep -v "^set_driving_cell" $(SDC_FILE) > $@
 $(HANDOFF)/$(DESIGN_NAME)_%.lib: $(LAYOUT_DIR)/6_final_ss.spef $(HANDOFF)/view.sdc $(SCRIPTS_DIR)/timing_view.tcl
-	@start=$$(date +%s); VIEW_CORNER=$* $(call run_pnr,$(SCRIPTS_DIR)/timing_view.tcl,$(LOGS)/6_view_$*.log); $(STAGE_TIME)
+	@start=$$(date +%s); VIEW_CORNER=$* $(HANDOFF_ENV) $(call run_pnr,$(SCRIPTS_DIR)/timing_view.tcl,$(LOGS)/6_view_$*.log); $(STAGE_TIME)
 $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(LAYOUT_DIR)/6_final_ss.spef
 	cp $(LAYOUT_DIR)/6_final_$*.spef $@
 $(HANDOFF)/$(DESIGN_NAME).gds: $(LAYOUT_DIR)/6_final.gds

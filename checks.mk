@@ -49,13 +49,13 @@ model:
 SIGNOFF_A_CHECKS = clock-report hold-area scan-shift xcheck equiv check-floorplan
 SIGNOFF_B_CHECKS = eco-checks eco-clock-report eco-hold-area equiv-b
 signoff:
-	$(MAKE) --no-print-directory route gds handoff
+	$(MAKE) --no-print-directory route gds handoff-a
 	@failed=""; \
 	for step in $(SIGNOFF_A_CHECKS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	signoff run signoff/atemoya_sfa.toml -j $(THREADS) --record --out build/signoff/atemoya_sfa || failed="$$failed signoff-a"; \
-	$(MAKE) --no-print-directory stepping-b || { echo "failed:$$failed stepping-b"; exit 1; }; \
+	$(MAKE) --no-print-directory stepping-b handoff-b || { echo "failed:$$failed stepping-b"; exit 1; }; \
 	for step in $(SIGNOFF_B_CHECKS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

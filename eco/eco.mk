@@ -25,12 +25,13 @@ ECO_ENV = ECO_START=$(ECO_START) STEPPING_B_DIR=$(STEPPING_B_DIR) LAYOUT_DIR=$(S
 stepping-b: $(STEPPING_B_DIR)/6_final_ss.spef $(STEPPING_B_DIR)/6_final.gds
 
 # constraints by mode: stepping A's, then B's own
-$(ECO_SDC): $(SDC_FILE) eco/atemoya_sfa_b.sdc
-	@mkdir -p $(@D)
-	cat $^ > $@
-$(ECO_SHIFT_SDC): $(SHIFT_SDC_FILE) eco/atemoya_sfa_b.sdc
-	@mkdir -p $(@D)
-	cat $^ > $@
+# Like stepping A's stages, B's are redone when the content of their inputs changes, not their dates.
+$(STEPPING_B_DIR)/sdc.key: FORCE
+	@$(HASH) $@ --files $(SDC_FILE) $(SHIFT_SDC_FILE) eco/atemoya_sfa_b.sdc
+$(ECO_SDC): $(STEPPING_B_DIR)/sdc.key
+	cat $(SDC_FILE) eco/atemoya_sfa_b.sdc > $@
+$(ECO_SHIFT_SDC): $(STEPPING_B_DIR)/sdc.key
+	cat $(SHIFT_SDC_FILE) eco/atemoya_sfa_b.sdc > $@
 
 # rounds of transition, hold and setup repair, incremental routing and fill
 # A repaired net has no extracted parasitics until the next extraction, so each round starts from
@@ -39,8 +40,11 @@ $(ECO_SHIFT_SDC): $(SHIFT_SDC_FILE) eco/atemoya_sfa_b.sdc
 # capacitance beside new wires (0.101 against 0.140 pF), and its slews passed where the sign-off's
 # did not. Stepping B's parasitics then come from stepping A's extraction script.
 ECO_ROUNDS = 4
-$(addprefix $(STEPPING_B_DIR)/,6_final.odb 6_final.def 6_final.v) &: $(ECO_START_FILES) eco/stepping_b.tcl \
-		eco/extract_round.tcl $(ECO_SDC) $(ECO_SHIFT_SDC) $(SCRIPTS_DIR)/load.tcl
+$(STEPPING_B_DIR)/6_eco.key: FORCE
+	@$(HASH) $@ --files $(ECO_START_FILES) eco/stepping_b.tcl eco/extract_round.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
+		eco/atemoya_sfa_b.sdc $(SCRIPTS_DIR)/load.tcl --values "ECO_ROUNDS=$(ECO_ROUNDS)" \
+		"ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)" "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" "THREADS=$(THREADS)"
+$(addprefix $(STEPPING_B_DIR)/,6_final.odb 6_final.def 6_final.v) &: $(STEPPING_B_DIR)/6_eco.key | $(ECO_SDC) $(ECO_SHIFT_SDC)
 	@rm -rf $(STEPPING_B_DIR)/round_* $(ECO_REPORTS) && mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	@start=$$(date +%s); from=$(ECO_START); \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
@@ -60,7 +64,10 @@ $(addprefix $(STEPPING_B_DIR)/,6_final.odb 6_final.def 6_final.v) &: $(ECO_START
 	echo "$(notdir $(STEPPING_B_DIR)) $$(( $$(date +%s) - start )) s" >> $(ECO_LOGS)/times.log
 
 # parasitics at each corner, and timing on them
-$(STEPPING_B_DIR)/6_final_ss.spef: $(STEPPING_B_DIR)/6_final.odb $(SCRIPTS_DIR)/extract.tcl $(SCRIPTS_DIR)/report.tcl
+$(STEPPING_B_DIR)/6_spef.key: FORCE $(STEPPING_B_DIR)/6_final.odb
+	@$(HASH) $@ --files $(STEPPING_B_DIR)/6_final.def $(SDC_FILE) $(SHIFT_SDC_FILE) eco/atemoya_sfa_b.sdc \
+		$(SCRIPTS_DIR)/extract.tcl $(SCRIPTS_DIR)/report.tcl $(SCRIPTS_DIR)/load.tcl $(RCX_RULES_MAX) $(RCX_RULES_NOM) $(RCX_RULES_MIN)
+$(STEPPING_B_DIR)/6_final_ss.spef: $(STEPPING_B_DIR)/6_spef.key | $(ECO_SDC) $(ECO_SHIFT_SDC)
 	@start=$$(date +%s); $(ECO_ENV) $(call run_pnr,$(SCRIPTS_DIR)/extract.tcl,$(ECO_LOGS)/6_spef.log); $(ECO_TIME)
 	@grep -E "^worst slack|^tns" $(ECO_LOGS)/6_spef.log
 	@echo "transition misses: $$(grep -c VIOLATED $(ECO_REPORTS)/6_final_drv.rpt) pins"
@@ -104,3 +111,35 @@ eco-clock-report: $(STEPPING_B_DIR)/6_final_ss.spef
 		--insertion $(INSERTION_MIN) $(INSERTION_MAX) --skew $(SKEW_MAX) --slew-limit $(CLOCK_SLEW_LIMIT)
 eco-hold-area: $(STEPPING_B_DIR)/6_final.odb
 	python3 $(SCRIPTS_DIR)/hold_area.py --def $(STEPPING_B_DIR)/6_final.def --lef $(SC_LEF) --limit $(HOLD_AREA_LIMIT)
+
+# views of stepping B for the chip, from B's routed database and constraints
+# The abstract is built although B keeps A's outline and pins, and is compared with A's.
+HANDOFF_B = $(STEPPING_B_DIR)/handoff
+HANDOFF_B_NAME = $(DESIGN_NAME)_b
+HANDOFF_B_ENV = $(ECO_ENV) HANDOFF_DIR=$(HANDOFF_B) HANDOFF_NAME=$(HANDOFF_B_NAME) HANDOFF_WRITE_SDC=0
+.PHONY: handoff-b
+handoff-b: $(HANDOFF_B)/$(HANDOFF_B_NAME).lef $(HANDOFF)/$(DESIGN_NAME).lef \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_B)/$(HANDOFF_B_NAME)_$(corner).lib $(HANDOFF_B)/$(HANDOFF_B_NAME)_$(corner).spef) \
+		$(HANDOFF_B)/$(HANDOFF_B_NAME).gds
+	@ls -l $(HANDOFF_B)
+	@sed 1,/^MACRO/d $(HANDOFF)/$(DESIGN_NAME).lef > $(HANDOFF_B)/lef_a.body
+	@sed 1,/^MACRO/d $(HANDOFF_B)/$(HANDOFF_B_NAME).lef > $(HANDOFF_B)/lef_b.body
+	@if diff -q $(HANDOFF_B)/lef_a.body $(HANDOFF_B)/lef_b.body > /dev/null; then \
+		echo "abstract of stepping B equals stepping A's below the MACRO line"; \
+	else diff $(HANDOFF_B)/lef_a.body $(HANDOFF_B)/lef_b.body | head -20; echo "abstracts of steppings A and B differ"; fi
+$(HANDOFF_B)/$(HANDOFF_B_NAME).lef: $(STEPPING_B_DIR)/6_final_ss.spef $(SCRIPTS_DIR)/handoff.tcl $(ECO_SDC) $(ECO_SHIFT_SDC)
+	@mkdir -p $(HANDOFF_B)
+	@start=$$(date +%s); $(HANDOFF_B_ENV) $(call run_pnr,$(SCRIPTS_DIR)/handoff.tcl,$(ECO_LOGS)/6_handoff.log); $(ECO_TIME)
+	cp $(ECO_SDC) $(HANDOFF_B)/$(HANDOFF_B_NAME)_func.sdc
+	cp $(ECO_SHIFT_SDC) $(HANDOFF_B)/$(HANDOFF_B_NAME)_shift.sdc
+$(HANDOFF_B)/view.sdc: $(ECO_SDC)
+	@mkdir -p $(HANDOFF_B)
+	grep -v "^set_driving_cell" $(ECO_SDC) > $@
+$(HANDOFF_B)/$(HANDOFF_B_NAME)_%.lib: $(STEPPING_B_DIR)/6_final_ss.spef $(HANDOFF_B)/view.sdc $(SCRIPTS_DIR)/timing_view.tcl
+	@start=$$(date +%s); VIEW_CORNER=$* $(HANDOFF_B_ENV) $(call run_pnr,$(SCRIPTS_DIR)/timing_view.tcl,$(ECO_LOGS)/6_view_$*.log); $(ECO_TIME)
+$(HANDOFF_B)/$(HANDOFF_B_NAME)_%.spef: $(STEPPING_B_DIR)/6_final_ss.spef
+	@mkdir -p $(HANDOFF_B)
+	cp $(STEPPING_B_DIR)/6_final_$*.spef $@
+$(HANDOFF_B)/$(HANDOFF_B_NAME).gds: $(STEPPING_B_DIR)/6_final.gds
+	@mkdir -p $(HANDOFF_B)
+	cp $< $@

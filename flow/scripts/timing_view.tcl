@@ -1,8 +1,8 @@
 # one corner a session: with several loaded, a view can take another corner's clock-to-output
 set corner $::env(VIEW_CORNER)
 set libraries [dict create ss $::env(SLOW_LIB) tt $::env(TYPICAL_LIB) ff $::env(FAST_LIB)]
-set handoff $::env(LAYOUT_DIR)/handoff
-set name $::env(DESIGN_NAME)
+set handoff $::env(HANDOFF_DIR)
+set name $::env(HANDOFF_NAME)
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -21,4 +21,4 @@ read_sdc $handoff/view.sdc
 read_spef $::env(LAYOUT_DIR)/6_final_$corner.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-write_timing_model -library_name ${name}_$corner -cell_name $name $handoff/${name}_$corner.lib
+write_timing_model -library_name ${name}_$corner -cell_name $::env(DESIGN_NAME) $handoff/${name}_$corner.lib
