@@ -58,7 +58,7 @@
     ],
     "inc": [],
     "data": [
-      "tb/vectors"
+      "tests/cases/scenario_a"
     ],
     "seconds": 40,
     "plusargs": [

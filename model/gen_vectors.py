@@ -15,7 +15,7 @@ REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", type=pathlib.Path, default=REPOSITORY / "tb" / "vectors" / "scenario_a.hex")
+    parser.add_argument("--out", type=pathlib.Path, default=REPOSITORY / "tests" / "cases" / "scenario_a" / "scenario_a.hex")
     arguments = parser.parse_args()
 
     started = time.monotonic()

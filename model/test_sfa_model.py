@@ -7,7 +7,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import sfa_model as model
 
-VECTOR_FILE = pathlib.Path(__file__).resolve().parent.parent / "tb" / "vectors" / "scenario_a.hex"
+VECTOR_FILE = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases" / "scenario_a" / "scenario_a.hex"
 
 
 @pytest.fixture(scope="module")

@@ -1754,15 +1754,15 @@ module atemoya_sfa_tb;
     int n;
     int handle;
     for (int line = 0; line < 33750; line++) vectors[line] = 64'hFFFF_0000_0000_0000;
-    handle = $fopen("tb/vectors/scenario_a.hex", "r");
+    handle = $fopen("tests/cases/scenario_a/scenario_a.hex", "r");
     if (handle == 0) begin
-      fail("tb/vectors/scenario_a.hex is missing");
+      fail("tests/cases/scenario_a/scenario_a.hex is missing");
       finish_run();
     end
     $fclose(handle);
-    $readmemh("tb/vectors/scenario_a.hex", vectors);
+    $readmemh("tests/cases/scenario_a/scenario_a.hex", vectors);
     if (vectors[0][63:48] != 16'h0 || vectors[33749][63:48] != 16'h0) begin
-      fail("tb/vectors/scenario_a.hex is missing or shorter than 33,750 lines");
+      fail("tests/cases/scenario_a/scenario_a.hex is missing or shorter than 33,750 lines");
       finish_run();
     end
     power_on_reset();

@@ -73,8 +73,9 @@ The RTL of commit 3e32c39 is frozen; later work changes the bench, the layout an
 | folder | contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; top `rtl/atemoya_sfa.sv` |
-| `tb/` | self-checking top-level testbench (`+test=` runs in `design.json`), bound assertions, scan-shift and four-state benches, vectors from the model |
+| `tb/` | self-checking top-level testbench (`+test=` runs in `design.json`), bound assertions, scan-shift and four-state benches |
 | `model/` | Python reference model and its tests; `model/murphi/` protocol models |
+| `tests/cases/` | inputs of the project's own checks: the scenario A vectors that the model writes, and the damaged cases of the floorplan and scan-shift checks |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review (`design_review.rst`), integration notes (`integration.rst`) |
 | `flow/` | constraints by mode, flow settings (`config.mk`) and stage scripts |
 | `eco/` | the stepping B ECO: its constraints, script, make rules and frozen-object check |
