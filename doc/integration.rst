@@ -12,48 +12,66 @@ instantiates it with no parameter override. The ports and registers are
 specified in ``doc/interface.rst`` and the design behind them in
 ``doc/plan.rst``.
 
-Measured figures come from run 6 of ``runs/README.rst``, the latest routed
-run of stepping A, or are read from the database that the flow last routed.
-Figures that rest on an estimate are marked as planned. The block is not
-signed off (see `Status`_).
+Measured figures come from run 18 (stepping A) and run 19 (stepping B) of
+``runs/README.rst``, the runs behind the views of the hand-off. Figures that
+rest on an estimate are marked as planned. The block is not signed off (see
+`Status`_).
 
 .. figure:: ../runs/layout_stepping_a.png
    :width: 70%
 
-   Routed layout of stepping A, run 6.
+   Routed layout of stepping A, run 18.
 
 Deliverables
 ------------
 
-``make route gds handoff`` runs the flow to the routed database and writes
-the views for the chip under ``build/flow/handoff``, all from that one
-database.
+``make handoff`` runs the flow to stepping A's routed database, then stepping
+B's ECO on it, and writes the views of each stepping from its own database
+and constraints, stepping A's under ``build/flow/handoff`` and stepping B's
+under ``build/stepping_b/handoff``. ``make handoff-a`` and ``make handoff-b``
+build one stepping each. Stepping B's files carry the name ``atemoya_sfa_b``,
+while the cell in every view is ``atemoya_sfa``.
 
-===========================  =========================================================  ================
-file                         contents                                                   target
-===========================  =========================================================  ================
-``atemoya_sfa.lef``          abstract: outline, signal pins, supply pins at the         ``make handoff``
-                             strap ends, antenna data of the pins, obstructions
-``atemoya_sfa.v``            routed netlist, scan chains stitched, fill cells left out  ``make handoff``
-``atemoya_sfa_CORNER.lib``   timing model of the functional mode for ss, tt, ff         ``make handoff``
-``atemoya_sfa_CORNER.spef``  parasitics of the routed layout for ss, tt, ff             ``make route``
-``atemoya_sfa_func.sdc``     functional constraints as the routed database holds        ``make handoff``
-                             them, clocks propagated
-``atemoya_sfa_shift.sdc``    copy of ``flow/atemoya_sfa_shift.sdc``                     ``make handoff``
-``atemoya_sfa.gds``          layout merged with the kit's cell and SRAM layouts         ``make gds``
-===========================  =========================================================  ================
+=========================  ===========================  ==============================================
+stepping A,                stepping B,                  contents
+``make handoff-a``         ``make handoff-b``
+=========================  ===========================  ==============================================
+``atemoya_sfa.lef``        ``atemoya_sfa_b.lef``        abstract: outline, signal pins, supply pins at
+                                                        the strap ends, antenna data of the pins,
+                                                        obstructions
+``atemoya_sfa.v``          ``atemoya_sfa_b.v``          routed netlist, scan chains stitched, fill
+                                                        cells left out
+``atemoya_sfa_C.lib``      ``atemoya_sfa_b_C.lib``      timing model of the functional mode for each
+                                                        corner C of ss, tt and ff
+``atemoya_sfa_C.spef``     ``atemoya_sfa_b_C.spef``     parasitics of the routed layout for ss, tt, ff
+``atemoya_sfa_func.sdc``   ``atemoya_sfa_b_func.sdc``   functional constraints. Stepping A's is written
+                                                        from the routed database with clocks
+                                                        propagated. Stepping B's is
+                                                        ``flow/atemoya_sfa.sdc`` followed by
+                                                        ``eco/atemoya_sfa_b.sdc``.
+``atemoya_sfa_shift.sdc``  ``atemoya_sfa_b_shift.sdc``  shift constraints, ``flow/atemoya_sfa_shift.sdc``
+                                                        for A, followed by ``eco/atemoya_sfa_b.sdc``
+                                                        for B
+``atemoya_sfa.gds``        ``atemoya_sfa_b.gds``        layout merged with the kit's cell and SRAM
+                                                        layouts
+=========================  ===========================  ==============================================
 
-``flow/scripts/handoff.tcl`` writes the abstract, the netlist and the
-functional SDC, ``flow/scripts/timing_view.tcl`` writes one Liberty view a
-run, and ``make handoff`` copies the SPEF and the GDS beside them.
-``make clock-report`` measures insertion delay, skew and the slew at every
-pin of both clock trees at each corner and mode, and fails where a figure is
-over its limit. The RTL for the top's simulation is ``rtl/atemoya_sfa.sv``
-with the files that ``design.json`` lists.
+``flow/scripts/handoff.tcl`` writes
+the abstract and the netlist (and stepping A's functional SDC),
+``flow/scripts/timing_view.tcl`` writes one Liberty view a run, and the
+targets copy the constraints, the SPEF and the GDS beside them. Stepping B's
+abstract is written from its own database and comes out identical to
+stepping A's, header included (run 19), because the ECO changes no pin,
+outline or supply strap. ``make handoff-b`` compares the two and prints the
+result. ``make clock-report`` measures insertion delay, skew and the slew at
+every pin of both clock trees at each corner and mode, and fails where a
+figure is over its limit. The RTL for the top's simulation is
+``rtl/atemoya_sfa.sv`` with the files that ``design.json`` lists, the same
+for both steppings.
 
 The ss view uses the cells at ss, 100 C, 1.60 V with the maximum extraction
 rules, tt the cells at tt, 25 C, 1.80 V with the nominal rules, and ff the
-cells at ff, -40 C, 1.95 V with the minimum rules. The kit gives the SRAMs a
+cells at ff, -40 C, 1.95 V with the minimum rules, for both steppings. The kit gives the SRAMs a
 typical Liberty only, which every corner uses with a 10% derate, so every
 figure on a path through a macro is an estimate.
 
@@ -148,10 +166,10 @@ Static drop is judged at ss, 100 C, 1.60 V with each SRAM taken at 3 mW. The
 block's limit is 3% of 1.60 V, 48 mV a rail, from the strap ends to the
 cells. The drops of the levels add, so the top must budget its own drop from
 the chip's supply to the strap ends within the chip's total, on top of the
-block's share. The block's drop is not measured yet. The planned current is
-about 64 mA a rail (26.3 mA for the 14 SRAMs and 60 mW of cells, planned
-until the workload gives the activity), or about 0.43 mA a strap end with
-all 150 ends of a net fed.
+block's share. The sign-off measured 0.60% on ``VDD`` and 0.59% on ``VSS`` (about 9.6 mV)
+on run 18, with every strap end fed. The power of the workload at ss is
+230.6 mW (run 18), about 144 mA a rail, or about 0.96 mA a strap end with
+all 150 ends of a net fed. Stepping B draws 230.7 mW and drops the same.
 
 Clocks
 ------
@@ -174,17 +192,22 @@ For that reason the insertion delay has a fixed window and the block's tree
 may not grow to hide skew. Any difference between the top's arrival at the
 encoder or shaper and the block's mean arrival comes out of the port budget.
 
-==========================================  ===============  =================================
-figure at ss                                limit            run 6
-==========================================  ===============  =================================
-``clk_sym`` insertion delay                 3.5 to 4.0 ns    3.77 to 4.51 ns (mean 4.07), open
-``clk_sym`` skew, SRAM clock pins included  at most 0.6 ns   0.75 ns, open
-slew at every pin of both trees             at most 1.0 ns   0.59 ns
-setup and hold uncertainty, both clocks     0.3 and 0.04 ns
-==========================================  ===============  =================================
+==========================================  ===============  ==============================  ==============================
+figure at ss                                limit            stepping A, run 18              stepping B, run 19
+==========================================  ===============  ==============================  ==============================
+``clk_sym`` insertion delay                 3.5 to 4.0 ns    3.573 to 3.910 ns (mean 3.679)  3.574 to 3.912 ns (mean 3.680)
+``clk_sym`` skew, SRAM clock pins included  at most 0.6 ns   0.337 ns                        0.338 ns
+``clk_fab`` insertion delay and skew                         0.794 to 0.809 ns, 0.014 ns     0.794 to 0.807 ns, 0.013 ns
+slew at every pin of both trees             at most 1.0 ns   0.377 ns                        0.380 ns
+hold uncertainty, both clocks                                0.04 ns                         0.06 ns
+setup uncertainty, both clocks                               0.3 ns                          0.3 ns
+==========================================  ===============  ==============================  ==============================
+
+At tt the ``clk_sym`` sinks see 1.983 to 2.199 ns and at ff 1.323 to 1.466
+ns on run 18, which the tt and ff views carry.
 
 The tree is built to a mean insertion of 3.75 ns, and if it comes out short
-of 3.5 ns delay is added once at the root. The Liberty views carry the clock
+of 3.5 ns delay is added once at the root (run 18 needed none). The Liberty views carry the clock
 tree path of both clocks, so the top's balancing sees the block's insertion.
 
 ``clk_sym`` and ``clk_fab`` are asynchronous, and the top needs no phase or
@@ -266,7 +289,7 @@ operation the top holds both at 0.
 
 Full scan has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains
 0 to 14 are on ``clk_sym`` and chain 15 is on ``clk_fab``, and no chain
-mixes clocks. In the latest routed database chains 0 to 14 hold 1,265 or
+mixes clocks. In run 18 chains 0 to 14 hold 1,265 or
 1,266 flops each and chain 15 holds 114, so a load takes about 51 us at 25
 MHz. In shift the ``ahb_`` ports, ``rst_fab_n`` and chain 15 are timed on
 ``clk_fab`` and every other port on ``clk_sym``.
@@ -276,22 +299,31 @@ Timing views at the top
 
 Each Liberty view is written in a session with one corner loaded, because
 with several corners loaded every view would take the slow clock-to-output.
-It is written from the functional SDC with ``set_driving_cell`` removed
-(``build/flow/handoff/view.sdc``), because the drivers are the parent's to
-model and would otherwise count into every arc. At the top:
+It is written from the stepping's functional SDC with ``set_driving_cell``
+removed (``view.sdc`` beside the views), because the drivers are the
+parent's to model and would otherwise count into every arc. At the top:
 
+* Read the views of the stepping that is built, ``atemoya_sfa_C.lib`` for
+  stepping A and ``atemoya_sfa_b_C.lib`` for stepping B. Stepping B's views
+  carry its added and resized cells and its 1.0 ns transition limit at the
+  pins.
 * Read the view of the corner being analysed (ss for setup, ff for hold),
   and let the top's own drivers and loads set the transitions at the pins.
+* Apply stepping B's hold uncertainty of 0.06 ns to the paths between the
+  top and a stepping B block, since a Liberty view holds no uncertainty.
 * Take the setup of the four AHB control inputs from the view, since it
   includes their logic.
 * Time the shift mode flat, because the views model the functional mode
-  only: read ``atemoya_sfa.v``, the corner's SPEF under the block's
-  instance path, and ``atemoya_sfa_shift.sdc``.
+  only: read the stepping's netlist, the corner's SPEF under the block's
+  instance path, and its shift SDC.
 
 A top timed with the views leaves out the paths inside the block, and only a
 flat run with the netlist and SPEF sees both together.
-``atemoya_sfa_func.sdc`` keeps the driving cells and serves to time the
-block alone with its netlist and SPEF.
+The functional SDC of each stepping keeps the driving cells and serves to
+time the block alone with its netlist and SPEF. The views leave out the
+block's clock-crossing exceptions (``set_max_delay`` from one clock to the
+other), which name a destination clock. Every boundary path lies within one
+clock, so no port arc depends on them.
 
 SRAM pins
 ---------
@@ -336,7 +368,8 @@ setup uncertainty, OCV     0.3 ns, 5%            0.3 ns, 5%
 
 The constraints of stepping B are stepping A's with one more file read after
 them in each mode, ``eco/atemoya_sfa_b.sdc``, which sets the hold uncertainty
-and the transition limit. The top must time stepping B with these.
+and the transition limit. The top must time stepping B with these, or with
+stepping B's own views (see `Deliverables`_).
 
 ``make stepping-b`` reads stepping A's final database and parasitics and
 writes stepping B's under ``build/stepping_b``. ``eco/stepping_b.tcl``
@@ -355,6 +388,7 @@ file                           contents
 ``stepping_a.v``               stepping A's netlist as the ECO read it, the start of
                                the equivalence proof
 ``reports/eco_counts.txt``     cells added, resized and moved against stepping A
+``handoff/``                   stepping B's views for the chip (see `Deliverables`_)
 =============================  =====================================================
 
 ``make equiv-b`` proves stepping B's netlist equal to stepping A's, register
@@ -363,7 +397,7 @@ The sign-off configuration is ``signoff/atemoya_sfa_b.toml``. Its frozen
 table keeps stepping A's ports, pin shapes and order, outline, logic and
 clock tree, and a goal bounds the cells added, resized or moved at 4% of
 stepping A's placed cells. The figures of stepping B are in the run record
-"Stepping B on run 12", with a section on run 19. Liberty views and an abstract of stepping B
-are not built, because its pins and outline equal stepping A's. The top
-times stepping B flat, from its netlist and SPEF.
+"Stepping B on run 12", with a section on run 19. Stepping B's views are
+built from its own database like stepping A's, so the top can time either
+stepping from views or flat.
 
