@@ -182,23 +182,28 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb $(SCRIPTS_DIR)/stream.py
 # views for the chip: abstract, timing per corner, netlist, parasitics and constraints, for both steppings
 HANDOFF = $(LAYOUT_DIR)/handoff
 HANDOFF_CORNERS = ss tt ff
-HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF) HANDOFF_NAME=$(DESIGN_NAME) HANDOFF_WRITE_SDC=1
+HANDOFF_MODES = func shift
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF) HANDOFF_NAME=$(DESIGN_NAME)
 handoff: handoff-a handoff-b
-handoff-a: $(HANDOFF)/$(DESIGN_NAME).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib \
-	$(HANDOFF)/$(DESIGN_NAME)_$(corner).spef) $(HANDOFF)/$(DESIGN_NAME).gds
+handoff-a: $(addprefix $(HANDOFF)/$(DESIGN_NAME),.lef .v .gds $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+		$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 	@ls -l $(HANDOFF)
-$(HANDOFF)/$(DESIGN_NAME).lef: $(LAYOUT_DIR)/6_final_ss.spef $(SCRIPTS_DIR)/handoff.tcl
+$(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME).v &: $(LAYOUT_DIR)/6_final_ss.spef $(SCRIPTS_DIR)/handoff.tcl
 	@mkdir -p $(HANDOFF)
 	@start=$$(date +%s); $(HANDOFF_ENV) $(call run_pnr,$(SCRIPTS_DIR)/handoff.tcl,$(LOGS)/6_handoff.log); $(STAGE_TIME)
-	cp $(SHIFT_SDC_FILE) $(HANDOFF)/$(DESIGN_NAME)_shift.sdc
+$(HANDOFF)/$(DESIGN_NAME)_%.sdc: $(LAYOUT_DIR)/6_final_ss.spef $(SDC_FILE) $(SHIFT_SDC_FILE) $(SCRIPTS_DIR)/sdc_view.tcl
+	@mkdir -p $(HANDOFF)
+	@start=$$(date +%s); VIEW_MODE=$* $(HANDOFF_ENV) $(call run_pnr,$(SCRIPTS_DIR)/sdc_view.tcl,$(LOGS)/6_sdc_$*.log); $(STAGE_TIME)
 $(HANDOFF)/view.sdc: $(SDC_FILE)
 	@mkdir -p $(HANDOFF)
 	grep -v "^set_driving_cell" $(SDC_FILE) > $@
 $(HANDOFF)/$(DESIGN_NAME)_%.lib: $(LAYOUT_DIR)/6_final_ss.spef $(HANDOFF)/view.sdc $(SCRIPTS_DIR)/timing_view.tcl
 	@start=$$(date +%s); VIEW_CORNER=$* $(HANDOFF_ENV) $(call run_pnr,$(SCRIPTS_DIR)/timing_view.tcl,$(LOGS)/6_view_$*.log); $(STAGE_TIME)
 $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(LAYOUT_DIR)/6_final_ss.spef
+	@mkdir -p $(HANDOFF)
 	cp $(LAYOUT_DIR)/6_final_$*.spef $@
 $(HANDOFF)/$(DESIGN_NAME).gds: $(LAYOUT_DIR)/6_final.gds
+	@mkdir -p $(HANDOFF)
 	cp $< $@
 
 # clock tree figures at every corner and mode, and a tighter limit that must fail

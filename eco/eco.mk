@@ -116,23 +116,23 @@ eco-hold-area: $(STEPPING_B_DIR)/6_final.odb
 # The abstract is built although B keeps A's outline and pins, and is compared with A's.
 HANDOFF_B = $(STEPPING_B_DIR)/handoff
 HANDOFF_B_NAME = $(DESIGN_NAME)_b
-HANDOFF_B_ENV = $(ECO_ENV) HANDOFF_DIR=$(HANDOFF_B) HANDOFF_NAME=$(HANDOFF_B_NAME) HANDOFF_WRITE_SDC=0
+HANDOFF_B_ENV = $(ECO_ENV) HANDOFF_DIR=$(HANDOFF_B) HANDOFF_NAME=$(HANDOFF_B_NAME)
 .PHONY: handoff-b
-handoff-b: $(HANDOFF_B)/$(HANDOFF_B_NAME).lef $(HANDOFF)/$(DESIGN_NAME).lef \
-		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_B)/$(HANDOFF_B_NAME)_$(corner).lib $(HANDOFF_B)/$(HANDOFF_B_NAME)_$(corner).spef) \
-		$(HANDOFF_B)/$(HANDOFF_B_NAME).gds
+handoff-b: $(addprefix $(HANDOFF_B)/$(HANDOFF_B_NAME),.lef .v .gds $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+		$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) $(HANDOFF)/$(DESIGN_NAME).lef
 	@ls -l $(HANDOFF_B)
-	@sed 1,/^MACRO/d $(HANDOFF)/$(DESIGN_NAME).lef > $(HANDOFF_B)/lef_a.body
-	@sed 1,/^MACRO/d $(HANDOFF_B)/$(HANDOFF_B_NAME).lef > $(HANDOFF_B)/lef_b.body
-	@if diff -q $(HANDOFF_B)/lef_a.body $(HANDOFF_B)/lef_b.body > /dev/null; then \
+	@sed 1,/^MACRO/d $(HANDOFF)/$(DESIGN_NAME).lef > $(ECO_LOGS)/abstract_a.lef
+	@sed 1,/^MACRO/d $(HANDOFF_B)/$(HANDOFF_B_NAME).lef > $(ECO_LOGS)/abstract_b.lef
+	@if diff -q $(ECO_LOGS)/abstract_a.lef $(ECO_LOGS)/abstract_b.lef > /dev/null; then \
 		echo "abstract of stepping B equals stepping A's below the MACRO line"; \
-	else diff $(HANDOFF_B)/lef_a.body $(HANDOFF_B)/lef_b.body | head -20; echo "abstracts of steppings A and B differ"; fi
-$(HANDOFF_B)/$(HANDOFF_B_NAME).lef: $(STEPPING_B_DIR)/6_final_ss.spef $(SCRIPTS_DIR)/handoff.tcl $(ECO_SDC) $(ECO_SHIFT_SDC)
+	else diff $(ECO_LOGS)/abstract_a.lef $(ECO_LOGS)/abstract_b.lef | head -20; echo "abstracts of steppings A and B differ"; fi
+$(HANDOFF_B)/$(HANDOFF_B_NAME).lef $(HANDOFF_B)/$(HANDOFF_B_NAME).v &: $(STEPPING_B_DIR)/6_final_ss.spef $(SCRIPTS_DIR)/handoff.tcl
 	@mkdir -p $(HANDOFF_B)
 	@start=$$(date +%s); $(HANDOFF_B_ENV) $(call run_pnr,$(SCRIPTS_DIR)/handoff.tcl,$(ECO_LOGS)/6_handoff.log); $(ECO_TIME)
-	cp $(ECO_SDC) $(HANDOFF_B)/$(HANDOFF_B_NAME)_func.sdc
-	cp $(ECO_SHIFT_SDC) $(HANDOFF_B)/$(HANDOFF_B_NAME)_shift.sdc
-$(HANDOFF_B)/view.sdc: $(ECO_SDC)
+$(HANDOFF_B)/$(HANDOFF_B_NAME)_%.sdc: $(STEPPING_B_DIR)/6_final_ss.spef $(SCRIPTS_DIR)/sdc_view.tcl | $(ECO_SDC) $(ECO_SHIFT_SDC)
+	@mkdir -p $(HANDOFF_B)
+	@start=$$(date +%s); VIEW_MODE=$* $(HANDOFF_B_ENV) $(call run_pnr,$(SCRIPTS_DIR)/sdc_view.tcl,$(ECO_LOGS)/6_sdc_$*.log); $(ECO_TIME)
+$(HANDOFF_B)/view.sdc: $(STEPPING_B_DIR)/6_final_ss.spef
 	@mkdir -p $(HANDOFF_B)
 	grep -v "^set_driving_cell" $(ECO_SDC) > $@
 $(HANDOFF_B)/$(HANDOFF_B_NAME)_%.lib: $(STEPPING_B_DIR)/6_final_ss.spef $(HANDOFF_B)/view.sdc $(SCRIPTS_DIR)/timing_view.tcl

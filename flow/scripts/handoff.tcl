@@ -6,8 +6,3 @@ set name $::env(HANDOFF_NAME)
 
 write_abstract_lef -bloat_occupied_layers $handoff/$name.lef
 write_verilog -remove_cells $::env(FILL_CELLS) $handoff/$name.v
-
-# stepping B hands off its constraint files as the top reads them
-if {$::env(HANDOFF_WRITE_SDC)} {
-  write_sdc $handoff/${name}_func.sdc
-}
