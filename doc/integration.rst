@@ -44,26 +44,31 @@ stepping A,                stepping B,                  contents
 ``atemoya_sfa_C.lib``      ``atemoya_sfa_b_C.lib``      timing model of the functional mode for each
                                                         corner C of ss, tt and ff
 ``atemoya_sfa_C.spef``     ``atemoya_sfa_b_C.spef``     parasitics of the routed layout for ss, tt, ff
-``atemoya_sfa_func.sdc``   ``atemoya_sfa_b_func.sdc``   functional constraints. Stepping A's is written
-                                                        from the routed database with clocks
-                                                        propagated. Stepping B's is
-                                                        ``flow/atemoya_sfa.sdc`` followed by
-                                                        ``eco/atemoya_sfa_b.sdc``.
+``atemoya_sfa_func.sdc``   ``atemoya_sfa_b_func.sdc``   functional constraints, ``flow/atemoya_sfa.sdc``
+                                                        for A and that file followed by
+                                                        ``eco/atemoya_sfa_b.sdc`` for B, as the
+                                                        routed database reads them, clocks
+                                                        propagated
 ``atemoya_sfa_shift.sdc``  ``atemoya_sfa_b_shift.sdc``  shift constraints, ``flow/atemoya_sfa_shift.sdc``
-                                                        for A, followed by ``eco/atemoya_sfa_b.sdc``
-                                                        for B
+                                                        for A and that file followed by
+                                                        ``eco/atemoya_sfa_b.sdc`` for B, in the same
+                                                        way
 ``atemoya_sfa.gds``        ``atemoya_sfa_b.gds``        layout merged with the kit's cell and SRAM
                                                         layouts
 =========================  ===========================  ==============================================
 
 ``flow/scripts/handoff.tcl`` writes
-the abstract and the netlist (and stepping A's functional SDC),
-``flow/scripts/timing_view.tcl`` writes one Liberty view a run, and the
-targets copy the constraints, the SPEF and the GDS beside them. Stepping B's
+the abstract and the netlist, ``flow/scripts/timing_view.tcl`` one Liberty
+view a run and ``flow/scripts/sdc_view.tcl`` one mode's constraints a run,
+and the targets copy the SPEF and the GDS beside them. The project's
+constraint files take each port budget from the mean clock arrival through
+a helper script of the sign-off tool. The hand-off SDCs are written out from
+the routed database with every budget resolved to its reference register,
+so a top reads them with no helper script. Stepping B's
 abstract is written from its own database and comes out identical to
 stepping A's, header included (run 19), because the ECO changes no pin,
 outline or supply strap. ``make handoff-b`` compares the two and prints the
-result. ``make clock-report`` measures insertion delay, skew and the slew at
+result, which informs and does not fail the target. ``make clock-report`` measures insertion delay, skew and the slew at
 every pin of both clock trees at each corner and mode, and fails where a
 figure is over its limit. The RTL for the top's simulation is
 ``rtl/atemoya_sfa.sv`` with the files that ``design.json`` lists, the same
@@ -170,6 +175,7 @@ block's share. The sign-off measured 0.60% on ``VDD`` and 0.59% on ``VSS`` (abou
 on run 18, with every strap end fed. The power of the workload at ss is
 230.6 mW (run 18), about 144 mA a rail, or about 0.96 mA a strap end with
 all 150 ends of a net fed. Stepping B draws 230.7 mW and drops the same.
+The block thus uses about a fifth of its 3% budget.
 
 Clocks
 ------
@@ -206,9 +212,16 @@ setup uncertainty, both clocks                               0.3 ns             
 At tt the ``clk_sym`` sinks see 1.983 to 2.199 ns and at ff 1.323 to 1.466
 ns on run 18, which the tt and ff views carry.
 
-The tree is built to a mean insertion of 3.75 ns, and if it comes out short
-of 3.5 ns delay is added once at the root (run 18 needed none). The Liberty views carry the clock
-tree path of both clocks, so the top's balancing sees the block's insertion.
+The insertion figures are measured as the constraints model the port, with
+``clk_sym`` driven by ``sky130_fd_sc_hd__buf_4``, so they include that
+driver. From the pin itself, as the views give it, the ss view has a clock
+tree path of 3.34 to 3.71 ns at a 0.08 ns input edge, about 0.2 ns less, and
+the earliest sink is then under 3.5 ns. The top counts its own driver ahead
+of the pin. The tree is built to a mean of 3.55 ns with the modelled driver,
+and if it comes out short by more than half a step, delay cells are added
+between the pin and the root in steps of about 0.6 ns and then 0.1 ns, at
+most eight (run 18 needed none). The Liberty views carry the clock tree path
+of both clocks, so the top's balancing sees the block's insertion.
 
 ``clk_sym`` and ``clk_fab`` are asynchronous, and the top needs no phase or
 frequency relation between them. They cross inside the block only through
@@ -287,6 +300,15 @@ synchronizers and holds every SRAM chip select inactive. ``scan_en`` opens
 every clock gate and has its own buffer tree in the block. In functional
 operation the top holds both at 0.
 
+Capture takes ``test_mode`` at 1 and ``scan_en`` at 0, and has no constraint
+file of its own. Its register-to-register paths are the functional mode's,
+which are timed at 100 and 50 MHz, so capture at 25 MHz has setup margin on
+them, but capture is not timed as a mode.
+Paths between ``clk_sym`` and ``clk_fab`` have no hold check in any mode,
+and the two trees differ in insertion by 2.88 ns at ss, so each capture
+cycle must pulse one clock only, or the test program must mask the
+registers that take data across the handshake.
+
 Full scan has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains
 0 to 14 are on ``clk_sym`` and chain 15 is on ``clk_fab``, and no chain
 mixes clocks. In run 18 chains 0 to 14 hold 1,265 or
@@ -311,6 +333,12 @@ parent's to model and would otherwise count into every arc. At the top:
   and let the top's own drivers and loads set the transitions at the pins.
 * Apply stepping B's hold uncertainty of 0.06 ns to the paths between the
   top and a stepping B block, since a Liberty view holds no uncertainty.
+* Load one stepping's views only. Both sets describe the cell
+  ``atemoya_sfa``.
+* Keep the edge at ``clk_sym`` and ``clk_fab`` within 1.0 ns, the limit of
+  the block's clock paths. The views of stepping A give the clock ports the
+  data limit of 1.5 ns, because the model writer takes the design's limit
+  and not the clock-path one.
 * Take the setup of the four AHB control inputs from the view, since it
   includes their logic.
 * Time the shift mode flat, because the views model the functional mode
