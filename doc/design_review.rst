@@ -6,7 +6,15 @@ reviewers worked concrete cases through it and reported only faults that they
 could show. A second review followed (SR rows).
 Faults found while the specification was written are the SP rows, the
 protocol models' counterexamples are the MC rows, and the faults that the first
-layout showed are the AR rows. Every testbench run named below exists and
+layout showed are the AR rows. The HR rows come from a review of the hand-off
+for release 1.0, which read the README, the integration notes, the interface
+specification, the hand-off targets and scripts and both sign-off
+configurations against the specification and against the built views of runs
+18 and 19, working the cases of an integrator: instantiating the block,
+joining its grid, timing each stepping at the top and running its scan
+chains. It found the port list, outline, pin and strap positions, port
+budgets, corner order of the views and the scan chains consistent with the
+specification, and did not read the content of the GDS and SPEF. Every testbench run named below exists and
 passes, and the layout checks named are part of the flow or the sign-off.
 
 .. csv-table::
@@ -135,3 +143,55 @@ passes, and the layout checks named are part of the flow or the sign-off.
    dequeued and the ticket is still on its way to the lane, so depth is 0 and no lane names the
    queue when a write moves queue 9 to another carrier", "minor", "a dequeue ahead in the
    pipeline and the last eight dequeues count as in use", "``+test=modcod``"
+   "HR-1 hand-off views from an earlier routing", "the views in the working build folder
+   were written before detailed routing ran again with a new slew margin, so the hand-off
+   netlist differed from the final DEF by 155 missing, 70 extra and 124 resized instances,
+   while stepping B started from the final DEF", "critical", "views rebuilt from the final
+   database; the release views come from one ``make signoff`` in a fresh clone, and every view
+   is a target that depends on the final database and parasitics. A content key with the DEF's
+   hash in the hand-off folder was not added", "release run (``runs/11_release.rst``)"
+   "HR-2 integration notes with run 6 clock figures", "insertion 3.77 to 4.51 ns, mean 4.07,
+   skew 0.75 ns and a 3.75 ns build target, against 3.573 to 3.910 ns, mean 3.679, 0.337 ns and
+   a 3.55 ns target on run 18; a top balanced on 4.07 ns misses the block's registers by about
+   0.4 ns", "major", "figures of runs 18 and 19 and the root-delay steps as the tree script
+   makes them", "``make clock-report``, ``make eco-clock-report``"
+   "HR-3 power section without the measured drop", "the notes planned 64 mA a rail and called
+   the drop unmeasured, while sign-off measured 0.60% and 230.6 mW at ss, 144 mA a rail or 0.96
+   mA a strap end", "major", "measured drop, current per strap end and the block's share of its
+   3% budget. The drop with one edge fed is not measured", "sign-off ir and power"
+   "HR-4 hand-off constraints that source the sign-off's helper script", "the shift SDC of A
+   and both SDCs of B were copies of the sources, which read a helper script that a top does not
+   have and take the ideal clock edge without it, 3.68 ns before the mean arrival at ss",
+   "major", "each stepping's SDC of each mode written out by the timer from the routed
+   database, one mode a session, with every budget resolved to its reference register", "one
+   load of A's shift and B's functional SDC alone with the hand-off netlist and SPEF at ss (B
+   setup +0.592 ns); not a standing check"
+   "HR-5 notes that contradict stepping B's views", "the notes said that B has no views and is
+   timed flat, the README named stepping A's target only, both sets name the cell
+   ``atemoya_sfa``, and neither view holds B's 0.06 ns hold uncertainty", "major", "deliverables
+   table by stepping with its target, and the timing-view section says which set to load, to
+   load one set only and to apply B's uncertainty at the top", "``make handoff``"
+   "HR-6 stepping B's views stop stepping A's sign-off", "with ``handoff`` building both
+   steppings first, a failing ECO ended ``make signoff`` before A's verdict, and the abstract
+   comparison left scratch files in the hand-off folder", "minor", "``make signoff`` builds A's
+   views first and B's after the ECO, and the comparison writes to the logs folder. It informs
+   and does not fail, since B's pins are frozen by its sign-off", "``make signoff``"
+   "HR-7 clock ports of stepping A's views allow 1.5 ns", "``clk_sym`` has a
+   ``max_transition`` of 1.497 ns in the ss view while the block's clock paths allow 1.0
+   ns", "minor", "none in the view: the model writer takes the design's limit, and a limit set
+   on the clock ports before writing did not change it. The notes tell the top to keep the
+   clock edges within 1.0 ns. Open", "not covered"
+   "HR-8 insertion window measured with the modelled driver", "the 3.573 to 3.910 ns include
+   the ``buf_4`` that the constraints put at ``clk_sym``; from the pin, as the ss view gives it,
+   the tree path is 3.34 to 3.71 ns and the earliest sink is under 3.5 ns", "minor", "the notes
+   state the reference and give the figures from the pin; the window's reference is not given
+   in the requirements, and the README lists this", "not covered"
+   "HR-9 scan capture not described", "capture (``test_mode`` 1, ``scan_en`` 0) has no
+   constraints, hold between the two clocks is checked in no mode, and the trees differ by 2.88
+   ns at ss, so both clocks pulsed in one capture cycle can race at the handshake", "minor", "the
+   notes give the capture values and require one clock a capture cycle or masked crossing
+   registers. Capture is not timed as a mode", "not covered"
+   "HR-10 deliverables table with targets that do not build the files", "the SPEF and GDS were
+   listed under ``make route`` and ``make gds``, and the netlist and SDC had no rule of their
+   own", "minor", "every hand-off file is a target of its rule, and the table names
+   ``make handoff-a`` and ``make handoff-b``", "``make handoff``"

@@ -96,7 +96,7 @@ protocol models.
 | command | what it does |
 | --- | --- |
 | `make check` | the test command: sign-off lock, design, bench, mutants and coverage; model tests; the flow through detailed routing with its checks; stepping B's ECO with its checks and its equivalence with A; the early sign-off; the floorplan check; scan shift, four-state check, the bench with bound assertions and equivalence; prints `N passed, M failed` |
-| `make route gds handoff` | stepping A to GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) under `build/flow/handoff` |
+| `make handoff` | both steppings to GDS and their hand-off views (LEF, netlist, Liberty and SPEF per corner, SDC per mode, GDS): stepping A's under `build/flow/handoff` (`make handoff-a`), stepping B's under `build/stepping_b/handoff` (`make handoff-b`) |
 | `make stepping-b` | stepping B from stepping A's routed database, under `build/stepping_b` |
 | `make clock-report hold-area` | the project's own clock-tree and hold-buffer checks (`eco-clock-report eco-hold-area` for B) |
 | `make model` | the protocol models (outside CI) |
