@@ -12,10 +12,12 @@ instantiates it with no parameter override. The ports and registers are
 specified in ``doc/interface.rst`` and the design behind them in
 ``doc/plan.rst``.
 
-Measured figures come from run 18 (stepping A) and run 19 (stepping B) of
-``runs/README.rst``, the runs behind the views of the hand-off. Figures that
-rest on an estimate are marked as planned. The block is not signed off (see
-`Status`_).
+This is the hand-off of release 1.0, built from commit cbd7ce7 by the
+release run, runs 20 (stepping A) and 21 (stepping B) of
+``runs/README.rst``. Their layouts equal those of runs 18 and 19 byte for
+byte, so figures named after runs 18 and 19 hold for the release. Figures
+that rest on an estimate are marked as planned. The block is not signed off
+(see `Status`_).
 
 .. figure:: ../runs/layout_stepping_a.png
    :width: 70%
@@ -322,8 +324,9 @@ Timing views at the top
 Each Liberty view is written in a session with one corner loaded, because
 with several corners loaded every view would take the slow clock-to-output.
 It is written from the stepping's functional SDC with ``set_driving_cell``
-removed (``view.sdc`` beside the views), because the drivers are the
-parent's to model and would otherwise count into every arc. At the top:
+removed, because the drivers are the parent's to model and would otherwise
+count into every arc. That intermediate file, ``view.sdc`` beside the views,
+still reads the sign-off's helper script and is not part of the hand-off. At the top:
 
 * Read the views of the stepping that is built, ``atemoya_sfa_C.lib`` for
   stepping A and ``atemoya_sfa_b_C.lib`` for stepping B. Stepping B's views
@@ -368,12 +371,17 @@ Liberty will report these 304 pins and needs the same listing.
 Status
 ------
 
-Stepping A is run 18 and stepping B is run 19 of the run table. Their sign-off verdicts, the
-figures of both and the items still open stand in the README, and each open item stands with
-its figure in ``signoff/pending``. Timing, the clock window and skew, the clock-pin slew, the
-electrical limits, routing, antennas, DRC and LVS are met on run 18. The outline is the working
-one (6.88 mm² at 1.6:1), not the 55% outline of the specification, and global route ends with
-overflow above the router's reserve before detailed routing, which finishes without violations.
+Release 1.0 is stepping A (run 20) and stepping B (run 21), built from
+commit cbd7ce7 by one ``make signoff`` in a fresh clone. The sign-off gave
+SIGNOFF OPEN for both, each with only the die-area goal open, and
+``signoff run --release``, which allows nothing open, gave SIGNOFF FAIL for
+both on that goal alone (``runs/11_release.rst``). Timing, the clock window
+and skew, the clock-pin slew, the electrical limits, routing, antennas, DRC
+and LVS are met on both. The outline is the working one (6.88 mm² at
+1.6:1), not the 55% outline of the specification, and global route ends
+with overflow above the router's reserve before detailed routing, which
+finishes without violations. The README lists every open item with its
+figure, and ``signoff/pending`` holds the rows of the sign-off.
 
 Stepping B
 ----------

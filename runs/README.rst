@@ -31,9 +31,13 @@ beside this file.
    17, "rewritten gate enables and padded reads (three placements)", detailed route, "-3.870 to +0.409", n/a, "+0.113 to +0.124", "5,759 to 30,558", 0, "36%"
    18, "frozen RTL, tree of 16c, routed repair 20% under the slew limit", detailed route and sign-off, +0.587, 0, +0.147, "2,959", 0, "36%"
    19, "stepping B, ECO on run 18", detailed route and sign-off, +0.591, 0, "+0.126 (0.06 ns uncertainty)", n/a, 0, "0.81% of cells changed"
+   20, "release 1.0: run 18 rebuilt in a fresh clone of cbd7ce7, final DEF identical", detailed route and sign-off, +0.587, 0, +0.147, "2,959", 0, "36%"
+   21, "release 1.0: run 19 rebuilt on run 20, final DEF identical", detailed route and sign-off, +0.591, 0, "+0.126 (0.06 ns uncertainty)", n/a, 0, "0.81% of cells changed"
 
 Records: ``01_cell_count.rst`` (runs 1 and 2, and the choice of ``NUM_CARRIERS``),
 ``02_crossings.rst`` (runs 2 to 4), ``03_first_route.rst`` (runs 5 and 6),
 ``04_timing_closure.rst`` (runs 7 to 11), ``05_signoff.rst`` (the sign-off runs on runs 11 and
 12), ``08_outline.rst`` (runs 13 to 15), ``09_clock_tree.rst`` (runs 16 to 18),
-``07_stepping_b.rst`` (stepping B), ``06_mutants.rst`` (the mutant survivors).
+``07_stepping_b.rst`` (stepping B), ``06_mutants.rst`` (the mutant survivors),
+``10_signoff.rst`` (the whole sign-off of runs 18 and 19), ``11_release.rst`` (release 1.0,
+runs 20 and 21).
