@@ -53,7 +53,9 @@ The sign-off's lock check compares the project with the specification's locked f
 it looks for beside the checkout, and reports itself not applicable without them, so the
 release run was made in a clone beside them. `make signoff` took 70 minutes on 8 threads. The views for the chip are then under
 `build/flow/handoff` (A) and `build/stepping_b/handoff` (B), as listed in
-[doc/integration.rst](doc/integration.rst). `bash .ci/run` runs the test command, `make check`, in a fresh build folder.
+[doc/integration.rst](doc/integration.rst). `bash .ci/run` runs the test command, `make check`, in a fresh build folder. On the release
+commit (2296bea, "Release 1.0") it passed in a fresh clone with an empty HOME: 10 passed, 0
+failed, in 619 s.
 
 ## Targets and results
 
