@@ -41,11 +41,11 @@ carrier page pool           floor(96 / N) pages, 12 at N = 8           reset val
                                                                        ``CREDIT_LIMIT``
 lane read demand            at most 6 bits a cycle                     8PSK, spreading 1: one word
                                                                        every 5.33 cycles
-total read demand           1.5 words a cycle at N = 8, 1.69 at N = 9  against 12 banks, or 2 in the
-                                                                       worst case of one pair
+total read demand           1.5 words a cycle at N = 8, 1.69 at N = 9  against 4 read groups, or 2 in
+                                                                       the worst case of one pair
 ingress rate                64 bits a cycle                            against at most 48 (54 at N =
                                                                        9) consumed
-lane word FIFO              4 words, 21 cycles of demand               against at most 8 cycles of
+lane word FIFO              8 words, 42 cycles of demand               against at most 8 cycles of
                                                                        grant wait and 4 of latency (N
                                                                        = 9)
 page at full demand         341 cycles                                 a 12-page pool buffers 91 CUs
@@ -74,15 +74,17 @@ unit                 clock       function
                                  and return, link-up, discards and drops, frees and releases from
                                  the lanes
 ``sfa_bank_array``   sym         12 ``sfa_sram_512x32`` wrappers; port 0 writes, port 1 reads; a
-                                 read-address register at each bank's address pins
+                                 read-address register at each bank's address pins, bank read
+                                 registers and one AND-OR read bus for each bank row
 ``sfa_queue_table``  sym         two ``sfa_sram_256x32`` wrappers (word 0 and word 1 of each queue),
                                  one read-modify-write pipeline with forwarding for lookup, enqueue,
                                  dequeue and register access, frame links, initialization sweep, and
                                  mirrors of non-empty, enable and carrier for the scheduler
 ``sfa_scheduler``    sym         per-lane ticket issue, round-robin pick among the carrier's
                                  eligible queues, CU count of the frame, drop tickets
-``sfa_read_xbar``    sym         per-bank round-robin grant, address select, bank read registers,
-                                 word select back to the lanes with a fixed latency
+``sfa_read_xbar``    sym         round-robin grant and address select for each bank row, word
+                                 select from the four row buses back to the lanes with a fixed
+                                 latency
 ``sfa_lane`` (N)     sym, gated  page walk and word FIFO, bit extraction, mapping with gain,
                                  spreading, header and pilot insertion, PL and superframe
                                  scrambling, output register; frees, releases and underrun
@@ -157,29 +159,95 @@ Pipeline and timing-critical paths
 Read path
 ~~~~~~~~~
 
-The architecture fixes bank grant and read-address select for all carriers
-in one cycle. The timeline below counts from the cycle t in which a lane's
-request register holds a request.
+The twelve banks are read in four read groups, one for each bank row. The three
+banks of a group share one arbiter, one read-address bus and one read-data bus.
+The field therefore carries four 32-bit read buses and four address buses to
+the crossbar east of it, against twelve of each in release 1.0, where every
+bank had its own.
+
+=====  ===  ==========  ============
+group  row  banks       read channel
+=====  ===  ==========  ============
+0      1    0, 2, 4     C0
+1      2    1, 3, 5     C2
+2      3    6, 8, 10    C2
+3      4    7, 9, 11    C4
+=====  ===  ==========  ============
+
+Bank b is in group 2 (b div 6) + (b mod 2), at slot (b mod 6) div 2, which is
+its column. The even and odd bank of a pair stand in an odd and an even row,
+so the two banks of every pair are in different groups. The architecture still
+fixes bank grant and read-address select for all carriers in one cycle. The
+timeline below counts from the cycle t in which a lane's request register
+holds a request.
 
 ==========  ========================================================================================
 edge        step
 ==========  ========================================================================================
-in cycle t  request (bank, row) reaches the bank's arbiter, which grants one lane round-robin and
-            selects its address
-t+1         the bank's read-address register, beside its address pins, loads and drives ``addr1``
-            and ``csb1``
+in cycle t  the request (bank, row) reaches its group's arbiter, which grants one lane round-robin
+            and drives the group's address bus: valid, slot and row
+t+1         each read-address register of the group, beside its bank's address pins, loads the
+            row; the select ``csb1`` goes active at the one bank whose slot matches
 t+2         the macro captures the address; ``dout1`` is valid after the falling edge of that cycle
-t+3         the bank read register, beside the macro's ``dout1`` pins, captures the word
-t+4         the word select for the lane and the lane's FIFO register take it
+t+3         the bank read register beside ``dout1`` captures the word, and a valid flag follows the
+            select
+t+4         the group's word, the AND-OR of its three registered words under their valid flags,
+            crosses to the east, where the crossbar steers it to the lane that owns it and the
+            lane's FIFO register takes it
 ==========  ========================================================================================
 
-Read latency is therefore 4 cycles. A lane is never granted later than N-1
-cycles after its request, so a word arrives at most 12 cycles after the
-request at N = 9. The 4-word FIFO holds 128 bits, which is 21 cycles at the
-highest demand of 6 bits a cycle, so a lane that keeps its FIFO topped up
-never runs dry while its frame's pages are written. The total demand of 1.69
-words a cycle at N = 9 stays below the 2 words a cycle that a single pair can
-deliver, so even if every lane reads the same pair no lane falls behind.
+Read latency is therefore 4 cycles, as in release 1.0, and the lanes and the
+strobe-to-SOSF delay are unchanged. The grant register of each group follows
+its lane through the address and macro stages to a one-hot owner at t+3. A lane
+has at most one read in each stage, so it owns at most one group's word in any
+cycle.
+
+Each group delivers one word a cycle, four in all, against the 1.5 words a
+cycle that eight lanes take at most (1.69 at N = 9). The worst bank pattern is
+every lane reading pages of one pair, all in step after a common strobe. Its
+words alternate between the pair's two banks, which are in two groups, so
+those two groups are loaded to 0.75 words a cycle (0.845 at N = 9) and the
+lanes get 2 words a cycle against 1.5. Round-robin grants a lane at most N-1
+cycles after its request, however loaded the group is, because a lane holds at
+most one request. The longest time from request to FIFO is thus 8 cycles of
+grant wait and 4 of latency at N = 9, 12 cycles in which a lane consumes at
+most 2.25 words at the highest demand of one word every 5.33 cycles. The word
+FIFO holds 8 words, reads in flight included, and a lane requests whenever
+fewer than 8 are held or in flight, at most every second cycle.
+
+Throughput is bounded separately, because a lane has one request register and
+so gets at most one word per grant wait plus two cycles. A lane's consecutive
+words alternate between the two banks of its pair, which are in two groups,
+so no group carries more than half of the demand, 0.75 words a cycle (0.845 at
+N = 9). With every lane on one pair in step, each lane is granted in turn in
+both groups and gets about 2/N words a cycle, 0.222 at N = 9, against its
+demand of 0.1875, a margin of 18%. A lane whose pages are written therefore
+never runs dry. A pattern in which every lane asks one group for every word
+cannot arise, since no page lies in one group. The read-path bench
+(``tests/read_path``) runs this pattern and the one in which every lane asks
+one group at once, and asserts that no FIFO empties inside a frame and that
+no grant waits longer than N-1 cycles.
+
+Three groupings were compared. In each, the read bits and address buses are
+those that cross the field to the crossbar.
+
+================  ======  =========  =========  ============================  ====================
+grouping          groups  read bits  addresses  worst-pattern load per group  result
+================  ======  =========  =========  ============================  ====================
+per bank (1.0)    12      384        12         0.75 (0.845 at N = 9)         channels 280 um
+by bank row       4       128        4          0.75 (0.845)                  chosen
+by read channel   3       96         3          0.75 (0.845), every pattern   C2 group spans two
+                                                                              rows of six banks
+by column         3       96         3          1.5 (1.69)                    fails the rate
+================  ======  =========  =========  ============================  ====================
+
+Grouping by read channel saves one more bus in C2, 44 nets, but its C2 group
+always carries half of every read, its AND-OR spans six banks on two rows, and
+its address bus reaches twelve register corners on both sides of the channel.
+The channel budget below misses the limit die in C1 and C3 as well, which that
+bus does not touch. Grouping by column puts both banks of a pair into one
+group, so the one-pair pattern gets only one word a cycle. Grouping by bank
+row keeps each group on one row and one side of its channel.
 
 A lane requests a word only after the page's fill count shows its beat
 written. Port 1 therefore never reads a row in the cycle in which port 0
@@ -196,11 +264,29 @@ part                                          planned ns
 ============================================  ==========
 request register clock to output              0.45
 3.6 mm of buffered wire at 0.55 ns/mm         2.00
-bank compare and round-robin over 9 requests  2.00
+group compare, round-robin over 9 requests    2.00
 address select, 9 to 1                        0.80
+slot compare at the bank                      0.30
 setup of the read-address register            0.15
 skew, setup uncertainty and 5% derate         1.20
-total against 10 ns                           6.60
+total against 10 ns                           6.90
+============================================  ==========
+
+Each group's address bus reaches six register corners of its row, because
+``addr1[8:2]`` sit on the write edge and ``addr1[1:0]`` and ``csb1`` on the
+read edge. The return path runs from the bank read register through its row's
+AND-OR, across the field and through the lane's select over four groups to the
+FIFO register, about 3.7 mm from bank 0 to the northern lane.
+
+============================================  ==========
+part                                          planned ns
+============================================  ==========
+bank read register clock to output            0.45
+row AND-OR and 3.7 mm of buffered wire        2.60
+select over four groups                       0.60
+setup of the FIFO register                    0.15
+skew, setup uncertainty and 5% derate         1.20
+total against 10 ns                           5.00
 ============================================  ==========
 
 Strobe to SOSF
@@ -299,32 +385,31 @@ Clock gates
 ~~~~~~~~~~~
 
 There is one clock gate per lane and one per register group of ``sfa_regs``,
-the MODCOD table included. Each gate's enable is the lane's or the group's own
-enable ORed with the inverted symbol-domain reset, so the gate is open while
-the reset is asserted. The registers behind it then take their reset values on
-clock edges too, which matters to a simulation that starts in reset and never
-sees a reset edge.
+the MODCOD table included. Each gate's enable comes from a flop that is set in
+reset, so the gate is open while the reset is asserted and no path runs from
+the reset tree to an enable pin. The registers behind an open gate take their
+reset values on clock edges too, which matters to a simulation that starts in
+reset and never sees a reset edge. The gate passes one more edge after the
+release, which finds its lane idle and its register group without a strobe.
 
 ===================  ==========================================================
-gate                 enable
+gate                 enable flop
 ===================  ==========================================================
-lane c               the lane's ``clock_enable`` (set at a strobe that finds
-                     carrier c enabled or while a ticket is handed back, and
-                     cleared once a stopped lane has drained), or reset
-control group        the group's write strobe, or reset
-credit limits        the group's write strobe, or reset
-PL scrambler inits   the group's write strobe, or reset
-SF scrambler inits   the group's write strobe, or reset
-MODCOD table         the group's write strobe, or reset
+lane c               the lane's ``clock_enable``, set in reset, at a strobe
+                     that finds carrier c enabled and while a ticket is handed
+                     back, cleared once a stopped lane has drained
+control group        a copy of the group's write strobe, set in reset
+credit limits        a copy of the group's write strobe, set in reset
+PL scrambler inits   a copy of the group's write strobe, set in reset
+SF scrambler inits   a copy of the group's write strobe, set in reset
+MODCOD table         a copy of the group's write strobe, set in reset
 ===================  ==========================================================
 
-The reset term runs from the end of the reset's buffer tree to the gate's
-enable pin, while the gate's clock arrives early at the top of its branch. The
-path meets setup after timing repair (run 18). A form with the enable taken
-from a flop set in reset, beside the gate, was built and proved equal, but its
-netlist did not place and route on the working outline (run 17), so it is not
-used. A lane being disabled drives ``sym_valid`` low from a flop on the
-ungated clock before its gate closes.
+The enable flop sits beside its gate, so the enable path is short and does not
+depend on the reset tree's buffering. Release 1.0 took the enable through the
+inverted reset and met setup there only after timing repair. A lane being
+disabled drives ``sym_valid`` low from a flop on the ungated clock before its
+gate closes.
 
 Port budgets
 ------------
@@ -442,61 +527,62 @@ read edge. The supply pins are rings inside the macro, with met4 verticals at
 x 1.4 to 3.1 and 680.0 to 681.7 (ground) and x 4.8 to 6.5 and 676.6 to 678.3
 (power).
 
-Channel widths
-~~~~~~~~~~~~~~
+Channel wire budget
+~~~~~~~~~~~~~~~~~~~
 
-Counting the signals that run along each channel at its busiest cross-section
-gives the first widths:
+All bank traffic runs in the five channels and the gaps, so each channel
+section is budgeted net by net. The demand is measured on the routed layout of
+release 1.0 (run 18) with ``flow/scripts/channel_budget.py``, which cuts every
+channel upright at the middle of each bank column and at both mouths, and every
+gap across at the middle of each bank row, and counts the nets with wiring
+across each cut on met1 to met4. Each branch of a buffered net counts, because
+it takes its own track. A net takes the class of the register, port or macro
+pin that drives it through buffers: read data, read address and select, write
+bus, clock, scan, strobe and reset, and east-west control, which is every other
+net between the west units and the lanes. The read groups leave every class
+but the first two as measured. Their per-bank read words and addresses are
+replaced by the group buses: 32 data bits east along the row's read channel,
+and 12 address bits (address, slot and valid) west to the middle of the row,
+with ``addr1[8:2]`` of each bank across the gap east of it.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 58 12 18
+The supply is the tracks of met1 and met3 (channels) or met2 and met4 (gaps)
+less the rails and via stacks of the rows kept along each bank pin edge, the
+met4 stripes of the grid and the router's reserve of 20%. A 24.5 um edge
+channel then gives 70 tracks, a 45.9 um channel 129, a 70.3 um channel 215, and
+a 27.6 um gap 56. A section passes when at least 10% of its supply stays free
+beyond the reserve.
 
-   * - channel
-     - signals at the busiest cross-section
-     - count
-     - width (um)
-   * - C0, C4
-     - 3 x 32 registered read data, going east; 3 x 3 read address bits and
-       selects, coming west
-     - 105
-     - 65
-   * - C1, C3
-     - between the middle and eastern columns: 64 write data, 9 write
-       address and 1 pair select for the eastern pair, going east; 4 x 7
-       read address bits for the western and middle pairs, coming west
-     - 102
-     - 60
-   * - C2
-     - 6 x 32 read data and 6 x 3 read address bits and selects, at the east
-       mouth
-     - 210
-     - 125
-   * - column gaps
-     - beside one bank: ``addr0[8:2]`` and ``csb0`` of the east bank, and
-       ``addr1[6:2]`` of the west bank
-     - 13
-     - 30
+In the largest die that the outline goal allows, 3018.5 x 1901.3 um, the five
+channels share 213.4 um. No split of that height passes every section. The
+split that leaves the tightest sections the most is C0 24.5, C1 45.9, C2 48.6,
+C3 70.3 and C4 24.1 um:
 
-A horizontal channel offers half of the met1 and met3 tracks to the global
-router, 0.5 x (1/0.34 + 1/0.68) = 2.2 signals per um. Planned at 80% of that,
-1.76 signals per um, the counts need 60, 58 and 119 um. The read channels get
-5 um more for the bank read registers' pin escapes. The column gaps need only
-10 um of vertical tracks (1.3 signals per um at 80%). Their 30 um width holds
-the read-address registers, the drivers for the 0.04 ns pins, and rows long
-enough to take tap cells. The channels total 375 um. Final widths will come
-from the global-route congestion map of the first placement, and they stay
-planned until then.
+=====================  ======  ======  ======  =================
+section                demand  supply  free    height for 10%
+=====================  ======  ======  ======  =================
+C3, column 1           219     215     -1.8%   78.5 um
+C2, column 2           138     138     0.3%    54.0 um
+C1, column 1           125     129     3.0%    51.3 um
+C2, west mouth         127     138     8.2%    51.3 um
+=====================  ======  ======  ======  =================
 
-The congestion map of the routed trials set the final widths from the south:
-C0 40 um, C1 80 um, C2 145 um, C3 80 um and C4 40 um, with 27.6 um column
-gaps. The edge read channels showed no overflow at 68.6 um, while the write
-channels overflowed along their whole length, because they carry the write
-bus, the read addresses that land on the write edge and the east-west nets
-of the upper and lower halves. Logic is kept out of the channels by a 20%
-placement density cap over them, lifted before detailed placement, which
-leaves room for the bank read registers and read-address registers beside
-the pins.
+Every section passes with C0 24.5, C1 51.3, C2 54.0, C3 78.5 and C4 24.1 um,
+232.4 um in all, 19.0 um more than the limit die has. The shortfall is not in
+the read path any more. Across all five channels a column carries about 560
+nets, of which about 280 are east-west control between the register file,
+scheduler and ingress in the west and the lanes in the east, and 150 are the
+two write buses. The read groups bring the read path down to 4 x 44 nets
+across the field. The west gap beside the table macros carries the write bus
+to C3 and fails on this count (84 nets against 56 tracks), and the column gaps
+keep at least 41% free.
+
+The logic beside the field does not fit either. The limit die leaves 1.30 mm²
+beside the field and its channels, for 1.00 mm² of cells after synthesis and
+about 1.1 mm² after the tree and repair, so the west and east regions run at
+80 to 85% wherever the field's traffic goes. The limit die is therefore missed
+by this plan, and the release keeps its outline from the budget instead (see
+Outline). The global routes of the limit-die attempts are recorded in
+``runs/08_outline.rst``.
 
 Outline
 ~~~~~~~
@@ -609,10 +695,17 @@ the insertion delay near the bottom of the required window of 3.5 to 4.0 ns,
 which the top level needs to balance this tree against the encoder's and the
 shaper's. The window holds at every sink, register and SRAM clock pins alike,
 at ss in both modes, so the earliest and the latest sink are judged and not the
-mean. Skew is at most 0.6 ns at every corner across all sinks, the fourteen
-macros included. If the tree comes out short of 3.5 ns, delay is added once at
-the root, where it does not change skew. The tree is not allowed to grow to
-hide skew.
+mean. The window applies to the block's own latency, from the ``clk_sym`` pin
+to each sink, which is the figure that the hand-off Liberty gives the top and
+the one that the top balances on. The driver that the constraints model at the
+port sets only the slew at the pin, and its delay is not counted. Skew is at
+most 0.6 ns at every corner across all sinks, the fourteen macros included. If
+the tree comes out short of 3.5 ns, delay is added once at the root, where it
+does not change skew. The tree is built to a mean of 3.70 ns at the placement
+estimate, where the modelled driver's delay is counted. Run 18 was built to
+3.544 ns on that measure and came out at a mean of 3.530 ns from the pin once
+routed, from 3.424 to 3.761 ns, so 3.70 ns places its sinks near 3.59 to
+3.93 ns. The tree is not allowed to grow to hide skew.
 
 Gated branches are balanced with the rest of the tree. The lane gates sit at
 their lanes, and the register-group gates sit beside their groups.
