@@ -177,15 +177,16 @@ module atemoya_sfa
   logic [NUM_CARRIERS-1:0]                      late_strobe;
 
   // read path
-  logic [NUM_CARRIERS-1:0]                     request_valid;
-  logic [NUM_CARRIERS-1:0][3:0]                request_bank;
-  logic [NUM_CARRIERS-1:0][BANK_ADDR_BITS-1:0] request_addr;
-  logic [NUM_CARRIERS-1:0]                     request_grant;
-  logic [NUM_CARRIERS-1:0]                     response_valid;
-  logic [NUM_CARRIERS-1:0][31:0]               response_data;
-  logic [NUM_BANKS-1:0]                        bank_read_en;
-  logic [NUM_BANKS-1:0][BANK_ADDR_BITS-1:0]    bank_read_addr;
-  logic [NUM_BANKS-1:0][31:0]                  bank_read_data;
+  logic [NUM_CARRIERS-1:0]                         request_valid;
+  logic [NUM_CARRIERS-1:0][3:0]                    request_bank;
+  logic [NUM_CARRIERS-1:0][BANK_ADDR_BITS-1:0]     request_addr;
+  logic [NUM_CARRIERS-1:0]                         request_grant;
+  logic [NUM_CARRIERS-1:0]                         response_valid;
+  logic [NUM_CARRIERS-1:0][31:0]                   response_data;
+  logic [NUM_READ_GROUPS-1:0]                      group_read_valid;
+  logic [NUM_READ_GROUPS-1:0][GROUP_SLOT_BITS-1:0] group_read_slot;
+  logic [NUM_READ_GROUPS-1:0][BANK_ADDR_BITS-1:0]  group_read_addr;
+  logic [NUM_READ_GROUPS-1:0][31:0]                group_read_data;
 
   // fabric side
   sfa_ahb_slave u_ahb_slave (
@@ -383,31 +384,33 @@ module atemoya_sfa
 
   // bank buffer
   sfa_bank_array u_bank_array (
-    .clk           (clk_sym),
-    .rst_n         (sym_rst_n),
-    .test_mode     (test_mode),
-    .write_pair_en (write_pair_en),
-    .write_addr    (write_addr),
-    .write_data    (write_data),
-    .read_en       (bank_read_en),
-    .read_addr     (bank_read_addr),
-    .read_data     (bank_read_data)
+    .clk              (clk_sym),
+    .rst_n            (sym_rst_n),
+    .test_mode        (test_mode),
+    .write_pair_en    (write_pair_en),
+    .write_addr       (write_addr),
+    .write_data       (write_data),
+    .group_read_valid (group_read_valid),
+    .group_read_slot  (group_read_slot),
+    .group_read_addr  (group_read_addr),
+    .group_read_data  (group_read_data)
   );
 
   sfa_read_xbar #(
     .NUM_CARRIERS (NUM_CARRIERS)
   ) u_read_xbar (
-    .clk            (clk_sym),
-    .rst_n          (sym_rst_n),
-    .request_valid  (request_valid),
-    .request_bank   (request_bank),
-    .request_addr   (request_addr),
-    .request_grant  (request_grant),
-    .bank_read_en   (bank_read_en),
-    .bank_read_addr (bank_read_addr),
-    .bank_read_data (bank_read_data),
-    .response_valid (response_valid),
-    .response_data  (response_data)
+    .clk              (clk_sym),
+    .rst_n            (sym_rst_n),
+    .request_valid    (request_valid),
+    .request_bank     (request_bank),
+    .request_addr     (request_addr),
+    .request_grant    (request_grant),
+    .group_read_valid (group_read_valid),
+    .group_read_slot  (group_read_slot),
+    .group_read_addr  (group_read_addr),
+    .group_read_data  (group_read_data),
+    .response_valid   (response_valid),
+    .response_data    (response_data)
   );
 
   // superframe strobe
@@ -485,10 +488,10 @@ module atemoya_sfa
   // carrier lanes
   for (genvar lane = 0; lane < NUM_CARRIERS; lane++) begin : g_lane
 
-    // the gate stays open in reset so that every lane register takes its reset value
+    // the enable is a flop of the lane that is set in reset, so the gate stays open in reset
     sfa_clock_gate u_clock_gate (
       .clk         (clk_sym),
-      .enable      (lane_clock_enable[lane] | ~sym_rst_n),
+      .enable      (lane_clock_enable[lane]),
       .test_enable (scan_en),
       .gated_clk   (lane_clk[lane])
     );

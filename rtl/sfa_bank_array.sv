@@ -10,10 +10,11 @@ module sfa_bank_array
   input  logic [BANK_ADDR_BITS-1:0] write_addr,
   input  logic [63:0]               write_data,
 
-  // read port: loaded into the read-address register beside each bank
-  input  logic [NUM_BANKS-1:0]                     read_en,
-  input  logic [NUM_BANKS-1:0][BANK_ADDR_BITS-1:0] read_addr,
-  output logic [NUM_BANKS-1:0][31:0]               read_data
+  // read port, one bus for each read group (bank row)
+  input  logic [NUM_READ_GROUPS-1:0]                      group_read_valid,
+  input  logic [NUM_READ_GROUPS-1:0][GROUP_SLOT_BITS-1:0] group_read_slot,
+  input  logic [NUM_READ_GROUPS-1:0][BANK_ADDR_BITS-1:0]  group_read_addr,
+  output logic [NUM_READ_GROUPS-1:0][31:0]                group_read_data
 );
 
   // The macro address pins allow almost no transition, so every one of them is driven
@@ -39,20 +40,57 @@ module sfa_bank_array
     end
   end
 
-  // read-address registers, one per bank
+  // read-address registers, bank read registers and their valid flags, one set per bank
+  // All three banks of a row load their group's address, and the slot decides which one reads.
   logic [NUM_BANKS-1:0]                     bank_read_en;
   logic [NUM_BANKS-1:0][BANK_ADDR_BITS-1:0] bank_read_addr;
+  logic [NUM_BANKS-1:0][31:0]               macro_read_data;
+  logic [NUM_BANKS-1:0]                     macro_read_valid;
+  logic [NUM_BANKS-1:0][31:0]               read_word;
+  logic [NUM_BANKS-1:0]                     read_word_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bank_read_en <= '0;
-    end else begin
-      bank_read_en <= read_en;
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_read
+
+    localparam int GROUP = 2 * (bank / 6) + bank % 2;
+    localparam int SLOT = (bank % 6) / 2;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_read_en[bank] <= 1'b0;
+        macro_read_valid[bank] <= 1'b0;
+        read_word_valid[bank] <= 1'b0;
+      end else begin
+        bank_read_en[bank] <= group_read_valid[GROUP] & (group_read_slot[GROUP] == GROUP_SLOT_BITS'(SLOT));
+        macro_read_valid[bank] <= bank_read_en[bank];
+        read_word_valid[bank] <= macro_read_valid[bank];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      bank_read_addr[bank] <= group_read_addr[GROUP];
+      read_word[bank] <= macro_read_data[bank];
+    end
+
+  end
+
+  // group read words
+  // The bank read registers load every cycle, so each word is masked by its own valid flag before
+  // the OR to keep the stale words of the row's other banks off the group bus.
+  logic [NUM_BANKS-1:0][31:0] valid_word;
+
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      valid_word[bank] = read_word[bank] & {32{read_word_valid[bank]}};
     end
   end
 
-  always_ff @(posedge clk) begin
-    bank_read_addr <= read_addr;
+  always_comb begin
+    for (int group = 0; group < NUM_READ_GROUPS; group++) begin
+      group_read_data[group] = '0;
+      for (int slot = 0; slot < GROUP_BANKS; slot++) begin
+        group_read_data[group] = group_read_data[group] | valid_word[6 * (group / 2) + 2 * slot + group % 2];
+      end
+    end
   end
 
   // banks: the even bank of a pair holds the upper word of each beat
@@ -64,7 +102,7 @@ module sfa_bank_array
     .write_data (pair_write_data[0][63:32]),
     .read_en    (bank_read_en[0]),
     .read_addr  (bank_read_addr[0]),
-    .read_data  (read_data[0])
+    .read_data  (macro_read_data[0])
   );
 
   sfa_sram_512x32 u_bank_1 (
@@ -75,7 +113,7 @@ module sfa_bank_array
     .write_data (pair_write_data[0][31:0]),
     .read_en    (bank_read_en[1]),
     .read_addr  (bank_read_addr[1]),
-    .read_data  (read_data[1])
+    .read_data  (macro_read_data[1])
   );
 
   sfa_sram_512x32 u_bank_2 (
@@ -86,7 +124,7 @@ module sfa_bank_array
     .write_data (pair_write_data[1][63:32]),
     .read_en    (bank_read_en[2]),
     .read_addr  (bank_read_addr[2]),
-    .read_data  (read_data[2])
+    .read_data  (macro_read_data[2])
   );
 
   sfa_sram_512x32 u_bank_3 (
@@ -97,7 +135,7 @@ module sfa_bank_array
     .write_data (pair_write_data[1][31:0]),
     .read_en    (bank_read_en[3]),
     .read_addr  (bank_read_addr[3]),
-    .read_data  (read_data[3])
+    .read_data  (macro_read_data[3])
   );
 
   sfa_sram_512x32 u_bank_4 (
@@ -108,7 +146,7 @@ module sfa_bank_array
     .write_data (pair_write_data[2][63:32]),
     .read_en    (bank_read_en[4]),
     .read_addr  (bank_read_addr[4]),
-    .read_data  (read_data[4])
+    .read_data  (macro_read_data[4])
   );
 
   sfa_sram_512x32 u_bank_5 (
@@ -119,7 +157,7 @@ module sfa_bank_array
     .write_data (pair_write_data[2][31:0]),
     .read_en    (bank_read_en[5]),
     .read_addr  (bank_read_addr[5]),
-    .read_data  (read_data[5])
+    .read_data  (macro_read_data[5])
   );
 
   sfa_sram_512x32 u_bank_6 (
@@ -130,7 +168,7 @@ module sfa_bank_array
     .write_data (pair_write_data[3][63:32]),
     .read_en    (bank_read_en[6]),
     .read_addr  (bank_read_addr[6]),
-    .read_data  (read_data[6])
+    .read_data  (macro_read_data[6])
   );
 
   sfa_sram_512x32 u_bank_7 (
@@ -141,7 +179,7 @@ module sfa_bank_array
     .write_data (pair_write_data[3][31:0]),
     .read_en    (bank_read_en[7]),
     .read_addr  (bank_read_addr[7]),
-    .read_data  (read_data[7])
+    .read_data  (macro_read_data[7])
   );
 
   sfa_sram_512x32 u_bank_8 (
@@ -152,7 +190,7 @@ module sfa_bank_array
     .write_data (pair_write_data[4][63:32]),
     .read_en    (bank_read_en[8]),
     .read_addr  (bank_read_addr[8]),
-    .read_data  (read_data[8])
+    .read_data  (macro_read_data[8])
   );
 
   sfa_sram_512x32 u_bank_9 (
@@ -163,7 +201,7 @@ module sfa_bank_array
     .write_data (pair_write_data[4][31:0]),
     .read_en    (bank_read_en[9]),
     .read_addr  (bank_read_addr[9]),
-    .read_data  (read_data[9])
+    .read_data  (macro_read_data[9])
   );
 
   sfa_sram_512x32 u_bank_10 (
@@ -174,7 +212,7 @@ module sfa_bank_array
     .write_data (pair_write_data[5][63:32]),
     .read_en    (bank_read_en[10]),
     .read_addr  (bank_read_addr[10]),
-    .read_data  (read_data[10])
+    .read_data  (macro_read_data[10])
   );
 
   sfa_sram_512x32 u_bank_11 (
@@ -185,7 +223,7 @@ module sfa_bank_array
     .write_data (pair_write_data[5][31:0]),
     .read_en    (bank_read_en[11]),
     .read_addr  (bank_read_addr[11]),
-    .read_data  (read_data[11])
+    .read_data  (macro_read_data[11])
   );
 
 endmodule

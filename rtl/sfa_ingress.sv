@@ -369,12 +369,12 @@ module sfa_ingress
     end else begin
       write_pair_en <= '0;
       if (take_spare) begin
-        write_pair_en[spare_pair] <= 1'b1;
+        write_pair_en <= NUM_PAIRS'(1) << spare_pair;
         write_addr <= {spare_row, 5'd0};
         update_page <= spare_page;
         update_beat <= '0;
       end else if (write_beat) begin
-        write_pair_en[selected_pair] <= 1'b1;
+        write_pair_en <= NUM_PAIRS'(1) << selected_pair;
         write_addr <= {selected_row, selected_count[4:0]};
         update_page <= selected_page;
         update_beat <= selected_count[4:0];
@@ -402,8 +402,12 @@ module sfa_ingress
   assign state_previous = update_previous;
 
   // page state
+  localparam int TABLE_SIZE = 1 << PAGE_BITS;
+
   logic [NUM_PAGES-1:0][PAGE_BITS-1:0] page_next;
   logic [NUM_PAGES-1:0]                 page_next_valid;
+  logic [TABLE_SIZE-1:0][PAGE_BITS-1:0] next_table;
+  logic [TABLE_SIZE-1:0]                next_valid_table;
   logic [NUM_PAGES-1:0] update_decode;
   logic [NUM_PAGES-1:0] previous_decode;
 
@@ -432,6 +436,10 @@ module sfa_ingress
       end
     end
   end
+
+  // the walker reads tables padded to the index range, where a page past the buffer is unlinked
+  assign next_table = {{(TABLE_SIZE - NUM_PAGES) * PAGE_BITS{1'b0}}, page_next};
+  assign next_valid_table = {{(TABLE_SIZE - NUM_PAGES){1'b0}}, page_next_valid};
 
   // check requests; answers return in order
   logic [ANSWER_DEPTH-1:0][CARRIER_BITS-1:0] answer_queue;
@@ -635,10 +643,10 @@ module sfa_ingress
   end
 
   // the link into the walked page may still be on its way to the page state
-  assign walk_linked = page_next_valid[walk_page];
+  assign walk_linked = next_valid_table[walk_page];
   assign walk_link_pending = update_link & (update_previous == walk_page);
   assign walk_continue = ~|walk_hit & (walk_linked | walk_link_pending);
-  assign walk_next = walk_linked ? page_next[walk_page] : update_page;
+  assign walk_next = walk_linked ? next_table[walk_page] : update_page;
 
   assign drop_walk_pick = walk_active ? '0 : lowest_carrier(walk_request);
   assign release_take = buffer_valid[0] & buffer_release[0] & ~walk_active & (walk_request == '0);

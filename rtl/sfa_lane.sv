@@ -103,7 +103,9 @@ module sfa_lane
       sf_length_taken <= SF_LENGTH_BITS'(SF_CUS_DEFAULT);
       drop_pending <= 1'b0;
       drop_page <= '0;
-      clock_enable <= 1'b0;
+      // set in reset, so the gate is open while the reset holds the lane and no path runs from the reset
+      // tree to its enable pin. The one extra edge that the gate passes after release finds the lane idle.
+      clock_enable <= 1'b1;
       sym_valid <= 1'b0;
       sym_sof <= 1'b0;
     end else begin
@@ -251,6 +253,7 @@ module sfa_lane
   // bit extraction with spreading
   logic [1:0]  bits_per_symbol;
   logic [37:0] bit_span;
+  logic [37:0] bit_aligned;
   logic [5:0]  bit_window;
   logic        same_symbol;
   logic [1:0]  symbols_done;
@@ -268,7 +271,8 @@ module sfa_lane
                          : frame_modulation == MOD_QPSK ? 2'd2
                          : 2'd3;
   assign bit_span = {word_current, word_next[31:26]};
-  assign bit_window = bit_span[6'd37 - {1'b0, bit_offset} -: 6];
+  assign bit_aligned = bit_span << bit_offset;
+  assign bit_window = bit_aligned[37:32];
   assign same_symbol = repeat_count + 3'd1 < frame_spread;
   assign repeat_sum = repeat_count + 3'd2;
 

@@ -27,39 +27,46 @@ module sfa_page_return
   logic [CARRIER_BITS-1:0] pick;
   logic [CARRIER_BITS-1:0] pointer;
   logic [NUM_CARRIERS-1:0] asking;
+  logic [NUM_CARRIERS-1:0] chosen;
+  logic                    chosen_free;
+  logic [PAGE_BITS-1:0]    chosen_page;
 
   // a lane's free goes ahead of its release, so that pages come back in the order it read them
   assign asking = free_valid | release_valid;
   assign slot_free = !return_valid || return_ready;
 
-  // round-robin pick from the pointer
+  // round-robin pick: the lowest asking lane at or after the pointer, else the lowest asking lane
   always_comb begin
-    found = 1'b0;
+    found = |asking;
     pick = '0;
-    for (int step = 0; step < NUM_CARRIERS; step++) begin
-      int lane;
-      lane = int'(pointer) + step;
-      if (lane >= NUM_CARRIERS) begin
-        lane = lane - NUM_CARRIERS;
+    for (int lane = NUM_CARRIERS - 1; lane >= 0; lane--) begin
+      if (asking[lane]) begin
+        pick = CARRIER_BITS'(lane);
       end
-      if (!found && asking[lane]) begin
-        found = 1'b1;
+    end
+    for (int lane = NUM_CARRIERS - 1; lane >= 0; lane--) begin
+      if (asking[lane] && CARRIER_BITS'(lane) >= pointer) begin
         pick = CARRIER_BITS'(lane);
       end
     end
   end
 
+  // the picked lane's request
   always_comb begin
-    free_ack = '0;
-    release_ack = '0;
-    if (slot_free && found) begin
-      if (free_valid[pick]) begin
-        free_ack[pick] = 1'b1;
-      end else begin
-        release_ack[pick] = 1'b1;
+    chosen = '0;
+    chosen_free = 1'b0;
+    chosen_page = '0;
+    for (int lane = 0; lane < NUM_CARRIERS; lane++) begin
+      if (pick == CARRIER_BITS'(lane)) begin
+        chosen[lane] = 1'b1;
+        chosen_free = free_valid[lane];
+        chosen_page = free_valid[lane] ? free_page[lane] : release_page[lane];
       end
     end
   end
+
+  assign free_ack = (slot_free && found) ? chosen & free_valid : '0;
+  assign release_ack = (slot_free && found && !chosen_free) ? chosen : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,9 +78,9 @@ module sfa_page_return
     end else if (slot_free) begin
       return_valid <= found;
       if (found) begin
-        return_release <= !free_valid[pick];
+        return_release <= !chosen_free;
         return_carrier <= pick;
-        return_page <= free_valid[pick] ? free_page[pick] : release_page[pick];
+        return_page <= chosen_page;
         pointer <= (int'(pick) == NUM_CARRIERS - 1) ? '0 : pick + 1'b1;
       end
     end

@@ -11,6 +11,11 @@ package sfa_pkg;
   localparam int BEATS_PER_PAGE = 32;
   localparam int BEAT_COUNT_BITS = 6;
 
+  // read groups, one per bank row
+  localparam int NUM_READ_GROUPS = 4;
+  localparam int GROUP_BANKS = 3;
+  localparam int GROUP_SLOT_BITS = 2;
+
   // carriers and frames
   localparam int CARRIER_BITS = 4;
   localparam int MODCOD_BITS = 6;

@@ -317,7 +317,13 @@ module sfa_queue_table
   assign carrier = current1[13:10];
 
   // frame links: the next frame of a queue, kept with the frame's first page
-  logic [NUM_PAGES-1:0][PAGE_BITS-1:0] frame_link;
+  localparam int TABLE_SIZE = 1 << PAGE_BITS;
+
+  logic [NUM_PAGES-1:0][PAGE_BITS-1:0]  frame_link;
+  logic [TABLE_SIZE-1:0][PAGE_BITS-1:0] link_table;
+
+  // a head read from the macro is not bounded, so the read goes through a table padded to its range
+  assign link_table = {{(TABLE_SIZE - NUM_PAGES) * PAGE_BITS{1'b0}}, frame_link};
 
   // stage 3: operation
   logic                  do_enqueue;
@@ -363,7 +369,7 @@ module sfa_queue_table
     end
     if (do_dequeue && !empty) begin
       next0[22:16] = depth - 1'b1;
-      next0[6:0] = frame_link[head];
+      next0[6:0] = link_table[head];
       next_write0 = 1'b1;
     end
     if (do_access && stage3_write && !access_error) begin
@@ -377,7 +383,11 @@ module sfa_queue_table
     if (!rst_n) begin
       frame_link <= '0;
     end else if (link_write) begin
-      frame_link[tail] <= stage3_page;
+      for (int page = 0; page < NUM_PAGES; page++) begin
+        if (tail == PAGE_BITS'(page)) begin
+          frame_link[page] <= stage3_page;
+        end
+      end
     end
   end
 

@@ -129,6 +129,12 @@ module sfa_regs
   logic [SCRAMBLER_BITS-1:0] sf_data;
   logic [31:0] read_data;
 
+  logic control_next;
+  logic credit_next;
+  logic pl_next;
+  logic sf_next;
+  logic modcod_next;
+
   logic control_write;
   logic credit_write;
   logic pl_write;
@@ -375,6 +381,12 @@ module sfa_regs
   end
 
   // write strobes
+  assign control_next = write_ok & in_control & control_word;
+  assign credit_next = write_ok & in_credit;
+  assign pl_next = write_ok & in_pl;
+  assign sf_next = write_ok & in_sf;
+  assign modcod_next = write_ok & in_modcod;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       control_write <= 1'b0;
@@ -387,11 +399,11 @@ module sfa_regs
       underrun_clear <= 1'b0;
       early_clear <= 1'b0;
     end else begin
-      control_write <= write_ok & in_control & control_word;
-      credit_write <= write_ok & in_credit;
-      pl_write <= write_ok & in_pl;
-      sf_write <= write_ok & in_sf;
-      modcod_write <= write_ok & in_modcod;
+      control_write <= control_next;
+      credit_write <= credit_next;
+      pl_write <= pl_next;
+      sf_write <= sf_next;
+      modcod_write <= modcod_next;
       irq_clear <= write_ok & in_control & (word[3:0] == WORD_IRQ_STATUS);
       drop_clear <= write_ok & in_control & (word[3:0] == WORD_DROP_COUNT);
       underrun_clear <= write_ok & in_control & (word[3:0] == WORD_UNDERRUN_COUNT);
@@ -399,13 +411,25 @@ module sfa_regs
     end
   end
 
-  // clock gates; each group loads on the edge that its strobe opens. The gates are also open in reset, so that
-  // the reset values are loaded on clock edges where a simulation starts in reset and sees no reset edge.
-  assign control_enable = control_write | ~rst_n;
-  assign credit_enable = credit_write | ~rst_n;
-  assign pl_enable = pl_write | ~rst_n;
-  assign sf_enable = sf_write | ~rst_n;
-  assign modcod_enable = modcod_write | ~rst_n;
+  // gate enables, copies of the strobes that are set in reset
+  // The gates stay open in reset, so that a simulation that starts in reset without a reset edge still loads
+  // the reset values, and no path runs from the reset tree to an enable pin. They also pass the first edge
+  // after release, so each group loads only while its strobe is high.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_enable <= 1'b1;
+      credit_enable <= 1'b1;
+      pl_enable <= 1'b1;
+      sf_enable <= 1'b1;
+      modcod_enable <= 1'b1;
+    end else begin
+      control_enable <= control_next;
+      credit_enable <= credit_next;
+      pl_enable <= pl_next;
+      sf_enable <= sf_next;
+      modcod_enable <= modcod_next;
+    end
+  end
 
   sfa_clock_gate u_control_gate (
     .clk         (clk),
@@ -451,7 +475,7 @@ module sfa_regs
       sosf_row <= '0;
       sffi_format <= '0;
       irq_enable <= '0;
-    end else begin
+    end else if (control_write) begin
       if (word[3:0] == WORD_SF_LENGTH) begin
         sf_length <= wdata[SF_LENGTH_BITS-1:0];
       end
@@ -475,7 +499,7 @@ module sfa_regs
   always_ff @(posedge credit_clk or negedge rst_n) begin
     if (!rst_n) begin
       credit_limit <= {NUM_CARRIERS{CREDIT_DEFAULT}};
-    end else begin
+    end else if (credit_write) begin
       for (int c = 0; c < NUM_CARRIERS; c++) begin
         if (word[3:0] == 4'(c)) begin
           credit_limit[c] <= wdata[6:0];
@@ -487,7 +511,7 @@ module sfa_regs
   always_ff @(posedge pl_clk or negedge rst_n) begin
     if (!rst_n) begin
       pl_init <= {NUM_CARRIERS{SCRAMBLER_BITS'(1)}};
-    end else begin
+    end else if (pl_write) begin
       for (int c = 0; c < NUM_CARRIERS; c++) begin
         if (word[3:0] == 4'(c)) begin
           pl_init[c] <= wdata[SCRAMBLER_BITS-1:0];
@@ -499,7 +523,7 @@ module sfa_regs
   always_ff @(posedge sf_clk or negedge rst_n) begin
     if (!rst_n) begin
       sf_init <= {NUM_CARRIERS{SCRAMBLER_BITS'(1)}};
-    end else begin
+    end else if (sf_write) begin
       for (int c = 0; c < NUM_CARRIERS; c++) begin
         if (word[3:0] == 4'(c)) begin
           sf_init[c] <= wdata[SCRAMBLER_BITS-1:0];
@@ -512,7 +536,7 @@ module sfa_regs
   always_ff @(posedge modcod_clk or negedge rst_n) begin
     if (!rst_n) begin
       modcod_store <= '0;
-    end else begin
+    end else if (modcod_write) begin
       modcod_store[word[5:0]] <= {wdata[15:12], wdata[10:0]};
     end
   end
