@@ -83,8 +83,10 @@ def main():
     # outline
     aspect = die_width / die_height
     target = float(os.environ.get("CORE_ASPECT_RATIO", "1.6"))
-    report.check("outline", [f"die {die_width:.1f} x {die_height:.1f} um is {aspect:.3f}:1"] if abs(aspect / target - 1) > 0.01 else [],
-                 f"die {die_width:.1f} x {die_height:.1f} um, {aspect:.3f}:1, {die_width * die_height / 1e6:.2f} mm2")
+    problems = [f"die {die_width:.1f} x {die_height:.1f} um is {aspect:.3f}:1"] if abs(aspect / target - 1) > 0.01 else []
+    if "die_area_limit" in plan and die_width * die_height > plan["die_area_limit"]:
+        problems.append(f"die area {die_width * die_height:,.0f} um2 is over the limit of {plan['die_area_limit']:,.0f} um2")
+    report.check("outline", problems, f"die {die_width:.1f} x {die_height:.1f} um, {aspect:.3f}:1, {die_width * die_height / 1e6:.2f} mm2")
 
     # macros: the manufacturing grid, the core, row orientations and pairs
     bank_width, bank_height = plan["bank_size"]
@@ -123,22 +125,36 @@ def main():
             problems.append(f"pair {pair} misses a bank")
             continue
         low, high = sorted([even, odd], key=lambda bank: bank[1])
-        facing = (low[2], high[2]) == ("MX", "R0") and abs(high[1] - low[1] - bank_height - plan["channels"]["write_low" if low[1] < rows[1] else "write_high"]) < 5.5
+        row = rows.index(round(low[1], 2)) if round(low[1], 2) in rows else -1
+        facing = row in (0, 2) and round(high[1], 2) == rows[row + 1] and (low[2], high[2]) == ("MX", "R0")
         if abs(even[0] - odd[0]) > 0.01 or not facing:
             problems.append(f"pair {pair} (banks {2 * pair} and {2 * pair + 1}) does not face one write channel")
     report.check("bank pairs", problems, "each pair in one column across one write channel")
 
+    # Queue table: the write ports face each other, directly at mid-height or across the west
+    # logic in the corners. Against the west edge the macros are mirrored, so that their write
+    # address and selects face the field.
     problems = []
     middle = (core_y0 + core_y1) / 2
+    arrangement = plan.get("queue_table", "stacked")
     if len(tables) == 2:
         (_, x_low, y_low, orient_low), (_, x_high, y_high, orient_high) = sorted(tables, key=lambda table: table[2])
-        if abs(x_low - x_high) > 0.01 or (orient_low, orient_high) != ("MX", "R0"):
-            problems.append("queue-table macros are not stacked with their write ports facing")
-        if abs((y_low + table_height + y_high) / 2 - middle) > 0.05 * (core_y1 - core_y0):
+        orients = ("MX", "R0") if arrangement == "stacked" else ("R180", "MY")
+        if abs(x_low - x_high) > 0.01 or (orient_low, orient_high) != orients:
+            problems.append(f"queue-table macros are not stacked in {' and '.join(orients)} with their write ports facing")
+        if arrangement != "stacked" and x_low > core_x0 + 0.01:
+            problems.append("queue-table macros are not against the west edge")
+        if arrangement == "corners":
+            edge_channel = max(plan["channels"]["south"], plan["channels"]["north"]) + 7.0
+            if y_low - core_y0 > edge_channel or core_y1 - y_high - table_height > edge_channel:
+                problems.append("queue-table macros are not in the south-west and north-west corners")
+        elif abs((y_low + table_height + y_high) / 2 - middle) > 0.05 * (core_y1 - core_y0):
             problems.append("queue-table macros are not at mid-height")
         if x_low + table_width > plan["field"][0]:
             problems.append("queue-table macros are not west of the bank field")
-    report.check("queue table", problems, "stacked at mid-height west of the bank field")
+    places = {"stacked": "stacked at mid-height", "edge": "stacked at mid-height against the west edge",
+              "corners": "in the west corners"}
+    report.check("queue table", problems, f"{places.get(arrangement, arrangement)} west of the bank field")
 
     # keep-outs: no cell within the halo of a macro
     halo = plan["halo"]

@@ -32,13 +32,31 @@ export CORE_MARGIN_ROWS = 4
 export WEST_STRIP = 90
 # the gap between the queue table and the field; empty gives it the width of a column gap
 export WEST_GAP ?=
+# the gap between the two stacked queue-table macros; empty gives it the height of their write pins
+export TABLE_GAP ?=
+# empty takes the column gap from the pin map
+export COLUMN_GAP ?=
 export MACRO_HALO = 5
 export CHANNEL_MOUTH = 20
 export CHANNEL_MOUTH_BLOCKAGES = 0
+export CHANNEL_BLOCKAGE ?= density
 export CHANNEL_DENSITY ?= 20
-export CHANNEL_WIDTHS ?= 40 80 145 80 40
 export TAP_CELL_NAME = sky130_fd_sc_hd__tapvpwrvgnd_1
 export TAP_DISTANCE = 14
+
+# The limit outline takes the whole die area that the specification allows. The bank field sets
+# the height, so the aspect is taken near the low end of its range.
+ifeq ($(FLOORPLAN_OUTLINE),limit)
+export DIE_AREA_LIMIT = 5742000
+export CORE_ASPECT_RATIO = 1.587
+export QUEUE_TABLE ?= corners
+export CHANNEL_WIDTHS ?= 28 45 62 45 28
+export MACRO_TOP_GRID ?= 6.9 1.1
+endif
+export QUEUE_TABLE ?= stacked
+export CHANNEL_WIDTHS ?= 40 80 145 80 40
+export REGISTER_ROWS ?=
+export MACRO_TOP_GRID ?=
 
 # power grid
 export PDN_MET4_WIDTH = 1.6
@@ -77,7 +95,7 @@ export CTS_MAX_SINK_SLEW = 0.20
 # Double spacing on the upper levels keeps their coupling, and with it the spread that routing
 # adds to the sinks, down.
 export CTS_NDR = half
-export CTS_INSERTION_TARGET = 3.55
+export CTS_INSERTION_TARGET = 3.70
 export CTS_ROOT_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s25_2
 export CTS_ROOT_TRIM_CELL = sky130_fd_sc_hd__clkbuf_8
 export HOLD_SLACK_MARGIN = 0.08

@@ -41,14 +41,77 @@ foreach inst [$block getInsts] {
   }
 }
 
+# rows leave the routing bands of the channels
+proc cut_row {row boxes} {
+  set block [ord::get_db_block]
+  set box [$row getBBox]
+  set pieces [list [list [$box xMin] [$box xMax]]]
+  foreach band $boxes {
+    lassign [lmap value $band {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    if {[$box yMin] < $y0 || [$box yMax] > $y1} continue
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece left right
+      if {$right <= $x0 || $left >= $x1} {
+        lappend kept $piece
+        continue
+      }
+      if {$left < $x0} {
+        lappend kept [list $left $x0]
+      }
+      if {$right > $x1} {
+        lappend kept [list $x1 $right]
+      }
+    }
+    set pieces $kept
+  }
+  if {$pieces eq [list [list [$box xMin] [$box xMax]]]} return
+
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set origin [$box xMin]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece left right
+    set first [expr {$origin + (($left - $origin + $site_width - 1) / $site_width) * $site_width}]
+    set count [expr {($right - $first) / $site_width}]
+    if {$count < 10} continue
+    odb::dbRow_create $block ${name}_$index $site $first $y $orient HORIZONTAL $count $site_width
+    incr index
+  }
+}
+if {[info exists routing_bands]} {
+  foreach row [$block getRows] {
+    cut_row $row $routing_bands
+  }
+}
+
 # keep-outs and taps
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 # Logic that drifts into the channels takes the tracks that the bank buses need. A density cap
-# leaves room for the read and address registers that belong at the bank pins.
-if {$::env(CHANNEL_DENSITY) > 0} {
-  foreach box $channel_boxes {
-    create_blockage -region $box -max_density $::env(CHANNEL_DENSITY)
+# leaves room for the read and address registers that belong at the bank pins, and soft
+# blockages keep all but repair buffers out.
+switch $::env(CHANNEL_BLOCKAGE) {
+  density {
+    if {$::env(CHANNEL_DENSITY) > 0} {
+      foreach box $channel_boxes {
+        create_blockage -region $box -max_density $::env(CHANNEL_DENSITY)
+      }
+    }
+  }
+  soft {
+    foreach box $channel_boxes {
+      create_blockage -region $box -soft
+    }
+  }
+  none {}
+  default {
+    error "CHANNEL_BLOCKAGE $::env(CHANNEL_BLOCKAGE) is none of density, soft and none"
   }
 }
 if {$::env(CHANNEL_MOUTH_BLOCKAGES)} {

@@ -55,7 +55,7 @@ def main():
         return [bit for name in names for bit in top[name]["bits"]]
 
     def west(names, low, high):
-        for name, y in spread(names, core_low + low * core_span, core_low + high * core_span):
+        for name, y in spread(names, low, high):
             placed.append((name, MET3, 0.0, on_track(y, MET3)))
 
     def east(names, low, high):
@@ -67,15 +67,41 @@ def main():
             placed.append((name, MET2, on_track(at, MET2), 0.0))
 
     # west edge, south to north: encoder stream, clocks and resets at mid-height, fabric
-    west(bits("fec_tdata", "fec_tuser", "fec_tvalid", "fec_tlast", "fec_tready",
-              "fec_credit_valid", "fec_credit_carrier", "fec_link_up"), 0.04, 0.28)
-    west(["sf_strobe"], 0.46, 0.46)
-    west(["rst_sym_n"], 0.48, 0.48)
-    west(["clk_sym"], 0.50, 0.50)
-    west(["clk_fab"], 0.54, 0.54)
-    west(["rst_fab_n"], 0.56, 0.56)
-    west(bits("ahb_hsel", "ahb_htrans", "ahb_hready", "ahb_hwrite", "ahb_hsize", "ahb_haddr",
-              "ahb_hwdata", "ahb_hreadyout", "ahb_hresp", "ahb_hrdata", "ahb_irq"), 0.72, 0.96)
+    # The pins keep clear of queue-table macros that stand against the west edge. Between the
+    # stacked macros only the clocks, resets and strobe enter.
+    encoder = bits("fec_tdata", "fec_tuser", "fec_tvalid", "fec_tlast", "fec_tready",
+                   "fec_credit_valid", "fec_credit_carrier", "fec_link_up")
+    fabric = bits("ahb_hsel", "ahb_htrans", "ahb_hready", "ahb_hwrite", "ahb_hsize", "ahb_haddr",
+                  "ahb_hwdata", "ahb_hreadyout", "ahb_hresp", "ahb_hrdata", "ahb_irq")
+    controls = ["sf_strobe", "rst_sym_n", "clk_sym", "clk_fab", "rst_fab_n"]
+
+    def at(fraction):
+        return core_low + fraction * core_span
+
+    arrangement = plan.get("queue_table", "stacked")
+    if arrangement == "stacked":
+        west(encoder, at(0.04), at(0.28))
+        for name, fraction in zip(controls, (0.46, 0.48, 0.50, 0.54, 0.56)):
+            west([name], at(fraction), at(fraction))
+        west(fabric, at(0.72), at(0.96))
+    else:
+        table_height = plan["table_size"][1]
+        clearance = plan["halo"] + 10.0
+        low_table, high_table = sorted((table["y"] for table in plan["tables"].values()))
+        low_top = low_table + table_height + clearance
+        high_bottom = high_table - clearance
+        middle = at(0.50)
+        if arrangement == "edge":
+            west(encoder, at(0.04), low_table - clearance)
+            step = min((high_bottom - low_top) / 6, 0.02 * core_span)
+            west(fabric, high_table + table_height + clearance, at(0.96))
+        else:
+            west(encoder, low_top, middle - 0.06 * core_span)
+            step = 0.02 * core_span
+            west(fabric, middle + 0.08 * core_span, high_bottom)
+        for index, name in enumerate(controls):
+            y = middle + (index - 2) * step
+            west([name], y, y)
 
     # east edge: each lane's symbols, valid and start in front of it, lanes south to north
     carriers = len(top["sym_valid"]["bits"])
