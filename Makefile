@@ -184,6 +184,8 @@ HANDOFF = $(LAYOUT_DIR)/handoff
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES = func shift
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF) HANDOFF_NAME=$(DESIGN_NAME)
+LIBERTY_LIMITS = python3 $(SCRIPTS_DIR)/liberty_limits.py --pins clk_sym clk_fab --max-transition $(CLOCK_SLEW_LIMIT) \
+	--reason "the clock paths' limit, which the timing model writer does not carry to the ports"
 handoff: handoff-a handoff-b
 handoff-a: $(addprefix $(HANDOFF)/$(DESIGN_NAME),.lef .v .gds $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
 		$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
@@ -197,8 +199,10 @@ $(HANDOFF)/$(DESIGN_NAME)_%.sdc: $(LAYOUT_DIR)/6_final_ss.spef $(SDC_FILE) $(SHI
 $(HANDOFF)/view.sdc: $(SDC_FILE)
 	@mkdir -p $(HANDOFF)
 	grep -v "^set_driving_cell" $(SDC_FILE) > $@
-$(HANDOFF)/$(DESIGN_NAME)_%.lib: $(LAYOUT_DIR)/6_final_ss.spef $(HANDOFF)/view.sdc $(SCRIPTS_DIR)/timing_view.tcl
+$(HANDOFF)/$(DESIGN_NAME)_%.lib: $(LAYOUT_DIR)/6_final_ss.spef $(HANDOFF)/view.sdc $(SCRIPTS_DIR)/timing_view.tcl \
+		$(SCRIPTS_DIR)/liberty_limits.py
 	@start=$$(date +%s); VIEW_CORNER=$* $(HANDOFF_ENV) $(call run_pnr,$(SCRIPTS_DIR)/timing_view.tcl,$(LOGS)/6_view_$*.log); $(STAGE_TIME)
+	$(LIBERTY_LIMITS) $@ || { rm -f $@; exit 1; }
 $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(LAYOUT_DIR)/6_final_ss.spef
 	@mkdir -p $(HANDOFF)
 	cp $(LAYOUT_DIR)/6_final_$*.spef $@
@@ -206,16 +210,22 @@ $(HANDOFF)/$(DESIGN_NAME).gds: $(LAYOUT_DIR)/6_final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-# clock tree figures at every corner and mode, and a tighter limit that must fail
+# clock tree figures at every corner and mode, insertion from the clock pins
 CLOCK_REPORT = python3 $(SCRIPTS_DIR)/clock_report.py --def $(LAYOUT_DIR)/6_final.def \
-	--spef $(LAYOUT_DIR)/6_final_CORNER.spef --logs $(LOGS) --insertion $(INSERTION_MIN) $(INSERTION_MAX) \
-	--skew $(SKEW_MAX)
+	--spef $(LAYOUT_DIR)/6_final_CORNER.spef --logs $(LOGS) --skew $(SKEW_MAX) --slew-limit $(CLOCK_SLEW_LIMIT)
 clock-report: $(LAYOUT_DIR)/6_final_ss.spef
-	$(CLOCK_REPORT) --slew-limit $(CLOCK_SLEW_LIMIT)
+	$(CLOCK_REPORT) --insertion $(INSERTION_MIN) $(INSERTION_MAX)
+
+# The window is moved to start where the real one ends, so every tree that meets the real window
+# lies outside it. Only the insertion failure counts as caught.
+LATE_MIN = $(INSERTION_MAX)
+LATE_MAX = $(shell python3 -c 'print(2 * $(INSERTION_MAX) - $(INSERTION_MIN))')
 clock-report-detects: $(LAYOUT_DIR)/6_final_ss.spef
-	@if $(CLOCK_REPORT) --slew-limit 0.2 --corners ss --modes func > $(LOGS)/clock_report_bad.log 2>&1; then \
-		cat $(LOGS)/clock_report_bad.log; echo "a slew limit of 0.2 ns passed"; exit 1; \
-	else grep -m3 "^FAIL" $(LOGS)/clock_report_bad.log; echo "the tighter limit was caught"; fi
+	@if $(CLOCK_REPORT) --insertion $(LATE_MIN) $(LATE_MAX) --corners ss --modes func > $(LOGS)/clock_report_bad.log 2>&1; then \
+		cat $(LOGS)/clock_report_bad.log; echo "a window of $(LATE_MIN) to $(LATE_MAX) ns passed"; exit 1; \
+	elif grep "^FAIL ss func: clk_sym sinks from" $(LOGS)/clock_report_bad.log; then \
+		echo "the tree outside a window of $(LATE_MIN) to $(LATE_MAX) ns was caught"; \
+	else cat $(LOGS)/clock_report_bad.log; echo "the report failed without judging the insertion"; exit 1; fi
 
 # hold buffers' share of the cell area
 hold-area: $(LAYOUT_DIR)/6_final.odb

@@ -135,8 +135,10 @@ $(HANDOFF_B)/$(HANDOFF_B_NAME)_%.sdc: $(STEPPING_B_DIR)/6_final_ss.spef $(SCRIPT
 $(HANDOFF_B)/view.sdc: $(STEPPING_B_DIR)/6_final_ss.spef
 	@mkdir -p $(HANDOFF_B)
 	grep -v "^set_driving_cell" $(ECO_SDC) > $@
-$(HANDOFF_B)/$(HANDOFF_B_NAME)_%.lib: $(STEPPING_B_DIR)/6_final_ss.spef $(HANDOFF_B)/view.sdc $(SCRIPTS_DIR)/timing_view.tcl
+$(HANDOFF_B)/$(HANDOFF_B_NAME)_%.lib: $(STEPPING_B_DIR)/6_final_ss.spef $(HANDOFF_B)/view.sdc $(SCRIPTS_DIR)/timing_view.tcl \
+		$(SCRIPTS_DIR)/liberty_limits.py
 	@start=$$(date +%s); VIEW_CORNER=$* $(HANDOFF_B_ENV) $(call run_pnr,$(SCRIPTS_DIR)/timing_view.tcl,$(ECO_LOGS)/6_view_$*.log); $(ECO_TIME)
+	$(LIBERTY_LIMITS) $@ || { rm -f $@; exit 1; }
 $(HANDOFF_B)/$(HANDOFF_B_NAME)_%.spef: $(STEPPING_B_DIR)/6_final_ss.spef
 	@mkdir -p $(HANDOFF_B)
 	cp $(STEPPING_B_DIR)/6_final_$*.spef $@

@@ -10,11 +10,11 @@ from pathlib import Path
 
 
 def measure(corner, mode, args):
+    log = Path(args.logs) / f"clock_{corner}_{mode}.log"
     env = dict(os.environ, CLOCK_CORNER=corner, CLOCK_MODE=mode, CLOCK_DEF=args.def_file,
                CLOCK_SPEF=args.spef.replace("CORNER", corner), QT_QPA_PLATFORM="offscreen")
-    log = Path(args.logs) / f"clock_{corner}_{mode}.log"
     with open(log, "w") as out:
-        status = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", args.script],
+        status = subprocess.run(["openroad", "-threads", "1", "-no_init", "-no_splash", "-exit", args.script],
                                 env=env, stdout=out, stderr=subprocess.STDOUT).returncode
     pins = []
     for line in log.read_text().splitlines():
@@ -51,25 +51,32 @@ def main():
         slews = [(float(pin[4]), pin[3]) for pin in pins]
         worst, worst_pin = max(slews)
         over = [(slew, name) for slew, name in slews if slew > args.slew_limit]
-        print(f"corner {label}: {len(pins)} clock tree pins, worst slew {worst:.3f} ns at {worst_pin}")
+        print(f"corner {label}: {sum(1 for pin in pins if pin[2] != 'port')} clock tree pins, "
+              f"worst slew {worst:.3f} ns at {worst_pin}")
         for slew, name in sorted(over, reverse=True)[:10]:
             failed.append(f"{label}: slew {slew:.3f} ns at {name} over {args.slew_limit} ns")
         if len(over) > 10:
             failed.append(f"{label}: {len(over) - 10} more pins over the slew limit")
 
         for clock in ("clk_sym", "clk_fab"):
+            ports = [pin for pin in pins if pin[1] == clock and pin[2] == "port" and len(pin) >= 7]
+            if len(ports) != 1:
+                failed.append(f"{label}: no arrival at the {clock} pin")
+                continue
+            start = (float(ports[0][5]) + float(ports[0][6])) / 2
+            edge = float(ports[0][4])
             sinks = {}
             for pin in pins:
                 if pin[1] == clock and pin[2] == "sink" and len(pin) >= 7:
-                    sinks[pin[3]] = (float(pin[5]) + float(pin[6])) / 2
+                    sinks[pin[3]] = (float(pin[5]) + float(pin[6])) / 2 - start
             if not sinks:
                 failed.append(f"{label}: {clock} reaches no sink")
                 continue
             values = list(sinks.values())
             low, high, mean = min(values), max(values), statistics.mean(values)
             macros = [value for name, value in sinks.items() if "u_macro/" in name]
-            print(f"clock {label} {clock}: {len(values)} sinks, insertion min {low:.3f} max {high:.3f} "
-                  f"mean {mean:.3f} ns, skew {high - low:.3f} ns"
+            print(f"clock {label} {clock}: {len(values)} sinks, insertion from the pin min {low:.3f} max {high:.3f} "
+                  f"mean {mean:.3f} ns at a {edge:.3f} ns edge, skew {high - low:.3f} ns"
                   + (f", SRAM clock pins {min(macros):.3f} to {max(macros):.3f} ns" if macros else ""))
             # the top level balances its tree against the window, so every sink must lie in it
             if clock == "clk_sym" and corner == args.judged_corner:
@@ -91,7 +98,7 @@ def main():
         print(f"FAIL {line}")
     if failed:
         sys.exit(1)
-    print("PASS clock tree slew, insertion delay and skew")
+    print("PASS clock tree slew, insertion delay from the clock pins and skew")
 
 
 if __name__ == "__main__":
