@@ -16,7 +16,7 @@ check:
 	$(MAKE) --no-print-directory check-step STEP=floorplan COMMAND="$(MAKE) --no-print-directory check-floorplan check-floorplan-detects"; \
 	$(MAKE) --no-print-directory check-step STEP=scan COMMAND="$(MAKE) --no-print-directory scan-shift scan-shift-detects"; \
 	$(MAKE) --no-print-directory check-step STEP=xcheck COMMAND="$(MAKE) --no-print-directory xcheck"; \
-	$(MAKE) --no-print-directory check-step STEP=units COMMAND="$(MAKE) --no-print-directory unit-checks"; \
+	$(MAKE) --no-print-directory check-step STEP=units COMMAND="$(MAKE) --no-print-directory unit-checks read-path-bench read-path-bench-detects"; \
 	$(MAKE) --no-print-directory check-step STEP=equiv COMMAND="$(MAKE) --no-print-directory equiv"; \
 	wait $$function; \
 	passed=$$(grep -c ' pass$$' $(CHECK_LOG)/results || true); \
