@@ -102,7 +102,7 @@ equiv: $(EQUIV_STAGE)
 	test $$status -eq 0
 
 # the bench with its bound range and grant assertions, which the sign-off bench may not hold
-UNIT_CHECK_RUNS = scenario_a reset_both enable
+UNIT_CHECK_RUNS = workload scenario_a reset_sym reset_fab reset_both early_stall enable modcod ahb short_sf drops
 .PHONY: unit-checks
 unit-checks:
 	@mkdir -p $(DFT)/unit_checks
@@ -112,3 +112,30 @@ unit-checks:
 		grep -E "PASS|FAIL|ERROR|Assertion|error" $(DFT)/unit_checks/$$run.log | tail -3; \
 		test $$status -eq 0 || { echo "unit checks: run $$run failed"; exit 1; }; \
 	done; echo "unit checks: $(UNIT_CHECK_RUNS) pass"
+
+# the read path alone under the worst bank pattern: crossbar, bank array and lane readers, at 8 and 9 lanes
+READ_PATH_DIR ?= $(DFT)/read_path
+READ_PATH_RUN = $(SIM) sim $(SIM_MODELS) $(RTL_FILES) tb/sfa_unit_checks.sv tests/read_path/read_path_tb.sv \
+	--top read_path_tb --seed 1 --threads 4
+.PHONY: read-path-bench read-path-bench-detects
+read-path-bench:
+	@mkdir -p $(READ_PATH_DIR)
+	@for lanes in 8 9; do \
+		$(READ_PATH_RUN) -GNUM_CARRIERS=$$lanes > $(READ_PATH_DIR)/lanes_$$lanes.log 2>&1; status=$$?; \
+		grep -E "^read path|READ PATH|ERROR" $(READ_PATH_DIR)/lanes_$$lanes.log | head -12; \
+		test $$status -eq 0 && grep -q "READ PATH PASS" $(READ_PATH_DIR)/lanes_$$lanes.log \
+			|| { echo "read path bench: $$lanes lanes failed"; exit 1; }; \
+	done; echo "read path bench: 8 and 9 lanes pass"
+
+# read group 0 slowed to one word in two cycles must fail both the FIFO and the grant checks
+read-path-bench-detects:
+	@mkdir -p $(READ_PATH_DIR)
+	@for lanes in 8 9; do \
+		log=$(READ_PATH_DIR)/slow_group_$$lanes.log; \
+		if $(READ_PATH_RUN) -GNUM_CARRIERS=$$lanes -DREAD_PATH_SLOW_GROUP > $$log 2>&1; then \
+			echo "read path bench: the slow group passed with $$lanes lanes"; exit 1; \
+		fi; \
+		grep -E "failed [0-9]+ times|READ PATH" $$log; \
+		grep -q "fifo_never_empty failed" $$log && grep -q "grant_bound failed" $$log || exit 1; \
+		echo "read path bench: the slow group was caught with $$lanes lanes"; \
+	done
