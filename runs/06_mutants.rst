@@ -271,3 +271,156 @@ The following failed or was not run:
   built that crowds bank 4 enough to make lane 7 wait more than seven cycles.
 * Gate simulation, and the rest of the sign-off, were not run for this change. The bench
   change touches no RTL.
+
+Release 1.1
+-----------
+
+Release 1.1 (commit ef08aba) reads the banks through four read groups, one a bank row, each
+with its own round-robin arbiter, and takes the clock-gate enables of the lanes and of the
+register groups from flops that are set in reset. Both changes move part of the draw, and the
+mutant check now falls one mutant under its bar. The run below carries the extra bench
+described next, which caught nothing, and the check reports the figures of the design's own
+bench beside its own:
+
+.. code-block:: text
+
+   signoff run signoff/atemoya_sfa.toml --only lock,design,bench,mutants,coverage -j 4
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   ERROR coverage     1 of 2 items passed, 58 s
+           error run: the bench does not build: %Error-UNSUPPORTED: tb/sfa_unit_checks.sv:185:21: Unsupported: Implication with sequence expression
+   PASS  bench        15 of 15 items passed, 62 s
+   FAIL  mutants      1 of 2 items passed, 621 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+           note: survivor 7 (all): rtl/sfa_page_state.sv:67: u_page_state.beats is never reset
+           note: survivor 8 (all): rtl/sfa_read_xbar.sv:65: u_read_xbar.grant_pointer[11] stuck at 0 in 'LANE_BITS'(lane) >= grant_pointer[group]', in the logic of u_read_xbar.g_arbiter[3].after_pointer (Yosys's $ge, pin B, bit 2 of 3)
+           note: survivor 12 (all): rtl/sfa_page_return.sv:48: 'CARRIER_BITS'(lane) >= pointer' stuck at 0 in 'asking[lane] && CARRIER_BITS'(lane) >= pointer', in the logic of u_page_return.pick
+           note: survivor 14 (all): rtl/sfa_clock_gate.sv:8: g_lane[0].u_clock_gate.test_enable inverted at pin SCE of u_regs.u_control_gate.u_gate
+           note: survivor 28 (all): rtl/sfa_lane.sv:437: '!in_superframe' stuck at 0, in the logic of g_lane[3].u_lane.want_ticket
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 106 (control): rtl/sfa_scheduler.sv:456: u_scheduler.frame_valid is never reset
+
+An earlier run on the uncommitted tree of the release drew one mutant differently (a stuck
+``header_load`` of lane 4, caught, in place of a stuck bit of the scheduler's
+``answer_meta``, which the ``workload`` run catches here) and numbered the ticket-request
+survivor 29. Its survivors and figures were the same.
+
+Unit checks as a second bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Survivor 8 breaks the grant order that the unit checks hold the crossbar to, so the bench
+with ``tb/sfa_unit_checks.sv`` compiled in was tried as an ``[[extra_bench]]`` of the sign-off
+(top ``atemoya_sfa_tb``, the locked bench's two files with the unit checks between them, and
+the ``+test=workload`` run alone). The design and bench checks passed, since neither reads an
+extra bench. The coverage check could not build it, because Verilator does not take the
+sequence after the implication in the ``response_after_grant`` assertion (the ERROR line
+above).
+
+The mutant check built the same bench without an error, but only because nothing in it is
+bound. Its runs simulate the mutated design as the single flat module ``atemoya_sfa``, so no
+instance of ``sfa_read_xbar`` or of the other checked units exists there, and the build holds
+no code of the checks (no ``grant_order`` in Verilator's output). The last run of survivor 8
+was the extra bench's ``workload`` run, which ended in ``BENCH PASS``. Even with the sequence
+rewritten, the extra bench would add only a plain ``workload`` run to the mutant check, so the
+table was taken out of the configuration again.
+
+=================================  ================  ==================  ==========================
+figure                             release 1.0       release 1.1         release 1.1 with the
+                                                                         unit-check bench
+=================================  ================  ==================  ==========================
+all mutants caught                 27 of 30 (90%)    25 of 30 (83.3%)    25 of 30 (83.3%)
+control mutants caught             19 of 20 (95%)    19 of 20 (95%)      19 of 20 (95%)
+lines, branches covered            98.6%, 97.4%      98.62%, 97.41%      not built
+bench simulation time (Verilator)  15.2 s            12.2 s              12.2 s and 2.9 s
+=================================  ================  ==================  ==========================
+
+The coverage of release 1.1 comes from a run of the coverage check alone without the extra
+bench (3 of 3 items passed). The extra bench's ``workload`` run took 2.9 s in Verilator.
+
+An extra bench would not count at ``--release`` in any case, where the mutant and coverage
+checks take the bench of ``design.json`` alone and no open item is accepted. The release run
+of 1.1 therefore fails the mutant check at 25 of 30 whatever extra bench is configured.
+
+Caught outside the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Survivor 8.** Bit 2 of read group 3's pointer is lost in the compare that marks the lanes at
+or after the pointer, so a pointer of 4 to 7 acts as 0 to 3 when the arbiter looks for the
+next lane, while the pointer itself still moves past the granted lane. Lanes 0 to 3 are then
+granted ahead of lanes at or after the pointer, and lanes 4 to 7 wait for as long as lower
+lanes ask. The grant order is free at the ports (Meeting points, two lanes on one bank), and
+the sign-off bench never keeps group 3 busy long enough to make a lane miss a word, because a
+page walk alternates the two groups of its pair and asks at most once in two cycles. The
+mutant does break the wait of at most N-1 cycles that the same row gives. With a copy of the
+crossbar that carries the mutant, both the unit checks and the read path bench fail:
+
+.. code-block:: text
+
+   make unit-checks UNIT_CHECK_RUNS=workload
+   ERROR: tb/sfa_unit_checks.sv:205: read group 3 grants lanes 01000000, round robin from lane 7 gives 00000001
+   make unit-checks UNIT_CHECK_RUNS=enable
+   ERROR: tb/sfa_unit_checks.sv:205: read group 3 grants lanes 00001000, round robin from lane 6 gives 01000000
+   make read-path-bench
+   ERROR: tests/read_path/read_path_tb.sv:316: lane 4 has waited 8 cycles for its grant, more than 7
+   read path, 8 lanes: longest grant wait 7 cycles reading one pair, 398 flooding one group, bound 7
+   READ PATH FAIL (1565 errors)
+
+All three pass on the released crossbar. The unit-check runs still end in ``BENCH PASS``, and
+the simulator's exit status carries the failure.
+
+No effect at the ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+**Survivor 14.** The test enable of the control group's clock gate is inverted, so with
+``scan_en`` low the gate passes every edge. Every register behind it (``SF_LENGTH``,
+``CARRIER_ENABLE``, the header gain, the superframe format and the interrupt enables) has an
+asynchronous reset and otherwise loads only under ``control_write``. Both ``control_write``
+and the gate enable ``control_enable`` are registered copies of ``control_next``, and they
+differ only between the release of the reset and the next edge, where ``control_enable`` is 1
+and ``control_write`` 0. At that edge the design's gate is open as well and nothing loads. At
+every later edge a register loads in the design exactly when ``control_write`` is 1, and the
+always-open gate adds only edges at which ``control_write`` is 0. With ``scan_en`` high the
+roles swap and the same holds. The mutant therefore changes no register, only the activity of
+``control_clk``. Nothing else is clocked by ``control_clk`` (``rtl/sfa_regs.sv`` was read for
+this). The sign-off's own proof did not replace the mutant.
+
+**Survivor 28.** Lane 3 asks for a ticket only at a CU count of 2 or less, and no longer also
+while it is outside a superframe. The argument of release 1.0 (see `Equivalent at the
+ports`_) still applies. In release 1.1 the lane changed only in its gate enable, which is set
+in reset and passes one edge after release to an idle lane, and in its bit window, and the
+ticket request and the scheduler are unchanged. The idle-start check of ``test=enable``
+passed on this draw's mutant, as in 1.0.
+
+**Survivors 7 and 106.** ``rtl/sfa_page_state.sv``, ``rtl/sfa_scheduler.sv`` and
+``rtl/sfa_reset_sync.sv`` are as in release 1.0, and the arguments of `Equivalent at the
+ports`_ stand. For survivor 7 they rest on the ingress sending a link and the first-beat write
+of the linked page in one update. The ingress of 1.1 still sets ``update_link`` and
+``update_write`` in the same register, and its changes touch only the write enables of the
+bank pairs and the padding of the walker's tables.
+
+Free at the ports
+~~~~~~~~~~~~~~~~~
+
+**Survivor 12.** For one lane of the page-return loop the compare with the pointer is stuck
+at 0, so that lane is picked only when no other lane at or after the pointer asks and it is
+the lowest asking lane. It waits only while another lane asks. Each lane holds at most one
+free and one release at a time, and frees about one page for every 2,048 bits that it sends.
+At two 8PSK symbols a cycle without spreading that is one page in 341 cycles or more, with a
+second free and a release or two at the end of a frame, so the return slot is mostly idle and
+the lane is taken within a few cycles. The delay moves its pages back to the free list later,
+and its credits with them. That can move ``fec_credit_valid`` and ``fec_credit_carrier`` by a
+few cycles, but only within what the interface specification leaves open. Its Credits section
+returns a credit when the lane has read the page, with no latency and no order between
+carriers, and the Meeting points table says of frees only that one free list takes every free
+and one allocation in a cycle. Credit issue stays round-robin over the carriers that are owed
+one. No test written from the specification can catch it.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* No proof was run for survivors 12, 14 and 28. Their arguments come from reading the RTL and
+  ``doc/interface.rst``, and the sign-off's eleven bench runs pass with each of them.
+* The arguments for survivors 7 and 106 were not examined beyond the files that changed.
+* The sign-off's mutant check on stepping B's configuration was not run. It reads the same
+  ``design.json`` and would draw the same mutants.
