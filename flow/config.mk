@@ -1,7 +1,8 @@
 export DESIGN_NAME = atemoya_sfa
 export PLATFORM = sky130hd
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
-export THREADS = 8
+# The placement differs with the thread count, and the floorplan was judged at four.
+export THREADS = 4
 
 # kit views
 export TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
@@ -22,7 +23,7 @@ export SDC_FILE = flow/atemoya_sfa.sdc
 export SHIFT_SDC_FILE = flow/atemoya_sfa_shift.sdc
 
 # floorplan
-export FLOORPLAN_OUTLINE ?= working
+export FLOORPLAN_OUTLINE ?= area
 export CORE_ASPECT_RATIO = 1.6
 export CORE_WIDTH = 3300
 export FIRST_UTILIZATION = 55
@@ -53,6 +54,17 @@ export QUEUE_TABLE ?= corners
 export CHANNEL_WIDTHS ?= 28 45 62 45 28
 export MACRO_TOP_GRID ?= 6.9 1.1
 endif
+# The release outline: the smallest die whose global route came near closing (runs/08_outline.rst,
+# attempt k1). The queue tables stand in the west corners, so the west logic lies whole between
+# them, and the channels keep rows only along the bank pin edges.
+ifeq ($(FLOORPLAN_OUTLINE),area)
+export DIE_AREA = 6500000
+export CORE_ASPECT_RATIO = 1.587
+export QUEUE_TABLE ?= corners
+export REGISTER_ROWS ?= 3
+export WEST_GAP = 40
+export CHANNEL_WIDTHS ?= 40 95 125 80 40
+endif
 export QUEUE_TABLE ?= stacked
 export CHANNEL_WIDTHS ?= 40 80 145 80 40
 export REGISTER_ROWS ?=
@@ -72,7 +84,9 @@ export MIN_ROUTING_LAYER = met1
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 export MACRO_EXTENSION = 0
-export ROUTING_LAYER_ADJUSTMENT = 0.2
+# The router keeps a fifth of met1 and met3 in reserve, where the cells' pins and the channels' rails
+# need it, and a tenth of the upright met2 and met4, which carry no pin access.
+export ROUTING_LAYER_ADJUSTMENT ?= met1 0.2 met2 0.1 met3 0.2 met4 0.1
 
 # placement
 export PLACE_DENSITY = 0.60
@@ -102,6 +116,8 @@ export HOLD_SLACK_MARGIN = 0.08
 
 # routing and antennas
 export GRT_ALLOW_CONGESTION ?= 0
+# The last overflow still falls after 30 rerouting passes, so the router gets 100.
+export GRT_CONGESTION_ITERATIONS = 100
 export GRT_SLEW_MARGIN = 25
 export ANTENNA_RATIO_MARGIN = 30
 export DETAILED_ROUTE_TIME_LIMIT = 5400

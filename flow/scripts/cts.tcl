@@ -20,8 +20,10 @@ estimate_parasitics -placement
 # root delay
 # The tree comes out shorter than the insertion window that the top level balances against. Delay
 # cells between the pin and the root move every sink alike, so skew stays as built. The estimate
-# counts the modelled driver at the pin, and the routed tree lands within 0.02 ns of it from the pin.
+# counts the modelled driver at the pin. The clocks are propagated here, ahead of the constraints
+# being read again, so that the arrivals are the tree's.
 set ::clock_tree_built 1
+set_propagated_clock [get_clocks {clk_sym clk_fab}]
 set target $::env(CTS_INSERTION_TARGET)
 set port_net [get_nets -of_objects [get_ports clk_sym]]
 lassign [[[ord::get_db_block] findBTerm clk_sym] getFirstPinLocation] found pin_x pin_y
@@ -29,7 +31,7 @@ set location [list [expr {[ord::dbu_to_microns $pin_x] + 20}] [ord::dbu_to_micro
 set mean [mean_insertion clk_sym]
 set inserted {}
 foreach {cell step} [list $::env(CTS_ROOT_DELAY_CELL) 0.6 $::env(CTS_ROOT_TRIM_CELL) 0.1] {
-  while {$target - $mean > $step / 2 && [llength $inserted] < 8} {
+  while {$target - $mean > 0.75 * $step && [llength $inserted] < 8} {
     insert_buffer -net $port_net -buffer_cell $cell -buffer_name clk_sym_root_delay \
       -net_name clk_sym_root_delay -location $location
     lappend inserted $cell
@@ -40,7 +42,7 @@ foreach {cell step} [list $::env(CTS_ROOT_DELAY_CELL) 0.6 $::env(CTS_ROOT_TRIM_C
 }
 puts "clk_sym: root delay cells {$inserted}, mean insertion delay [format %.3f $mean] ns at the slow corner"
 
-# repair goes on with the flow's wire values, as in the later stages
+# repair goes on with the flow's wire values and the constraints' derates, as in the later stages
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # port budgets follow the tree

@@ -99,10 +99,10 @@ def outline(bank, table, cell_area):
     margin_x = setting("CORE_MARGIN_SITES", int) * SITE_WIDTH
     margin_y = setting("CORE_MARGIN_ROWS", int) * ROW_HEIGHT
     kind = os.environ.get("FLOORPLAN_OUTLINE", "working")
-    if kind == "limit":
-        # The die, margins included, takes the whole area limit. Width and height are snapped
-        # down to sites and rows so that the limit still holds.
-        limit = setting("DIE_AREA_LIMIT")
+    if kind in ("limit", "area"):
+        # The die, margins included, takes the whole area limit, or the die area that the
+        # release sets. Width and height are snapped down to sites and rows so that it still holds.
+        limit = setting("DIE_AREA_LIMIT" if kind == "limit" else "DIE_AREA")
         core_width = snap_down(math.sqrt(limit * aspect) - 2 * margin_x, SITE_WIDTH)
         core_height = snap_down(limit / (core_width + 2 * margin_x) - 2 * margin_y, ROW_HEIGHT)
         return margin_x, margin_y, core_width, core_height
@@ -113,7 +113,7 @@ def outline(bank, table, cell_area):
     elif kind == "working":
         core_width = setting("CORE_WIDTH")
     else:
-        raise SystemExit(f"FLOORPLAN_OUTLINE {kind} is none of working, first and limit")
+        raise SystemExit(f"FLOORPLAN_OUTLINE {kind} is none of working, first, limit and area")
     core_width = snap(core_width, SITE_WIDTH)
     die_width = core_width + 2 * margin_x
     core_height = snap_down(die_width / aspect - 2 * margin_y, ROW_HEIGHT)
@@ -283,6 +283,13 @@ def main():
         width = west_gap if column == 0 else gap
         channel_boxes.append([grid(right - width), grid(y0), grid(right), grid(y0 + core_height)])
 
+    # In the corners the strips between each table and the die edge carry the wires of the table's
+    # outer pin edge round to the logic, so they take the channels' density cap too.
+    if arrangement == "corners":
+        table_right = tables[0]["x"] + table["width"]
+        channel_boxes.append([grid(x0), grid(y0), grid(table_right), tables[0]["y"]])
+        channel_boxes.append([grid(x0), grid(tables[1]["y"] + table["height"]), grid(table_right), grid(y0 + core_height)])
+
     # With REGISTER_ROWS, a channel keeps that many rows along each bank pin edge, for the read
     # and address registers, and loses the rest, so that its met1 and met3 tracks carry no rails
     # and no via stacks of the grid.
@@ -300,8 +307,9 @@ def main():
 
     die = [0.0, 0.0, grid(core_width + 2 * margin_x), grid(core_height + 2 * margin_y)]
     core = [grid(x0), grid(y0), grid(x0 + core_width), grid(y0 + core_height)]
-    if os.environ.get("FLOORPLAN_OUTLINE") == "limit" and die[2] * die[3] > setting("DIE_AREA_LIMIT"):
-        raise SystemExit(f"die {die[2]} x {die[3]} um is over DIE_AREA_LIMIT")
+    area_name = {"limit": "DIE_AREA_LIMIT", "area": "DIE_AREA"}.get(os.environ.get("FLOORPLAN_OUTLINE"))
+    if area_name and die[2] * die[3] > setting(area_name):
+        raise SystemExit(f"die {die[2]} x {die[3]} um is over {area_name}")
     plan = {
         "outline": os.environ.get("FLOORPLAN_OUTLINE", "working"),
         "die": die,
@@ -324,8 +332,8 @@ def main():
         "bank_size": [bank["width"], bank["height"]],
         "table_size": [table["width"], table["height"]],
     }
-    if plan["outline"] == "limit":
-        plan["die_area_limit"] = setting("DIE_AREA_LIMIT")
+    if area_name:
+        plan["die_area_limit"] = setting(area_name)
     if not straight:
         plan["column_channels"] = [[round(high - low, 2) for low, high in column_span] for column_span in column_spans]
     if routing_bands:

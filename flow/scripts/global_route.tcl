@@ -7,12 +7,14 @@ set reports $::env(REPORTS_DIR)
 
 # routing resources
 set_macro_extension $::env(MACRO_EXTENSION)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set congestion_options {}
 if {$::env(GRT_ALLOW_CONGESTION)} {
   lappend congestion_options -allow_congestion
 }
-global_route -congestion_iterations 30 -congestion_report_file $reports/5_2_congestion.rpt -verbose {*}$congestion_options
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $reports/5_2_congestion.rpt -verbose {*}$congestion_options
 
 # timing on the global routes
 estimate_parasitics -global_routing

@@ -15,6 +15,8 @@ report_design_area
 
 # congestion
 set_macro_extension $::env(MACRO_EXTENSION)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $reports/4_place_congestion.rpt -verbose

@@ -6,17 +6,19 @@ proc report_stage_timing {label} {
   report_tns -min -digits 3
 }
 
-# mean clock arrival over a clock's register and macro clock pins
-# Early and late arrivals are averaged, which takes the derates out as the clock report does. The
-# port's modelled driver is included, because its delay lands on the first wire.
+# mean clock arrival over a clock's register and macro clock pins, at the slow corner
+# The late arrival is the slow corner's, and the late derates are lifted while it is read, so the
+# figure is the plain slow-corner latency. The port's modelled driver is included, because its
+# delay lands on the first wire.
 proc mean_insertion {clock} {
+  set_timing_derate -late 1.0 -cell_delay
+  set_timing_derate -late 1.0 -net_delay
   set total 0.0
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins] {
-    set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    if {$early eq "" || $late eq "" || $early eq "INF" || $late eq "INF"} continue
-    set total [expr {$total + ($early + $late) / 2.0}]
+    if {$late eq "" || $late eq "INF"} continue
+    set total [expr {$total + $late}]
     incr count
   }
   return [expr {$total / $count}]
