@@ -87,7 +87,7 @@ equiv: $(EQUIV_STAGE)
 	  echo "verilog_design2_top: $(DESIGN_NAME)"; \
 	  echo "liberty_files: [$(EQUIV_LIB_LIST)]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
+	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk_sym, clk_fab]"; \
 	  echo "control_rule: off"; \
