@@ -46,6 +46,8 @@ model:
 # then the same for stepping B
 # Every check runs even when one before it fails, so that one run gives every verdict; the target
 # fails at the end if any did. The figures of both runs go to runs/signoff.csv for the record check.
+# the sign-off's own parallel jobs, apart from the flow's thread count
+SIGNOFF_JOBS ?= 8
 SIGNOFF_A_CHECKS = clock-report hold-area scan-shift xcheck equiv check-floorplan
 SIGNOFF_B_CHECKS = eco-checks eco-clock-report eco-hold-area equiv-b
 signoff:
@@ -54,12 +56,12 @@ signoff:
 	for step in $(SIGNOFF_A_CHECKS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	signoff run signoff/atemoya_sfa.toml -j $(THREADS) --record --out build/signoff/atemoya_sfa || failed="$$failed signoff-a"; \
+	signoff run signoff/atemoya_sfa.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/atemoya_sfa || failed="$$failed signoff-a"; \
 	$(MAKE) --no-print-directory stepping-b handoff-b || { echo "failed:$$failed stepping-b"; exit 1; }; \
 	for step in $(SIGNOFF_B_CHECKS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	signoff run signoff/atemoya_sfa_b.toml -D stepping_a=$(ECO_START) -D stepping_b=$(STEPPING_B_DIR) -j $(THREADS) \
+	signoff run signoff/atemoya_sfa_b.toml -D stepping_a=$(ECO_START) -D stepping_b=$(STEPPING_B_DIR) -j $(SIGNOFF_JOBS) \
 		--record --out build/signoff/atemoya_sfa_b || failed="$$failed signoff-b"; \
 	echo "failed:$${failed:- none}"; \
 	test -z "$$failed"
