@@ -109,6 +109,9 @@ export CTS_MAX_SINK_SLEW = 0.20
 # Double spacing on the upper levels keeps their coupling, and with it the spread that routing
 # adds to the sinks, down.
 export CTS_NDR = half
+# Leaf clusters of at most 30 um keep the wires to the registers in the channel rows short, whose
+# routed clocks otherwise came out up to 0.5 ns after the rest (runs/09_clock_tree.rst).
+export CTS_CLUSTER_DIAMETER = 30
 export CTS_INSERTION_TARGET = 3.70
 export CTS_ROOT_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s25_2
 export CTS_ROOT_TRIM_CELL = sky130_fd_sc_hd__clkbuf_8
