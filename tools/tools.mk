@@ -14,7 +14,7 @@ endef
 # clock tree options and hooks of laypnr
 # Without -max_skew the tree builder trades skew for slack, which the insertion window leaves no
 # room for.
-export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_sink_slew $(CTS_MAX_SINK_SLEW)
+export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_sink_slew $(CTS_MAX_SINK_SLEW) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER)
 export CTS_ESTIMATE_TCL = tools/hooks/cts_estimate.tcl
 export POST_DETAIL_ROUTE_TCL = tools/hooks/post_route.tcl
 
