@@ -15,7 +15,13 @@ joining its grid, timing each stepping at the top and running its scan
 chains. It found the port list, outline, pin and strap positions, port
 budgets, corner order of the views and the scan chains consistent with the
 specification, and did not read the content of the GDS and SPEF. Every testbench run named below exists and
-passes, and the layout checks named are part of the flow or the sign-off.
+passes, and the layout checks named are part of the flow or the sign-off. The RR rows come from a review of
+the read-path change of release 1.1 (four read groups), which read the plan's read path, the
+changed RTL and the lane reader against the interface specification and worked the worst bank
+patterns, the resets, the early strobe, the underrun path and the carrier counts 4 to 9. It
+found the pipeline stages, the one-hot group words, the N-1 grant bound, the FIFO occupancy,
+the drop of late words after an underrun, the drain of a granted read before a retire, and the
+resets correct, and ran no layout.
 
 .. csv-table::
    :header: "finding", "failing case", "severity", "fix, or reason for none", "covered by"
@@ -178,14 +184,16 @@ passes, and the layout checks named are part of the flow or the sign-off.
    and does not fail, since B's pins are frozen by its sign-off", "``make signoff``"
    "HR-7 clock ports of stepping A's views allow 1.5 ns", "``clk_sym`` has a
    ``max_transition`` of 1.497 ns in the ss view while the block's clock paths allow 1.0
-   ns", "minor", "none in the view: the model writer takes the design's limit, and a limit set
-   on the clock ports before writing did not change it. The notes tell the top to keep the
-   clock edges within 1.0 ns. Open", "not covered"
+   ns", "minor", "the model writer takes the design's limit and ignores one set on the clock
+   ports, so a scripted step after it sets 1.0 ns on both clock ports of every view and says so
+   in the file; the step fails on a view without the pins", "``make handoff-a``,
+   ``make handoff-b`` (``flow/scripts/liberty_limits.py``)"
    "HR-8 insertion window measured with the modelled driver", "the 3.573 to 3.910 ns include
    the ``buf_4`` that the constraints put at ``clk_sym``; from the pin, as the ss view gives it,
-   the tree path is 3.34 to 3.71 ns and the earliest sink is under 3.5 ns", "minor", "the notes
-   state the reference and give the figures from the pin; the window's reference is not given
-   in the requirements, and the README lists this", "not covered"
+   the tree path is 3.42 to 3.76 ns and the earliest sink is under 3.5 ns", "minor", "the
+   window is the block's own latency from the pin, and the clock report measures from the pin
+   with the driver's edge kept as the pin's slew; release 1.1's tree still misses the window
+   (README, open items)", "``make clock-report``, ``make clock-report-detects``"
    "HR-9 scan capture not described", "capture (``test_mode`` 1, ``scan_en`` 0) has no
    constraints, hold between the two clocks is checked in no mode, and the trees differ by 2.88
    ns at ss, so both clocks pulsed in one capture cycle can race at the handshake", "minor", "the
@@ -195,3 +203,33 @@ passes, and the layout checks named are part of the flow or the sign-off.
    listed under ``make route`` and ``make gds``, and the netlist and SDC had no rule of their
    own", "minor", "every hand-off file is a target of its rule, and the table names
    ``make handoff-a`` and ``make handoff-b``", "``make handoff``"
+   "RR-1 gate-enable rewrite brought back", "the five units with the enables from flops set in
+   reset are those that were withdrawn from release 1.0 because every placement of their netlist
+   overflowed the west region, while the plan's clock-gate section still described the enables
+   through the reset", "major", "the plan's clock-gate section describes the enables from flops,
+   and the floorplan of release 1.1 takes the west logic between the queue-table macros", "RUN_A"
+   "RR-2 crossing count classed read data as control", "the budget script named an unnamed net
+   by its loads, so 313 per-lane word nets at the east mouth of C2 were counted as east-west
+   control", "major", "each net takes the class of the register, port or macro pin that drives
+   it through buffers, and logic nets the first class among the registers a few gates around
+   them", "``flow/scripts/channel_budget.py`` on run 18 (C2 east mouth: 300 read data, 31 read
+   address)"
+   "RR-3 nothing places the read selects", "no region keeps the row AND-OR beside the banks or
+   the lanes' select over four groups east of the field, so the placer could carry 256 per-lane
+   bits through C2's mouth as it carried 313 in release 1.0", "major", "none in the floorplan:
+   the placer puts the row AND-OR at the banks' read registers and the lane selects at the lanes
+   on every attempt, which the routed crossings show", "RUN_A crossing count"
+   "RR-4 channel budget missing", "the plan referred to a budget that it did not hold, and its
+   channel counts were those of release 1.0", "minor", "the Channel wire budget section with the
+   measured demand, the supply and the verdict at the limit die", "plan, Channel wire budget"
+   "RR-5 read-path bench figures depend on scheduling", "every lane's block wrote the lowest
+   FIFO fill and the longest wait, so the reported figures and the check that the wait reaches
+   N-1 depended on the simulator's order", "minor", "each lane keeps its own extremes, reduced at
+   the end of the run", "``make read-path-bench``"
+   "RR-6 FIFO argument without throughput", "with one request register a lane gets at most one
+   word per wait plus two cycles, which a flood of one group would starve", "minor", "the plan
+   bounds throughput by the alternation of a page's words between the two groups of its pair
+   (2/N words a cycle against 0.1875 at N = 9)", "plan, Read path; ``make read-path-bench``"
+   "RR-7 path budgets not updated", "the request-path budget lacked the slot compare at the
+   banks, and the return path from the bank read registers across the field had none",
+   "minor", "both budgets in the plan (6.90 and 5.00 ns)", "RUN_A sign-off slack"

@@ -628,7 +628,7 @@ a lane frees pages while the ingress allocates                     One free list
                                                                    cycle. A page freed at edge t can
                                                                    be allocated at edge t+1 at the
                                                                    earliest.
-two lanes on one bank                                              Round-robin grant, one a cycle;
+two lanes on one bank row (read group)                             Round-robin grant, one a cycle;
                                                                    the other lane waits, at most N-1
                                                                    cycles. Nothing is seen at the
                                                                    ports.

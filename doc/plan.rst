@@ -453,18 +453,18 @@ Floorplan
 
 The data flow runs west to east. The ingress, strobe and AHB pins are on the
 west edge, the bank field fills the middle, and the crossbar and lanes stand
-against the east edge, where the 384-bit symbol bus leaves.
+against the east edge, where the 384-bit symbol bus leaves. The figures below
+are those of the release outline, 3211.72 x 2023.68 um.
 
 ==========  ============  ==========================================================================
 region      x (um)        contents
 ==========  ============  ==========================================================================
-west        0 to 560      pin registers, ingress (south half, near the southern write channel),
-                          scheduler, registers and AHB slave (north half); the two 256x32 macros at
-                          x 80 to 560, stacked at mid-height
-west gap    560 to 600    west-side pins of the western bank column
-bank field  600 to 2709   3 columns of 683.1 um with 30 um gaps, 4 rows of 416.54 um
-east gap    2709 to 2739  east-side pins and read-address registers of the eastern column
-east        2739 to 3300  arbiters and crossbar facing the channel mouths, then the lanes stacked
+west        10 to 490     the two 256x32 macros in the south-west and north-west corners, and
+                          between them pin registers, ingress, queue pipeline, scheduler,
+                          registers and AHB slave, with the west pins in front of them
+west gap    490 to 530    west-side pins of the western bank column
+bank field  530 to 2634   3 columns of 683.1 um with 27.6 um gaps, 4 rows of 416.54 um
+east        2634 to 3202  arbiters and crossbar facing the channel mouths, then the lanes stacked
                           south to north, lane c in the c-th band, each with its 50 output pins in
                           front of it
 ==========  ============  ==========================================================================
@@ -481,13 +481,13 @@ edge to the north and its write edge to the south. MX swaps them, so the
 field's five channels from the south are:
 
 =======  ================  =====  ==============================================
-channel  y (um, planned)   kind   edges facing it
+channel  y (um)            kind   edges facing it
 =======  ================  =====  ==============================================
-C0       10.7 to 75.7      read   row 1 read edges (3 banks)
-C1       492.2 to 552.2    write  row 1 and row 2 write edges (6 banks, 3 pairs)
-C2       968.8 to 1093.8   read   row 2 and row 3 read edges (6 banks)
-C3       1510.3 to 1570.3  write  row 3 and row 4 write edges (6 banks, 3 pairs)
-C4       1986.8 to 2051.8  read   row 4 read edges (3 banks)
+C0       10.9 to 46.2      read   row 1 read edges (3 banks, read group 0)
+C1       462.8 to 546.7    write  row 1 and row 2 write edges (6 banks, 3 pairs)
+C2       963.3 to 1074.4   read   row 2 and row 3 read edges (read groups 1, 2)
+C3       1490.9 to 1561.3  write  row 3 and row 4 write edges (6 banks, 3 pairs)
+C4       1977.8 to 2012.8  read   row 4 read edges (3 banks, read group 3)
 =======  ================  =====  ==============================================
 
 A pair is the two banks of one column that face one write channel, rows 1 and
@@ -587,53 +587,54 @@ Outline). The global routes of the limit-die attempts are recorded in
 Outline
 ~~~~~~~
 
-The outline is a rectangle with a 1.6:1 width-to-height aspect. Utilization
-is the standard-cell area, scan flops and taps included and fill excluded,
-over the core less the macros. At the starting utilization of 55% the core
-would be
+The outline is a rectangle of about 1.6:1. Utilization is the standard-cell
+area, scan flops and taps included and fill excluded, over the core less the
+macros. The macros take 12 x 683.10 x 416.54 + 2 x 479.78 x 397.50 um², or
+3.796 mm². Synthesis gives 1.00 mm² of cells, which global placement, taps and
+the scan flops bring to about 1.06 mm², and the tree and repair to about
+1.12 mm².
 
-   core = macros + cells / 0.55
+The specification's outline is at most 5,742,000 um² with an aspect of 1.584
+to 1.616. That die, 3018.5 x 1901.3 um, starts at 57 to 58% and misses twice:
+its 213.4 um of channel height is 19 um short of the channel wire budget, and
+the 1.30 mm² beside the field and its channels would carry the logic at 80 to
+85%. Its attempts overflowed global route by 41,000 tracks and more
+(``runs/08_outline.rst``). The die area stays a listed miss.
 
-The macros take 12 x 683.10 x 416.54 + 2 x 479.78 x 397.50 um², or 3.796 mm².
-The cell area measured at the first global placement of the full design is
-0.965 mm² of movable cells (scan flops in) plus 0.048 mm² of tap cells, 1.013
-mm² in all, at 8 carriers (run 2 of the run table). At 55% the core is then
-3.796 + 1.013 / 0.55 = 5.64 mm², or 3.00 x 1.88 mm. That height leaves 211 um
-beside the 1,666 um of four bank rows, against the 375 um that the channels
-need. That outline was placed and recorded: global route overflowed over 80%
-of the die.
+The release outline is the smallest die among the attempts that met setup on
+global routes with an overflow near the least seen. Its die is 3211.72 x
+2023.68 um (6.50 mm², 1.587:1), 5.6% under release 1.0's 6.88 mm², and it
+starts at 40.8%.
 
-The working outline is therefore set by the field's height: 1,666.2 um of
-banks and the channels give a core of 3,300.0 x 2,050.9 um and a die of
-3,320.3 x 2,072.6 um (6.88 mm², 1.60:1), under the 7 mm² of the die plan.
-Its utilization at the first global placement is 1.013 / (6.768 - 3.796) =
-34%, and it would reach 55% only at 1.63 mm² of cells. The gap to 55% stays a
-listed miss until a floorplan closes it, and the 7 mm² limit leaves no room
-for a taller field.
-
-========================  ==========================  =======================
-figure                    55% outline                 working outline
-========================  ==========================  =======================
-core (um)                 3,003 x 1,877               3,300.0 x 2,050.9
-die (mm²)                 5.69                        6.88
-utilization at placement  58%                         34%
-global route              overflow over 80% of die    routes (run table)
-========================  ==========================  =======================
+================================  ==========================  =========================
+figure                            specification's outline     release outline
+================================  ==========================  =========================
+die (um)                          3018.5 x 1901.3             3211.72 x 2023.68
+die area (um²)                    5,739,052                   6,499,494
+channels C0 to C4 (um)            213.4 in all                35.4, 83.9, 111.1, 70.3,
+                                                              35.0
+queue-table macros                west corners                west corners
+utilization at placement          56.7%                       40.8%
+global route                      41,000 tracks and more      195 tracks over the
+                                                              reserve
+================================  ==========================  =========================
 
 Macro positions snap to the placement grid and are set by the floorplan
 script, which finds the macros by master name and places them from the
-channel widths above. The two 256x32 macros stand at x 80 to 560. The lower
-one (R0) spans y 613.8 to 1011.3 and the upper one (MX) spans y 1051.3 to
-1448.8, so their read edges face a 40 um channel at mid-height. That channel
-holds the queue pipeline's read registers and lines up with C2, where the
-clock trunk runs.
+channel heights above. The two 256x32 macros stand against the west edge, the
+word-0 macro (R180) at y 46.2 to 443.7 and the word-1 macro (MY) at y 1580.3
+to 1977.8, with their write edges towards the logic between them. The strips
+between each of them and the die edge carry the wires of their outer pin edges
+and take the channels' density cap. The channels keep three rows along each
+bank pin edge, for the read and address registers, and none in between, so
+their middle tracks carry no rails or grid vias.
 
 Pins
 ~~~~
 
-The west edge carries about 190 pins: the ``fec_`` group on the south half,
-``clk_sym``, ``sf_strobe`` and the resets at mid-height, and the ``ahb_``
-group with ``clk_fab`` on the north half. The east edge carries the 400
+The west edge carries about 190 pins between the two queue-table macros: the
+``fec_`` group from y 459 to 892 um, ``sf_strobe``, the resets and both clocks
+from 932 to 1092 um, and the ``ahb_`` group from 1172 to 1565 um. The east edge carries the 400
 ``sym_`` pins at a pitch of about 5 um, each lane's 50 pins in front of it.
 The 34 test pins are on the south edge. Pins are on met3 on the west and east
 edges and on met2 on the south edge.
@@ -684,8 +685,8 @@ cell power that is not measured yet.
 Clock tree
 ----------
 
-``clk_sym`` enters on the west edge at mid-height. Its trunk runs east through
-the channel between the queue macros and along C2 to the east region. Branches
+``clk_sym`` enters on the west edge at mid-height, between the queue macros.
+Its trunk runs east along C2 to the east region. Branches
 run north and south in the column gaps to the other channels. The sinks are
 about 15,000 flops (planned), the 28 clock pins of the 14 SRAMs, which are on
 the same tree as the registers, and the clock gates. The farthest sinks are
@@ -701,11 +702,14 @@ the one that the top balances on. The driver that the constraints model at the
 port sets only the slew at the pin, and its delay is not counted. Skew is at
 most 0.6 ns at every corner across all sinks, the fourteen macros included. If
 the tree comes out short of 3.5 ns, delay is added once at the root, where it
-does not change skew. The tree is built to a mean of 3.70 ns at the placement
-estimate, where the modelled driver's delay is counted. Run 18 was built to
-3.544 ns on that measure and came out at a mean of 3.530 ns from the pin once
-routed, from 3.424 to 3.761 ns, so 3.70 ns places its sinks near 3.59 to
-3.93 ns. The tree is not allowed to grow to hide skew.
+does not change skew. The root delay aims the mean slow-corner arrival at
+3.70 ns at the placement estimate, where the modelled driver's delay is
+counted. The tree is not allowed to grow to hide skew. On the release outline
+the tree alone comes to a mean of 3.92 ns on that measure and takes no root
+delay, and its leaf clusters span at most 30 um, which keeps the wires to the
+registers in the channel rows short. Routed, its sinks lie 3.564 to 4.129 ns
+from the pin at ss, so 33 sinks miss the window by up to 0.129 ns (an open
+item).
 
 Gated branches are balanced with the rest of the tree. The lane gates sit at
 their lanes, and the register-group gates sit beside their groups.

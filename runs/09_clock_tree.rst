@@ -87,3 +87,53 @@ beneath it), at the gap between the queue table and the field and at the middle 
 east mouth, so detailed routing starts with overflow, though it ends with no violation. The
 gate enables still come from the reset tree, and the equivalence proof still needs the
 reference's X as don't-care. Both stand in the README's open items.
+
+Release 1.1: the window from the pin
+------------------------------------
+
+From release 1.1 the clock report measures the insertion from the ``clk_sym`` pin. The
+driver that the constraints model at the port is taken off the clock ports, and its edge is
+kept as the pin's input transition. Run 18 then reads 3.424 to 3.761 ns at ss instead of
+3.573 to 3.910 ns, so its earliest sinks were under the window. ``make clock-report-detects``
+moves the window to 4.0 to 4.5 ns and must see the report fail on it.
+
+The release outline (attempt k1 of ``runs/08_outline.rst``) was first routed with a root-delay
+step whose mean arrival took the early arrival from the fast corner and the late one from the
+slow corner. It read 2.4 ns for a tree of about 3.9 ns, inserted 1.3 ns of delay and put the
+sinks at 5.235 to 5.703 ns. The step now reads the slow corner's late arrivals with the late
+derates lifted, on propagated clocks, and inserts nothing on this tree. The tree builder itself
+puts the sinks near 3.9 ns on this outline, about 0.35 ns later than on release 1.0's, and after
+routing the registers in the channel rows (bank read, write and address registers) and the
+page state's beat counters came out latest, up to 0.5 ns after the rest.
+
+The attempts below ran from the same placement through the clock tree, global route, detailed
+route and extraction, and were judged by ``make clock-report`` at ss (both modes gave the same
+figures). Overflow is over the router's reserve after the repair on global routes, and setup
+and hold are the router's figures after the repair on extracted wires.
+
+.. csv-table::
+   :header: "attempt", "tree settings", "clk_sym from the pin at ss (ns)", "skew (ns)", "sinks over 4.0 ns", "overflow", "setup / hold (ns)"
+
+   a3, "builder's default clusters", "3.786 to 4.327", 0.540, 333, 193, "+0.077 / +0.080"
+   d1, "leaf clusters at most 50 um", "3.626 to 4.117", 0.491, 151, 122, "+0.025 / +0.151"
+   d2, "clocks also on met2", "3.625 to 4.199", 0.574, 145, 70, "+0.492 / +0.106"
+   d3, "50 um clusters, clocks also on met2", "3.905 to 4.337", 0.431, "15,499", 102, n/a
+   e1, "as d3, clock buffers of drive 4 and up only", "4.681 to 5.036", 0.355, "18,892", 126, "+0.025 / +0.153"
+   e2, "as d1, clock buffers of drive 4 and up only", "4.783 to 5.318", 0.535, "18,892", 75, "+0.383 / +0.151"
+   e3, "as d3, 20 sinks a leaf cluster", "3.922 to 4.444", 0.522, "17,584", 88, n/a
+   g1, "leaf clusters at most 30 um", "3.564 to 4.129", 0.565, 33, 176, "+0.024 / +0.151"
+   g2, "leaf clusters at most 40 um", "3.808 to 4.200", 0.392, 371, 286, "+0.011 / +0.148"
+
+Two more were stopped after the tree: balancing without the sinks' own insertion delays put
+2.05 ns of skew into the estimate, and 8 sinks a leaf cluster lengthened it to 3.91 to 4.08 ns.
+The release takes g1, which leaves 33 sinks, at most 0.129 ns, over the window, with the skew
+under its 0.6 ns limit. Its earliest sink is at 3.564 ns, so no root delay can move the late
+sinks in without taking the early ones out. g2 has the least skew, but its tree is 0.2 ns too
+late as a whole. No attempt met the window at every sink. The miss stands in the README's
+open items and in ``signoff/pending`` as the project's own row.
+
+Each attempt is one tree on one placement, and the figures moved by up to 0.3 ns between
+settings that differ little, so the table shows the spread of the tree builder's results
+rather than a trend. The SRAM clock pins (3.589 to 3.978 ns on g1) are among the sinks above.
+The clock-path slew limit of 1.0 ns held on every attempt that routed, and the sign-off's
+150 ps rule at the register clock pins at tt was judged on the release run only.
