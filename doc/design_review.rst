@@ -207,7 +207,7 @@ resets correct, and ran no layout.
    reset are those that were withdrawn from release 1.0 because every placement of their netlist
    overflowed the west region, while the plan's clock-gate section still described the enables
    through the reset", "major", "the plan's clock-gate section describes the enables from flops,
-   and the floorplan of release 1.1 takes the west logic between the queue-table macros", "RUN_A"
+   and the floorplan of release 1.1 takes the west logic between the queue-table macros", "run 22"
    "RR-2 crossing count classed read data as control", "the budget script named an unnamed net
    by its loads, so 313 per-lane word nets at the east mouth of C2 were counted as east-west
    control", "major", "each net takes the class of the register, port or macro pin that drives
@@ -216,9 +216,12 @@ resets correct, and ran no layout.
    address)"
    "RR-3 nothing places the read selects", "no region keeps the row AND-OR beside the banks or
    the lanes' select over four groups east of the field, so the placer could carry 256 per-lane
-   bits through C2's mouth as it carried 313 in release 1.0", "major", "none in the floorplan:
-   the placer puts the row AND-OR at the banks' read registers and the lane selects at the lanes
-   on every attempt, which the routed crossings show", "RUN_A crossing count"
+   bits through C2's mouth as it carried 313 in release 1.0", "major", "none in the floorplan.
+   Counted on the routed attempt g1 of the release outline, C2's east mouth carries 117 read
+   nets against 300 in release 1.0, so the lane selects stand east of it. Synthesis builds each
+   bit of a row's AND-OR as one gate fed by the three banks, so at columns 2 and 3 of a read
+   channel the words of two banks travel side by side, up to 71 read nets against the 32 of a
+   chained bus. Open in that part", "crossings of g1 by ``flow/scripts/channel_budget.py``"
    "RR-4 channel budget missing", "the plan referred to a budget that it did not hold, and its
    channel counts were those of release 1.0", "minor", "the Channel wire budget section with the
    measured demand, the supply and the verdict at the limit die", "plan, Channel wire budget"
@@ -232,4 +235,4 @@ resets correct, and ran no layout.
    (2/N words a cycle against 0.1875 at N = 9)", "plan, Read path; ``make read-path-bench``"
    "RR-7 path budgets not updated", "the request-path budget lacked the slot compare at the
    banks, and the return path from the bank read registers across the field had none",
-   "minor", "both budgets in the plan (6.90 and 5.00 ns)", "RUN_A sign-off slack"
+   "minor", "both budgets in the plan (6.90 and 5.00 ns)", "run 22, sign-off slack"
