@@ -584,6 +584,26 @@ by this plan, and the release keeps its outline from the budget instead (see
 Outline). The global routes of the limit-die attempts are recorded in
 ``runs/08_outline.rst``.
 
+On the release outline the same count, taken on a routed attempt of it (g1 of
+``runs/09_clock_tree.rst``), gives the busiest section of each channel against
+the supply of its height:
+
+=======  ===========  ================  ======  ======  ======
+channel  height (um)  busiest section   demand  supply  free
+=======  ===========  ================  ======  ======  ======
+C0       35.4         column 3          102     109     6.3%
+C1       83.9         column 1          198     263     24.8%
+C2       111.1        column 3          280     359     22.0%
+C3       70.3         column 1          176     215     18.2%
+C4       35.0         column 2          87      106     18.2%
+=======  ===========  ================  ======  ======  ======
+
+The west gap, at 40 um, carries at most 71 nets against 87 tracks, and the
+column gaps at most 33 against 56. C0 misses the 10% at its eastern columns,
+because each bit of a row's AND-OR is one gate fed by all three banks, so the
+words of two banks run side by side there (71 read nets) instead of one chained
+bus. Its global routes ended without overflow.
+
 Outline
 ~~~~~~~
 
