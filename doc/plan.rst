@@ -664,11 +664,12 @@ Power grid
 
 The grid uses met1 rails on every row, met4 vertical stripes (1.6 um wide,
 27.14 um pitch for each net) outside the macros, and met5 horizontal straps
-(1.6 um wide, 27.2 um pitch for each net, 75 straps a net) over the whole die.
+(1.6 um wide, 27.2 um pitch for each net, 73 of VDD and 74 of VSS on the release
+outline) over the whole die.
 The straps cross the SRAMs and connect to their met4 supply rings by vias at
 both ends of each macro. At this pitch every channel of 40 um or more is
 crossed by at least one strap of each net. The block is fed at the ends of
-its met5 straps on the west and east edges (150 pin ends a net), where the
+its met5 straps on the west and east edges (146 and 148 pin ends), where the
 chip grid joins it. There is no ring of its own.
 
 Static drop is judged at ss_100C_1v60, where the other targets are set. The
@@ -684,10 +685,10 @@ until the workload run gives the activity, so the block draws about 64 mA.
      - case
      - planned drop
    * - met5 strap
-     - 75 straps a net, 0.85 mA each, 58.8 ohm end to end (0.0285 ohm/sq x
-       3,300 / 1.6), fed at both ends: I R / 8 for a uniform load, I R / 4 if
+     - 73 straps a net, 0.88 mA each, 57.2 ohm end to end (0.0285 ohm/sq x
+       3,212 / 1.6), fed at both ends: I R / 8 for a uniform load, I R / 4 if
        it were all at mid-length
-     - 6.3 to 12.5 mV
+     - 6.3 to 12.6 mV
    * - met4 stripe
      - 27 um segment between straps, lane region at 26 mA/mm²
      - under 0.1 mV
