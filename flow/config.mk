@@ -127,6 +127,9 @@ export DETAILED_ROUTE_TIME_LIMIT = 5400
 # The sign-off's extraction read up to 14% more slew than the router's on run 18 (1.537 against
 # the 1.5 ns limit), so the repair on the routed wires keeps slews 20% under the limits.
 export ROUTED_SLEW_MARGIN = 20
+# On the release outline the sign-off read setup 0.065 ns worse than the router's extraction
+# (-0.041 against +0.024 ns at ss), so the repair on the routed wires keeps 0.1 ns in hand.
+export ROUTED_SETUP_MARGIN = 0.1
 
 # fill and extraction
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
