@@ -12,17 +12,20 @@ instantiates it with no parameter override. The ports and registers are
 specified in ``doc/interface.rst`` and the design behind them in
 ``doc/plan.rst``.
 
-This is the hand-off of release 1.0, built from commit cbd7ce7 by the
-release run, runs 20 (stepping A) and 21 (stepping B) of
-``runs/README.rst``. Their layouts equal those of runs 18 and 19 byte for
-byte, so figures named after runs 18 and 19 hold for the release. Figures
-that rest on an estimate are marked as planned. The block is not signed off
-(see `Status`_).
+This is the hand-off of release 1.1, built by the release run, runs 22
+(stepping A) and 23 (stepping B) of ``runs/README.rst``. Release 1.1 reads
+the twelve banks through four read groups, one for each bank row. The change
+is inside the block, and the ports, registers and port budgets are those of
+release 1.0. The top sees a smaller outline with new pin positions and
+supply straps, a new clock tree whose insertion delay is now given from the
+clock pin, and Liberty views that limit the edge at both clock ports to
+1.0 ns. Figures that rest on an estimate are marked as planned. The block is
+not signed off (see `Status`_).
 
 .. figure:: ../runs/layout_stepping_a.png
    :width: 70%
 
-   Routed layout of stepping A, run 18.
+   Routed layout of stepping A, run 22.
 
 Deliverables
 ------------
@@ -59,28 +62,36 @@ stepping A,                stepping B,                  contents
                                                         layouts
 =========================  ===========================  ==============================================
 
-``flow/scripts/handoff.tcl`` writes
-the abstract and the netlist, ``flow/scripts/timing_view.tcl`` one Liberty
-view a run and ``flow/scripts/sdc_view.tcl`` one mode's constraints a run,
-and the targets copy the SPEF and the GDS beside them. The project's
-constraint files take each port budget from the mean clock arrival through
-a helper script of the sign-off tool. The hand-off SDCs are written out from
-the routed database with every budget resolved to its reference register,
-so a top reads them with no helper script. Stepping B's
-abstract is written from its own database and comes out identical to
-stepping A's, header included (run 19), because the ECO changes no pin,
-outline or supply strap. ``make handoff-b`` compares the two and prints the
-result, which informs and does not fail the target. ``make clock-report`` measures insertion delay, skew and the slew at
-every pin of both clock trees at each corner and mode, and fails where a
-figure is over its limit. The RTL for the top's simulation is
-``rtl/atemoya_sfa.sv`` with the files that ``design.json`` lists, the same
-for both steppings.
+``flow/scripts/handoff.tcl`` writes the abstract and the netlist,
+``flow/scripts/timing_view.tcl`` one Liberty view a run, which
+``flow/scripts/liberty_limits.py`` then edits (see `Timing views at the
+top`_), and ``flow/scripts/sdc_view.tcl`` one mode's constraints a run. The
+targets copy the SPEF and the GDS beside them. The project's constraint
+files take each port budget from the mean clock arrival through a helper
+script of the sign-off tool. The hand-off SDCs are written out from the
+routed database with every budget resolved to its reference register, so a
+top reads them with no helper script.
+
+Stepping B's ECO takes stepping A's routed database as it stands and never
+runs stepping A's stages, so stepping A must be routed before ``make
+handoff-b`` runs (``make handoff-a`` or ``make route``). Stepping B's
+abstract is written from its own database. The ECO changes no pin, outline
+or supply strap, so below the ``MACRO`` line the abstracts differ only in
+antenna figures. On run 23 one pin differs, ``scan_in[11]``, where the ECO
+resized the cell behind it. ``make handoff-b`` compares the two and prints the result,
+which informs and does not fail the target.
+
+``make clock-report`` measures the insertion delay from the clock pins, the
+skew and the slew at every pin of both clock trees at each corner and mode,
+and fails where a figure is outside its limit. The RTL for the top's
+simulation is ``rtl/atemoya_sfa.sv`` with the files that ``design.json``
+lists, the same for both steppings.
 
 The ss view uses the cells at ss, 100 C, 1.60 V with the maximum extraction
 rules, tt the cells at tt, 25 C, 1.80 V with the nominal rules, and ff the
-cells at ff, -40 C, 1.95 V with the minimum rules, for both steppings. The kit gives the SRAMs a
-typical Liberty only, which every corner uses with a 10% derate, so every
-figure on a path through a macro is an estimate.
+cells at ff, -40 C, 1.95 V with the minimum rules, for both steppings. The
+kit gives the SRAMs a typical Liberty only, which every corner uses with a
+10% derate, so every figure on a path through a macro is an estimate.
 
 Outline and layers
 ------------------
@@ -88,14 +99,15 @@ Outline and layers
 ===========  ===================================================================
 item         value
 ===========  ===================================================================
-die          3,320.28 x 2,072.64 um, 6.88 mm², 1.60:1
-core         3,300.04 x 2,050.88 um from (10.12, 10.88) um, which leaves margins
+die          3,211.72 x 2,023.68 um, 6.50 mm², 1.587:1
+core         3,191.48 x 2,001.92 um from (10.12, 10.88) um, which leaves margins
              of 22 sites west and east and 4 rows south and north
 bank field   12 ``sky130_sram_2kbyte_1rw1r_32x512_8`` in 3 columns and 4 rows,
-             x 607.66 to 2,712.16 um
-queue table  2 ``sky130_sram_1kbyte_1rw1r_32x256_8`` at x 100.28 um, stacked at
-             mid-height
-east region  598 um wide, crossbar and the eight lanes, lane 0 at the south
+             x 529.92 to 2,634.42 um, rows from y 46.24, 546.72, 1,074.40 and
+             1,561.28 um
+queue table  2 ``sky130_sram_1kbyte_1rw1r_32x256_8`` at x 10.12 um in the
+             south-west and north-west corners, from y 46.24 and 1,580.32 um
+east region  567 um wide, crossbar and the eight lanes, lane 0 at the south
 ===========  ===================================================================
 
 The block routes its signals on met1 to met4, with the clock nets on met3
@@ -117,27 +129,28 @@ Pins
 The data flows west to east, and the pins follow it. Signal pins are on met3
 on the west and east edges (0.8 x 0.3 um) and on met2 on the south edge
 (0.14 x 0.49 um), all on routing tracks, with bus bits in ascending order
-from the south or from the west. The positions are the pin centres of the
-latest routed database. ``flow/scripts/pins.py`` places the pins at
-fractions of the core height, so the LEF is the reference if the outline
-changes.
+from the south or from the west. The west pins stand between the two
+queue-table macros, which take the corners of that edge. The positions are
+the pin centres of run 22. ``flow/scripts/pins.py`` derives them from the
+macro positions and the core height, so the LEF is the reference if the
+outline changes.
 
 =====  =====================================================================  ==============================
 edge   ports, from the south or the west                                      position (um)
 =====  =====================================================================  ==============================
-west   ``fec_tdata``, ``fec_tuser``, ``fec_tvalid``, ``fec_tlast``,           y 92.8 to 585.1
+west   ``fec_tdata``, ``fec_tuser``, ``fec_tvalid``, ``fec_tlast``,           y 458.7 to 891.8
        ``fec_tready``, ``fec_credit_valid``, ``fec_credit_carrier``,
        ``fec_link_up``
-west   ``sf_strobe``, ``rst_sym_n``, ``clk_sym``, ``clk_fab``, ``rst_fab_n``  y 954.4, 995.2, 1,036.7,
-                                                                              1,118.3, 1,159.1
-west   ``ahb_hsel``, ``ahb_htrans``, ``ahb_hready``, ``ahb_hwrite``,          y 1,487.5 to 1,979.8
+west   ``sf_strobe``, ``rst_sym_n``, ``clk_sym``, ``clk_fab``, ``rst_fab_n``  y 931.9, 972.1, 1,011.5,
+                                                                              1,051.6, 1,091.7
+west   ``ahb_hsel``, ``ahb_htrans``, ``ahb_hready``, ``ahb_hwrite``,          y 1,172.0 to 1,565.0
        ``ahb_hsize``, ``ahb_haddr``, ``ahb_hwdata``, ``ahb_hreadyout``,
        ``ahb_hresp``, ``ahb_hrdata``, ``ahb_irq``
-east   carrier c in band c of eight: ``sym_data[48c+47:48c]``,                carrier 0 y 36.4 to 241.7,
-       ``sym_valid[c]``, ``sym_sof[c]``, about 4.2 um apart                   carrier 7 y 1,830.9 to 2,036.3
-south  ``scan_in[15]``, ``scan_out[15]``, then chains 0 to 14, each           x 140.1 to 3,180.2
-       ``scan_in[i]`` 4 um west of its ``scan_out[i]``
-south  ``test_mode``, ``scan_en``                                             x 1,640.1 and 1,680.2
+east   carrier c in band c of eight: ``sym_data[48c+47:48c]``,                carrier 0 y 35.7 to 236.3,
+       ``sym_valid[c]``, ``sym_sof[c]``, about 4.1 um apart                   carrier 7 y 1,787.4 to 1,988.0
+south  ``scan_in[15]``, ``scan_out[15]``, then chains 0 to 14, each           x 135.9 to 3,075.8
+       ``scan_in[i]`` about 4 um west of its ``scan_out[i]``
+south  ``test_mode``, ``scan_en``                                             x 1,585.9 and 1,625.9
 =====  =====================================================================  ==============================
 
 Every port but four AHB inputs is registered next to its pin (see `Port
@@ -160,24 +173,24 @@ met1   rails of 0.48 um on every row
 met4   vertical stripes of 1.6 um at a pitch of 27.14 um a net, ``VDD`` and ``VSS``
        13.57 um apart, cut over the SRAMs
 met5   horizontal straps of 1.6 um at a pitch of 27.2 um a net, ``VDD`` and ``VSS``
-       13.6 um apart, 75 a net, from the west edge to the east edge, landing
-       on the SRAMs' met4 supply rings through vias
+       13.6 um apart, 73 of ``VDD`` and 74 of ``VSS``, from the west edge to the
+       east edge, landing on the SRAMs' met4 supply rings through vias
 =====  ============================================================================
 
 The chip grid must feed the block at the ends of its met5 straps on the west
 and east edges. Both ends of every strap are ``VDD`` or ``VSS`` pins on met5
-in the LEF, 150 a net. A strap fed at one end only carries its current over
-the full 3.32 mm.
+in the LEF, 146 of ``VDD`` and 148 of ``VSS``. A strap fed at one end only
+carries its current over the full 3.21 mm.
 
 Static drop is judged at ss, 100 C, 1.60 V with each SRAM taken at 3 mW. The
 block's limit is 3% of 1.60 V, 48 mV a rail, from the strap ends to the
 cells. The drops of the levels add, so the top must budget its own drop from
 the chip's supply to the strap ends within the chip's total, on top of the
-block's share. The sign-off measured 0.60% on ``VDD`` and 0.59% on ``VSS`` (about 9.6 mV)
-on run 18, with every strap end fed. The power of the workload at ss is
-230.6 mW (run 18), about 144 mA a rail, or about 0.96 mA a strap end with
-all 150 ends of a net fed. Stepping B draws 230.7 mW and drops the same.
-The block thus uses about a fifth of its 3% budget.
+block's share. On run 22 the sign-off measured 0.60% (9.6 mV) with every
+strap end fed, and the workload drew 234.4 mW at ss, about 146 mA a rail, or
+about 1.0 mA a strap end on the 146 ``VDD`` ends. Stepping B drew 234.4 mW
+and dropped the same (run 23). The block thus used about a fifth of its 3%
+budget.
 
 Clocks
 ------
@@ -193,37 +206,54 @@ clock        frequency                 tree
 ===========  ========================  ====================================================================
 
 The port budgets are measured from the mean clock arrival at the block's
-port registers. They hold at the top only when the encoder's and the
-shaper's registers see ``clk_sym`` at that same time, so the top balances
-its clock to the encoder and the shaper against the block's insertion delay.
+registers. They hold at the top only when the encoder's and the shaper's
+registers see ``clk_sym`` at that same time, so the top balances its clock
+to the encoder and the shaper against the block's insertion delay.
 For that reason the insertion delay has a fixed window and the block's tree
 may not grow to hide skew. Any difference between the top's arrival at the
 encoder or shaper and the block's mean arrival comes out of the port budget.
 
 ==========================================  ===============  ==============================  ==============================
-figure at ss                                limit            stepping A, run 18              stepping B, run 19
+figure at ss                                limit            stepping A, run 22              stepping B, run 23
 ==========================================  ===============  ==============================  ==============================
-``clk_sym`` insertion delay                 3.5 to 4.0 ns    3.573 to 3.910 ns (mean 3.679)  3.574 to 3.912 ns (mean 3.680)
-``clk_sym`` skew, SRAM clock pins included  at most 0.6 ns   0.337 ns                        0.338 ns
-``clk_fab`` insertion delay and skew                         0.794 to 0.809 ns, 0.014 ns     0.794 to 0.807 ns, 0.013 ns
-slew at every pin of both trees             at most 1.0 ns   0.377 ns                        0.380 ns
+``clk_sym`` insertion delay from the pin    3.5 to 4.0 ns    3.564 to 4.129 ns (mean 3.702)  3.561 to 4.128 ns (mean 3.701)
+``clk_sym`` sinks over 4.0 ns               none             33                              25
+``clk_sym`` skew, SRAM clock pins included  at most 0.6 ns   0.565 ns                        0.567 ns
+``clk_fab`` insertion delay and skew                         0.565 to 0.576 ns, 0.011 ns     0.565 to 0.576 ns, 0.011 ns
+slew at every pin of both trees             at most 1.0 ns   0.387 ns                        0.387 ns
 hold uncertainty, both clocks                                0.04 ns                         0.06 ns
 setup uncertainty, both clocks                               0.3 ns                          0.3 ns
 ==========================================  ===============  ==============================  ==============================
 
-At tt the ``clk_sym`` sinks see 1.983 to 2.199 ns and at ff 1.323 to 1.466
-ns on run 18, which the tt and ff views carry.
+At tt the
+``clk_sym`` sinks see 1.915 to 2.231 ns from the pin and at ff 1.259 to
+1.442 ns on run 22, which the tt and ff views carry. The SRAM clock pins of
+run 22 lie at 3.589 to 3.978 ns at ss.
 
-The insertion figures are measured as the constraints model the port, with
-``clk_sym`` driven by ``sky130_fd_sc_hd__buf_4``, so they include that
-driver. From the pin itself, as the views give it, the ss view has a clock
-tree path of 3.34 to 3.71 ns at a 0.08 ns input edge, about 0.2 ns less, and
-the earliest sink is then under 3.5 ns. The top counts its own driver ahead
-of the pin. The tree is built to a mean of 3.55 ns with the modelled driver,
-and if it comes out short by more than half a step, delay cells are added
-between the pin and the root in steps of about 0.6 ns and then 0.1 ns, at
-most eight (run 18 needed none). The Liberty views carry the clock tree path
-of both clocks, so the top's balancing sees the block's insertion.
+The insertion delay is the block's own latency from the ``clk_sym`` pin to
+each sink, which is the clock tree path that the Liberty views give the top.
+The top counts its own driver ahead of the pin. ``make clock-report``
+therefore leaves out the delay of the ``sky130_fd_sc_hd__buf_4`` that the
+constraints model at the port, and keeps only its edge as the pin's input
+transition (0.173 ns at ss on run 22). Release 1.0 counted that delay, about
+0.15 ns. The Liberty views carry the clock tree path of both clocks, so the
+top's balancing sees the block's insertion.
+
+The tree's root delay aims the mean arrival at 3.70 ns at the slow corner on
+the placement estimate, with the modelled driver counted. While the mean
+falls short of that by more than three quarters of a step, delay cells are
+added between the pin and the root, in steps of about 0.6 ns and then
+0.1 ns and at most eight, which moves every sink alike and keeps the skew.
+The release tree comes to 3.92 ns on that estimate, so run 22 has no root
+delay cells.
+
+On run 22, 33 ``clk_sym`` sinks lie over 4.0 ns at ss in both modes, by at
+most 0.129 ns. They are bank read and read-address registers in the channel
+rows and registers of the page state and the ingress, and none of them is a
+port register. The earliest sink is at 3.564 ns, so no root delay can move
+the late sinks in without taking the early ones out of the window. The miss
+is an open item (see `Status`_). The mean arrival, which the top balances
+against, is 3.702 ns from the pin at ss.
 
 ``clk_sym`` and ``clk_fab`` are asynchronous, and the top needs no phase or
 frequency relation between them. They cross inside the block only through
@@ -307,15 +337,14 @@ file of its own. Its register-to-register paths are the functional mode's,
 which are timed at 100 and 50 MHz, so capture at 25 MHz has setup margin on
 them, but capture is not timed as a mode.
 Paths between ``clk_sym`` and ``clk_fab`` have no hold check in any mode,
-and the two trees differ in insertion by 2.88 ns at ss, so each capture
-cycle must pulse one clock only, or the test program must mask the
+and the two trees differ in insertion by 3.13 ns at ss (run 22), so each
+capture cycle must pulse one clock only, or the test program must mask the
 registers that take data across the handshake.
 
 Full scan has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains
 0 to 14 are on ``clk_sym`` and chain 15 is on ``clk_fab``, and no chain
-mixes clocks. In run 18 chains 0 to 14 hold 1,265 or
-1,266 flops each and chain 15 holds 114, so a load takes about 51 us at 25
-MHz. In shift the ``ahb_`` ports, ``rst_fab_n`` and chain 15 are timed on
+mixes clocks. In run 22 chains 0 to 14 hold 1,257 or 1,258 flops each and
+chain 15 holds 114, so a load takes about 50 us at 25 MHz. In shift the ``ahb_`` ports, ``rst_fab_n`` and chain 15 are timed on
 ``clk_fab`` and every other port on ``clk_sym``.
 
 Timing views at the top
@@ -326,7 +355,12 @@ with several corners loaded every view would take the slow clock-to-output.
 It is written from the stepping's functional SDC with ``set_driving_cell``
 removed, because the drivers are the parent's to model and would otherwise
 count into every arc. That intermediate file, ``view.sdc`` beside the views,
-still reads the sign-off's helper script and is not part of the hand-off. At the top:
+still reads the sign-off's helper script and is not part of the hand-off.
+The model writer gives every port the design's transition limit and drops
+the clock-path one, so ``flow/scripts/liberty_limits.py`` sets
+``max_transition`` to 1.0 ns on ``clk_sym`` and ``clk_fab`` in every view of
+both steppings after it, and notes this in a comment at the head of the
+file. At the top:
 
 * Read the views of the stepping that is built, ``atemoya_sfa_C.lib`` for
   stepping A and ``atemoya_sfa_b_C.lib`` for stepping B. Stepping B's views
@@ -339,9 +373,8 @@ still reads the sign-off's helper script and is not part of the hand-off. At the
 * Load one stepping's views only. Both sets describe the cell
   ``atemoya_sfa``.
 * Keep the edge at ``clk_sym`` and ``clk_fab`` within 1.0 ns, the limit of
-  the block's clock paths. The views of stepping A give the clock ports the
-  data limit of 1.5 ns, because the model writer takes the design's limit
-  and not the clock-path one.
+  the block's clock paths, which the views of both steppings carry on the
+  two clock ports.
 * Take the setup of the four AHB control inputs from the view, since it
   includes their logic.
 * Time the shift mode flat, because the views model the functional mode
@@ -371,17 +404,31 @@ Liberty will report these 304 pins and needs the same listing.
 Status
 ------
 
-Release 1.0 is stepping A (run 20) and stepping B (run 21), built from
-commit cbd7ce7 by one ``make signoff`` in a fresh clone. The sign-off gave
-SIGNOFF OPEN for both, each with only the die-area goal open, and
-``signoff run --release``, which allows nothing open, gave SIGNOFF FAIL for
-both on that goal alone (``runs/11_release.rst``). Timing, the clock window
-and skew, the clock-pin slew, the electrical limits, routing, antennas, DRC
-and LVS are met on both. The outline is the working one (6.88 mm² at
-1.6:1), not the 55% outline of the specification, and global route ends
-with overflow above the router's reserve before detailed routing, which
-finishes without violations. The README lists every open item with its
-figure, and ``signoff/pending`` holds the rows of the sign-off.
+Release 1.1 is stepping A (run 22) and stepping B (run 23), built by one
+``make signoff`` in a fresh clone. The block is not signed off. These items
+are open:
+
+========================================  =================================  ==========================
+item                                      figure                             target
+========================================  =================================  ==========================
+die area, both steppings                  6,499,494 um², 40.8% at the first  5,742,000 um², the 55%
+                                          global placement                   outline
+``clk_sym`` insertion from the pin at ss  33 sinks over 4.0 ns, the latest   3.5 to 4.0 ns at every
+                                          at 4.129 ns (run 22)               sink
+global route before detailed routing      176 tracks over the router's       no overflow
+                                          reserve (run 22)
+mutants of the RTL                        25 of 30 caught                    26 of 30
+========================================  =================================  ==========================
+
+``make clock-report`` fails on the insertion window, so ``make signoff``
+reports that check as failed, and ``signoff run --release``, which allows
+nothing open, fails both steppings on the die area and the mutant score (25
+of 30 caught against 26). On run 22 detailed
+routing finishes without violations, no antenna fault is left, and the skew
+and the clock-path slew are within their limits. The clock-port limit of the
+Liberty views, 1.5 ns in release 1.0, is now 1.0 ns. The README lists every
+open item with its figure and cause, and ``signoff/pending`` holds the rows
+of the sign-off.
 
 Stepping B
 ----------
@@ -389,9 +436,10 @@ Stepping B
 Stepping B is the same block for a second operator, whose qualification
 asks for a wider hold margin and faster edges. It is an ECO on stepping A's
 routed database with no RTL change, so the ports, pins, outline, SRAMs,
-flops and clock tree are those of stepping A, and the abstract, pin table,
-power grid and clock figures above hold for both. Only its own constraints
-and the cells that the ECO adds or resizes differ.
+flops and clock tree are those of stepping A, and the abstract, pin table
+and power grid above hold for both. Only its own constraints and the cells
+that the ECO adds or resizes differ. In release 1.1 the ECO runs unchanged
+on stepping A's new routed database (run 23).
 
 =========================  ====================  ====================
 figure                     stepping A            stepping B
@@ -432,8 +480,8 @@ by register and with the scan inputs free, so the proof covers both modes.
 The sign-off configuration is ``signoff/atemoya_sfa_b.toml``. Its frozen
 table keeps stepping A's ports, pin shapes and order, outline, logic and
 clock tree, and a goal bounds the cells added, resized or moved at 4% of
-stepping A's placed cells. The figures of stepping B are in the run record
-"Stepping B on run 12", with a section on run 19. Stepping B's views are
-built from its own database like stepping A's, so the top can time either
-stepping from views or flat.
+stepping A's placed cells. The method and release 1.0's figures are in the
+run record "Stepping B on run 12", with a section on run 19. Stepping B's
+views are built from its own database like stepping A's, so the top can
+time either stepping from views or flat.
 

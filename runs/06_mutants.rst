@@ -385,7 +385,7 @@ roles swap and the same holds. The mutant therefore changes no register, only th
 ``control_clk``. Nothing else is clocked by ``control_clk`` (``rtl/sfa_regs.sv`` was read for
 this). The sign-off's own proof did not replace the mutant.
 
-**Survivor 28.** Lane 3 asks for a ticket only at a CU count of 2 or less, and no longer also
+**Survivor 28** (numbered 29 in the release run, whose draw is otherwise the same). Lane 3 asks for a ticket only at a CU count of 2 or less, and no longer also
 while it is outside a superframe. The argument of release 1.0 (see `Equivalent at the
 ports`_) still applies. In release 1.1 the lane changed only in its gate enable, which is set
 in reset and passes one edge after release to an idle lane, and in its bit window, and the

@@ -33,6 +33,8 @@ beside this file.
    19, "stepping B, ECO on run 18", detailed route and sign-off, +0.591, 0, "+0.126 (0.06 ns uncertainty)", n/a, 0, "0.81% of cells changed"
    20, "release 1.0: run 18 rebuilt in a fresh clone of cbd7ce7, final DEF identical", detailed route and sign-off, +0.587, 0, +0.147, "2,959", 0, "36%"
    21, "release 1.0: run 19 rebuilt on run 20, final DEF identical", detailed route and sign-off, +0.591, 0, "+0.126 (0.06 ns uncertainty)", n/a, 0, "0.81% of cells changed"
+   "22", "release 1.1: read groups, 6.50 mm2 outline with the queue tables in the corners, leaf clusters of 30 um, release run of 5788188", detailed route and sign-off, +0.121, 0, +0.151, 176, 0, "70,751 synthesized / 40.8%"
+   "23", "release 1.1: stepping B, ECO on run 22", detailed route and sign-off, +0.013, 0, "+0.113 (0.06 ns uncertainty)", n/a, 0, "0.81% of cells changed"
 
 Records: ``01_cell_count.rst`` (runs 1 and 2, and the choice of ``NUM_CARRIERS``),
 ``02_crossings.rst`` (runs 2 to 4), ``03_first_route.rst`` (runs 5 and 6),
@@ -40,4 +42,7 @@ Records: ``01_cell_count.rst`` (runs 1 and 2, and the choice of ``NUM_CARRIERS``
 12), ``08_outline.rst`` (runs 13 to 15), ``09_clock_tree.rst`` (runs 16 to 18),
 ``07_stepping_b.rst`` (stepping B), ``06_mutants.rst`` (the mutant survivors),
 ``10_signoff.rst`` (the whole sign-off of runs 18 and 19), ``11_release.rst`` (release 1.0,
-runs 20 and 21).
+runs 20 and 21), ``12_release.rst`` (release 1.1, runs 22 and 23). The floorplan attempts of
+release 1.1 (base, lim, wk, s, f, h, i, j and k) are in ``08_outline.rst`` and its clock-tree
+attempts (a3, d, e and g) in ``09_clock_tree.rst``; they ran on the read-group netlist through
+global route or detailed route and are named there rather than numbered here.
