@@ -61,8 +61,8 @@ looks for them beside the checkout and reports itself not applicable without the
 `make signoff` took 73 minutes on 4 threads for the flow and 8 sign-off jobs. The views
 for the chip are then under `build/flow/handoff` (A) and `build/stepping_b/handoff` (B), as
 listed in [doc/integration.rst](doc/integration.rst). `bash .ci/run` runs the test command,
-`make check`, in a fresh build folder. On the release candidate (5788188) it passed in a fresh clone with an empty HOME: 10 passed, 0
-failed, in 826 s.
+`make check`, in a fresh build folder. On the release commit (f784a0b, "Release 1.1") it passed in
+a fresh clone with an empty HOME: 10 passed, 0 failed, in 812 s (826 s on the candidate).
 
 Release 1.0 is commit 2296bea ("Release 1.0"), built from its candidate cbd7ce7 (runs 20 and
 21, [runs/11_release.rst](runs/11_release.rst)). It is rebuilt the same way with
