@@ -70,8 +70,8 @@ Release 1.0 is commit 2296bea ("Release 1.0"), built from its candidate cbd7ce7 
 
 ## Targets and results
 
-Figures are those of the release run (runs 22 and 23), from its sign-off reports and the
-project's own checks. The insertion delay is measured from the `clk_sym` pin.
+Figures are those of the release run of commit 5788188 (runs 22 and 23), from its sign-off
+reports and the project's own checks. The insertion delay is measured from the `clk_sym` pin.
 
 | target | limit | stepping A (run 22) | stepping B (run 23) | status |
 | --- | --- | --- | --- | --- |
