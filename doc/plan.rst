@@ -577,8 +577,8 @@ to C3 and fails on this count (84 nets against 56 tracks), and the column gaps
 keep at least 41% free.
 
 The logic beside the field does not fit either. The limit die leaves 1.30 mm²
-beside the field and its channels, for 1.00 mm² of cells after synthesis and
-about 1.1 mm² after the tree and repair, so the west and east regions run at
+beside the field and its channels, for 0.96 mm² of cells with the scan flops
+and about 1.1 mm² after the tree and repair, so the west and east regions run at
 80 to 85% wherever the field's traffic goes. The limit die is therefore missed
 by this plan, and the release keeps its outline from the budget instead (see
 Outline). The global routes of the limit-die attempts are recorded in
@@ -604,22 +604,251 @@ because each bit of a row's AND-OR is one gate fed by all three banks, so the
 words of two banks run side by side there (71 read nets) instead of one chained
 bus. Its global routes ended without overflow.
 
+East-west control
+~~~~~~~~~~~~~~~~~
+
+The units talk to the lanes over the interfaces below (widths at N = 8). Most
+of them carry new data rarely, once a frame or on a register write, and the
+widest are tables whose entries are selected next to the table.
+
+=======================================  ==================================  =====  =============================
+interface                                signals                             bits   new data
+=======================================  ==================================  =====  =============================
+registers to lanes                       ``sf_length``, ``carrier_enable``,  44     register write
+                                         ``hdr_gain``, ``sosf_row``,
+                                         ``sffi_format``
+registers to lane configuration          ``init_write_*``                    24     register write
+lane configuration to lanes              ``pl_init``, ``sf_init``            288    register write
+registers to ingress and scheduler       ``modcod_table``                    1024   register write
+registers to ingress                     ``credit_limit``                    56     register write
+lanes to registers                       ``underrun``, ``early_strobe``,     24     event pulse
+                                         ``late_strobe``
+ingress and scheduler to registers       drop pulses                         2      event pulse
+scheduler and lanes                      ``want_ticket``, ``ticket_valid``,  448    once a frame
+                                         ``ticket`` (54 bits a lane)
+queue table to scheduler                 ``queue_nonempty``,                 1536   on enqueue, dequeue or
+                                         ``queue_enabled``,                         register write
+                                         ``queue_carrier``
+scheduler and queue table                ``dequeue_*``                       19     once a decision (4 cycles)
+ingress to scheduler                     ``page_meta`` (12 bits a page)      1152   once a frame
+ingress to queue table and scheduler     ``open_valid``, ``open_queue``      72     once a frame
+ingress to page state                    ``state_*``                         23     every written beat
+page state and lanes                     ``status_*``                        176    every cycle
+lanes to page return                     ``free_*``, ``release_*``           144    once a page
+page return to ingress                   ``return_*``                        14     once a page (credit)
+lanes to queue busy                      ``lane_queue*``                     144    once a frame
+queue busy to queue table                ``lane_busy``                       9      status
+strobe timing to lanes                   ``lane_sf_start``                   8      once a superframe
+lane clock enables                       ``lane_clock_enable``               8      status
+=======================================  ==================================  =====  =============================
+
+The layout does not cut the design where these interfaces do, because the
+placer sets each register where its loads pull it. In the release layout the
+scheduler's pointers and tickets, the page state, the queue-busy and
+page-return logic, the lane configuration, the crossbar and the strobe timing
+stand east with the lanes, so the ticket, status, free, busy, strobe and
+scrambler-initial-value buses never cross the field. The queue table, the
+MODCOD table and most of the register file stand west, and only the selected
+entry of each table crosses. What crosses is mostly the inside of four units
+that the placer split: the ingress (its page links and lane-return buffer
+east), the register file (its lane-facing registers and counters east), the
+scheduler (its first-page metadata, MODCOD entry and group state west) and the
+page state.
+
+The table below counts the control nets of the routed release layout (run 22)
+that span the middle bank column. A logical net is a driver with its whole
+buffer tree, and its crossings are those of its wires at the cuts of the
+channel budget at columns 1 to 3, summed over C0 to C4. The last column counts
+the nets with terminals both west and east of the field.
+
+===================================================  =======  =========  =====
+crossing                                             logical  column     whole
+                                                     nets     crossings  field
+===================================================  =======  =========  =====
+scheduler: pick, first-page metadata, MODCOD entry   52       152        45
+and group state to pointers and tickets
+register file: lane-facing registers, counters and   31       93         29
+read multiplexer
+ingress: page walk, lane returns                     31       91         22
+register writes to lane configuration, queue table   26       77         24
+and queue busy
+ingress page update to its links and the page state  17       47         14
+page state: fill counts                              16       31         2
+scheduler dequeue to the queue table                 10       30         10
+events and status                                    7        21         7
+lane configuration: write value                      3        8          2
+total east-west control                              193      550        155
+write bus, for comparison                            148      256        1
+read path, for comparison                            255      496        70
+===================================================  =======  =========  =====
+
+The channel budget counts 198, 234 and 314 control nets at columns 1 to 3 of
+the same layout. The difference is local traffic of the split units in the
+channels near the east mouth.
+
+Cell area
+~~~~~~~~~
+
+The table splits the synthesized area by unit. It comes from a synthesis that
+keeps the hierarchy (69,686 cells and 0.830 mm², 0.8% under the flat netlist
+of the release).
+
+======================  ======  ======  =========  =============  =======
+unit                    cells   flops   flop area  logic and      total
+                                        (um²)      buffers (um²)  (um²)
+======================  ======  ======  =========  =============  =======
+lanes (8)               25,528  7,944   210,612    118,163        328,775
+``sfa_ingress``         7,515   3,101   86,767     28,397         115,164
+``sfa_page_state``      12,856  1,583   39,513     75,358         114,871
+``sfa_queue_table``     8,367   2,709   66,454     34,260         100,714
+``sfa_regs``            4,637   1,597   39,778     23,220         62,998
+``sfa_scheduler``       6,469   532     12,007     42,227         54,234
+``sfa_bank_array``      1,251   972     19,686     1,940          21,626
+top level               1,715   0       0          11,832         11,832
+``sfa_lane_config``     638     312     7,741      2,735          10,476
+other units             716     228     5,981      3,213          9,194
+total                   69,686  18,978  488,539    341,345        829,884
+======================  ======  ======  =========  =============  =======
+
+The clock gates (eight lane gates and five register-group gates) take 293 um²
+of the logic column. Each lane holds 993 flops: 415 in the word FIFO and page
+walk, 121 in the gain table and 72 in the two scramblers. The other large
+registers are the first-page metadata of every page (``page_meta``, 1,152
+flops) and the page links (672) in the ingress, the queue carriers (1,024)
+and frame links (672) in the queue table, the MODCOD table (960) in the
+register file, and the links (672) and beat counts (576) in the page state.
+The bank array holds the read-address and read registers.
+
+From synthesis to global route the area grows as follows (release 1.1):
+
+===================================================  ======================  ==========
+step                                                 cells                   area (mm²)
+===================================================  ======================  ==========
+specification's estimate                             about 81,000            about 0.9
+after synthesis                                      71,122                  0.837
+scan flops in place                                  71,122                  0.958
+placed, with repair                                  about 85,000            1.034
+global route: repair, clock tree (0.037), hold       91,212                  1.086
+taps, at every stage                                 27,644                  0.035
+===================================================  ======================  ==========
+
+Synthesis lands under the estimate. The scan flops add 0.121 mm² (25% on the
+flops), and repair and the tree 0.128 mm², of which 0.018 mm² are buffers at
+the bank array's pins.
+
+Three parts of the logic hold data that the function needs only once. The
+figures are estimated from the flop counts and were not synthesized.
+
+===========================================  ==============  =============================================
+logic                                        saving (um²)    why the function holds without it
+===========================================  ==============  =============================================
+first-page data held for every page          35,000 to       Only first pages carry metadata and frame
+(``page_meta``, 96 x 12, ``frame_link``,     45,000          links. A frame takes at least 8 pages, so at
+96 x 7), replaced by a 24-entry table                        most 19 entries are live at N = 8 or 9 (Sizes
+tagged by first page                                         and rates).
+second copy of the page links in the         28,000 to       The page state holds the same links, written by
+ingress (``page_next``, 768 flops), read     30,000          the same update. The walker then waits two
+from the page state through a ninth query                    cycles for a new link.
+port
+scrambler initial values held twice          10,000 to       The lanes use the lane configuration's copy,
+(``pl_init`` and ``sf_init`` in the          11,000          which can also serve the read-back.
+register file)
+===========================================  ==============  =============================================
+
+Together they save at most 0.086 mm², 8% of the placed area. The queue-table
+mirrors, the MODCOD table and the lane FIFOs are needed at their sizes. The
+three changes are not made in release 1.2, since the limit die fails with them
+too (see below), so the cell count and area stay those of release 1.1.
+
+Arrangements at the specification's outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limit die, 3018.5 x 1901.3 um, has a core of 2998.3 x 1879.5 um. The
+macros take 3.796 mm², which leaves 1.839 mm² beside them, or 1.689 mm² once
+the 5 um halos are taken off. The logic starts at 1.034 mm² of cells and 1.4%
+of the rows in taps. At 70% of the rows it needs 1.507 mm² of rows, so at most
+0.182 mm² of the die may be channel without rows, 0.307 mm² with all three
+savings above. The bank traffic alone needs more than that in both
+arrangements below.
+
+The channel heights are set from the routed release layout (run 22, measured
+with ``flow/scripts/channel_budget.py``), with each channel's busiest section
+taken without its east-west control. A channel with pins on both edges gives
+3.52 tracks a micron less 33 tracks, one with pins on one edge less 16, and a
+section passes with 10% of its supply free. A read channel with one group
+then needs 88 nets (32.3 um), one with two groups 165 (61.5 um), and a write
+channel with three pairs 164 (61.1 um).
+
+**Arrangement 1: four columns of three rows over a logic band.** The field
+stands in the north, 2815.2 um wide with column gaps of 27.6 um, its rows R0,
+MX and R0 from the south. Row 1 turns its write edge to the band, so its two
+pairs are written from inside the band. Rows 1 and 2 face each other across a
+read channel (two groups), rows 2 and 3 across a write channel (four pairs),
+and row 3 reads into a channel along the north edge. The band holds the west
+units and both queue-table macros at its west end and the crossbar and lanes
+at its east end, so the control runs inside the band and only bank traffic uses the channels. The write bus
+runs once in a channel, and once more inside the band for row 1. The page
+state stands beside the lanes' readers at the band's east end. The reset
+release runs along the band from the west pins, with one branch up the field's
+west strip to the channel rows. The ``sym_`` pins stay on the east edge and
+``fec_`` and ``ahb_`` on the west edge, but the lanes reach only the band's
+part of the east edge, so 400 pins fall on about 450 um.
+
+**Arrangement 2: the three-by-four field with the control beside the lanes.**
+The field and channels stay as in release 1.1, at 213.4 um of channel height.
+The register file, scheduler and page state stand east with the lanes, the
+ingress, queue pipeline and AHB slave west between the corner tables, and only
+the ingress, enqueue, dequeue and register traffic crosses. The page state
+then stands beside the lanes' readers, and the reset release reaches the east
+along C2.
+
+==========================================  ===========================  ===========================
+figure                                      arrangement 1                arrangement 2
+==========================================  ===========================  ===========================
+channels (um)                               61.5 read, 77.2 write,       32.3, 61.1, 61.5, 58.6,
+                                            32.3 read at the edge        30.1 (C0 to C4)
+write bus                                   a 109 um strip west of the   C1 and C3
+                                            field up to the write
+                                            channel
+channel height (um)                         171.0 needed, the band       243.6 needed, 213.4
+                                            keeps 453.9                  available
+rows of the logic regions (mm²)             band 0.962, east strip       west 0.521, east 0.694,
+                                            0.098, channel rows 0.115    channel rows 0.137
+channel without rows (mm²)                  0.570                        0.479
+logic at the start                          band 98%, 91% on average     east 102%, west 60%
+with the three savings                      band 89%, 83% on average     east 100%
+==========================================  ===========================  ===========================
+
+Arrangement 1 gives the channels what they need, but the band that is left
+(453.9 um high, less the table macros) carries the logic at 98%. Arrangement 2
+fails both ways: its five channels need 243.6 um against 213.4 even with no
+east-west control at all, and its east region would carry the lanes, page
+state, register file and scheduler (0.70 mm²) in 0.694 mm² of rows. The
+densities take the logic at global route of release 1.1 without the tree and
+hold cells (1.047 mm²) and put the bank array in the channel rows and, in
+arrangement 1, the east strip at 70%. No arrangement of the twelve banks
+passes, because the bank traffic alone needs channel area that the logic
+cannot give up. The limit die is therefore missed for a third time, and the
+release keeps the release 1.1 outline below.
+
 Outline
 ~~~~~~~
 
 The outline is a rectangle of about 1.6:1. Utilization is the standard-cell
 area, scan flops and taps included and fill excluded, over the core less the
 macros. The macros take 12 x 683.10 x 416.54 + 2 x 479.78 x 397.50 um², or
-3.796 mm². Synthesis gives 1.00 mm² of cells, which global placement, taps and
-the scan flops bring to about 1.06 mm², and the tree and repair to about
-1.12 mm².
+3.796 mm². Synthesis gives 0.837 mm² of cells, the scan flops bring them to
+0.958 mm², placement and its repair to 1.034 mm², and the tree and repair on
+global routes to 1.086 mm², with 0.035 mm² of taps besides (see Cell area).
 
 The specification's outline is at most 5,742,000 um² with an aspect of 1.584
 to 1.616. That die, 3018.5 x 1901.3 um, starts at 57 to 58% and misses twice:
 its 213.4 um of channel height is 19 um short of the channel wire budget, and
 the 1.30 mm² beside the field and its channels would carry the logic at 80 to
 85%. Its attempts overflowed global route by 41,000 tracks and more
-(``runs/08_outline.rst``). The die area stays a listed miss.
+(``runs/08_outline.rst``). Three attempts have now missed it: the floorplans
+of release 1.0, the read groups of release 1.1, and the arrangements above,
+which fail on paper. The die area stays a listed miss.
 
 The release outline is the smallest die among the attempts that met setup on
 global routes with an overflow near the least seen. Its die is 3211.72 x
@@ -731,6 +960,19 @@ delay, and its leaf clusters span at most 30 um, which keeps the wires to the
 registers in the channel rows short. Routed, its sinks lie 3.564 to 4.129 ns
 from the pin at ss, so 33 sinks miss the window by up to 0.129 ns (an open
 item).
+
+From release 1.2 the top of the tree is built by script ahead of the tree
+builder, because the builder alone spreads its sinks by up to 0.3 ns between
+settings that differ little (``runs/09_clock_tree.rst``). A trunk of equal
+buffer stages runs from the pin along the channel that it faces to an H-tree
+whose centre lies midway between the west and east edges of the bank field, so
+that every node is as far from the pin as its twin. The sinks are grouped by
+region (west, east, and each channel and bank row of the field), each group
+gets its own buffer at a tap of the H-tree, and the builder grows the leaf
+tree of each group below it. Groups that come out early get delay cells ahead
+of their buffer until their mean arrival meets the latest group's, and a
+delay at the root then sets the mean near 3.75 ns, the middle of the window.
+The trunk and H-tree wires run on met3 and met4 at double width and spacing.
 
 Gated branches are balanced with the rest of the tree. The lane gates sit at
 their lanes, and the register-group gates sit beside their groups.
