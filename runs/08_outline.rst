@@ -504,3 +504,58 @@ global routes were not read, beyond the first row of the repair in j3 and k1, an
 lim_c1 and lim_c3rows rest on the placement estimate after the tree. The congestion report
 carries no layer, so the regions are not split by layer. Slack rests on the SRAMs' typical-only
 timing view and is an estimate.
+
+Release 1.2
+-----------
+
+The third attempt at the limit die was made on paper. The plan compares two arrangements there,
+four columns of three banks over a logic band and the three-by-four field with the control beside
+the lanes, each with its channel budget and the density of its regions (``doc/plan.rst``,
+Arrangements at the specification's outline). Neither passes: the first leaves the band at 106%
+of its rows, and the second needs 243.6 um of channels against 213.4 (202.8 with chained read
+buses) and starts its east region at 78% with the lanes and page state alone. No arrangement was
+placed, since a band at 106% cannot be legalized. The release keeps the outline of release 1.1.
+
+Global route on the release outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's congestion passes end on their own once every edge that is over the reserve still
+has free tracks beneath it. On the release database they stopped after pass 26 whatever limit was
+set (60, 100, 200, or 200 with the early end off), so more passes do not reach zero. A second full
+global route after repair ended at 147 tracks, against 176 for the incremental update.
+
+The trials below ran from release 1.1's netlist and settings with one change each, through
+placement, the tree and global route. Overflow is in tracks over the reserve, after the passes and
+after repair on global routes.
+
+.. csv-table::
+   :header: "trial", "change", "seed", "after the passes", "after repair", "setup after repair (ns)"
+
+   release, "none (run 22)", 1, 88, 176, "+0.052"
+   g12a, "C3 90 um, C2 115 um", 1, 121, 128, "+0.037"
+   g12b, "as g12a, column gaps 40 um", 1, 22, 47, "+0.054"
+   g12c, "as g12b", 2, "10,989", "not read", ""
+   g12d, "column gaps 40 um", 1, "1,483", "not read", ""
+   g12e, "bank registers held in the channel rows", 1, "", "8,372", ""
+   g12f, "as g12e", 2, "", "37,812", ""
+   g12g, none, 2, "global route stopped (GRT-0116) at 34,001", "", ""
+   g12h, none, 3, 530, 488, "+0.009"
+
+On seed 1 the taller third channel and the wider column gaps took the overflow from 176 to 47
+tracks, but the same floorplan on seed 2 ended the passes at 10,989. The release settings
+themselves do not route on seed 2: the placer split the ingress the other way (1,824 of its
+registers east against 798 on seed 1), pulled three lanes partly into the field and the west, and
+every channel overflowed (C3 11,633, C2 9,338, C1 4,530, C0 3,849 tracks). Holding the bank
+registers in the channel rows (g12e, g12f) spread them along the channels and moved the overflow
+into the column gaps and over the macros. Holding whole units on their side of the field by
+regions did not place at all, because the placer gives a region's area to its members alone
+and left the rest of the logic the channels (GPL-0301).
+
+The release therefore keeps release 1.1's floorplan and seed, whose overflow is among the lowest
+seen, and the global-route-overflow row stays in ``signoff/pending``. The seeds show that the
+release outline routes on some placements only. The fixes that would make it robust act on the
+placement of the split units, which the plan's east-west control section measures, and no trial
+here held them.
+
+Not run: the after-repair figures of g12c and g12d, which were stopped once their passes ended
+far above the release, and any detailed routing of these trials.
