@@ -424,3 +424,144 @@ What was not run
 * The arguments for survivors 7 and 106 were not examined beyond the files that changed.
 * The sign-off's mutant check on stepping B's configuration was not run. It reads the same
   ``design.json`` and would draw the same mutants.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps the RTL and the bench of release 1.1, so the draw is the same. No run and
+no vector file were added, because no input that the locked bench takes changes the traffic
+that survivor 8 would need, and no traffic that the design takes makes survivor 8 show at the
+ports. The check still catches 25 of 30.
+
+Inputs of the locked bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run's traffic follows from ``+test`` alone. The bench reads these inputs and no others:
+
+===================  ===========================================================================
+input                effect
+===================  ===========================================================================
+``+test=NAME``       selects one of the eleven runs, all of which ``design.json`` lists already
+``+verbose``         prints notes, and writes ``IRQ_ENABLE`` once before the workload's setup
+``+max_errors=N``    stops a failing run after N errors
+``+period_ns=T``     sets the symbol clock, and the fabric clock to 2.006 times it
+scenario A vectors   read by ``test=scenario_a`` from their fixed path, and locked with the bench
+===================  ===========================================================================
+
+The bench counts symbol-clock cycles, so a period moves only the phase of the fabric clock
+and of the reset edges within a cycle. The sign-off appends its own ``+period_ns``, and the
+bench takes the first one on the command line, so a run may carry its own. Verilator's seed
+and start state can also be set per run, but the bench draws no random number. A new vector
+file would be read by no run.
+
+Survivor 8 on the bench's traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scratch copies of the crossbar and the lane reader with counters added measured read group 3
+in every run, on the design and with the mutant:
+
+=============  ============  =====================  ==========================
+run            group 3       longest wait of lane   lowest FIFO fill at a
+               busy          7, design / mutant     take, design / mutant
+=============  ============  =====================  ==========================
+workload       9.6%          3 / 5 cycles           7 / 7 words
+scenario_a     1.1%          idle                   8 / 8 words
+reset_sym      8.9%          5 / 6 cycles           6 / 7 words
+reset_fab      10.5%         4 / 5 cycles           6 / 6 words
+reset_both     9.8%          4 / 5 cycles           7 / 6 words
+early_stall    12.6%         4 / 5 cycles           7 / 7 words
+enable         10.4%         5 / 5 cycles           6 / 6 words
+modcod         6.7%          4 / 7 cycles           5 / 5 words
+ahb            0%            idle                   no reads
+short_sf       2.0%          idle                   7 / 7 words
+drops          0.6%          idle                   7 / 7 words
+=============  ============  =====================  ==========================
+
+The fill leaves out lane 2 of ``early_stall``, whose encoder is stalled on purpose and which
+runs empty 1,098 times on both. Every run passes with the mutant. A lane holds at most 7 words,
+fetched or in flight, when it loads a request, and at 6 bits a cycle they last 37 cycles. With
+the 4 cycles of read latency, an underrun needs a grant wait of more than about 33 cycles. The
+longest wait that the bench gives the mutant is 7.
+
+Worst traffic
+~~~~~~~~~~~~~
+
+With group 3's pointer at 4 to 7, the mutant grants lanes 0 to 3 from the pointer less 4
+ahead of lanes 4 to 7, and lane 7 gets the group only when no lane from the pointer (modulo 4)
+to lane 6 asks. A scratch copy of the read path bench (not kept) gave each lane its own frame
+start, with all eight lanes reading short frames from one pair of groups 2 and 3 at 6 bits a
+cycle, which is the highest load on group 3 that eight lanes can give. One set of lanes
+started first, and the rest started 1 to 16 CUs later:
+
+==========================  =======================  =======================  ================
+lanes started first         longest wait, design     longest wait, mutant     lowest fill,
+                                                                              mutant
+==========================  =======================  =======================  ================
+all at once                 7 cycles                 7 cycles                 6 words
+4 to 7                      4 to 7 cycles            6 to 19 cycles           4 words
+7, 6 and 7, 5 to 7, 4 to 6  5 to 7 cycles            5 to 8 cycles            6 words
+==========================  =======================  =======================  ================
+
+The worst case has lanes 0 to 3 starting 2 CUs after lanes 4 to 7. Lanes 0 to 3 then fill
+their FIFOs together, which takes 16 words from group 3, and lane 7 waits 19 cycles. After
+that the four lanes ask the group for 0.375 words a cycle between them, since each lane asks
+at most once in two cycles and takes every other word of a page from group 3. No FIFO ran
+empty in any of the 160 runs, 80 of them with the mutant. On this evidence survivor 8 leaves
+every symbol, header and valid at the ports as it is, and moves only the page frees of the
+lanes that wait, with their credits, which the interface specification (Credits) leaves free.
+A bench that checks the ports cannot catch it, and it stays caught outside the sign-off by the
+unit checks and the read path bench.
+
+Other survivors
+~~~~~~~~~~~~~~~
+
+The sign-off's own mutated build ran survivors 7, 8, 12, 14, 29 and 106 in each of the eleven
+runs with seven sets of extra plusargs: none, ``+verbose``, ``+period_ns=9.95``,
+``+period_ns=10.05``, ``+verilator+rand+reset+1``, and ``+verilator+rand+reset+2`` with seeds
+11 and 12. All 462 runs ended in ``BENCH PASS`` with no error. Mutant 3 of the same build fails
+``test=early_stall``, so the mutant selection was active. The arguments of release 1.1
+stand for the other five. Survivor 29 is the ticket request of lane 3, numbered 28 in the
+release run.
+
+Check run
+~~~~~~~~~
+
+The check ran on commit 9120393, whose RTL, bench and ``design.json`` are those of release 1.1:
+
+.. code-block:: text
+
+   signoff run signoff/atemoya_sfa.toml --only lock,design,bench,mutants,coverage -j 4
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        15 of 15 items passed, 69 s
+   PASS  coverage     3 of 3 items passed, 70 s
+   OPEN  mutants      1 of 2 items passed, 721 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           note: survivor 7 (all): rtl/sfa_page_state.sv:67: u_page_state.beats is never reset
+           note: survivor 8 (all): rtl/sfa_read_xbar.sv:65: u_read_xbar.grant_pointer[11] stuck at 0 in 'LANE_BITS'(lane) >= grant_pointer[group]', in the logic of u_read_xbar.g_arbiter[3].after_pointer (Yosys's $ge, pin B, bit 2 of 3)
+           note: survivor 12 (all): rtl/sfa_page_return.sv:48: 'CARRIER_BITS'(lane) >= pointer' stuck at 0 in 'asking[lane] && CARRIER_BITS'(lane) >= pointer', in the logic of u_page_return.pick
+           note: survivor 14 (all): rtl/sfa_clock_gate.sv:8: g_lane[0].u_clock_gate.test_enable inverted at pin SCE of u_regs.u_control_gate.u_gate
+           note: survivor 29 (all): rtl/sfa_lane.sv:437: '!in_superframe' stuck at 0, in the logic of g_lane[3].u_lane.want_ticket
+           note: survivor 106 (control): rtl/sfa_scheduler.sv:456: u_scheduler.frame_valid is never reset
+   SIGNOFF PARTIAL atemoya_sfa (not signed off): 4 passed; open: mutants; not run: gatesim, size, equiv, ...
+
+=================================  ==================  ==================
+figure                             release 1.1         release 1.2
+=================================  ==================  ==================
+all mutants caught                 25 of 30 (83.3%)    25 of 30 (83.3%)
+control mutants caught             19 of 20 (95%)      19 of 20 (95%)
+lines, branches covered            98.62%, 97.41%      98.62%, 97.41%
+bench simulation time (Verilator)  12.2 s              18.0 s
+=================================  ==================  ==================
+
+The check is open because ``signoff/pending`` lists it, and a release run fails it.
+
+Not run
+~~~~~~~
+
+* No test was added, so the mutant check stays one mutant under its bar.
+* The counters and the staggered starts ran on scratch copies of the crossbar, the lane reader
+  and the read path bench, which were not kept. The bound for survivor 8 rests on those runs
+  and on the rate argument above, not on a proof.
+* No proof was run for survivors 12, 14 and 29.
+* The mutant check on stepping B's configuration was not run.
