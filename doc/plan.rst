@@ -690,8 +690,8 @@ Cell area
 ~~~~~~~~~
 
 The table splits the synthesized area by unit. It comes from a synthesis that
-keeps the hierarchy (69,686 cells and 0.830 mm², 0.8% under the flat netlist
-of the release).
+keeps the hierarchy (69,686 cells, 8 of them outside the units below, and
+0.830 mm², 0.8% under the flat netlist of the release).
 
 ======================  ======  ======  =========  =============  =======
 unit                    cells   flops   flop area  logic and      total
@@ -706,8 +706,8 @@ lanes (8)               25,528  7,944   210,612    118,163        328,775
 ``sfa_bank_array``      1,251   972     19,686     1,940          21,626
 top level               1,715   0       0          11,832         11,832
 ``sfa_lane_config``     638     312     7,741      2,735          10,476
-other units             716     228     5,981      3,213          9,194
-total                   69,686  18,978  488,539    341,345        829,884
+other units             702     228     5,981      3,213          9,194
+total                   69,678  18,978  488,539    341,345        829,884
 ======================  ======  ======  =========  =============  =======
 
 The clock gates (eight lane gates and five register-group gates) take 293 um²
@@ -765,11 +765,12 @@ Arrangements at the specification's outline
 
 The limit die, 3018.5 x 1901.3 um, has a core of 2998.3 x 1879.5 um. The
 macros take 3.796 mm², which leaves 1.839 mm² beside them, or 1.689 mm² once
-the 5 um halos are taken off. The logic starts at 1.034 mm² of cells and 1.4%
-of the rows in taps. At 70% of the rows it needs 1.507 mm² of rows, so at most
-0.182 mm² of the die may be channel without rows, 0.307 mm² with all three
-savings above. The bank traffic alone needs more than that in both
-arrangements below.
+the 5 um halos are taken off. The logic starts at 1.034 mm² of placed cells,
+and taps take 1.4% of the rows. At 70% it needs 1.507 mm² of rows, so at most
+0.182 mm² beside the macros and their halos may be channel without rows,
+0.307 mm² with all three savings above. Both arrangements below need more.
+Their regions take the logic by unit at global route, without the tree and
+hold cells, scaled to the placed total.
 
 The channel heights are set from the routed release layout (run 22, measured
 with ``flow/scripts/channel_budget.py``), with each channel's busiest section
@@ -777,22 +778,29 @@ taken without its east-west control. A channel with pins on both edges gives
 3.52 tracks a micron less 33 tracks, one with pins on one edge less 16, and a
 section passes with 10% of its supply free. A read channel with one group
 then needs 88 nets (32.3 um), one with two groups 165 (61.5 um), and a write
-channel with three pairs 164 (61.1 um).
+channel with three pairs 164 (61.1 um). The read sections carry each bit of a
+row's AND-OR as one gate fed by three banks, with 175 of the 384 bank read
+registers outside the read channels (RR-3). Read buses chained from bank to
+bank, with the read registers at the ``dout1`` pins, would carry about 33 nets
+a group instead.
 
 **Arrangement 1: four columns of three rows over a logic band.** The field
 stands in the north, 2815.2 um wide with column gaps of 27.6 um, its rows R0,
 MX and R0 from the south. Row 1 turns its write edge to the band, so its two
 pairs are written from inside the band. Rows 1 and 2 face each other across a
-read channel (two groups), rows 2 and 3 across a write channel (four pairs),
-and row 3 reads into a channel along the north edge. The band holds the west
+read channel, rows 2 and 3 across a write channel (four pairs), and row 3
+reads into a channel along the north edge. Each read group holds three banks
+and the middle channel faces eight, so one group has banks in both read
+channels and its word and address buses run in both. The band holds the west
 units and both queue-table macros at its west end and the crossbar and lanes
-at its east end, so the control runs inside the band and only bank traffic uses the channels. The write bus
-runs once in a channel, and once more inside the band for row 1. The page
-state stands beside the lanes' readers at the band's east end. The reset
-release runs along the band from the west pins, with one branch up the field's
-west strip to the channel rows. The ``sym_`` pins stay on the east edge and
-``fec_`` and ``ahb_`` on the west edge, but the lanes reach only the band's
-part of the east edge, so 400 pins fall on about 450 um.
+at its east end, so the control runs inside the band and only bank traffic
+uses the channels. The write bus runs once in a channel, and once more inside
+the band for row 1. The page state stands beside the lanes' readers at the
+band's east end. The reset release runs along the band from the west pins,
+with one branch up the field's west strip to the channel rows. The ``sym_``
+pins stay on the east edge and ``fec_`` and ``ahb_`` on the west edge, but the
+lanes reach only the band's part of the east edge, so 400 pins fall on about
+430 um.
 
 **Arrangement 2: the three-by-four field with the control beside the lanes.**
 The field and channels stay as in release 1.1, at 213.4 um of channel height.
@@ -805,31 +813,39 @@ along C2.
 ==========================================  ===========================  ===========================
 figure                                      arrangement 1                arrangement 2
 ==========================================  ===========================  ===========================
-channels (um)                               61.5 read, 77.2 write,       32.3, 61.1, 61.5, 58.6,
-                                            32.3 read at the edge        30.1 (C0 to C4)
+channels (um)                               75.4 read (209 nets),        32.3, 61.1, 61.5, 58.6,
+                                            77.2 write (215), 46.2 read  30.1 (C0 to C4); 20.3,
+                                            at the edge (132)            61.1, 44.4, 58.6, 18.4
+                                                                         with chained read buses
 write bus                                   a 109 um strip west of the   C1 and C3
                                             field up to the write
                                             channel
-channel height (um)                         171.0 needed, the band       243.6 needed, 213.4
-                                            keeps 453.9                  available
-rows of the logic regions (mm²)             band 0.962, east strip       west 0.521, east 0.694,
+channel height (um)                         198.8 needed, the band       243.6 needed (202.8 with
+                                            keeps 426.1                  chained buses), 213.4
+                                                                         available
+rows of the logic regions (mm²)             band 0.878, east strip       west 0.521, east 0.694,
                                             0.098, channel rows 0.115    channel rows 0.137
-channel without rows (mm²)                  0.570                        0.479
-logic at the start                          band 98%, 91% on average     east 102%, west 60%
-with the three savings                      band 89%, 83% on average     east 100%
+channel without rows, beside the halos      0.598                        0.336
+(mm²)
+logic at the start                          band 106%, 96% on average    east 100%, west 59%
+with the three savings                      band 96%, 88% on average     east 99%
 ==========================================  ===========================  ===========================
 
 Arrangement 1 gives the channels what they need, but the band that is left
-(453.9 um high, less the table macros) carries the logic at 98%. Arrangement 2
-fails both ways: its five channels need 243.6 um against 213.4 even with no
-east-west control at all, and its east region would carry the lanes, page
-state, register file and scheduler (0.70 mm²) in 0.694 mm² of rows. The
-densities take the logic at global route of release 1.1 without the tree and
-hold cells (1.047 mm²) and put the bank array in the channel rows and, in
-arrangement 1, the east strip at 70%. No arrangement of the twelve banks
-passes, because the bank traffic alone needs channel area that the logic
-cannot give up. The limit die is therefore missed for a third time, and the
-release keeps the release 1.1 outline below.
+carries the logic at 106%. Arrangement 2 fits its channels only with chained
+read buses, and its east region fails in any case. The lanes and the page state
+alone (0.552 mm²) need 0.804 mm² of rows at 70%, while the widest east region
+that a three-column field leaves beside the table macros and a 27.6 um west
+gap (381.4 um) has 0.717 mm², so they would start at 78%. The densities put
+the bank array in the channel rows and, in arrangement 1, the east strip at
+70%. Other arrangements do no better: a field of six columns does not fit the
+core, six columns of rotated banks leave 1.27 to 1.36 mm² of rows against the
+1.38 mm² that the logic needs at 70% even with the savings, and rows
+throughout the channels or logic over the halos give the east region nothing.
+No arrangement of the twelve banks passes, because the bank traffic needs
+channel area that the logic cannot give up. The limit die is therefore missed
+a third time, on these figures and not on a routed attempt, and the release
+keeps the release 1.1 outline below.
 
 Outline
 ~~~~~~~
