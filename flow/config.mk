@@ -109,12 +109,46 @@ export CTS_MAX_SINK_SLEW = 0.20
 # Double spacing on the upper levels keeps their coupling, and with it the spread that routing
 # adds to the sinks, down.
 export CTS_NDR = half
-# Leaf clusters of at most 30 um keep the wires to the registers in the channel rows short, whose
-# routed clocks otherwise came out up to 0.5 ns after the rest (runs/09_clock_tree.rst).
-export CTS_CLUSTER_DIAMETER = 30
+# The region and gated groups sit in open rows, so their leaf clusters may span 50 um. At 30 um the
+# lanes' gated trees differed by about 0.6 ns from one lane to the next.
+export CTS_CLUSTER_DIAMETER = 50
 export CTS_INSERTION_TARGET = 3.70
 export CTS_ROOT_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s25_2
 export CTS_ROOT_TRIM_CELL = sky130_fd_sc_hd__clkbuf_8
+
+# trunk of clk_sym: one inverter at each node, the longest wire between two inverters, one level of
+# north and south taps, and double spacing on met3 and met4
+export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkinv_16
+export CLOCK_TRUNK_STAGE = 1600
+export CLOCK_ROOT_OFFSET = 20
+export CLOCK_TAP_LEVELS = 1
+export CLOCK_TRUNK_SPACING = met3:met4 *2
+
+# groups below the trunk: the most sinks in a region group and in a gated group, and the fewest in
+# a field group
+export CLOCK_GROUP_CELL = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_GATE_DRIVER = sky130_fd_sc_hd__clkinv_16
+export CLOCK_GROUP_SIZE = 1200
+export CLOCK_GATED_GROUP_SIZE = 500
+export CLOCK_GROUP_MIN_SINKS = 12
+# The bank field's groups keep release 1.1's 30 um clusters and plain spacing in the channels, whose
+# overflow grew with the doubled one. clk_fab keeps the small clusters too, since its hold fell by
+# 0.04 ns with the larger ones. Routed, the field's trees came out up to 0.23 ns later than the
+# regions' against the estimate, the more the further they run north or south, so the trim aims
+# them early by the allowance below and a further share for each mm of that run.
+export CLOCK_SMALL_CLUSTER_DIAMETER = 30
+export CLOCK_FIELD_NDR = none
+export CLOCK_FIELD_ALLOWANCE = 0.04
+export CLOCK_FIELD_ALLOWANCE_MM = 0.16
+
+# group trim: delay cells of CTS_ROOT_DELAY_CELL and CTS_ROOT_TRIM_CELL with their slow-corner delay
+# as they are used here, then a choice of cell for each group buffer and gate driver
+export CLOCK_TRIM_DELAY_STEP = 0.5
+export CLOCK_TRIM_STEP = 0.2
+export CLOCK_TRIM_ROUNDS = 8
+export CLOCK_GROUP_SIZES = $(addprefix sky130_fd_sc_hd__,clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 buf_16 buf_12 buf_8 buf_6 buf_4 \
+	clkdlybuf4s15_2 clkdlybuf4s18_2)
+export CLOCK_GATE_DRIVER_SIZES = $(addprefix sky130_fd_sc_hd__,clkinv_16 clkinv_8 clkinv_4 clkinv_2 inv_16 inv_12 inv_8 inv_6 inv_4 inv_2)
 export HOLD_SLACK_MARGIN = 0.08
 
 # routing and antennas

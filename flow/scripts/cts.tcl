@@ -11,19 +11,114 @@ if {[info exists ::env(CTS_ESTIMATE_TCL)]} {
 estimate_parasitics -placement
 
 # trees for both clocks
-# The SRAM clock pins stay on clk_sym, so the tree builder balances them with the registers.
+# The SRAM clock pins stay on clk_sym, in the groups of their channels, so the trim below balances
+# them with the registers.
 set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
-clock_tree_synthesis {*}$::env(CTS_ARGS) -apply_ndr $::env(CTS_NDR)
+source $::env(SCRIPTS_DIR)/clock_trunk.tcl
+# The channel rows keep small leaf clusters and plain spacing, so that their trees take few
+# tracks in the crowded channels and column gaps. clk_fab keeps the small clusters too.
+clock_tree_synthesis {*}$::env(CTS_ARGS) -sink_clustering_max_diameter $::env(CLOCK_SMALL_CLUSTER_DIAMETER) \
+  -apply_ndr $::env(CLOCK_FIELD_NDR) -clk_nets $field_nets
+clock_tree_synthesis {*}$::env(CTS_ARGS) -apply_ndr $::env(CTS_NDR) -clk_nets $group_nets
+clock_tree_synthesis {*}$::env(CTS_ARGS) -sink_clustering_max_diameter $::env(CLOCK_SMALL_CLUSTER_DIAMETER) \
+  -apply_ndr $::env(CTS_NDR) -clk_nets $other_clock_nets
 report_cts
 estimate_parasitics -placement
 
-# root delay
-# The tree comes out shorter than the insertion window that the top level balances against. Delay
-# cells between the pin and the root move every sink alike, so skew stays as built. The estimate
-# counts the modelled driver at the pin. The clocks are propagated here, ahead of the constraints
-# being read again, so that the arrivals are the tree's.
+# The clocks are propagated here, ahead of the constraints being read again, so that the arrivals
+# are the tree's.
 set ::clock_tree_built 1
 set_propagated_clock [get_clocks {clk_sym clk_fab}]
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -late 1.0 -net_delay
+
+# group trim
+# The tree builder grows each group's tree on its own, so groups with fewer or nearer sinks come
+# out early. Delay cells ahead of each early group take its mean arrival to the latest group's,
+# without passing it, and the size of the group's own buffer takes up the rest.
+set group_sinks [dict create]
+foreach group $tap_groups {
+  set output [get_pins -of_objects [get_cells -of_objects $group] -filter "direction == output"]
+  dict set group_sinks $group [clock_sinks [get_nets -of_objects $output]]
+}
+proc allowance {group} {
+  if {[dict exists $::group_allowances $group]} {
+    return [dict get $::group_allowances $group]
+  }
+  return 0.0
+}
+proc group_arrivals {} {
+  set arrivals [dict create]
+  dict for {group sinks} $::group_sinks {
+    dict set arrivals $group [mean_arrival $sinks]
+  }
+  return $arrivals
+}
+set arrivals [group_arrivals]
+puts "clk_sym groups: mean arrivals [format %.3f [tcl::mathfunc::min {*}[dict values $arrivals]]] to [format %.3f [tcl::mathfunc::max {*}[dict values $arrivals]]] ns"
+dict for {group arrival} $arrivals {
+  puts "clk_sym group [get_full_name $group] at [pin_location $group]: [llength [dict get $group_sinks $group]] sinks, [format %.3f $arrival] ns"
+}
+
+# Delay cells go only where they stay short of the latest group. The target stays where that group
+# was first, because every change on a tap moves the other groups on it a little.
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+set trim_cells [dict create $::env(CTS_ROOT_DELAY_CELL) $::env(CLOCK_TRIM_DELAY_STEP) \
+  $::env(CTS_ROOT_TRIM_CELL) $::env(CLOCK_TRIM_STEP)]
+for {set round 1} {$round <= $::env(CLOCK_TRIM_ROUNDS)} {incr round} {
+  set trimmed 0
+  dict for {group arrival} $arrivals {
+    set aim [expr {$target - [allowance $group]}]
+    dict for {cell step} $trim_cells {
+      if {$aim - $arrival > $step} {
+        set group_driver [get_cells -of_objects $group]
+        unset_dont_touch $group_driver
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $group -location [pin_location $group] \
+          -buffer_name clk_sym_trim -net_name clk_sym_trim]
+        set_dont_touch [list $buffer $group_driver]
+        incr trimmed
+        break
+      }
+    }
+  }
+  if {!$trimmed} break
+  detailed_placement
+  estimate_parasitics -placement
+  set arrivals [group_arrivals]
+}
+
+# Each group buffer then takes the cell that brings its group nearest the latest. The groups share
+# their tap, so the choice is made again once the others have changed.
+for {set round 1} {$round <= 3} {incr round} {
+  dict for {group sinks} $group_sinks {
+    set group_driver [get_cells -of_objects $group]
+    unset_dont_touch $group_driver
+    set aim [expr {$target - [allowance $group]}]
+    set best [list [expr {abs($aim - [dict get $arrivals $group])}] [get_property $group_driver ref_name]]
+    set sizes $::env(CLOCK_GROUP_SIZES)
+    if {[get_property [lindex [get_lib_cells -of_objects $group_driver] 0] is_inverter]} {
+      set sizes $::env(CLOCK_GATE_DRIVER_SIZES)
+    }
+    foreach cell $sizes {
+      replace_cell $group_driver $cell
+      set error [expr {abs($aim - [mean_arrival $sinks])}]
+      if {$error < [lindex $best 0]} {
+        set best [list $error $cell]
+      }
+    }
+    replace_cell $group_driver [lindex $best 1]
+    set_dont_touch $group_driver
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set arrivals [group_arrivals]
+}
+puts "clk_sym groups after trim: mean arrivals [format %.3f [tcl::mathfunc::min {*}[dict values $arrivals]]] to [format %.3f [tcl::mathfunc::max {*}[dict values $arrivals]]] ns"
+
+# root delay
+# Should the tree come out short of the insertion window that the top level balances against, delay
+# cells between the pin and the root move every sink alike, so skew stays as built. The estimate
+# counts the modelled driver at the pin.
 set target $::env(CTS_INSERTION_TARGET)
 set port_net [get_nets -of_objects [get_ports clk_sym]]
 lassign [[[ord::get_db_block] findBTerm clk_sym] getFirstPinLocation] found pin_x pin_y
