@@ -952,8 +952,8 @@ Clock tree
 ----------
 
 ``clk_sym`` enters on the west edge at mid-height, between the queue macros.
-Its trunk runs east along C2 to the east region. Branches
-run north and south in the column gaps to the other channels. The sinks are
+Its trunk runs east along C2, and branches run north and south in the regions
+and, for the field's registers, in the column gaps. The sinks are
 about 15,000 flops (planned), the 28 clock pins of the 14 SRAMs, which are on
 the same tree as the registers, and the clock gates. The farthest sinks are
 about 4.3 mm from the pin. At about 0.55 ns/mm for buffered wire at ss, that
@@ -970,25 +970,33 @@ most 0.6 ns at every corner across all sinks, the fourteen macros included. If
 the tree comes out short of 3.5 ns, delay is added once at the root, where it
 does not change skew. The root delay aims the mean slow-corner arrival at
 3.70 ns at the placement estimate, where the modelled driver's delay is
-counted. The tree is not allowed to grow to hide skew. On the release outline
-the tree alone comes to a mean of 3.92 ns on that measure and takes no root
-delay, and its leaf clusters span at most 30 um, which keeps the wires to the
-registers in the channel rows short. Routed, its sinks lie 3.564 to 4.129 ns
-from the pin at ss, so 33 sinks miss the window by up to 0.129 ns (an open
-item).
+counted. The tree is not allowed to grow to hide skew. In release 1.1 the
+builder's tree alone came to a mean of 3.92 ns on that measure and, routed,
+spanned 3.564 to 4.129 ns from the pin at ss, so 33 sinks missed the window by
+up to 0.129 ns.
 
 From release 1.2 the top of the tree is built by script ahead of the tree
-builder, because the builder alone spreads its sinks by up to 0.3 ns between
-settings that differ little (``runs/09_clock_tree.rst``). A trunk of equal
-buffer stages runs from the pin along the channel that it faces to an H-tree
-whose centre lies midway between the west and east edges of the bank field, so
-that every node is as far from the pin as its twin. The sinks are grouped by
-region (west, east, and each channel and bank row of the field), each group
-gets its own buffer at a tap of the H-tree, and the builder grows the leaf
-tree of each group below it. Groups that come out early get delay cells ahead
-of their buffer until their mean arrival meets the latest group's, and a
-delay at the root then sets the mean near 3.75 ns, the middle of the window.
-The trunk and H-tree wires run on met3 and met4 at double width and spacing.
+builder (``flow/scripts/clock_trunk.tcl``), because the builder alone spread
+its sinks by up to 0.3 ns between settings that differ little and balances no
+listed net against another (``runs/09_clock_tree.rst``). The trunk is an
+H-tree of ``clkinv_16`` inverters: one at the pin, one at the centre in C2
+midway between the middles of the west and east regions, one at the middle of
+each region, and one tap 500 um north and one 500 um south of each. Every path
+from the pin to a tap passes four inverters and equal lengths of wire, routed
+at double spacing on met3 and met4. Each tap drives group buffers beside it,
+one for each part of at most 1,200 sinks of its region. Each clock gate stands
+at the middle of its registers, which are cut into groups of at most 500 with
+a buffer at the gate, and is driven by an inverter of its own a level above
+the taps. The bank field's registers and SRAM clock pins form groups by
+channel and column, hung on one buffer at the centre, so that their trees
+reach the channels through the column gaps and not through the mouths of the
+write channels. The builder grows the leaf tree of every group below its
+buffer. After the tree, each group's mean arrival is brought to that of the
+latest group by delay cells ahead of its buffer and by the choice of cell for
+the buffer, and the field's groups are aimed a little early for their slower
+routing through the gaps. The tree then comes out at a mean of about 3.74 ns
+at ss without root delay, and the root delay step adds nothing. Routed, it
+spans 3.628 to 3.918 ns from the pin at ss in both modes, skew 0.290 ns.
 
 Gated branches are balanced with the rest of the tree. The lane gates sit at
 their lanes, and the register-group gates sit beside their groups.

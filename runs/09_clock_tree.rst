@@ -137,3 +137,121 @@ settings that differ little, so the table shows the spread of the tree builder's
 rather than a trend. The SRAM clock pins (3.589 to 3.978 ns on g1) are among the sinks above.
 The clock-path slew limit of 1.0 ns held on every attempt that routed, and the sign-off's
 150 ps rule at the register clock pins at tt was judged on the release run only.
+
+Release 1.2: a designed trunk for ``clk_sym``
+---------------------------------------------
+
+The top of the ``clk_sym`` tree is now built by ``flow/scripts/clock_trunk.tcl`` before the tree
+builder runs, and the builder grows only the trees below it. The trunk is an H-tree of
+``clkinv_16`` inverters, found and placed by query from the bank macros, the core and the pin:
+
+- an inverter at the pin, and one at the centre, midway between the middles of the west and east
+  regions in the middle channel C2 (1574 um of wire);
+- one at the middle of each of the west and east regions (1324 um each way along C2);
+- one tap 500 um north and one 500 um south of each of those (four taps in all).
+
+Every path from the pin to a tap passes four inverters and the same lengths of wire, which carry
+double spacing on met3 and met4. Each tap drives group buffers beside it, one for each part of at
+most 1,200 sinks of its region. Each clock gate sits at the middle of its registers, which are cut
+into groups of at most 500 with a buffer at the gate, and the gate is driven by an inverter of its
+own from the west or east node, a level above the taps. The bank field's registers and SRAM clock
+pins form groups by channel and column, whose buffers hang on one buffer at the centre, so that
+their trees reach the channels through the column gaps and not through the mouths of the write
+channels. The builder builds every group net (``-clk_nets``), the field's with 30 um clusters and
+plain spacing, the regions' and the gated ones with 50 um clusters, and ``clk_fab`` last with
+30 um clusters. After the tree, each group's mean arrival is brought
+to the latest group's by delay cells ahead of its buffer, without passing it, and then by the choice
+of cell for the buffer. The root delay is kept, but the tree now comes out at the window's middle
+without it.
+
+Causes found on the way
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder builds each listed net on its own and balances none against another, so the
+trunk alone cannot set the skew. On the first trunk (eight taps, gates and field sinks on the taps)
+the builder's trees under the taps took 1.17 to 2.09 ns and the gated registers came 0.6 to 1.2 ns
+after the rest. The trim that followed first chased its own target, because a delay cell that
+passed the latest group made a new latest one. It now aims at the first latest group and never
+passes it.
+
+A ``clkbuf_16`` stage took 0.4 to 0.56 ns at ss, and a tap that drove 15 loads over long wires
+(0.62 pF) took 0.92 ns, so the latest groups of the buffered trunk came to 5.0 to 5.4 ns on the
+estimate. Group buffers beside the taps, and ``clkinv_16`` in place of ``clkbuf_16`` on the trunk,
+took 0.75 ns off the pin-to-tap delay (1.76 against 2.50 ns on the estimate).
+
+The lane gates stood at mid-height while each lane's registers spread over 1,000 to 1,900 um of
+the east region's height, and the builder's trees for a whole lane took 1.1 to 1.6 ns, differing by
+about 0.6 ns from lane to lane with 30 um clusters and by 0.26 to 0.47 ns with 40, 50 or 70 um.
+The latest lane set the trim's target for the whole tree. With the gate at the middle of its
+registers, its own inverter one level up and its registers in groups of 500, the 16 lane groups
+came within 0.27 ns of each other before the trim, and the latest of them at 4.09 ns against 4.16
+to 4.39 ns for whole lanes.
+
+The first routed attempt (r1) read 2.18 to 2.75 ns, which was false: the trunk's instances and
+nets had the same names, so the parasitics of 21 trunk nets could not be read back and the timing
+saw only pin loads. The nets now have names of their own, and the clock report's logs show no
+unread parasitics. The same attempt put the taps and some 20 group buffers at the west mouths of
+C1 and C3, where global route overflowed by 753 tracks (115 in C1 and 425 in C3). The nodes moved
+into the regions. The field groups, hung on the centre inverter itself, then loaded it with
+0.71 pF and 0.71 ns, so they have a buffer of their own at the centre.
+
+Routed, the field groups came out late against the regions (r2). Against the tree-stage estimate,
+the regions' groups routed 0.10 to 0.13 ns early and the field groups from 0.08 ns early to
+0.12 ns late, the more the further their trees ran north or south through the column gaps. The
+trim therefore aims a field group 0.04 ns early plus 0.16 ns for each mm of that run. Groups of a
+single SRAM clock pin in a column gap got no buffering from the builder and reached 0.25 ns at tt,
+so gap registers and SRAM clock pins join the nearest channel, and parts of fewer than 12 sinks
+join the channel's largest part (r4).
+
+.. csv-table::
+   :header: "attempt", "change", "clk_sym from the pin at ss (ns)", "skew (ns)", "sinks outside", "worst clock pin at tt (ns)", "overflow", "setup / hold at the tree, global route, extraction (ns)"
+
+   "release 1.1 (g1)", "tree builder alone", "3.564 to 4.129", 0.565, 33, "0.146", "88 / 176", "+0.313 / +0.088, +0.052 / +0.095, +0.115 / +0.144"
+   r1, "taps on the field edges, field groups on the taps", "2.177 to 2.747 (parasitics unread)", n/a, n/a, n/a, "507 / 753", "+0.933 / +0.100, +0.288 / +0.121, +0.164 / +0.115"
+   r2, "nodes in the regions, field groups on the centre", "3.677 to 4.023", 0.346, 27, "0.239 (SRAM)", "367 / 355", "+0.492 / +0.083, +0.152 / +0.121, +0.212 / +0.100"
+   r3, "gated groups of 500, field allowance and 30 um clusters", "3.625 to 3.906", 0.282, 0, "0.246 (SRAM)", "300 / 337", "+0.596 / +0.088, +0.544 / +0.114, +0.128 / +0.146"
+   r4, "field groups by nearest channel, plain spacing in the field", "3.633 to 3.872", 0.239, 0, "0.118 (SRAM)", "70 / 160", "+0.336 / +0.082, +0.123 / +0.099, +0.205 / +0.096"
+   r5, "as r4, clk_fab back to 30 um clusters, built last", "3.628 to 3.918", 0.290, 0, "0.166 (SRAM)", "82 / 146", "+0.595 / +0.085, +0.821 / +0.106, +0.665 / +0.147"
+
+Overflow is the router's total over its reserve before and after the repair on global routes.
+Setup and hold are the flow's figures after repair at the tree and on global routes, and on the
+slow and fast extraction after detailed routing. Attempts r1 to r5 ran from release 1.1's
+placement through extraction and ``make clock-report``, which passes on r3, r4 and r5 in both
+modes at every corner. Before r1, seven tree-stage attempts (buffered trunks, group buffers at the
+sinks or at the taps, the first inverter trunks, and 30 to 70 um clusters) were judged on the
+estimate alone and stopped there.
+
+The sign-off command's slack, clocks and electrical checks passed on r4 and on r5:
+
+=============  ================  ================  ================
+figure         release 1.1       r4                r5
+=============  ================  ================  ================
+setup (ns)     +0.044            +0.192            +0.643
+hold (ns)      +0.132            +0.095            +0.151
+=============  ================  ================  ================
+
+On r4 the worst hold lay between ``clk_fab`` registers (the fabric reset synchronizer into the AHB
+slave's synchronizers), whose tree the tree builder had built with the 50 um clusters. Built with
+release 1.1's 30 um clusters again, in a call of its own after the others, it gave the hold back
+(r5). Moving ``clk_fab`` out of the second call changed the builder's ``clk_sym`` trees as well,
+as every such change did: the latest group came 0.016 ns later, and one SRAM clock pin at the
+south-west corner (``u_queue_table.u_word0.u_macro/clk1``) reached 0.166 ns at tt, over the
+0.15 ns that the register pins are held to. A further attempt that gave each region's SRAM
+clock pin a group of its own, with its buffer at the pin, put global route at -0.306 ns of setup
+and was dropped.
+
+The flow's settings are r5's. The mean arrival from the pin is 3.736 ns at ss, so the earliest sink keeps
+0.128 ns and the latest 0.082 ns to the window's ends, and skew is 0.290 ns at ss, 0.148 ns at tt
+and 0.141 ns at ff. The west region spans 3.654 to 3.852 ns, the east region 3.692 to 3.859 ns,
+and the field 3.628 to 3.918 ns, of which the registers in C1 and in the west column gap are the
+latest. The SRAM clock pins lie at 3.628 to 3.885 ns. Overflow by region against release 1.1 is
+47 against 63 tracks in the west gap, 8 against 6 in C1, 2 against 3 in C2, 40 against 76 in C3,
+none in the column gaps, and 41 against 17 in the east region, all with free tracks beneath. Hold
+at the tree is 0.003 ns under release 1.1's, both above the repair's 0.08 ns margin, and above
+release 1.1's on global routes, after extraction and at sign-off. Setup is better at every stage.
+
+Unchecked: the whole sign-off run, and the DRC, LVS, antenna and equivalence checks of the
+sign-off command, were not run on r4 or r5. The flow's own router checks found no DRC or
+antenna violation on either. The 0.166 ns SRAM clock pin at tt stands open. The clock-tree
+stage's key in the Makefile does not yet cover ``flow/scripts/clock_trunk.tcl`` or the ``CLOCK_``
+settings, so each attempt above removed ``5_1_cts.key`` to make the stage run again.
