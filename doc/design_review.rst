@@ -21,7 +21,20 @@ changed RTL and the lane reader against the interface specification and worked t
 patterns, the resets, the early strobe, the underrun path and the carrier counts 4 to 9. It
 found the pipeline stages, the one-hot group words, the N-1 grant bound, the FIFO occupancy,
 the drop of late words after an underrun, the drain of a granted read before a retire, and the
-resets correct, and ran no layout.
+resets correct, and ran no layout. The PR rows come from a review of the plan of release 1.2,
+which read the sections on east-west control, cell area and the arrangements at the
+specification's outline, the outline and the scripted top of the clock tree. It counted the
+channels of run 22 again with ``flow/scripts/channel_budget.py``, read the clock arrival and
+place of every ``clk_sym`` sink of that run, and recomputed the areas, densities and channel
+heights of both arrangements and of those that the plan did not consider. It found the supply
+model, the busiest sections without east-west control, the control counts, the macro, halo and
+row areas and the area steps correct. A field of six columns or six rows does not fit the core,
+a rotated 6 x 2 field leaves 1.27 to 1.36 mm² of rows against the 1.38 mm² that the logic needs
+at 70% with the three savings, and rows throughout the channels or over the halos do not relieve
+the east region, so the verdict holds. On the clock side it found the ss-to-ff ratio of the
+delay cells (2.53 to 2.89) close to that of the clock buffers (2.87 to 2.91), the gated branches
+within their regions, both modes alike, the reset-recovery path with +1.077 ns at ss and the
+domain crossings with 6.6 ns or more. It built no layout and no tree.
 
 .. csv-table::
    :header: "finding", "failing case", "severity", "fix, or reason for none", "covered by"
@@ -236,3 +249,45 @@ resets correct, and ran no layout.
    "RR-7 path budgets not updated", "the request-path budget lacked the slot compare at the
    banks, and the return path from the bank read registers across the field had none",
    "minor", "both budgets in the plan (6.90 and 5.00 ns)", "run 22, sign-off slack"
+   "PR-1 balancing group means does not bring every sink into the window", "on run 22 the tree
+   builder's estimate was 3.713 to 3.842 ns and the routed tree 3.564 to 4.129 ns from the pin, so
+   the spread arises after the tree stage; by the plan's groups the means lie between 3.664 ns
+   (west) and 3.900 ns (C0), and inside them the east region spans 3.610 to 4.077 ns, C1 3.648 to
+   4.097 ns and the column gaps 3.596 to 4.129 ns, so means moved to 3.75 ns would leave 129 sinks
+   outside", "major", "the groups are cut small: regions by height into parts of at most 1,200
+   sinks, each clock gate moved to the middle of its registers with groups of 500, and the field by
+   channel and column; field groups are aimed early by an allowance for their routing through the
+   gaps, set from the routed attempts", "``runs/09_clock_tree.rst`` (r3 to r5: every sink within
+   3.628 to 3.918 ns routed); ``make clock-report``"
+   "PR-2 the root delay cannot bring the mean down to 3.75 ns", "the trims only add delay, and on
+   run 22 the latest groups (C0 3.900 ns, C1 3.882 ns, row-1 SRAM pins 3.878 ns) would hold the
+   mean near 3.90 ns", "minor", "the trunk of ``clkinv_16`` inverters took 0.75 ns off the
+   pin-to-tap delay against a buffered trunk, so the latest group comes before 3.75 ns less half
+   the spread and the root delay step adds nothing (mean 3.736 ns routed)", "``runs/09_clock_tree.rst``
+   r5; the tree stage's log reports the group means before and after the trim"
+   "PR-3 sinks in the gaps belong to no group", "run 22 has 197 ``clk_sym`` sinks in the west gap
+   and the column gaps, the five latest among them", "minor", "every sink outside the regions
+   joins the group of its nearest channel, and parts of fewer than 12 sinks join their channel's
+   largest", "``flow/scripts/clock_trunk.tcl``; ``make clock-report`` (r5)"
+   "PR-4 arrangement 1 cannot keep a read group on one channel", "each read group holds three banks
+   and the middle read channel faces eight, so one group has banks in both channels and its buses
+   run in both: 209 and 132 nets, 198.8 um of channels instead of 171.0, and the band at 426 um",
+   "minor", "the study states the split group and its channel heights; the band then starts at
+   106% instead of 98%", "plan, Arrangements at the specification's outline"
+   "PR-5 the bank traffic does not fail arrangement 2 alone", "the read sections carry each bit of a
+   row's AND-OR as one gate and 175 of the 384 bank read registers outside the read channels; with
+   chained buses and the registers at the ``dout1`` pins the five channels need 202.8 um, within
+   213.4 um, while the lanes and page state alone start the east region at 78%", "minor", "the
+   study gives both channel figures and fails arrangement 2 on its east region", "plan,
+   Arrangements at the specification's outline"
+   "PR-6 the limit for channel without rows is taken on another basis than the arrangements", "the
+   limit excludes the halos and the arrangements' channel areas included them (0.479 and
+   0.570 mm²), the logic was 1.034 mm² in one place and 1.047 mm² in another, and the unit table's
+   cells did not add up", "minor", "channel area is taken beside the halos in both (0.336 and
+   0.598 mm²), the regions' logic is scaled to the placed 1.034 mm², and the table is corrected",
+   "plan, Arrangements at the specification's outline and Cell area"
+   "PR-7 the third miss of the limit die has no run", "neither arrangement was placed or routed, so
+   the third miss rests on arithmetic", "minor", "none: arrangement 1, whose channels fit, leaves
+   its band at 106% of its rows, which no legalizer can place, so a run would stop before global
+   route. The third miss is stated as one on paper in the plan, the outline record and the README",
+   "``runs/08_outline.rst``, Release 1.2"
