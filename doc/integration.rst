@@ -12,20 +12,18 @@ instantiates it with no parameter override. The ports and registers are
 specified in ``doc/interface.rst`` and the design behind them in
 ``doc/plan.rst``.
 
-This is the hand-off of release 1.1, built by the release run, runs 22
-(stepping A) and 23 (stepping B) of ``runs/README.rst``. Release 1.1 reads
-the twelve banks through four read groups, one for each bank row. The change
-is inside the block, and the ports, registers and port budgets are those of
-release 1.0. The top sees a smaller outline with new pin positions and
-supply straps, a new clock tree whose insertion delay is now given from the
-clock pin, and Liberty views that limit the edge at both clock ports to
-1.0 ns. Figures that rest on an estimate are marked as planned. The block is
-not signed off (see `Status`_).
+This is the hand-off of release 1.2, built by the release run, runs 24
+(stepping A) and 25 (stepping B) of ``runs/README.rst``. Release 1.2 builds
+the top of the ``clk_sym`` tree by script, and every sink now lies inside the
+insertion window. The RTL, ports, registers, port budgets, outline, pins and
+supply straps are those of release 1.1, so the top sees only new clock
+figures and slacks in the views. Figures that rest on an estimate are marked
+as planned. The block is not signed off (see `Status`_).
 
 .. figure:: ../runs/layout_stepping_a.png
    :width: 70%
 
-   Routed layout of stepping A, run 22.
+   Routed layout of stepping A, run 24.
 
 Deliverables
 ------------
@@ -77,7 +75,7 @@ runs stepping A's stages, so stepping A must be routed before ``make
 handoff-b`` runs (``make handoff-a`` or ``make route``). Stepping B's
 abstract is written from its own database. The ECO changes no pin, outline
 or supply strap, so below the ``MACRO`` line the abstracts differ only in
-antenna figures. On run 23 one pin differs, ``scan_in[11]``, where the ECO
+antenna figures. On run 25 one pin differs, ``scan_in[11]``, where the ECO
 resized the cell behind it. ``make handoff-b`` compares the two and prints the result,
 which informs and does not fail the target.
 
@@ -131,7 +129,7 @@ on the west and east edges (0.8 x 0.3 um) and on met2 on the south edge
 (0.14 x 0.49 um), all on routing tracks, with bus bits in ascending order
 from the south or from the west. The west pins stand between the two
 queue-table macros, which take the corners of that edge. The positions are
-the pin centres of run 22. ``flow/scripts/pins.py`` derives them from the
+the pin centres of run 24. ``flow/scripts/pins.py`` derives them from the
 macro positions and the core height, so the LEF is the reference if the
 outline changes.
 
@@ -186,10 +184,10 @@ Static drop is judged at ss, 100 C, 1.60 V with each SRAM taken at 3 mW. The
 block's limit is 3% of 1.60 V, 48 mV a rail, from the strap ends to the
 cells. The drops of the levels add, so the top must budget its own drop from
 the chip's supply to the strap ends within the chip's total, on top of the
-block's share. On run 22 the sign-off measured 0.60% (9.6 mV) with every
-strap end fed, and the workload drew 234.4 mW at ss, about 146 mA a rail, or
-about 1.0 mA a strap end on the 146 ``VDD`` ends. Stepping B drew 234.4 mW
-and dropped the same (run 23). The block thus used about a fifth of its 3%
+block's share. On run 24 the sign-off measured 0.62% (9.97 mV) with every
+strap end fed, and the workload drew 244.9 mW at ss, about 153 mA a rail, or
+about 1.0 mA a strap end on the 146 ``VDD`` ends. Stepping B drew 245.0 mW
+and dropped the same (run 25). The block thus used about a fifth of its 3%
 budget.
 
 Clocks
@@ -198,9 +196,10 @@ Clocks
 ===========  ========================  ====================================================================
 clock        frequency                 tree
 ===========  ========================  ====================================================================
-``clk_sym``  100 MHz, 25 MHz in shift  enters at mid-height on the west edge, trunk east through the middle
-                                       channel, sinks in the symbol-domain flops, the 28 SRAM clock pins
-                                       and the clock gates of the lanes and register groups
+``clk_sym``  100 MHz, 25 MHz in shift  enters at mid-height on the west edge, an H-tree of inverters east
+                                       through the middle channel to taps in the west and east regions,
+                                       sinks in the symbol-domain flops, the 28 SRAM clock pins and the
+                                       clock gates of the lanes and register groups
 ``clk_fab``  50 MHz, 25 MHz in shift   own small tree in the west region, for the AHB slave and its side of
                                        the handshake
 ===========  ========================  ====================================================================
@@ -214,46 +213,37 @@ may not grow to hide skew. Any difference between the top's arrival at the
 encoder or shaper and the block's mean arrival comes out of the port budget.
 
 ==========================================  ===============  ==============================  ==============================
-figure at ss                                limit            stepping A, run 22              stepping B, run 23
+figure at ss                                limit            stepping A, run 24              stepping B, run 25
 ==========================================  ===============  ==============================  ==============================
-``clk_sym`` insertion delay from the pin    3.5 to 4.0 ns    3.564 to 4.129 ns (mean 3.702)  3.561 to 4.128 ns (mean 3.701)
-``clk_sym`` sinks over 4.0 ns               none             33                              25
-``clk_sym`` skew, SRAM clock pins included  at most 0.6 ns   0.565 ns                        0.567 ns
-``clk_fab`` insertion delay and skew                         0.565 to 0.576 ns, 0.011 ns     0.565 to 0.576 ns, 0.011 ns
-slew at every pin of both trees             at most 1.0 ns   0.387 ns                        0.387 ns
+``clk_sym`` insertion delay from the pin    3.5 to 4.0 ns    3.628 to 3.918 ns (mean 3.736)  3.618 to 3.910 ns (mean 3.726)
+``clk_sym`` skew, SRAM clock pins included  at most 0.6 ns   0.290 ns                        0.291 ns
+``clk_fab`` insertion delay and skew                         0.556 to 0.566 ns, 0.011 ns     0.556 to 0.566 ns, 0.011 ns
+slew at every pin of both trees             at most 1.0 ns   0.663 ns                        0.663 ns
 hold uncertainty, both clocks                                0.04 ns                         0.06 ns
 setup uncertainty, both clocks                               0.3 ns                          0.3 ns
 ==========================================  ===============  ==============================  ==============================
 
-At tt the
-``clk_sym`` sinks see 1.915 to 2.231 ns from the pin and at ff 1.259 to
-1.442 ns on run 22, which the tt and ff views carry. The SRAM clock pins of
-run 22 lie at 3.589 to 3.978 ns at ss.
+At tt the ``clk_sym`` sinks see 2.005 to 2.153 ns from the pin and at ff
+1.317 to 1.458 ns on run 24, which the tt and ff views carry. The SRAM clock
+pins of run 24 lie at 3.628 to 3.885 ns at ss.
 
 The insertion delay is the block's own latency from the ``clk_sym`` pin to
 each sink, which is the clock tree path that the Liberty views give the top.
 The top counts its own driver ahead of the pin. ``make clock-report``
 therefore leaves out the delay of the ``sky130_fd_sc_hd__buf_4`` that the
 constraints model at the port, and keeps only its edge as the pin's input
-transition (0.173 ns at ss on run 22). Release 1.0 counted that delay, about
-0.15 ns. The Liberty views carry the clock tree path of both clocks, so the
-top's balancing sees the block's insertion.
+transition. The Liberty views carry the clock tree path of both clocks, so
+the top's balancing sees the block's insertion.
 
-The tree's root delay aims the mean arrival at 3.70 ns at the slow corner on
-the placement estimate, with the modelled driver counted. While the mean
-falls short of that by more than three quarters of a step, delay cells are
-added between the pin and the root, in steps of about 0.6 ns and then
-0.1 ns and at most eight, which moves every sink alike and keeps the skew.
-The release tree comes to 3.92 ns on that estimate, so run 22 has no root
-delay cells.
-
-On run 22, 33 ``clk_sym`` sinks lie over 4.0 ns at ss in both modes, by at
-most 0.129 ns. They are bank read and read-address registers in the channel
-rows and registers of the page state and the ingress, and none of them is a
-port register. The earliest sink is at 3.564 ns, so no root delay can move
-the late sinks in without taking the early ones out of the window. The miss
-is an open item (see `Status`_). The mean arrival, which the top balances
-against, is 3.702 ns from the pin at ss.
+The top of the tree is an H-tree of ``clkinv_16`` inverters with four on
+every path from the pin to a tap, so the taps carry the clock in its own
+polarity. Group buffers at the taps, at the clock gates and, for the bank
+field, at the centre feed the leaf trees, and delay cells ahead of the early
+groups bring each group's mean arrival to the latest. The tree comes out at
+a mean of 3.736 ns from the pin at ss without root delay, so the earliest
+sink keeps 0.128 ns and the latest 0.082 ns to the ends of the window. The
+mean arrival, which the top balances against, is 3.736 ns in stepping A and
+3.726 ns in stepping B.
 
 ``clk_sym`` and ``clk_fab`` are asynchronous, and the top needs no phase or
 frequency relation between them. They cross inside the block only through
@@ -337,13 +327,13 @@ file of its own. Its register-to-register paths are the functional mode's,
 which are timed at 100 and 50 MHz, so capture at 25 MHz has setup margin on
 them, but capture is not timed as a mode.
 Paths between ``clk_sym`` and ``clk_fab`` have no hold check in any mode,
-and the two trees differ in insertion by 3.13 ns at ss (run 22), so each
+and the two trees differ in insertion by 3.18 ns at ss (run 24), so each
 capture cycle must pulse one clock only, or the test program must mask the
 registers that take data across the handshake.
 
 Full scan has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains
 0 to 14 are on ``clk_sym`` and chain 15 is on ``clk_fab``, and no chain
-mixes clocks. In run 22 chains 0 to 14 hold 1,257 or 1,258 flops each and
+mixes clocks. In run 24 chains 0 to 14 hold 1,257 or 1,258 flops each and
 chain 15 holds 114, so a load takes about 50 us at 25 MHz. In shift the ``ahb_`` ports, ``rst_fab_n`` and chain 15 are timed on
 ``clk_fab`` and every other port on ``clk_sym``.
 
@@ -404,7 +394,7 @@ Liberty will report these 304 pins and needs the same listing.
 Status
 ------
 
-Release 1.1 is stepping A (run 22) and stepping B (run 23), built by one
+Release 1.2 is stepping A (run 24) and stepping B (run 25), built by one
 ``make signoff`` in a fresh clone. The block is not signed off. These items
 are open:
 
@@ -413,22 +403,20 @@ item                                      figure                             tar
 ========================================  =================================  ==========================
 die area, both steppings                  6,499,494 um², 40.8% at the first  5,742,000 um², the 55%
                                           global placement                   outline
-``clk_sym`` insertion from the pin at ss  33 sinks over 4.0 ns, the latest   3.5 to 4.0 ns at every
-                                          at 4.129 ns (run 22)               sink
-global route before detailed routing      176 tracks over the router's       no overflow
-                                          reserve (run 22)
+global route before detailed routing      146 tracks over the router's       no overflow
+                                          reserve (run 24)
 mutants of the RTL                        25 of 30 caught                    26 of 30
 ========================================  =================================  ==========================
 
-``make clock-report`` fails on the insertion window, so ``make signoff``
-reports that check as failed, and ``signoff run --release``, which allows
-nothing open, fails both steppings on the die area and the mutant score (25
-of 30 caught against 26). On run 22 detailed
-routing finishes without violations, no antenna fault is left, and the skew
-and the clock-path slew are within their limits. The clock-port limit of the
-Liberty views, 1.5 ns in release 1.0, is now 1.0 ns. The README lists every
-open item with its figure and cause, and ``signoff/pending`` holds the rows
-of the sign-off.
+``signoff run --release``, which allows nothing open, fails both steppings
+on the die area and the mutant score. On run 24 detailed routing finishes
+without violations, no antenna fault is left, and the insertion window, the
+skew and the clock-path slew are met. One SRAM clock pin
+(``u_queue_table.u_word0.u_macro/clk1``) sees a 0.166 ns edge at tt, over the
+0.15 ns that the sign-off holds register clock pins to. The Liberty views
+limit the edge at both clock ports to 1.0 ns. The README lists every open
+item with its figure and cause, and ``signoff/pending`` holds the rows of the
+sign-off.
 
 Stepping B
 ----------
@@ -438,8 +426,8 @@ asks for a wider hold margin and faster edges. It is an ECO on stepping A's
 routed database with no RTL change, so the ports, pins, outline, SRAMs,
 flops and clock tree are those of stepping A, and the abstract, pin table
 and power grid above hold for both. Only its own constraints and the cells
-that the ECO adds or resizes differ. In release 1.1 the ECO runs unchanged
-on stepping A's new routed database (run 23).
+that the ECO adds or resizes differ. In release 1.2 the ECO runs unchanged
+on stepping A's new routed database (run 25).
 
 =========================  ====================  ====================
 figure                     stepping A            stepping B
