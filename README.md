@@ -77,7 +77,8 @@ looks for them beside the checkout and reports itself not applicable without the
 `make signoff` took 76 minutes on 4 threads for the flow and 8 sign-off jobs. The views
 for the chip are then under `build/flow/handoff` (A) and `build/stepping_b/handoff` (B), as
 listed in [doc/integration.rst](doc/integration.rst). `bash .ci/run` runs the test command,
-`make check`, in a fresh build folder.
+`make check`, in a fresh build folder. On the release commit (f0e116b, "Release 1.2") it passed in
+a fresh clone with an empty HOME: 10 passed, 0 failed, in 868 s.
 
 Release 1.1 is commit f784a0b ("Release 1.1"), built from its candidate 5788188 (runs 22 and
 23, [runs/12_release.rst](runs/12_release.rst)), and release 1.0 is commit 2296bea
