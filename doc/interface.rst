@@ -186,7 +186,9 @@ discarded up to ``fec_tlast``, and every page returns its credit.
 
 Page start 1 on a beat inside a page, a carrier field of N or more, and
 ``fec_tlast`` on any beat other than the last beat of the frame's size are not
-allowed, and their outcome is not specified.
+allowed, and their outcome is not specified. Stepping A1 flags them in
+``IRQ_STATUS`` bit 4 and otherwise treats these beats as stepping A does
+(Stepping A1: stream errors).
 
 Underrun
 ~~~~~~~~
@@ -454,8 +456,9 @@ address      name                         access            reset              f
                                                                                format
 0x0018       ``IRQ_STATUS``               RW1C              0                  [0] underrun, [1] frame
                                                                                dropped, [2] early strobe, [3]
-                                                                               late strobe
-0x001C       ``IRQ_ENABLE``               RW                0                  [3:0]
+                                                                               late strobe; A1: [4] stream
+                                                                               error
+0x001C       ``IRQ_ENABLE``               RW                0                  [3:0]; A1: [4:0]
 0x0020       ``DROP_COUNT``               RO, write clears  0                  [15:0] frames dropped,
                                                                                saturating
 0x0024       ``UNDERRUN_COUNT``           RO, write clears  0                  [15:0] frames that underran,
@@ -668,6 +671,54 @@ AHB access and ``rst_fab_n``                                       The response 
 strobe and ``CARRIER_ENABLE`` or ``SF_LENGTH`` write               As for any register write: the
                                                                    strobe's sampling edge decides.
 =================================================================  =================================
+
+Stepping A1: stream errors
+--------------------------
+
+Stepping A1 is a metal-only revision of stepping A. It differs from A only in
+what this section gives. In stepping A, bit 4 of ``IRQ_STATUS`` and of
+``IRQ_ENABLE`` reads 0 and ignores writes.
+
+A beat is checked when the ingress takes it from its input register: at edge
+s = t + 1 for a beat taken at the port at edge t, or later by the cycles that
+the ingress holds it (``fec_tready`` then falls). A checked beat is a stream
+error if any of these holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - error
+     - condition
+   * - E1
+     - page start 1 and frame start 0 on a beat of a frame that the block is
+       receiving, while that frame's current page holds 1 to 31 beats
+   * - E2
+     - carrier field (``fec_tuser[19:16]``) of N or more, on any beat
+   * - E3
+     - ``fec_tlast`` on a beat whose position in its frame is not the frame
+       size's last (1012 for normal, 506 for medium, 253 for short), on a beat
+       of a frame that the block is receiving or on its frame-start beat
+
+A frame is being received from its frame-start beat until the beat that
+carries ``fec_tlast`` or until it is dropped (Frame drops and discards);
+beats that the block discards (after a drop, or before a carrier's first frame
+start after link-up) are checked for E2 only. A beat's position counts the
+carrier's beats from the frame-start beat (position 0) modulo 1024. A
+frame-start beat of frame size 3 is not checked for E3.
+
+For a beat checked at edge s with any of these, ``IRQ_STATUS`` bit 4 is set at
+edge s + 2 and reads 1 from then on. With ``IRQ_ENABLE`` bit 4 set, the
+symbol side's interrupt rises at edge s + 3 and ``ahb_irq`` rises at the
+second or third ``clk_fab`` edge after that (two-flop synchronizer). Bit 4 is
+write-1-to-clear like bits 0 to 3; a write of 1 in the cycle in which a new
+stream error sets it leaves it set. ``IRQ_ENABLE`` bit 4 is taken at once,
+like bits 0 to 3. ``rst_sym_n`` clears both bits.
+
+What the block does with the beat itself (write, discard or drop, the credit
+it returns, and the counts) is stepping A's, as Frame drops and discards gives.
+Several stream errors before software clears the bit leave it set once; A1
+counts none of them.
 
 Test mode
 ---------
