@@ -1021,6 +1021,125 @@ not known yet. Setup must still close. The ECO netlist is proved equivalent
 to A's, and B has its own sign-off configuration with A's limits, a
 ``[frozen]`` table and its own targets.
 
+Spare cells
+-----------
+
+Stepping A carries spare cells, so that a later functional change can be made
+in metal alone on the placed cells (stepping A1 is the first). The spares
+serve no function in A.
+
+Likely changes and their cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mix follows the changes that a block of this kind most often needs after
+its first masks. Each is counted in sky130_fd_sc_hd cells.
+
+=================================================  ==========================================  =====
+change                                             cells                                       flops
+=================================================  ==========================================  =====
+register bit (load enable, read-back term)         mux2, a22oi or a21oi                        1
+status or interrupt term (set, write-1-clear, OR)  a21oi, o21ai, nor2, inv                     1
+4-bit compare in a lane or in the scheduler        4 xnor2 or xor2, 2 nand2, nor2              0
+mux select or a forced value                       mux2, nand2, inv                            0
+hold or drive fix on a new net                     dlygate4sd3, buf_2                          0
+=================================================  ==========================================  =====
+
+Stepping A1 needs far more in the west than any of these (Stepping A1): a
+5-bit page counter for each carrier with its increment and clear (40 flops and
+about 120 gates), the beat checks and compare (about 40 gates) and four flops
+for the event, status, enable and read path. Its whole change lands in the
+ingress and the register file.
+
+Clusters
+~~~~~~~~
+
+Spares come in clusters of fixed contents. Every cluster has its own two tie
+cells (one for the flops, one for the gates), so that no tie net leaves the
+cluster.
+
+=============  ======  ==========================================================  ======  ==========
+cluster        count   cells                                                       cells   area (um²)
+=============  ======  ==========================================================  ======  ==========
+west           by      2 conb_1, 6 dfrtp_1, 2 inv_1, 4 nand2_1, 3 nor2_1,           30      291.4
+               query   2 xor2_1, 2 xnor2_1, 2 a21oi_1, 2 o21ai_1, a22oi_1,
+                       2 mux2_1, buf_2, dlygate4sd3_1
+east, field    by      as west with 4 dfrtp_1                                       28      241.4
+               query
+=============  ======  ==========================================================  ======  ==========
+
+The flop is dfrtp_1, a D flop with an asynchronous active-low reset, so that a
+new register gets the reset of its neighbours. Every input is tied to the
+cluster's low tie: D, clock and reset of the flops, so that a spare flop is
+held in reset with its output at 0 and never toggles. Outputs stay open. Each
+spare and each tie net is dont_touch, so that repair neither resizes nor
+buffers them. Spare flops are not scan flops, so the scan swap and stitch pass
+them by, and their tied clock pins keep them out of the clock tree.
+
+Places
+~~~~~~
+
+The clusters are placed after global placement by flow/scripts/spares.tcl,
+which reads the placed logic by query. The core is cut into tiles of 170 um.
+A tile whose logic cells (taps, fill and macros aside) cover 5% of it or more
+gets one cluster at the centroid of those cells, west or east by the region
+that holds the centroid. The field's logic is too thin for that rule, so each
+read channel also gets one cluster of the east kind at its east mouth, beside
+the crossbar. On the release outline this gives about 24 west and 48 east
+clusters and one at each of the four read channels, about 1.8% of A's cell area
+(0.019 mm² of 1.034 mm²). Detailed placement then legalizes them with the rest.
+
+The distance from a logic cell to the nearest cluster is bounded by the tile:
+at most 120 um (half the tile's diagonal) within a tile that has a cluster, and
+at most 290 um for a cell in a thin tile next to one. The script reports both
+the largest and the 95th-percentile distance. At the slow corner 300 um of
+met2 or met3 adds under 0.1 ns, so a cone of a few gates drawn from two or
+three clusters stays far inside the 10 ns period.
+
+Counts in the checks
+~~~~~~~~~~~~~~~~~~~~
+
+Spares are placed cells. They count in A's cell area and cell count, and in
+the denominator of the hold-buffer share and of stepping B's ECO share, but
+they are neither hold buffers nor cells that B adds, resizes or moves. B keeps
+them as they are. A check that lists spare outputs without loads, or their
+constant inputs, finds them for that reason.
+
+Stepping A1
+-----------
+
+Stepping A1 is a metal-only ECO on A's routed database. It adds the stream
+error flag of the interface specification (Stepping A1: stream errors) on A's
+placed cells, changing only metal and via layers below met5. No cell is added,
+removed, moved or resized, fill included.
+
+1. make applies eco/stepping_a1/rtl.patch to a copy of rtl/ and the bench patch
+   to a copy of the testbench, and writes a design description for them.
+2. The patched copy is synthesized with A's synthesis script. This netlist is
+   the start of A1's equivalence proof.
+3. The changed registers are those that are new, or whose next-state function
+   differs from A's under random simulation of both netlists in functional
+   mode. For each, its fan-in cone is taken from the patched netlist back to
+   registers, ports, or nets whose function already exists in A's final netlist
+   (found by simulation signature and reused as they are).
+4. The cones are mapped onto the cell kinds of the spare clusters and placed
+   on spares by query, nearest first: each gate takes the free spare of its
+   kind nearest to the cells that it connects to. The changed registers' D pins,
+   the new flops' clocks and resets, and the spare pins are rewired by plain
+   connect and disconnect commands. A new flop takes its clock from the nearest
+   ``clk_sym`` leaf net of A's tree and its reset from the reset net of its
+   nearest neighbouring flop in the same unit.
+5. Only the changed nets are routed. Every other net keeps its wires and vias
+   exactly; the router sees them as fixed shapes, and the new nets' wiring is
+   joined to A's. met5 and via4 stay as A drew them.
+6. A1 is extracted and timed with A's constraints at every corner, its clock
+   tree is measured with the new sinks, and it is proved equivalent to the
+   patched netlist. Its sign-off configuration holds its base layers, ports,
+   pins, outline and clock tree to A's, with the new flops listed as added
+   clock sinks.
+
+The new flops are not on a scan chain. A1's fault coverage therefore loses
+their faults and those of the logic that only they observe.
+
 Planned figures
 ---------------
 
