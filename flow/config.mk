@@ -179,5 +179,5 @@ export INSERTION_MAX = 4.0
 export SKEW_MAX = 0.6
 HOLD_AREA_LIMIT = 2.0
 
-# layout picture
-export IMAGE_RESOLUTION = 2.0
+# layout picture, in um a pixel; 4.5 keeps the README's picture under 300 KB
+export IMAGE_RESOLUTION = 4.5
