@@ -565,3 +565,14 @@ Not run
   and on the rate argument above, not on a proof.
 * No proof was run for survivors 12, 14 and 29.
 * The mutant check on stepping B's configuration was not run.
+
+Outputs that survivors 8 and 12 move
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Earlier text here and in the pending list said that no survivor changes an output at the
+ports. Survivors 8 and 12 do. Survivor 8 delays a lane's reads by up to 19 cycles, so the
+lane frees its pages later, and the credits that those pages return leave on
+``fec_credit_valid`` and ``fec_credit_carrier`` later too. Survivor 12 changes which of the
+carriers that are owed a credit gets it first. Both move credit issue in time within what the
+interface specification leaves free (Credits), so no check of the locked bench fails on them,
+and neither changes a symbol output.

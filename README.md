@@ -133,12 +133,14 @@ Open, each with its figure and cause:
   differently ([runs/08_outline.rst](runs/08_outline.rst)).
 - Mutants: 25 of 30 caught against 26 (19 of 20 in control logic). The locked bench takes no
   input that adds traffic: its eleven runs are all listed, its other plusargs change no traffic,
-  and its vector file is locked. None of the six survivors changes an output at the ports.
-  Survivor 8 changes a read group's grant order; under the heaviest traffic it delays a lane by
-  at most 19 cycles against about 33 that would empty a FIFO, so it is caught only by the bound
-  assertions of `make unit-checks` and the read-path bench. Survivors 7, 12, 14, 29 and 106 are
-  argued in [runs/06_mutants.rst](runs/06_mutants.rst) to change no output, or only the order of
-  credit returns that the specification leaves free.
+  and its vector file is locked. Survivors 8 and 12 do change outputs at the ports: they move
+  `fec_credit_valid` and `fec_credit_carrier` in time, within what the specification leaves
+  free, and change no symbol output. Survivor 8 changes a read group's grant order; under the
+  heaviest traffic it delays a lane's reads, and so its page frees and credit returns, by at most
+  19 cycles against about 33 that would empty a FIFO, so no bench check fails on it and only the
+  bound assertions of `make unit-checks` and the read-path bench catch it. Survivor 12 changes
+  the order in which returned credits are issued. Survivors 7, 14, 29 and 106 are argued in
+  [runs/06_mutants.rst](runs/06_mutants.rst) to change no output.
 - Inside the read channels each bit of a row's AND-OR is one gate fed by three banks, so two
   banks' words run side by side at the eastern columns, and C0 keeps 6.3% of its tracks free
   against the plan's 10% (design review RR-3).
