@@ -458,7 +458,8 @@ address      name                         access            reset              f
                                                                                dropped, [2] early strobe, [3]
                                                                                late strobe; A1: [4] stream
                                                                                error
-0x001C       ``IRQ_ENABLE``               RW                0                  [3:0]; A1: [4:0]
+0x001C       ``IRQ_ENABLE``               RW                0                  [3:0]; A1: [4] write-only,
+                                                                               reads 0
 0x0020       ``DROP_COUNT``               RO, write clears  0                  [15:0] frames dropped,
                                                                                saturating
 0x0024       ``UNDERRUN_COUNT``           RO, write clears  0                  [15:0] frames that underran,
@@ -713,7 +714,8 @@ symbol side's interrupt rises at edge s + 3 and ``ahb_irq`` rises at the
 second or third ``clk_fab`` edge after that (two-flop synchronizer). Bit 4 is
 write-1-to-clear like bits 0 to 3; a write of 1 in the cycle in which a new
 stream error sets it leaves it set. ``IRQ_ENABLE`` bit 4 is taken at once,
-like bits 0 to 3. ``rst_sym_n`` clears both bits.
+like bits 0 to 3, but reads 0, so that software of stepping A reads the
+register back as before. ``rst_sym_n`` clears both bits.
 
 What the block does with the beat itself (write, discard or drop, the credit
 it returns, and the counts) is stepping A's, as Frame drops and discards gives.
