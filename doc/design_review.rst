@@ -35,6 +35,14 @@ the east region, so the verdict holds. On the clock side it found the ss-to-ff r
 delay cells (2.53 to 2.89) close to that of the clock buffers (2.87 to 2.91), the gated branches
 within their regions, both modes alike, the reset-recovery path with +1.077 ns at ss and the
 domain crossings with 6.6 ns or more. It built no layout and no tree.
+The EC rows come from a review of the plan's Spare cells and Stepping A1 sections for release
+1.3, before their scripts were written. It applied the placement rule to the routed layout of
+release 1.2, estimated A1's cones from the RTL and the interface specification, read the
+clock leaves and the reset and IRQ registers' places, and took cell delays and edges from the
+kit's Liberty tables with the flow's wire values. It found the cluster counts of the west and
+east rules (24 and 48) and their area share correct, and hold on the new paths low in risk
+(about 0.5 ns on a counter loop against the 0.14 ns spread of the leaves at ff). It built and
+extracted nothing.
 
 .. csv-table::
    :header: "finding", "failing case", "severity", "fix, or reason for none", "covered by"
@@ -291,3 +299,47 @@ domain crossings with 6.6 ns or more. It built no layout and no tree.
    its band at 106% of its rows, which no legalizer can place, so a run would stop before global
    route. The third miss is stated as one on paper in the plan, the outline record and the README",
    "``runs/08_outline.rst``, Release 1.2"
+   "EC-1 A1 also lands in the east", "the interrupt and read-path registers of the register file
+   stand at x 2,656 to 2,750 um and the ingress page counters near (444, 771) um, so the stream
+   error crosses the 2.1 mm field, where no spare stood; a buf_2 driving 2.3 mm gives a 2.4 to
+   3.9 ns edge against 1.5 ns", "major", "field clusters with two buf_4 each at both ends of every
+   read channel and at the column gaps, about 700 um apart; A1's east share named in the plan",
+   "A1's transition report (runs/17_stepping_a1.rst)"
+   "EC-2 the wire estimate left out the driver", "300 um of met2 or met3 is 41 to 65 fF, on which
+   a21oi_1 and xor2_1 reach 1.64 and 1.60 ns edges at ss, and A1's error cone is 8 to 9 spare
+   stages", "major", "a reach of about 150 um for a 1x cell, nand2_2, inv_2 and buf_4 in the
+   clusters, and a buf_4 on longer hops", "A1's setup and transition at ss
+   (runs/17_stepping_a1.rst)"
+   "EC-3 the distance bound did not hold, and there are three read channels", "with clusters at
+   the centroid of a tile's logic the largest distance was 478 um in the west and 1,148 um in the
+   field, where 3,996 cells were more than 290 um from a cluster; the read channels are C0, C2 and
+   C4", "major", "the measured distances by region in the plan, twelve field clusters along the
+   three read channels, and the figures reported by the spare stage", "the spare stage's report
+   (runs/16_spares.rst)"
+   "EC-4 the mix did not fit A1 and left nothing near the ingress", "A1 needs 43 flops and about
+   220 gates; its 8:1 page-index select alone takes 35 mux2 or 20 a22oi, 18 to 20 of the 24 west
+   clusters, leaving no mux2 or a22oi within 500 um", "major", "west clusters of 40 cells with 8
+   flops, 4 mux2 and 2 a22oi; A1's mapping report lists each spare used and the stock left by
+   kind", "A1's map report (runs/17_stepping_a1.rst)"
+   "EC-5 dont_touch spare flops stop the tree builder, and the floorplan check lists them",
+   "the tree builder stops on a dont_touch flop (ODB-0370), and the floorplan check reports every
+   flop that is no scan flop", "major", "the flops get dont_touch after the tree; the floorplan
+   check leaves the spare flops out by name", "``make cts``, ``make check-floorplan``
+   (runs/16_spares.rst)"
+   "EC-6 the nearest leaf can be gated or full", "1,325 of 3,051 leaf nets are behind clock gates,
+   and the latest sink has 0.082 ns to the window's end, while six flops on one clkinv_4 leaf
+   would add 70 to 130 fF", "major", "an ungated leaf near the flop, at most two new sinks a leaf,
+   the leaf with the most room in the window first", "A1's clock report (runs/17_stepping_a1.rst)"
+   "EC-7 the routing step did not hold the other wires", "the router moves neighbours and trunks
+   whatever their wire type, an old tie wire would short a rewired spare pin, and repair adds
+   diodes, which a metal-only change cannot", "major", "held nets made special in a scratch
+   session and the changed nets' wiring joined to A's; tie nets among the changed nets; a spare
+   diode_2 in every cluster; met5 and via4 in A1's frozen layers", "router DRC, antennas and the
+   frozen check of A1 (runs/17_stepping_a1.rst)"
+   "EC-8 checks of the new flops unstated", "the new flops take a neighbour's reset (recovery and
+   removal), hold their state in scan capture, and the unused spare flops have tied clocks",
+   "minor", "the plan states the coverage cost and the capture behaviour; the sign-off's timing
+   covers recovery and removal", "A1's sign-off run (runs/14_release.rst)"
+   "EC-9 names", "the page counter is the page index in the frame, and A1 needs three new flops
+   besides the counters, since the read path's flop exists", "minor", "the plan's wording",
+   "plan, Spare cells"

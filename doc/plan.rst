@@ -1041,14 +1041,19 @@ register bit (load enable, read-back term)         mux2, a22oi or a21oi         
 status or interrupt term (set, write-1-clear, OR)  a21oi, o21ai, nor2, inv                     1
 4-bit compare in a lane or in the scheduler        4 xnor2 or xor2, 2 nand2, nor2              0
 mux select or a forced value                       mux2, nand2, inv                            0
-hold or drive fix on a new net                     dlygate4sd3, buf_2                          0
+drive, hold or antenna fix on a new net            buf_4, dlygate4sd3, diode_2                 0
 =================================================  ==========================================  =====
 
-Stepping A1 needs far more in the west than any of these (Stepping A1): a
-5-bit page counter for each carrier with its increment and clear (40 flops and
-about 120 gates), the beat checks and compare (about 40 gates) and four flops
-for the event, status, enable and read path. Its whole change lands in the
-ingress and the register file.
+Stepping A1's own change is larger than any of these and falls in two places.
+In the ingress (west) it needs each carrier's page index in its frame (40
+flops), the event flop, and about 180 gates: the counters' increment and
+clear (about 18 gates a carrier), the 8:1 select of the page index and the
+frame size (about 35 mux2 or 20 a22oi, and 14 gates), the compare with the
+last position and the three error terms. In the register file, whose
+interrupt registers and read path stand in the east (x 2,656 to 2,750 um on
+the release outline), it needs the input event flop, the status and enable
+flops of bit 4 and about 10 gates. One new net, the stream error, crosses the
+2.1 mm bank field between the two.
 
 Clusters
 ~~~~~~~~
@@ -1057,23 +1062,29 @@ Spares come in clusters of fixed contents. Every cluster has its own two tie
 cells (one for the flops, one for the gates), so that no tie net leaves the
 cluster.
 
-=============  ======  ==========================================================  ======  ==========
-cluster        count   cells                                                       cells   area (um²)
-=============  ======  ==========================================================  ======  ==========
-west           by      2 conb_1, 6 dfrtp_1, 2 inv_1, 4 nand2_1, 3 nor2_1,           30      291.4
-               query   2 xor2_1, 2 xnor2_1, 2 a21oi_1, 2 o21ai_1, a22oi_1,
-                       2 mux2_1, buf_2, dlygate4sd3_1
-east, field    by      as west with 4 dfrtp_1                                       28      241.4
-               query
-=============  ======  ==========================================================  ======  ==========
+=======  ======================================================================  =====  ==========
+kind     cells                                                                   cells  area (um²)
+=======  ======================================================================  =====  ==========
+west     8 dfrtp_1, 4 mux2_1, 2 a22oi_1, 4 nand2_1, 2 nand2_2, 4 nor2_1,          40     395.4
+         2 xor2_1, 2 xnor2_1, 2 a21oi_1, 2 o21ai_1, 2 inv_2, buf_4,
+         dlygate4sd3_1, 2 diode_2, 2 conb_1
+east     3 dfrtp_1, 2 mux2_1, a22oi_1, 3 nand2_1, 2 nor2_1, xor2_1, 2 xnor2_1,    22     191.4
+         a21oi_1, o21ai_1, inv_2, buf_4, dlygate4sd3_1, diode_2, 2 conb_1
+field    as east with a second buf_4                                             23     198.9
+=======  ======================================================================  =====  ==========
 
 The flop is dfrtp_1, a D flop with an asynchronous active-low reset, so that a
 new register gets the reset of its neighbours. Every input is tied to the
 cluster's low tie: D, clock and reset of the flops, so that a spare flop is
-held in reset with its output at 0 and never toggles. Outputs stay open. Each
-spare and each tie net is dont_touch, so that repair neither resizes nor
-buffers them. Spare flops are not scan flops, so the scan swap and stitch pass
-them by, and their tied clock pins keep them out of the clock tree.
+held in reset with its output at 0 and never toggles. Outputs stay open. The
+gates, the diodes and both tie nets are dont_touch from their creation, so that
+repair neither resizes nor buffers them. The flops get dont_touch only once the
+clock tree is built, because the tree builder stops on a dont_touch flop.
+Spare flops are not scan flops, so the scan swap and stitch pass them by, and
+their tied clock pins keep them out of the clock tree. The drives follow the
+wire a new net may need: a 1x gate drives at most about 150 um (at the slow
+corner 300 um of met2 or met3 is 41 to 65 fF, which takes a21oi_1 and xor2_1
+past the 1.5 ns transition limit), and buf_4 or nand2_2 drive longer hops.
 
 Places
 ~~~~~~
@@ -1081,19 +1092,20 @@ Places
 The clusters are placed after global placement by flow/scripts/spares.tcl,
 which reads the placed logic by query. The core is cut into tiles of 170 um.
 A tile whose logic cells (taps, fill and macros aside) cover 5% of it or more
-gets one cluster at the centroid of those cells, west or east by the region
-that holds the centroid. The field's logic is too thin for that rule, so each
-read channel also gets one cluster of the east kind at its east mouth, beside
-the crossbar. On the release outline this gives about 24 west and 48 east
-clusters and one at each of the four read channels, about 1.8% of A's cell area
-(0.019 mm² of 1.034 mm²). Detailed placement then legalizes them with the rest.
+gets one cluster at the centroid of those cells, of the west or east kind by
+the region that holds the centroid. The field's logic is too thin for that
+rule. Each of the three read channels (C0, C2 and C4) gets a field cluster at
+both ends and where it crosses each of the two column gaps, twelve in all, so
+that a net across the field finds a buf_4 at most about 700 um on. On the
+release outline this gives 24 west, 48 east and 12 field clusters, about 2.0%
+of A's placed cell area (21,070 um² of 1.034 mm²).
 
-The distance from a logic cell to the nearest cluster is bounded by the tile:
-at most 120 um (half the tile's diagonal) within a tile that has a cluster, and
-at most 290 um for a cell in a thin tile next to one. The script reports both
-the largest and the 95th-percentile distance. At the slow corner 300 um of
-met2 or met3 adds under 0.1 ns, so a cone of a few gates drawn from two or
-three clusters stays far inside the 10 ns period.
+The distance from a logic cell to its nearest cluster was measured on release
+1.2's layout with this rule: in the east at most 125 um (96 um for 95% of the
+cells), in the west 99 um for 95% but up to 478 um in the thin strips between
+the queue-table SRAMs and the die edge, and in the field up to about 350 um
+along the read channels once the field clusters stand. spares.tcl reports
+these figures for each build by region.
 
 Counts in the checks
 ~~~~~~~~~~~~~~~~~~~~
@@ -1101,8 +1113,9 @@ Counts in the checks
 Spares are placed cells. They count in A's cell area and cell count, and in
 the denominator of the hold-buffer share and of stepping B's ECO share, but
 they are neither hold buffers nor cells that B adds, resizes or moves. B keeps
-them as they are. A check that lists spare outputs without loads, or their
-constant inputs, finds them for that reason.
+them as they are. The floorplan check's list of flops without scan leaves the
+spare flops out by name. A check that lists spare outputs without loads, or
+their constant inputs, finds them for that reason.
 
 Stepping A1
 -----------
@@ -1120,25 +1133,35 @@ removed, moved or resized, fill included.
    differs from A's under random simulation of both netlists in functional
    mode. For each, its fan-in cone is taken from the patched netlist back to
    registers, ports, or nets whose function already exists in A's final netlist
-   (found by simulation signature and reused as they are).
+   (found by simulation signature and reused as they are; nets that are almost
+   constant under random patterns are not reused).
 4. The cones are mapped onto the cell kinds of the spare clusters and placed
-   on spares by query, nearest first: each gate takes the free spare of its
-   kind nearest to the cells that it connects to. The changed registers' D pins,
-   the new flops' clocks and resets, and the spare pins are rewired by plain
-   connect and disconnect commands. A new flop takes its clock from the nearest
-   ``clk_sym`` leaf net of A's tree and its reset from the reset net of its
-   nearest neighbouring flop in the same unit.
-5. Only the changed nets are routed. Every other net keeps its wires and vias
-   exactly; the router sees them as fixed shapes, and the new nets' wiring is
-   joined to A's. met5 and via4 stay as A drew them.
-6. A1 is extracted and timed with A's constraints at every corner, its clock
-   tree is measured with the new sinks, and it is proved equivalent to the
-   patched netlist. Its sign-off configuration holds its base layers, ports,
-   pins, outline and clock tree to A's, with the new flops listed as added
-   clock sinks.
+   on spares by query, nearest first: new flops first, then each gate on the
+   free spare of its kind nearest to the cells that it connects to. A net
+   longer than a 1x cell's reach gets a spare buf_4 on its way, and the stream
+   error crosses the field through the field clusters. The changed registers'
+   D pins, the new flops' clocks and resets, and the spare pins are rewired by
+   plain connect and disconnect commands. A new flop takes its clock from an
+   ungated ``clk_sym`` leaf net of A's tree near it, with at most two new sinks
+   on a leaf and the leaf with the most room in the insertion window first,
+   and its reset from the reset net of its nearest flop in the same unit.
+5. Only the changed nets are routed: the new nets, the spare tie nets that lose
+   pins, the old D nets, and the clock leaf and reset nets that gain sinks. In
+   a scratch session from A1's DEF every other net is a special net with its
+   shapes fixed, the changed nets are routed, and their wiring is joined to A's
+   in A1's DEF, so every other wire and via stays as A drew it. met5 and via4
+   are not touched. A spare diode_2 takes an antenna fault on a new net, since
+   the ECO can add no diode.
+6. A1 is extracted and timed with A's constraints at every corner, hold at the
+   fast corner with A's uncertainty included, and its clock tree is measured
+   with the new sinks. It is proved equivalent to the patched netlist. Its
+   sign-off configuration holds its base layers, ports, pins, outline and clock
+   tree to A's, with the new flops listed as added clock sinks, and met5 and
+   via4 to A's.
 
-The new flops are not on a scan chain. A1's fault coverage therefore loses
-their faults and those of the logic that only they observe.
+Stepping B stays an ECO on A; A1 is not its start. The new flops are not on a
+scan chain, so A1's fault coverage loses their faults and those of the logic
+that only they observe, and in scan capture they hold their functional state.
 
 Planned figures
 ---------------
