@@ -737,6 +737,153 @@ def data_cus(superframe):
     return sum(segment.cus for segment in superframe if segment.kind == "frame")
 
 
+# stream errors of stepping A1
+
+STEPPINGS = ("a", "a1")
+STREAM_ERROR_BIT = 1 << 4
+RESERVED_SIZE = 3
+POSITION_MODULO = 1024
+LAST_POSITION = {size: frame_beats(size) - 1 for size in FRAME_BITS}
+
+
+@dataclass(frozen=True)
+class StreamBeat:
+    """one beat taken by the ingress, with the sideband fields that the checks read"""
+
+    carrier: int
+    size: int = SHORT
+    page_start: bool = False
+    frame_start: bool = False
+    last: bool = False
+    queue: int = 0
+    modcod: int = 1
+
+
+class StreamChecker:
+    """Stream errors E1 to E3 and bit 4 of IRQ_STATUS, over beats in the order in which the ingress checks them.
+
+    The frame-start beat of a frame of size 3 drops the frame. Other first-beat drops depend on the
+    configuration and are left to `accepts`, which is given the frame-start beat. Drops that the scheduler or
+    a lane decides are reported with drop(). After a drop, and from link-up to a carrier's first frame start,
+    the carrier's beats are discarded and checked for E2 alone.
+
+    What the block does with a bad beat is not specified, so the checker settles it: an E1 page start is
+    ignored and the page goes on, an E2 beat belongs to no carrier, and an E3 tlast ends the frame. A beat
+    without frame start after a frame has ended is discarded. In stepping A the errors are found all the same,
+    but bit 4 is never set.
+    """
+
+    def __init__(self, num_carriers=8, stepping="a1", accepts=None):
+        if stepping not in STEPPINGS:
+            raise ValueError("unknown stepping %r" % stepping)
+        self.num_carriers = num_carriers
+        self.stepping = stepping
+        self.accepts = accepts
+        self.irq_status = 0
+        self.link_up()
+
+    def link_up(self):
+        self.receiving = [False] * self.num_carriers
+        self.size = [SHORT] * self.num_carriers
+        self.position = [0] * self.num_carriers
+        self.page_beats = [0] * self.num_carriers
+
+    def drop(self, carrier):
+        self.receiving[carrier] = False
+
+    def write_irq_status(self, value):
+        self.irq_status &= ~value
+
+    def take(self, beat):
+        """the stream errors of one beat, as a tuple of names"""
+        errors = self.errors(beat)
+        if errors and self.stepping == "a1":
+            self.irq_status |= STREAM_ERROR_BIT
+        return errors
+
+    def errors(self, beat):
+        carrier = beat.carrier
+        if carrier >= self.num_carriers:
+            return ("E2",)
+        if beat.frame_start:
+            if self.receiving[carrier]:
+                # the open frame is dropped and this beat is discarded
+                self.receiving[carrier] = False
+                return ()
+            return self.first_beat(beat)
+        if not self.receiving[carrier]:
+            return ()
+
+        errors = []
+        self.position[carrier] = (self.position[carrier] + 1) % POSITION_MODULO
+        if beat.page_start and self.page_beats[carrier] < PAGE_BEATS:
+            errors.append("E1")
+            self.page_beats[carrier] += 1
+        elif beat.page_start:
+            self.page_beats[carrier] = 1
+        elif self.page_beats[carrier] == PAGE_BEATS:
+            # a page was due: the frame is dropped and this beat is discarded
+            self.receiving[carrier] = False
+            return ()
+        else:
+            self.page_beats[carrier] += 1
+        if beat.last:
+            if self.position[carrier] != LAST_POSITION[self.size[carrier]]:
+                errors.append("E3")
+            self.receiving[carrier] = False
+        return tuple(errors)
+
+    def first_beat(self, beat):
+        carrier = beat.carrier
+        if beat.size == RESERVED_SIZE:
+            return ()
+        errors = ("E3",) if beat.last else ()
+        accepted = self.accepts is None or self.accepts(beat)
+        self.receiving[carrier] = accepted and not beat.last
+        self.size[carrier] = beat.size
+        self.position[carrier] = 0
+        self.page_beats[carrier] = 1
+        return errors
+
+
+def stream_errors(beats, num_carriers=8, stepping="a1", accepts=None):
+    """indices and names of the stream errors in `beats` after link-up, and bit 4 of IRQ_STATUS at the end"""
+    checker = StreamChecker(num_carriers, stepping, accepts)
+    found = []
+    for index, beat in enumerate(beats):
+        errors = checker.take(beat)
+        if errors:
+            found.append((index, errors))
+    return found, bool(checker.irq_status & STREAM_ERROR_BIT)
+
+
+def frame_stream(carrier, size, count=None, queue=0, modcod=1):
+    """the beats of one frame, legal unless `count` differs from the size's beat count"""
+    if count is None:
+        count = frame_beats(size)
+    return [
+        StreamBeat(carrier, size, index % PAGE_BEATS == 0, index == 0, index == count - 1, queue, modcod)
+        for index in range(count)
+    ]
+
+
+def interleave_pages(streams):
+    """one page of each carrier's beats in turn, a page starting at each beat with page start"""
+    pages = []
+    for stream in streams:
+        pages.append([])
+        for beat in stream:
+            if beat.page_start or not pages[-1]:
+                pages[-1].append([])
+            pages[-1][-1].append(beat)
+    beats = []
+    for round_index in range(max(len(carrier_pages) for carrier_pages in pages)):
+        for carrier_pages in pages:
+            if round_index < len(carrier_pages):
+                beats.extend(carrier_pages[round_index])
+    return beats
+
+
 # lane symbols from a schedule
 
 def lane_superframe_symbols(config, carrier, superframe, frame_bits):

@@ -1,3 +1,4 @@
+import dataclasses
 import pathlib
 import sys
 
@@ -273,3 +274,148 @@ def test_vector_file_is_current(scenario_a):
     lines = VECTOR_FILE.read_text().split("\n")
     assert lines[-1] == ""
     assert lines[:-1] == ["%012X" % word for word in words]
+
+
+# stream errors of stepping A1
+
+def changed(beats, index, **fields):
+    beats = list(beats)
+    beats[index] = dataclasses.replace(beats[index], **fields)
+    return beats
+
+
+@pytest.fixture
+def legal_stream():
+    return model.interleave_pages(
+        [
+            model.frame_stream(0, model.NORMAL),
+            model.frame_stream(1, model.MEDIUM) + model.frame_stream(1, model.SHORT),
+            model.frame_stream(2, model.SHORT) + model.frame_stream(2, model.SHORT),
+            model.frame_stream(7, model.SHORT),
+        ]
+    )
+
+
+def beat_of(beats, carrier, position):
+    """index in the stream of a carrier's beat, counted over its frames"""
+    return [index for index, beat in enumerate(beats) if beat.carrier == carrier][position]
+
+
+@pytest.mark.parametrize("stepping", ["a", "a1"])
+def test_legal_stream(legal_stream, stepping):
+    assert [beat.last for beat in legal_stream].count(True) == 6
+    assert model.stream_errors(legal_stream, stepping=stepping) == ([], False)
+
+
+@pytest.mark.parametrize("size, last", [(model.NORMAL, 1012), (model.MEDIUM, 506), (model.SHORT, 253)])
+def test_last_positions(size, last):
+    beats = model.frame_stream(3, size)
+    assert len(beats) == last + 1 and beats[last].last
+    assert model.stream_errors(beats) == ([], False)
+    early = changed(changed(beats, last - 1, last=True), last, last=False)
+    assert model.stream_errors(early[:last]) == ([(last - 1, ("E3",))], True)
+
+
+@pytest.mark.parametrize("held", [1, 17, 31])
+def test_e1_page_start_inside_a_page(legal_stream, held):
+    index = beat_of(legal_stream, 2, 32 * 3 + held)
+    beats = changed(legal_stream, index, page_start=True)
+    assert model.stream_errors(beats) == ([(index, ("E1",))], True)
+
+
+def test_e1_not_on_a_full_page_or_a_frame_start(legal_stream):
+    # a page start after 32 beats is the next page; page start 0 there drops the frame instead
+    index = beat_of(legal_stream, 1, 64)
+    assert legal_stream[index].page_start
+    assert model.stream_errors(changed(legal_stream, index, page_start=False)) == ([], False)
+    # frame start with a frame open drops that frame
+    index = beat_of(legal_stream, 1, 100)
+    assert model.stream_errors(changed(legal_stream, index, page_start=True, frame_start=True)) == ([], False)
+
+
+@pytest.mark.parametrize("carrier_field", [8, 9, 15])
+def test_e2_carrier_out_of_range(legal_stream, carrier_field):
+    index = beat_of(legal_stream, 0, 500)
+    beats = changed(legal_stream, index, carrier=carrier_field)
+    found, bit = model.stream_errors(beats)
+    assert found[0] == (index, ("E2",)) and bit
+    # the beat belongs to no carrier, so carrier 0's next page starts after 31 beats, and the page due
+    # one beat later drops the frame
+    assert found[1:] == [(beat_of(legal_stream, 0, 512), ("E1",))]
+
+
+def test_e2_against_the_carrier_count():
+    beats = model.frame_stream(4, model.SHORT)
+    assert model.stream_errors(beats, num_carriers=5) == ([], False)
+    found, bit = model.stream_errors(beats, num_carriers=4)
+    assert len(found) == len(beats) and all(errors == ("E2",) for _, errors in found) and bit
+
+
+def test_e3_early_tlast_ends_the_frame(legal_stream):
+    index = beat_of(legal_stream, 7, 100)
+    beats = changed(legal_stream, index, last=True)
+    found, bit = model.stream_errors(beats)
+    assert found == [(index, ("E3",))] and bit
+
+
+def test_e3_on_the_frame_start_beat():
+    beats = changed(model.frame_stream(5, model.MEDIUM), 0, last=True)[:1] + model.frame_stream(5, model.SHORT)
+    assert model.stream_errors(beats) == ([(0, ("E3",))], True)
+
+
+def test_size_3_is_not_checked_for_e3():
+    dropped = model.frame_stream(6, 3, count=40)
+    single = changed(model.frame_stream(6, 3, count=1), 0, last=True)
+    inside = changed(dropped, 20, last=True, page_start=True)
+    assert model.stream_errors(single + dropped + model.frame_stream(6, model.SHORT)) == ([], False)
+    assert model.stream_errors(inside[:21] + model.frame_stream(6, model.SHORT)) == ([], False)
+
+
+def test_position_modulo_1024():
+    # a short frame without its tlast: beat 253 + 1024 is the last position again, 252 + 1024 is not
+    beats = model.frame_stream(2, model.SHORT, count=1024 + 254)
+    missing = changed(beats, 253, last=False)
+    assert model.stream_errors(missing) == ([], False)
+    early = changed(missing, 1024 + 252, last=True)[: 1024 + 253]
+    assert model.stream_errors(early) == ([(1024 + 252, ("E3",))], True)
+
+
+def test_discarded_beats_are_checked_for_e2_only():
+    def bad_beats(carrier, size, **first):
+        beats = changed(model.frame_stream(carrier, size), 0, **first) if first else model.frame_stream(carrier, size)
+        beats = changed(beats, 50, page_start=True)
+        return changed(beats, 70, last=True)[:71]
+
+    # before the first frame start after link-up
+    resumed = [beat for beat in bad_beats(1, model.SHORT) if not beat.frame_start]
+    assert model.stream_errors(resumed + model.frame_stream(1, model.SHORT)) == ([], False)
+    # after a first-beat drop by the configuration, and after a drop by the scheduler or a lane
+    refused = model.stream_errors(bad_beats(1, model.SHORT, queue=9), accepts=lambda beat: beat.queue != 9)
+    assert refused == ([], False)
+    checker = model.StreamChecker()
+    beats = bad_beats(1, model.SHORT)
+    assert [checker.take(beat) for beat in beats[:10]] == [()] * 10
+    checker.drop(1)
+    assert all(checker.take(beat) == () for beat in beats[10:])
+    # after page start 0 where a page was due
+    due = changed(model.frame_stream(1, model.SHORT), 32, page_start=False)
+    due = changed(changed(due, 50, page_start=True), 70, last=True)[:71]
+    assert model.stream_errors(due) == ([], False)
+    # but E2 is found on any of them
+    assert model.stream_errors(changed(resumed, 30, carrier=12)) == ([(30, ("E2",))], True)
+
+
+def test_bit_4_write_1_to_clear_and_stepping_a():
+    beats = changed(model.frame_stream(0, model.SHORT), 40, carrier=9)
+    checker = model.StreamChecker(stepping="a1")
+    for beat in beats[:41]:
+        checker.take(beat)
+    assert checker.irq_status == model.STREAM_ERROR_BIT
+    checker.write_irq_status(0xF)
+    assert checker.irq_status == model.STREAM_ERROR_BIT
+    checker.write_irq_status(model.STREAM_ERROR_BIT)
+    assert checker.irq_status == 0
+    found, bit = model.stream_errors(beats, stepping="a")
+    assert found and not bit
+    with pytest.raises(ValueError):
+        model.StreamChecker(stepping="b")
