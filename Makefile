@@ -275,4 +275,6 @@ clean-layout:
 -include tools/verify.mk
 include eco/eco.mk
 -include tools/eco.mk
+include eco/a1_logic.mk
+-include tools/a1.mk
 include checks.mk

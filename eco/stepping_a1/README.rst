@@ -1,0 +1,69 @@
+Stepping A1
+===========
+
+Stepping A1 adds the stream error flag of the interface specification
+(Stepping A1: stream errors) to stepping A in metal alone. This folder holds
+the change and the script that maps it onto A's spare cells. The make targets
+are in ``eco/a1_logic.mk`` and write to ``build/stepping_a1``.
+
+==============  ==================================================================
+file            content
+==============  ==================================================================
+``rtl.patch``   the RTL change, applied to a copy of ``rtl/``
+``bench.patch`` the testbench change with the ``stream_error`` run, applied to a
+                copy of ``tb/``
+``cones.py``    finds the changed registers, extracts their cones and maps them
+                onto the spare kinds, and writes the patch description
+==============  ==================================================================
+
+Logic side
+----------
+
+``make a1-copies`` writes the patched copies and a ``design.json`` that names
+them, with the ``stream_error`` run added. ``make a1-synth`` synthesizes the
+copies with stepping A's script and settings. ``make a1-patch`` writes A's
+final netlist from its database and runs ``cones.py``, which writes
+``patch.json`` and ``a_patched.v``.
+
+``cones.py`` simulates both netlists in functional mode (``scan_en`` and
+``test_mode`` at 0) on 8,192 random patterns. Ports, SRAM outputs and register
+outputs are the free inputs, and a register is known by its output net. A
+register is changed when it is new in A1 or when its next-state function
+differs from A's. Its cone is taken from A1's netlist back to registers,
+ports, SRAM outputs, or nets whose function an A net already has, found by
+signature. A net that is 1 or 0 on fewer than 32 patterns is never reused. An
+A net that has the complement is reused through an inverter. The cones are
+split by the region of the registers that they feed and mapped with the
+synthesis tool onto the spare kinds of that region. Over a few rounds the
+area of each kind is raised by the share of its stock that the last round
+took, and the round that leaves the most of every kind stands. The script
+stops with ``FAIL`` on a register that it cannot match, on a change that the
+D pin alone cannot carry, on a cell kind outside the spares, and on a region
+that runs out of a kind.
+
+``patch.json`` lists the changed and new registers with their D nets, the
+mapped gates with their pins, the new nets (gate outputs and the outputs of
+the new flops) and the A nets that the patch reads. ``a_patched.v`` is A's
+final netlist with the patch as plain instances, and ``make a1-patch-equiv``
+proves it equal to A1's synthesized netlist register by register. The
+layout step places the patch on spare cells and proves its own netlist.
+
+Release 1.2's layout
+--------------------
+
+On release 1.2's layout, which has no spare cells yet, the change is 2
+changed registers (``u_regs.irq`` and ``u_regs.control_data_q[4]``) and 44 new
+ones: ``u_ingress.page_index`` (40 bits) and ``u_ingress.stream_error`` in the
+west, ``u_regs.stream_event``, ``u_regs.irq_status[4]`` and
+``u_regs.stream_irq_enable`` in the east. The patch reads 123 of A's nets.
+
+======  =====  ======  =====================================================
+region  flops  gates   most used kind
+======  =====  ======  =====================================================
+west    41     243     a22oi_1, 30 of the planned 48
+east    3      17      a21oi_1 and a22oi_1, 4 of the planned 48
+======  =====  ======  =====================================================
+
+The single net between the two parts is the output of
+``u_ingress.stream_error``, which crosses the bank field to
+``u_regs.stream_event``.
