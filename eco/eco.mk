@@ -12,9 +12,12 @@ export ECO_SLEW_MARGIN = 10
 export ECO_HOLD_MARGIN = 0.02
 ECO_SHARE_LIMIT = 4.0
 
+# the kit's contact resistances in ohms, from the extraction style of its Magic technology file
+export KIT_VIA_RESISTANCE = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+
 # Stepping A's files are named by their absolute paths, so that make takes them as they stand
 # and never runs A's stages for the ECO. Build A first (make route).
-ECO_START_FILES = $(addprefix $(abspath $(ECO_START))/,6_final.odb 6_final.def 6_final_ss.spef 6_final_ff.spef)
+ECO_START_FILES = $(addprefix $(abspath $(ECO_START))/,6_final.odb 6_final.def)
 
 # stepping A's stage scripts serve B with B's folders and constraints
 ECO_ENV = ECO_START=$(ECO_START) STEPPING_B_DIR=$(STEPPING_B_DIR) LAYOUT_DIR=$(STEPPING_B_DIR) \
@@ -33,31 +36,39 @@ $(ECO_SDC): $(STEPPING_B_DIR)/sdc.key
 $(ECO_SHIFT_SDC): $(STEPPING_B_DIR)/sdc.key
 	cat $(SHIFT_SDC_FILE) eco/atemoya_sfa_b.sdc > $@
 
+# parasitics of an ECO's layout, extracted as the sign-off extracts them
+# OpenROAD extracts from the DEF with the kit's contact resistances. Net by net the router's own
+# extraction read up to 36% less capacitance beside new wires (0.101 against 0.140 pF), and path by
+# path it put setup up to 0.23 ns off the sign-off's either way, in steppings A and B alike.
+define eco_extract
+	ECO_EXTRACT_DEF=$(1) ECO_EXTRACT_DIR=$(2) ECO_EXTRACT_CORNERS="$(3)" openroad -threads $(THREADS) -no_init -no_splash \
+		-exit eco/extract_round.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+endef
+
 # rounds of transition, hold and setup repair, incremental routing and fill
 # A repaired net has no extracted parasitics until the next extraction, so each round starts from
-# an extraction of the one before, and rounds end when one starts clean. Between rounds
-# OpenROAD extracts from the DEF: net by net the router's own extraction read up to 36% less
-# capacitance beside new wires (0.101 against 0.140 pF), and its slews passed where the sign-off's
-# did not. Stepping B's parasitics then come from stepping A's extraction script.
+# an extraction of the one before, the first from one of stepping A, and rounds end when one starts
+# clean.
 ECO_ROUNDS = 4
 $(STEPPING_B_DIR)/6_eco.key: FORCE
 	@$(HASH) $@ --files $(ECO_START_FILES) eco/stepping_b.tcl eco/extract_round.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
-		eco/atemoya_sfa_b.sdc $(SCRIPTS_DIR)/load.tcl --values "ECO_ROUNDS=$(ECO_ROUNDS)" \
-		"ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)" "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" "THREADS=$(THREADS)"
+		eco/atemoya_sfa_b.sdc $(SCRIPTS_DIR)/load.tcl $(RCX_RULES_MAX) $(RCX_RULES_MIN) --values "ECO_ROUNDS=$(ECO_ROUNDS)" \
+		"ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)" "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" "THREADS=$(THREADS)" \
+		"KIT_VIA_RESISTANCE=$(KIT_VIA_RESISTANCE)"
 $(addprefix $(STEPPING_B_DIR)/,6_final.odb 6_final.def 6_final.v) &: $(STEPPING_B_DIR)/6_eco.key | $(ECO_SDC) $(ECO_SHIFT_SDC)
 	@rm -rf $(STEPPING_B_DIR)/round_* $(ECO_REPORTS) && mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	@start=$$(date +%s); from=$(ECO_START); \
+	@start=$$(date +%s); from=$(ECO_START); parasitics=$(STEPPING_B_DIR)/round_0; mkdir -p $$parasitics; \
+	$(call eco_extract,$(ECO_START)/6_final.def,$$parasitics,ss ff,$(ECO_LOGS)/6_eco_0_rcx.log); \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 		dir=$(STEPPING_B_DIR)/round_$$round; mkdir -p $$dir/reports; \
-		$(ECO_ENV) ECO_ROUND=$$round ECO_FROM=$$from ECO_ROUND_DIR=$$dir \
+		$(ECO_ENV) ECO_ROUND=$$round ECO_FROM=$$from ECO_PARASITICS=$$parasitics ECO_ROUND_DIR=$$dir \
 			$(call run_pnr,eco/stepping_b.tcl,$(ECO_LOGS)/6_eco_$$round.log); \
 		echo "round $$round"; \
 		grep -E "^(before|eco):|^nets to route|faults|violations:" $(ECO_LOGS)/6_eco_$$round.log; \
 		if grep -q "^touched 0$$" $$dir/reports/eco_counts.txt; then break; fi; \
-		from=$$dir; \
+		from=$$dir; parasitics=$$dir; \
 		test $$round -eq $(ECO_ROUNDS) && break; \
-		ECO_ROUND_DIR=$$dir openroad -threads $(THREADS) -no_init -no_splash -exit eco/extract_round.tcl \
-			> $(ECO_LOGS)/6_eco_$${round}_rcx.log 2>&1 || { tail -20 $(ECO_LOGS)/6_eco_$${round}_rcx.log; exit 1; }; \
+		$(call eco_extract,$$dir/6_final.def,$$dir,ss ff,$(ECO_LOGS)/6_eco_$${round}_rcx.log); \
 	done; \
 	for file in 6_final.odb 6_final.def 6_final.v; do cp $$from/$$file $(STEPPING_B_DIR)/$$file; done; \
 	cp $$from/reports/* $(ECO_REPORTS)/; \
@@ -65,10 +76,12 @@ $(addprefix $(STEPPING_B_DIR)/,6_final.odb 6_final.def 6_final.v) &: $(STEPPING_
 
 # parasitics at each corner, and timing on them
 $(STEPPING_B_DIR)/6_spef.key: FORCE $(STEPPING_B_DIR)/6_final.odb
-	@$(HASH) $@ --files $(STEPPING_B_DIR)/6_final.def $(SDC_FILE) $(SHIFT_SDC_FILE) eco/atemoya_sfa_b.sdc \
-		$(SCRIPTS_DIR)/extract.tcl $(SCRIPTS_DIR)/report.tcl $(SCRIPTS_DIR)/load.tcl $(RCX_RULES_MAX) $(RCX_RULES_NOM) $(RCX_RULES_MIN)
+	@$(HASH) $@ --files $(STEPPING_B_DIR)/6_final.def $(SDC_FILE) $(SHIFT_SDC_FILE) eco/atemoya_sfa_b.sdc eco/extract_round.tcl \
+		$(SCRIPTS_DIR)/extract.tcl $(SCRIPTS_DIR)/report.tcl $(SCRIPTS_DIR)/load.tcl $(RCX_RULES_MAX) $(RCX_RULES_NOM) $(RCX_RULES_MIN) \
+		--values "KIT_VIA_RESISTANCE=$(KIT_VIA_RESISTANCE)"
 $(STEPPING_B_DIR)/6_final_ss.spef: $(STEPPING_B_DIR)/6_spef.key | $(ECO_SDC) $(ECO_SHIFT_SDC)
-	@start=$$(date +%s); $(ECO_ENV) $(call run_pnr,$(SCRIPTS_DIR)/extract.tcl,$(ECO_LOGS)/6_spef.log); $(ECO_TIME)
+	@start=$$(date +%s); $(call eco_extract,$(STEPPING_B_DIR)/6_final.def,$(STEPPING_B_DIR),ss tt ff,$(ECO_LOGS)/6_rcx.log); \
+		EXTRACTED=1 $(ECO_ENV) $(call run_pnr,$(SCRIPTS_DIR)/extract.tcl,$(ECO_LOGS)/6_spef.log); $(ECO_TIME)
 	@grep -E "^worst slack|^tns" $(ECO_LOGS)/6_spef.log
 	@echo "transition misses: $$(grep -c VIOLATED $(ECO_REPORTS)/6_final_drv.rpt) pins"
 

@@ -5,8 +5,8 @@ set out $::env(ECO_ROUND_DIR)
 set reports $out/reports
 set first_round [expr {$::env(ECO_ROUND) == 1}]
 
-# The first round starts from stepping A's routed database and parasitics, each later round from
-# the one before, with its extraction.
+# The first round starts from stepping A's routed database, each later round from the one before.
+# Each reads parasitics extracted from its start as the sign-off extracts them.
 read_db $from/6_final.odb
 if {$first_round} {
   write_verilog -remove_cells $::env(FILL_CELLS) $::env(STEPPING_B_DIR)/stepping_a.v
@@ -19,7 +19,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 add_shift_mode
 set scenes {slow ss fast ff shift_slow ss shift_fast ff}
 foreach {scene corner} $scenes {
-  read_spef -corner $scene $from/6_final_$corner.spef
+  read_spef -corner $scene $::env(ECO_PARASITICS)/6_final_$corner.spef
 }
 set block [ord::get_db_block]
 

@@ -6,9 +6,12 @@ source $::env(SCRIPTS_DIR)/report.tcl
 
 # one file a corner: max RC with the slow cells, nominal with typical, min with fast
 # Faults of the wiring only warn here. The route checks of the final stage and of ci-flow judge them.
-foreach {corner rules} [list ss $::env(RCX_RULES_MAX) tt $::env(RCX_RULES_NOM) ff $::env(RCX_RULES_MIN)] {
-  extract_parasitics -ext_model_file $rules -allow_connection_faults
-  write_spef $::env(LAYOUT_DIR)/6_final_$corner.spef
+# An ECO's layout comes extracted as the sign-off extracts it (EXTRACTED set), and is only timed here.
+if {![info exists ::env(EXTRACTED)]} {
+  foreach {corner rules} [list ss $::env(RCX_RULES_MAX) tt $::env(RCX_RULES_NOM) ff $::env(RCX_RULES_MIN)] {
+    extract_parasitics -ext_model_file $rules -allow_connection_faults
+    write_spef $::env(LAYOUT_DIR)/6_final_$corner.spef
+  }
 }
 
 # both modes, slow and fast
