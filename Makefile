@@ -19,7 +19,7 @@ STAGE_TIME = echo "$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times
 export MACRO_LIB_FILES = $(addprefix $(FLOW)/views/,$(notdir $(KIT_MACRO_LIB_FILES)))
 export MACRO_LEF_FILES = $(addprefix $(FLOW)/views/,$(notdir $(KIT_MACRO_LEF_FILES)))
 
-.PHONY: all views synth floorplan scan place report image first-outline early stitch \
+.PHONY: all views synth floorplan scan place report image first-outline early spares stitch \
 	check-floorplan check-floorplan-detects clean-layout cts global-route route gds handoff handoff-a \
 	clock-report clock-report-detects hold-area image-route ci-flow FORCE
 all: place
@@ -70,7 +70,7 @@ $(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/3_scan.key
 	@grep "flip-flops swapped" $(LOGS)/3_scan.log
 
 # placement: global placement, then repair and detailed placement
-# Scan stitching by location goes between the two, once the chains are planned.
+# Spare cells and scan stitching by location go between the two, once the chains are planned.
 PLACE_SETTINGS = PLACE_DENSITY PADDED_CELLS PLACE_SEED GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN \
 	MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
 $(LAYOUT_DIR)/4_1_global.key: FORCE $(LAYOUT_DIR)/3_scan.odb
@@ -78,19 +78,30 @@ $(LAYOUT_DIR)/4_1_global.key: FORCE $(LAYOUT_DIR)/3_scan.odb
 		--values $(foreach name,$(PLACE_SETTINGS),"$(name)=$($(name))")
 $(LAYOUT_DIR)/4_1_global.odb: $(LAYOUT_DIR)/4_1_global.key
 	@start=$$(date +%s); $(call run_pnr,$(SCRIPTS_DIR)/global_place.tcl,$(LOGS)/4_1_global.log); $(STAGE_TIME)
+
+# spare cells for later metal-only changes, placed by the logic around them
+SPARE_SETTINGS = SPARE_TILE SPARE_DENSITY SPARE_WEST SPARE_EAST SPARE_FIELD MACRO_HALO BANK_MACRO
+spares: $(LAYOUT_DIR)/4_1_spares.odb
+$(LAYOUT_DIR)/4_1_spares.key: FORCE $(LAYOUT_DIR)/4_1_global.odb
+	@$(HASH) $@ --files $(LAYOUT_DIR)/4_1_global.def $(SDC_FILE) $(SCRIPTS_DIR)/spares.tcl $(SCRIPTS_DIR)/load.tcl \
+		--values $(foreach name,$(SPARE_SETTINGS),"$(name)=$($(name))")
+$(LAYOUT_DIR)/4_1_spares.odb: $(LAYOUT_DIR)/4_1_spares.key
+	@start=$$(date +%s); $(call run_pnr,$(SCRIPTS_DIR)/spares.tcl,$(LOGS)/4_1_spares.log); $(STAGE_TIME)
+	@grep "^spare total" $(LOGS)/4_1_spares.log
+
 # scan stitching by location, by $(SCRIPTS_DIR)/scan_stitch.tcl where it stands
 STITCH_SCRIPT = $(wildcard $(SCRIPTS_DIR)/scan_stitch.tcl)
 stitch: $(LAYOUT_DIR)/4_1_stitch.odb
-$(LAYOUT_DIR)/4_1_stitch.key: FORCE $(LAYOUT_DIR)/4_1_global.odb
-	@$(HASH) $@ --files $(LAYOUT_DIR)/4_1_global.def $(SDC_FILE) $(SHIFT_SDC_FILE) $(SCRIPTS_DIR)/load.tcl $(STITCH_SCRIPT)
+$(LAYOUT_DIR)/4_1_stitch.key: FORCE $(LAYOUT_DIR)/4_1_spares.odb
+	@$(HASH) $@ --files $(LAYOUT_DIR)/4_1_spares.def $(SDC_FILE) $(SHIFT_SDC_FILE) $(SCRIPTS_DIR)/load.tcl $(STITCH_SCRIPT)
 $(LAYOUT_DIR)/4_1_stitch.odb: $(LAYOUT_DIR)/4_1_stitch.key
 ifneq ($(STITCH_SCRIPT),)
 	@start=$$(date +%s); $(call run_pnr,$(STITCH_SCRIPT),$(LOGS)/4_1_stitch.log); $(STAGE_TIME)
 	@grep "scan chains:" $(LOGS)/4_1_stitch.log
 else
 	@echo "no stitching script: the design stays unstitched"
-	cp $(LAYOUT_DIR)/4_1_global.odb $@
-	cp $(LAYOUT_DIR)/4_1_global.def $(LAYOUT_DIR)/4_1_stitch.def
+	cp $(LAYOUT_DIR)/4_1_spares.odb $@
+	cp $(LAYOUT_DIR)/4_1_spares.def $(LAYOUT_DIR)/4_1_stitch.def
 endif
 
 $(LAYOUT_DIR)/4_2_place.key: FORCE $(LAYOUT_DIR)/4_1_stitch.odb

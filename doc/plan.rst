@@ -1097,15 +1097,17 @@ the region that holds the centroid. The field's logic is too thin for that
 rule. Each of the three read channels (C0, C2 and C4) gets a field cluster at
 both ends and where it crosses each of the two column gaps, twelve in all, so
 that a net across the field finds a buf_4 at most about 700 um on. On the
-release outline this gives 24 west, 48 east and 12 field clusters, about 2.0%
-of A's placed cell area (21,070 um² of 1.034 mm²).
+release outline this gives 24 west, 48 east and 12 field clusters, 2,292 cells
+and 21,065 um², 2.0% of A's cell area at global placement and 1.9% of the
+routed cell area (run 27).
 
-The distance from a logic cell to its nearest cluster was measured on release
-1.2's layout with this rule: in the east at most 125 um (96 um for 95% of the
-cells), in the west 99 um for 95% but up to 478 um in the thin strips between
-the queue-table SRAMs and the die edge, and in the field up to about 350 um
-along the read channels once the field clusters stand. spares.tcl reports
-these figures for each build by region.
+spares.tcl reports the distance from each logic cell to its nearest cluster,
+by region, after detailed placement. On run 27 it is at most 125 um in the
+east (96 um for 95% of the cells), 101 um for 95% in the west but up to
+471 um in the thin strips between the queue-table SRAMs and the die edge, and
+358 um along the read channels. The write channels (C1 and C3) and the middle
+of the column gaps have no cluster of their own and reach 600 um, so a change
+there draws on the clusters at the channel mouths.
 
 Counts in the checks
 ~~~~~~~~~~~~~~~~~~~~

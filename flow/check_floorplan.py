@@ -223,7 +223,8 @@ def main():
     report.check("routing layers", problems, f"signals met1 to {top}, supply on {', '.join(sorted(layout.special_layers))}")
 
     # scan: every flip-flop is a scan flop with its enable on scan_en
-    flops = {name for name, (master, *_) in layout.components.items() if FLOPS.match(master)}
+    # spare flops are held in reset with a tied clock, outside every chain until a change uses one
+    flops = {name for name, (master, *_) in layout.components.items() if FLOPS.match(master) and not name.startswith("spare_")}
     scan = {name for name, (master, *_) in layout.components.items() if SCAN_FLOPS.match(master)}
     problems = [f"{name} is no scan flop" for name in sorted(flops)]
     if not scan:

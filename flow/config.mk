@@ -100,6 +100,20 @@ export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0.0
 
+# spare cells, added after global placement
+# A tile whose logic covers SPARE_DENSITY percent of it gets a cluster. Every cluster also has two
+# tie cells, one for its flops and one for its gates.
+export SPARE_TILE = 170
+export SPARE_DENSITY = 5
+# The west clusters serve the ingress and the register file, where the changes most often land,
+# so they hold more flops, selects and drives.
+export SPARE_WEST = 8 dfrtp_1 4 mux2_1 2 a22oi_1 4 nand2_1 2 nand2_2 4 nor2_1 2 xor2_1 2 xnor2_1 \
+	2 a21oi_1 2 o21ai_1 2 inv_2 1 buf_4 1 dlygate4sd3_1 2 diode_2
+export SPARE_EAST = 3 dfrtp_1 2 mux2_1 1 a22oi_1 3 nand2_1 2 nor2_1 1 xor2_1 2 xnor2_1 1 a21oi_1 1 o21ai_1 \
+	1 inv_2 1 buf_4 1 dlygate4sd3_1 1 diode_2
+# A net across the field finds a buf_4 in each of these, about 700 um apart.
+export SPARE_FIELD = $(SPARE_EAST) 1 buf_4
+
 # clock tree and post-tree repair
 export CTS_MAX_SKEW = 0
 # Sign-off holds register clock pins to 0.15 ns at tt, and tt slews at the clock pins run at 1/1.5

@@ -81,7 +81,7 @@ Rerun
 -----
 
 Stepping B was rebuilt with the new rounds on a copy of the release build's stepping A
-(run 25r), by ``make build/stepping_b/6_final_ss.spef``, and the sign-off's timing group then ran
+(run 26), by ``make build/stepping_b/6_final_ss.spef``, and the sign-off's timing group then ran
 on it (``signoff run signoff/atemoya_sfa_b.toml --only timing``). The first round now starts at A's sign-off figure (+0.642 ns) and finds 519 pins over
 the transition limit, where the router's extraction found 670. Round 2 repaired 3 pins and round
 3 started clean.
@@ -109,7 +109,7 @@ B's own timing after the last round, and the sign-off's worst setup end:
    slack  max  setup  0  0.058224  g_lane[7].u_lane.u_reader.fifo_data[107]$_DFFE_PP_/D  u_bank_array.read_word_valid[7]$_DFF_PP0_/Q
 
 .. csv-table::
-   :header: "figure", "run 25 (release 1.2)", "run 25, new extraction", "run 25r"
+   :header: "figure", "run 25 (release 1.2)", "run 25, new extraction", "run 26"
 
    "setup func ss, B's own (ns)", "+0.280", "+0.093", "+0.057"
    "setup func ss, sign-off (ns)", "+0.094", "+0.094", "+0.058"
@@ -119,12 +119,12 @@ B's own timing after the last round, and the sign-off's worst setup end:
    "pins over 1.0 ns (B's own)", "0", "0", "0"
    "cells added / resized / moved", "373 / 273 / 0", "same layout", "340 / 223 / 0 (0.64%)"
 
-B's own setup now lies within 1 ps of the sign-off's, against 186 ps before. Run 25r's setup is
+B's own setup now lies within 1 ps of the sign-off's, against 186 ps before. Run 26's setup is
 36 ps below run 25's. The ECO does not repair setup above zero slack, and the two runs placed
 and routed the transition buffers differently. The worst path is the same read-word path into
 lane 7, between flops, so the figure does not rest on the SRAMs' typical views.
 
-Only the sign-off's timing group ran on run 25r, and all eight of its checks passed (parasitics,
+Only the sign-off's timing group ran on run 26, and all eight of its checks passed (parasitics,
 electrical, corners, slack, exceptions, clocks, constrained and sdc):
 
 .. code-block:: text
@@ -133,6 +133,6 @@ electrical, corners, slack, exceptions, clocks, constrained and sdc):
    SIGNOFF PARTIAL atemoya_sfa_b (not signed off): 8 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, rebuilt, levels, goals, faults, record
 
 The sign-off's equivalence, frozen-object, routing, DRC and LVS checks, the project's ECO checks
-(``make eco-checks``, ``make equiv-b``) and B's GDS and hand-off views were not rerun on run 25r.
+(``make eco-checks``, ``make equiv-b``) and B's GDS and hand-off views were not rerun on run 26.
 Stepping A's own extraction is unchanged and still differs from the sign-off's by up to 0.23 ns
 on single paths.

@@ -5,6 +5,14 @@ add_shift_mode
 source $::env(SCRIPTS_DIR)/report.tcl
 set reports $::env(REPORTS_DIR)
 
+# The spare flops stayed free for the tree builder, which stops on a dont_touch flop (ODB-0370).
+# From here on repair must leave them as they are, like the other spares.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_dfrtp_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # routing resources
 set_macro_extension $::env(MACRO_EXTENSION)
 foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENT) {

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_1_global
+load_design 4_1_spares
 
 set block [ord::get_db_block]
 
