@@ -202,7 +202,7 @@ HANDOFF_MODES = func shift
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF) HANDOFF_NAME=$(DESIGN_NAME)
 LIBERTY_LIMITS = python3 $(SCRIPTS_DIR)/liberty_limits.py --pins clk_sym clk_fab --max-transition $(CLOCK_SLEW_LIMIT) \
 	--reason "the clock paths' limit, which the timing model writer does not carry to the ports"
-handoff: handoff-a handoff-b
+handoff: handoff-a handoff-b handoff-a1
 handoff-a: $(addprefix $(HANDOFF)/$(DESIGN_NAME),.lef .v .gds $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
 		$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 	@ls -l $(HANDOFF)
@@ -285,7 +285,9 @@ clean-layout:
 
 -include tools/verify.mk
 include eco/eco.mk
--include tools/eco.mk
 include eco/a1_logic.mk
+include eco/route.mk
+include eco/a1_layout.mk
+-include tools/eco.mk
 -include tools/a1.mk
 include checks.mk

@@ -12,6 +12,7 @@ check:
 	$(MAKE) --no-print-directory check-step STEP=model COMMAND="python3 -m pytest -q -p no:cacheprovider model"; \
 	$(MAKE) --no-print-directory check-step STEP=flow COMMAND="$(MAKE) --no-print-directory ci-flow"; \
 	$(MAKE) --no-print-directory check-step STEP=eco COMMAND="$(MAKE) --no-print-directory eco-checks equiv-b"; \
+	$(MAKE) --no-print-directory check-step STEP=a1 COMMAND="$(MAKE) --no-print-directory a1-checks equiv-a1"; \
 	$(MAKE) --no-print-directory check-step STEP=early COMMAND="$(MAKE) --no-print-directory early"; \
 	$(MAKE) --no-print-directory check-step STEP=floorplan COMMAND="$(MAKE) --no-print-directory check-floorplan check-floorplan-detects"; \
 	$(MAKE) --no-print-directory check-step STEP=scan COMMAND="$(MAKE) --no-print-directory scan-shift scan-shift-detects"; \
@@ -23,7 +24,7 @@ check:
 	failed=$$(grep -c ' fail$$' $(CHECK_LOG)/results || true); \
 	cat $(CHECK_LOG)/results; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -eq 10
+	test $$failed -eq 0 -a $$passed -eq 11
 
 check-step:
 	@echo "== $(STEP): $(COMMAND)"
@@ -43,13 +44,14 @@ model:
 .PHONY: model
 
 # the whole sign-off from a clean checkout: the layout to GDS, the command, and the project's own checks,
-# then the same for stepping B
+# then the same for steppings B and A1, which both start from stepping A's routed database
 # Every check runs even when one before it fails, so that one run gives every verdict; the target
-# fails at the end if any did. The figures of both runs go to runs/signoff.csv for the record check.
+# fails at the end if any did. The figures of all three runs go to runs/signoff.csv for the record check.
 # the sign-off's own parallel jobs, apart from the flow's thread count
 SIGNOFF_JOBS ?= 8
 SIGNOFF_A_CHECKS = clock-report hold-area scan-shift xcheck equiv check-floorplan
 SIGNOFF_B_CHECKS = eco-checks eco-clock-report eco-hold-area equiv-b
+SIGNOFF_A1_CHECKS = a1-checks a1-clock-report a1-hold-area equiv-a1
 signoff:
 	$(MAKE) --no-print-directory route gds handoff-a
 	@failed=""; \
@@ -57,12 +59,24 @@ signoff:
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	signoff run signoff/atemoya_sfa.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/atemoya_sfa || failed="$$failed signoff-a"; \
-	$(MAKE) --no-print-directory stepping-b handoff-b || { echo "failed:$$failed stepping-b"; exit 1; }; \
-	for step in $(SIGNOFF_B_CHECKS); do \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	signoff run signoff/atemoya_sfa_b.toml -D stepping_a=$(ECO_START) -D stepping_b=$(STEPPING_B_DIR) -j $(SIGNOFF_JOBS) \
-		--record --out build/signoff/atemoya_sfa_b || failed="$$failed signoff-b"; \
+	if $(MAKE) --no-print-directory stepping-b handoff-b; then \
+		for step in $(SIGNOFF_B_CHECKS); do \
+			$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+		done; \
+		signoff run signoff/atemoya_sfa_b.toml -D stepping_a=$(ECO_START) -D stepping_b=$(STEPPING_B_DIR) -j $(SIGNOFF_JOBS) \
+			--record --out build/signoff/atemoya_sfa_b || failed="$$failed signoff-b"; \
+	else \
+		failed="$$failed stepping-b"; \
+	fi; \
+	if $(MAKE) --no-print-directory stepping-a1 handoff-a1; then \
+		for step in $(SIGNOFF_A1_CHECKS); do \
+			$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+		done; \
+		signoff run signoff/atemoya_sfa_a1.toml -D stepping_a=$(A1_START) -D stepping_a1=$(A1_DIR) -j $(SIGNOFF_JOBS) \
+			--record --out build/signoff/atemoya_sfa_a1 || failed="$$failed signoff-a1"; \
+	else \
+		failed="$$failed stepping-a1"; \
+	fi; \
 	echo "failed:$${failed:- none}"; \
 	test -z "$$failed"
 

@@ -33,7 +33,8 @@ B's ECO on it, and writes the views of each stepping from its own database
 and constraints, stepping A's under ``build/flow/handoff`` and stepping B's
 under ``build/stepping_b/handoff``. ``make handoff-a`` and ``make handoff-b``
 build one stepping each. Stepping B's files carry the name ``atemoya_sfa_b``,
-while the cell in every view is ``atemoya_sfa``.
+while the cell in every view is ``atemoya_sfa``. ``make handoff`` also writes
+the views of stepping A1 (see `Stepping A1`_).
 
 =========================  ===========================  ==============================================
 stepping A,                stepping B,                  contents
@@ -473,3 +474,176 @@ run record "Stepping B on run 12", with a section on run 19. Stepping B's
 views are built from its own database like stepping A's, so the top can
 time either stepping from views or flat.
 
+Stepping A1
+-----------
+
+Stepping A1 adds the stream-error flag of the interface specification
+(section Stepping A1: stream errors) to stepping A in metal alone. It is built
+from stepping A's routed database on the spare cells that stepping A carries
+(design specification, section Spare cells), so no cell is added, removed, moved or resized, fill included,
+and met5 and via4 are those of stepping A. The outline, pins, supply straps,
+SRAMs, scan chains and constraints are stepping A's, and so are the abstract,
+the pin table and the power grid above. Stepping B stays an ECO on stepping
+A.
+
+=====================  ==============================  ==========================================
+item                   stepping A                      stepping A1
+=====================  ==============================  ==========================================
+``IRQ_STATUS`` bit 4   reads 0, ignores writes         set by a stream error, write-1-to-clear
+``IRQ_ENABLE`` bit 4   reads 0, ignores writes         taken on a write, reads 0
+``ahb_irq``            from bits 0 to 3                also from bit 4 when it is enabled
+new registers                                          44 flops on spare ``dfrtp_1`` cells: the
+                                                       page index of each carrier's frame
+                                                       (``u_ingress.page_index``, 40 bits),
+                                                       ``u_ingress.stream_error``,
+                                                       ``u_regs.stream_event``,
+                                                       ``u_regs.irq_status[4]`` and
+                                                       ``u_regs.stream_irq_enable``
+changed registers                                      ``u_regs.irq`` and
+                                                       ``u_regs.control_data_q[4]`` take their D
+                                                       input from the new logic
+clock tree                                             44 new sinks on ungated ``clk_sym`` leaves,
+                                                       at most two a leaf
+wiring                                                 met1 to met4 and via to via3 on the changed
+                                                       nets alone
+=====================  ==============================  ==========================================
+
+The top connects stepping A1 exactly as stepping A. Its views carry the name
+``atemoya_sfa_a1`` (``make handoff-a1``, under ``build/stepping_a1/handoff``),
+with the same files as stepping A's and the cell ``atemoya_sfa`` in each.
+They are written from A1's database with stepping A's constraints.
+``make handoff-a1`` compares the abstract with stepping A's pin by pin and
+prints the result, which informs and does not fail the target.
+
+Build
+~~~~~
+
+``make stepping-a1`` reads stepping A's final database as ``make route``
+builds it and writes A1's under ``build/stepping_a1``. It never runs stepping
+A's stages.
+
+1. ``eco/stepping_a1/rtl.patch`` and the bench patch are applied to copies of
+   the RTL and bench, and the copies are synthesized with stepping A's script
+   (``1_synth.v``, the start of A1's equivalence proof).
+2. The changed registers' cones are taken and mapped onto the spare kinds
+   (``patch.json``, described in ``eco/stepping_a1/README.rst``).
+3. ``eco/stepping_a1.tcl`` puts the patch on the spares and rewires their
+   pins (``6_eco.def``, ``changed_nets.txt``, ``reports/a1_map.rpt``).
+4. Only the changed nets are routed, with every other wire held
+   (``6_route.def``). A spare whose pin the router cannot reach through
+   stepping A's wiring is left, and the patch is mapped and routed again. A
+   spare ``diode_2`` within 50 um takes each antenna fault on a changed net,
+   and the changed nets are routed again, for at most three rounds.
+5. The final database, netlist and DEF are written from the routed DEF, and
+   A1 is extracted and timed at every corner with stepping A's constraints,
+   and streamed to GDS.
+
+The mapping takes the new flops first, then the gates in the patch's order,
+each on the free spare of its kind nearest to the cells that it connects to.
+A flop keeps to the cells of its own unit. Its clock is the ungated leaf
+within 50 um that has taken fewer than two new sinks and whose latest sink
+has the most room before the 4.0 ns end of the insertion window, read from
+stepping A's clock report at ss. Its reset is the reset net of the nearest
+flop of its unit. A 1x cell is taken to drive 150 um of wire, a cell of drive
+n n times that, and ``buf_4`` 800 um. A net that spans more than its driver's
+reach hands its patch loads to a chain of spare ``buf_4`` cells, the nets
+that overrun their reach most first. The stream error crosses the bank field
+so, through the field clusters of the middle read channel.
+
+Spare cells
+~~~~~~~~~~~
+
+Stepping A carries 84 clusters: 24 of the west kind, 12 of the field kind
+along the read channels and 48 of the east kind. The table gives the spares
+of each kind in stock, used by A1 and left after it, by region.
+
+=================  =================  =================  =================
+kind               west               field              east
+                   (stock/used/left)  (stock/used/left)  (stock/used/left)
+=================  =================  =================  =================
+``dfrtp_1``        192 / 40 / 152     36 / 1 / 35        144 / 3 / 141
+``mux2_1``         96 / 22 / 74       24 / 0 / 24        96 / 0 / 96
+``a22oi_1``        48 / 29 / 19       12 / 1 / 11        48 / 4 / 44
+``a21oi_1``        48 / 25 / 23       12 / 1 / 11        48 / 4 / 44
+``o21ai_1``        48 / 19 / 29       12 / 0 / 12        48 / 2 / 46
+``nand2_1``        96 / 45 / 51       36 / 2 / 34        144 / 4 / 140
+``nand2_2``        48 / 14 / 34       0                  0
+``nor2_1``         96 / 55 / 41       24 / 2 / 22        96 / 0 / 96
+``xor2_1``         48 / 2 / 46        12 / 0 / 12        48 / 0 / 48
+``xnor2_1``        48 / 2 / 46        24 / 0 / 24        96 / 0 / 96
+``inv_2``          48 / 23 / 25       12 / 1 / 11        48 / 3 / 45
+``buf_4``          24 / 16 / 8        24 / 5 / 19        48 / 4 / 44
+``dlygate4sd3_1``  24 / 0 / 24        12 / 0 / 12        48 / 0 / 48
+``diode_2``        48 / 0 / 48        12 / 0 / 12        48 / 0 / 48
+=================  =================  =================  =================
+
+The map report, ``build/stepping_a1/reports/a1_map.rpt``, lists each patch
+element with its spare and the distance from the cells that it connects to,
+the clock leaf and reset net of each new flop, the ``buf_4`` chains, and the
+spares left by region and within 350 um of ``u_ingress`` and ``u_regs``.
+
+Test
+~~~~
+
+The 44 new flops are on no scan chain, so a test program can neither load
+nor unload them. In capture they take the value of their own logic, and
+their outputs are unknown to the pattern generator. The faults of the used
+spares are therefore lost to scan test: their 1,120 connected pins are 0.31%
+of the 363,631 connected pins of A1's logic cells. This is a bound, because
+part of the new logic is also seen by the scanned registers ``u_regs.irq``
+and ``u_regs.control_data_q[4]``.
+
+Checks
+~~~~~~
+
+``make a1-checks`` runs stepping A's flow checks on A1 with stepping A's
+constraints and A1's rows of ``signoff/pending``, and the sign-off's frozen
+check against stepping A's DEF. ``make equiv-a1`` proves A1's final netlist
+equal to the synthesized netlist of the patched RTL, register by register,
+with ``scan_en`` and ``test_mode`` held at 0. ``make a1-clock-report`` lists
+every new sink with its insertion at ss and its edge at tt besides the clock
+report's own figures, and ``make a1-hold-area`` gives the hold-buffer share.
+The sign-off configuration is ``signoff/atemoya_sfa_a1.toml``. Its frozen
+table keeps stepping A's cells and their places with fill (``base_layers``),
+ports, pin shapes and order, outline and clock tree, with the new flops as
+added clock sinks, and met5 and via4. Goals hold the cells added, removed,
+moved and resized at 0.
+
+Open items
+~~~~~~~~~~
+
+Stepping A1 is built but is not fit for hand-off. In the build of this
+revision it meets the frozen table, the equivalence and the clock targets,
+and misses setup, transition and routing. The figures are those of that
+build and of one sign-off run on it, with the changed nets routed by the
+held-net method as it stood.
+
+==================================  =============================================
+figure                              stepping A1
+==================================  =============================================
+cells added, removed, moved,        0, 0, 0, 0 (sign-off frozen check), with 531
+resized                             nets rerouted, the changed nets exactly
+met5, via4, pins, outline           unchanged
+equivalence with the patched RTL    proved, register by register (``make
+                                    equiv-a1`` and the sign-off's equiv and rtl)
+new clock sinks                     44, inserted 3.898 to 3.951 ns at ss, edges at
+                                    most 0.119 ns at tt, all sinks 3.734 to 3.986 ns
+setup                               -24.97 ns at ss (933 of 43,716 endpoints, all
+                                    in the ingress or on the new flops), -7.15 ns
+                                    at tt
+transition at ss                    615 pins over 1.5 ns
+routing                             33 shorts and 25 spacing faults between
+                                    changed nets and their neighbours, 31 nets
+                                    over the antenna ratio, 7 shorts in LVS
+hold-buffer share                   0.16%
+==================================  =============================================
+
+The cause is the place of the spares. The patch needs 243 cells in the west,
+among them 29 ``a22oi_1``, 25 ``a21oi_1`` and 55 ``nor2_1`` at two to four a
+cluster, so it spreads over most of the 24 west clusters, up to about 1 mm
+from the ingress. Of its nets, 295 span more than their driver's reach and
+only 15 found a free ``buf_4`` within it. The long wires slow the new logic,
+up to 20 cells deep on the stream error's path, and load stepping A's own
+ingress nets that the patch reads, so stepping A's ingress paths fail as
+well. The stream error itself crosses the field on five ``buf_4`` cells as
+planned.

@@ -1,0 +1,666 @@
+set ::clock_tree_built 1
+source $::env(SCRIPTS_DIR)/load.tcl
+# The layout tool's own Tcl has no library path, so tcllib is found where the system's Tcl finds it.
+if {[catch {package require json}]} {
+  lappend auto_path {*}[exec tclsh << {puts $auto_path}]
+  package require json
+}
+set a1 $::env(A1_DIR)
+set reports $::env(REPORTS_DIR)
+set step $::env(A1_STEP)
+
+if {$step eq "map"} {
+  read_db $::env(A1_START)/6_final.odb
+} else {
+  read_def $a1/6_route.def
+}
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
+}
+
+proc find_net {name} {
+  set net [$::block findNet [db_name $name]]
+  if {$net eq "NULL"} {
+    set net [$::block findNet $name]
+  }
+  return $net
+}
+
+# unit of a cell: u_regs for u_regs.irq_status[3]$_DFF_PP0_
+proc unit_of {name} {
+  return [lindex [split $name .] 0]
+}
+
+# pin changes, with the nets they touch
+# Spare cells and tie nets are dont_touch, which forbids connecting them, so the flag is lifted
+# for the change and set again after it.
+set changed [dict create]
+proc rewire {iterm net} {
+  set inst [$iterm getInst]
+  set old [$iterm getNet]
+  set held {}
+  foreach object [list $inst $old $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      lappend held $object
+      $object setDoNotTouch 0
+    }
+  }
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    dict set ::changed [$old getName] 1
+  }
+  $iterm connect $net
+  dict set ::changed [$net getName] 1
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+}
+
+proc new_net {name} {
+  set net [find_net $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block [db_name $name]]
+  }
+  return $net
+}
+
+# free spares by master: spare_<cluster>_<kind>_<i> with no output connected
+set skipped $::env(A1_SKIP_SPARES)
+if {[file exists $a1/blocked_spares.txt]} {
+  set file [open $a1/blocked_spares.txt]
+  lappend skipped {*}[read $file]
+  close $file
+}
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([a-z]+\d+)_} [$inst getName] -> cluster]} continue
+  set master [[$inst getMaster] getName]
+  if {$master eq "sky130_fd_sc_hd__conb_1"} continue
+  if {[$inst getName] in $skipped} continue
+  set used 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set used 1
+    }
+  }
+  if {$used && $master ne "sky130_fd_sc_hd__diode_2"} continue
+  if {$master eq "sky130_fd_sc_hd__diode_2" && [[[$inst findITerm DIODE] getNet] getName] ne "spare_${cluster}_low_gates"} continue
+  dict lappend free $master [list $inst $cluster {*}[center $inst]]
+}
+
+proc take_spare {master target} {
+  if {![dict exists $::free $master] || [llength [dict get $::free $master]] == 0} {
+    error "no free spare of $master is left"
+  }
+  set best -1
+  set index 0
+  foreach spare [dict get $::free $master] {
+    set gap [distance [lrange $spare 2 3] $target]
+    if {$best < 0 || $gap < $best} {
+      set best $gap
+      set chosen $index
+    }
+    incr index
+  }
+  set spare [lindex [dict get $::free $master] $chosen]
+  dict set ::free $master [lreplace [dict get $::free $master] $chosen $chosen]
+  return $spare
+}
+
+proc cluster_net {cluster kind value} {
+  if {$value == 0} {
+    return [find_net spare_${cluster}_low_$kind]
+  }
+  set net [new_net spare_${cluster}_high_$kind]
+  set tie [$::block findInst spare_${cluster}_tie_$kind]
+  if {[[$tie findITerm HI] getNet] eq "NULL"} {
+    rewire [$tie findITerm HI] $net
+  }
+  return $net
+}
+
+proc write_changed {path} {
+  set file [open $path w]
+  foreach name [lsort [dict keys $::changed]] {
+    puts $file $name
+  }
+  close $file
+}
+
+if {$step eq "map"} {
+  set file [open $a1/patch.json]
+  set patch [json::json2dict [read $file]]
+  close $file
+  set map [open $reports/a1_map.rpt w]
+
+  # the patch's elements: new flops first, then the gates in their order
+  set new_nets [dict create]
+  foreach name [dict get $patch new_nets] {
+    dict set new_nets $name 1
+  }
+  set constants [expr {[dict exists $patch constants] ? [dict get $patch constants] : {}}]
+  set elements {}
+  set changed_registers {}
+  foreach register [dict get $patch registers] {
+    if {[dict get $register kind] eq "new"} {
+      dict set new_nets [dict get $register q] 1
+      lappend elements [dict create name [dict get $register name] master sky130_fd_sc_hd__dfrtp_1 \
+        unit [dict get $register reset] pins [dict create D [dict get $register d] Q [dict get $register q]]]
+    } else {
+      set inst [$block findInst [dict get $register instance]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [db_name [dict get $register instance]]]
+      }
+      if {$inst eq "NULL"} {
+        error "changed register [dict get $register instance] is not in stepping A"
+      }
+      lappend changed_registers [list $inst [dict get $register d]]
+    }
+  }
+  foreach gate [dict get $patch gates] {
+    lappend elements [dict create name [dict get $gate name] master [dict get $gate master] unit "" pins [dict get $gate pins]]
+  }
+
+  # stepping A's nets that the patch reads
+  set known [dict create]
+  foreach element $elements {
+    dict for {pin name} [dict get $element pins] {
+      if {[dict exists $new_nets $name] || [dict exists $constants $name]} continue
+      set net [find_net $name]
+      if {$net eq "NULL"} {
+        error "net $name of [dict get $element name] is not in stepping A"
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver ne ""} {
+        dict set known $name [list {*}[center $driver] [unit_of [$driver getName]]]
+      } else {
+        set box [[lindex [$net getBTerms] 0] getBBox]
+        dict set known $name [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] port]
+      }
+    }
+  }
+  foreach name [dict get $patch existing_nets] {
+    if {[find_net $name] eq "NULL"} {
+      error "net $name is not in stepping A"
+    }
+  }
+  set register_points [dict create]
+  foreach pair $changed_registers {
+    lassign $pair inst net
+    dict lappend register_points $net [list {*}[center $inst] [unit_of [$inst getName]]]
+  }
+
+  # the elements on each net
+  set on_net [dict create]
+  set index 0
+  foreach element $elements {
+    dict for {pin name} [dict get $element pins] {
+      dict lappend on_net $name $index
+    }
+    incr index
+  }
+
+  # target of an element: the mean place of the placed cells it connects to, or of those one
+  # element further out
+  # A flop looks further until it finds cells of its own unit, so that a register of the
+  # register file stays by the register file wherever its input comes from.
+  set placed [dict create]
+  proc net_points {name} {
+    set points {}
+    if {[dict exists $::known $name]} {
+      lappend points [dict get $::known $name]
+    }
+    if {[dict exists $::register_points $name]} {
+      lappend points {*}[dict get $::register_points $name]
+    }
+    if {[dict exists $::on_net $name]} {
+      foreach index [dict get $::on_net $name] {
+        if {[dict exists $::placed $index]} {
+          lappend points [dict get $::placed $index]
+        }
+      }
+    }
+    return $points
+  }
+  proc mean_place {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  }
+  proc target_of {index} {
+    set unit [dict get [lindex $::elements $index] unit]
+    set seen [dict create $index 1]
+    set front [list $index]
+    set first {}
+    for {set level 0} {$level < 8 && [llength $front]} {incr level} {
+      set points {}
+      set next {}
+      foreach member $front {
+        dict for {pin name} [dict get [lindex $::elements $member] pins] {
+          lappend points {*}[net_points $name]
+          if {![dict exists $::on_net $name]} continue
+          foreach other [dict get $::on_net $name] {
+            if {![dict exists $seen $other]} {
+              dict set seen $other 1
+              lappend next $other
+            }
+          }
+        }
+      }
+      if {[llength $first] == 0} {
+        set first $points
+      }
+      if {$unit eq "" && [llength $points]} {
+        return [mean_place $points]
+      }
+      set own [lmap point $points {expr {[lindex $point 2] eq $unit ? $point : [continue]}}]
+      if {[llength $own]} {
+        return [mean_place $own]
+      }
+      set front $next
+    }
+    if {[llength $first]} {
+      return [mean_place $first]
+    }
+    error "[dict get [lindex $::elements $index] name] connects to nothing placed"
+  }
+
+  # spares, nearest first
+  set spare_of [dict create]
+  puts $map "element master spare x y target_distance"
+  set index 0
+  foreach element $elements {
+    set target [target_of $index]
+    set spare [take_spare [dict get $element master] $target]
+    lassign $spare inst cluster x y
+    dict set spare_of $index $spare
+    dict set placed $index [list $x $y [dict get $element unit]]
+    puts $map [format "%s %s %s %.1f %.1f %.1f" [dict get $element name] [dict get $element master] [$inst getName] \
+      $x $y [distance [list $x $y] $target]]
+    incr index
+  }
+
+  # connections of the spares and of the changed registers' D pins
+  set index 0
+  foreach element $elements {
+    lassign [dict get $spare_of $index] inst cluster
+    set kind [expr {[dict get $element unit] eq "" ? "gates" : "flops"}]
+    dict for {pin name} [dict get $element pins] {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "[dict get $element master] has no pin $pin"
+      }
+      if {[dict exists $constants $name]} {
+        rewire $iterm [cluster_net $cluster $kind [dict get $constants $name]]
+      } else {
+        rewire $iterm [new_net $name]
+      }
+    }
+    incr index
+  }
+  foreach pair $changed_registers {
+    lassign $pair inst name
+    rewire [$inst findITerm D] [new_net $name]
+    puts $map [format "%s changed D %s %.1f %.1f" [$inst getName] $name {*}[center $inst]]
+  }
+
+  # clk_sym leaf nets, and whether a clock gate stands between the leaf and the port
+  set passing {^sky130_fd_sc_hd__(clk)?(buf|inv|invlp|bufbuf|bufinv|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s|s?dlclkp)_\d+$}
+  set root [[$block findBTerm clk_sym] getNet]
+  set queue [list $root 0]
+  set seen [dict create [$root getName] 1]
+  set leaves [dict create]
+  set leaf_places [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net gated]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__diode_\d+$} $master]} continue
+      if {![regexp $passing $master]} {
+        lappend sinks $iterm
+        continue
+      }
+      set behind_gate [expr {$gated || [regexp {dlclkp} $master]}]
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set next [$output getNet]
+        if {![dict exists $seen [$next getName]]} {
+          dict set seen [$next getName] 1
+          lappend queue $next $behind_gate
+        }
+      }
+    }
+    if {[llength $sinks] && !$gated} {
+      dict set leaves [$net getName] $sinks
+      dict set leaf_places [$net getName] [lmap iterm $sinks {center [$iterm getInst]}]
+    }
+  }
+  puts "clk_sym: [dict size $leaves] ungated leaf nets"
+
+  # insertion of every clk_sym sink at the slow corner, from stepping A's clock report
+  set insertion [dict create]
+  set file [open $::env(A1_CLOCK_LOG)]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^pin clk_sym port \S+ \S+ (\S+) (\S+)} $line -> early late]} {
+      set start [expr {($early + $late) / 2.0}]
+    } elseif {[regexp {^pin clk_sym sink (\S+) \S+ (\S+) (\S+)} $line -> name early late]} {
+      dict set insertion $name [expr {($early + $late) / 2.0}]
+    }
+  }
+  close $file
+  if {[dict size $insertion] == 0} {
+    error "no clk_sym sink in $::env(A1_CLOCK_LOG)"
+  }
+  proc latest_insertion {name} {
+    set latest 0.0
+    foreach iterm [dict get $::leaves $name] {
+      set pin [string map {\\[ [ \\] ]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[dict exists $::insertion $pin]} {
+        set latest [expr {max($latest, [dict get $::insertion $pin] - $::start)}]
+      }
+    }
+    return $latest
+  }
+
+  # clock leaf of each new flop: ungated, near, with room in the window
+  set reset_flops [dict create]
+  foreach element $elements {
+    if {[dict get $element unit] ne ""} {
+      dict set reset_flops [dict get $element unit] {}
+    }
+  }
+  foreach inst [$block getInsts] {
+    set unit [unit_of [$inst getName]]
+    if {![dict exists $reset_flops $unit]} continue
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} continue
+    dict lappend reset_flops $unit [list $inst [center $inst] [$reset getNet]]
+  }
+  set new_sinks [dict create]
+  puts $map "\nflop leaf driver_distance leaf_sinks latest_insertion room"
+  set index 0
+  foreach element $elements {
+    if {[dict get $element unit] eq ""} {
+      incr index
+      continue
+    }
+    lassign [dict get $spare_of $index] inst cluster x y
+    set place [list $x $y]
+    set nearby {}
+    dict for {name places} $leaf_places {
+      if {[dict exists $new_sinks $name] && [dict get $new_sinks $name] >= $::env(A1_LEAF_SINKS)} continue
+      set gap [distance $place [lindex $places 0]]
+      foreach sink $places {
+        set gap [expr {min($gap, [distance $place $sink])}]
+      }
+      lappend nearby [list $name $gap]
+    }
+    set nearby [lsort -real -index 1 $nearby]
+    set candidates [lmap entry $nearby {expr {[lindex $entry 1] <= $::env(A1_CLOCK_REACH) ? $entry : [continue]}}]
+    if {[llength $candidates] == 0} {
+      set candidates [lrange $nearby 0 0]
+    }
+    set best ""
+    foreach entry $candidates {
+      set latest [latest_insertion [lindex $entry 0]]
+      if {$best eq "" || $latest < [lindex $best 2]} {
+        set best [list {*}$entry $latest]
+      }
+    }
+    lassign $best leaf gap latest
+    rewire [$inst findITerm CLK] [$block findNet $leaf]
+    dict incr new_sinks $leaf
+    puts $map [format "%s %s %.1f %d %.3f %.3f" [dict get $element name] $leaf $gap [llength [dict get $leaves $leaf]] \
+      $latest [expr {$::env(INSERTION_MAX) - $latest}]]
+
+    # reset from the nearest flop of the same unit
+    set nearest ""
+    foreach flop [dict get $reset_flops [dict get $element unit]] {
+      lassign $flop other other_place net
+      set gap [distance $place $other_place]
+      if {$nearest eq "" || $gap < [lindex $nearest 1]} {
+        set nearest [list $other $gap $net]
+      }
+    }
+    if {$nearest eq ""} {
+      error "unit [dict get $element unit] has no flop with a reset"
+    }
+    rewire [$inst findITerm RESET_B] [lindex $nearest 2]
+    puts $map [format "%s reset %s from %s at %.1f um" [dict get $element name] [[lindex $nearest 2] getName] \
+      [[lindex $nearest 0] getName] [lindex $nearest 1]]
+    incr index
+  }
+
+  # buf_4 chains on nets beyond their driver's reach
+  # The west clusters hold one buf_4 each, so the nets that overrun their reach most come first.
+  proc reach_of {master} {
+    if {[regexp {__(clk)?buf_(\d+)$} $master -> - drive] && $drive >= 4} {
+      return $::env(A1_REACH_BUFFER)
+    }
+    regexp {_(\d+)$} $master -> drive
+    return [expr {min($::env(A1_REACH_BUFFER), $drive * $::env(A1_REACH_1X))}]
+  }
+  proc span {places} {
+    set xs [lmap place $places {lindex $place 0}]
+    set ys [lmap place $places {lindex $place 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  }
+  set patch_loads [dict create]
+  set index 0
+  foreach element $elements {
+    lassign [dict get $spare_of $index] inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        dict lappend patch_loads [[$iterm getNet] getName] $iterm
+      }
+    }
+    incr index
+  }
+  foreach pair $changed_registers {
+    set iterm [[lindex $pair 0] findITerm D]
+    dict lappend patch_loads [[$iterm getNet] getName] $iterm
+  }
+  set long_nets {}
+  dict for {name loads} $patch_loads {
+    set net [$block findNet $name]
+    if {[string match spare_* $name] || [dict exists $leaves $name] || [$net getSigType] in {POWER GROUND}} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    set from [center [$driver getInst]]
+    set reach [reach_of [[[$driver getInst] getMaster] getName]]
+    if {![dict exists $new_nets [string map {\\[ [ \\] ]} $name]]} {
+      set loads [lmap iterm $loads {expr {[distance $from [center [$iterm getInst]]] > $reach ? $iterm : [continue]}}]
+      if {[llength $loads] == 0} continue
+    }
+    set places [lmap iterm $loads {center [$iterm getInst]}]
+    set length [span [list $from {*}$places]]
+    if {$length > $reach} {
+      lappend long_nets [list $name $driver $loads $places $length $reach [expr {$length / $reach}]]
+    }
+  }
+  puts $map "\nnet driver span reach hops"
+  set unbuffered 0
+  foreach entry [lsort -real -decreasing -index 6 $long_nets] {
+    lassign $entry name driver loads places length reach
+    set target [mean_place $places]
+    set hops {}
+    set current [center [$driver getInst]]
+    set source [$block findNet $name]
+    while {[span [list $current {*}$places]] > $reach} {
+      set best ""
+      foreach spare [dict get $free sky130_fd_sc_hd__buf_4] {
+        set place [lrange $spare 2 3]
+        set left [distance $place $target]
+        if {[distance $current $place] > $reach} continue
+        if {[llength $hops] && $left >= [distance $current $target]} continue
+        if {$best eq "" || $left < [lindex $best 1]} {
+          set best [list $spare $left]
+        }
+      }
+      if {$best eq ""} break
+      set spare [lindex $best 0]
+      set position [lsearch -exact [dict get $free sky130_fd_sc_hd__buf_4] $spare]
+      dict set free sky130_fd_sc_hd__buf_4 [lreplace [dict get $free sky130_fd_sc_hd__buf_4] $position $position]
+      set buffer [lindex $spare 0]
+      set hop [new_net "[string map {\\[ [ \\] ]} $name]_hop[expr {[llength $hops] + 1}]"]
+      rewire [$buffer findITerm A] $source
+      rewire [$buffer findITerm X] $hop
+      lappend hops [$buffer getName]
+      set source $hop
+      set current [lrange $spare 2 3]
+      set reach $::env(A1_REACH_BUFFER)
+    }
+    foreach iterm $loads {
+      rewire $iterm $source
+    }
+    if {[span [list $current {*}$places]] > $reach} {
+      incr unbuffered
+    }
+    puts $map [format "%s %s %.0f %.0f %s" $name [[$driver getInst] getName] $length [lindex $entry 5] \
+      [expr {[llength $hops] ? $hops : "-"}]]
+  }
+  puts "nets over their driver's reach: [llength $long_nets], left over it for want of a buf_4: $unbuffered"
+
+  # spares left by region, and near the changed units
+  puts $map "\nleft by region"
+  set left [dict create]
+  dict for {master spares} $free {
+    foreach spare $spares {
+      dict incr left "[string index [lindex $spare 1] 0] $master"
+    }
+  }
+  foreach key [lsort [dict keys $left]] {
+    puts $map "$key [dict get $left $key]"
+  }
+  foreach unit {u_ingress u_regs} {
+    set tiles [dict create]
+    foreach inst [$block getInsts] {
+      if {[unit_of [$inst getName]] ne $unit} continue
+      lassign [center $inst] x y
+      dict set tiles "[expr {int($x / 50)}] [expr {int($y / 50)}]" 1
+    }
+    set near [dict create]
+    dict for {master spares} $free {
+      foreach spare $spares {
+        lassign [lrange $spare 2 3] x y
+        set column [expr {int($x / 50)}]
+        set row [expr {int($y / 50)}]
+        set found 0
+        for {set dx -7} {$dx <= 7 && !$found} {incr dx} {
+          for {set dy -7} {$dy <= 7 && !$found} {incr dy} {
+            set found [dict exists $tiles "[expr {$column + $dx}] [expr {$row + $dy}]"]
+          }
+        }
+        if {$found} {
+          dict incr near $master
+        }
+      }
+    }
+    puts $map "\nleft within 350 um of $unit"
+    foreach master [lsort [dict keys $near]] {
+      puts $map "$master [dict get $near $master]"
+    }
+  }
+  close $map
+
+  write_def $a1/6_eco.def
+  write_changed $a1/changed_nets.txt
+  puts "patch: [llength $elements] spares used, [llength $changed_registers] registers changed, [dict size $changed] nets changed"
+  exit
+}
+
+# antenna faults: a spare diode_2 at each gate pin named, and another route
+set file [open $a1/changed_nets.txt]
+set routed [dict create]
+foreach name [split [string trim [read $file]] "\n"] {
+  dict set routed $name 1
+}
+close $file
+set faults [check_antennas -report_file $reports/a1_antennas_$::env(A1_ROUND).rpt]
+puts "antenna violations, round $::env(A1_ROUND): $faults"
+if {$faults > 0 && $::env(A1_ROUND) < $::env(A1_ANTENNA_ROUNDS)} {
+  set file [open $reports/a1_antennas_$::env(A1_ROUND).rpt]
+  set lines [split [read $file] "\n"]
+  close $file
+  set net NULL
+  set pin ""
+  set faulty [dict create]
+  foreach line $lines {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+      set net [find_net $name]
+      if {$net ne "NULL" && ![dict exists $routed [$net getName]]} {
+        puts "antenna fault on $name, which the ECO did not route"
+        set net NULL
+      }
+      continue
+    }
+    regexp {^\s+Pin:\s+(\S+)} $line -> pin
+    if {$net ne "NULL" && [string match *VIOLATED* $line]} {
+      dict set faulty $pin $net
+    }
+  }
+  set diodes 0
+  dict for {pin net} $faulty {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [db_name $inst_name]]
+    }
+    set spare [take_spare sky130_fd_sc_hd__diode_2 [center $inst]]
+    set gap [distance [lrange $spare 2 3] [center $inst]]
+    if {$gap > $::env(A1_DIODE_REACH)} {
+      puts [format "no free diode within %s um of %s, the nearest is %.1f um away" $::env(A1_DIODE_REACH) $pin $gap]
+      continue
+    }
+    rewire [[lindex $spare 0] findITerm DIODE] $net
+    puts [format "diode %s on %s at %s, %.1f um away" [[lindex $spare 0] getName] [$net getName] $pin $gap]
+    incr diodes
+  }
+  if {$diodes > 0} {
+    write_def $a1/6_eco.def
+    write_changed $a1/changed_nets.txt
+    puts "diodes connected: $diodes, route again"
+    exit
+  }
+}
+
+# checks of the finished layout
+check_placement -verbose
+puts "wiring faults: [check_wiring]"
+drt::check_drc -output_file $reports/6_final_drc.rpt
+puts "antenna violations: [check_antennas -report_file $reports/6_final_antennas.rpt]"
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $reports/6_final_grid_$net.rpt
+}
+save_stage 6_final
+write_verilog -remove_cells $::env(FILL_CELLS) $a1/6_final.v
