@@ -25,6 +25,7 @@ class Tech:
         self.extension = {}
         self.via_layers = {}
         self.rules = {}
+        self.macros = {}
         for path in lef_paths:
             self.read_lef(Path(path).read_text())
 
@@ -48,6 +49,23 @@ class Tech:
                 self.extension[name] = self.units(extension[1])
         for match in re.finditer(r"^\s*VIA (\S+)[^\n]*$(.*?)^\s*END \1\b", text, re.S | re.M):
             self.via_layers[match[1]] = re.findall(r"^\s*LAYER (\S+)\s*;", match[2], re.M)
+        for match in re.finditer(r"^MACRO (\S+)\s*$(.*?)^END \1\b", text, re.S | re.M):
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match[2], re.M)
+            if not size:
+                continue
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\b", match[2], re.S | re.M):
+                rects = []
+                layer = None
+                for line in pin[2].split("\n"):
+                    found = re.match(r"\s*LAYER (\S+)", line)
+                    if found:
+                        layer = found[1]
+                    found = re.match(r"\s*RECT\s+(?:MASK \d+\s+)?([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", line)
+                    if found and layer:
+                        rects.append((layer,) + tuple(self.units(value) for value in found.groups()))
+                pins[pin[1]] = rects
+            self.macros[match[1]] = (self.units(size[1]), self.units(size[2]), pins)
 
     def read_def_vias(self, lines):
         for line in lines:
@@ -334,8 +352,10 @@ def special_lines(shapes, tech):
     return lines
 
 
-def read_changed(path, design):
+def read_changed(path, design, extra=None):
     names = [line.strip() for line in Path(path).read_text().splitlines() if line.strip()]
+    if extra and Path(extra).exists():
+        names += [line.strip() for line in Path(extra).read_text().splitlines() if line.strip()]
     known = {plain(entry.name) for entry in design.entries}
     missing = [name for name in names if plain(name) not in known]
     if missing:
@@ -352,7 +372,7 @@ def load_tech(design, lef_paths):
 
 def scratch(args):
     design = Def(args.def_file)
-    changed = read_changed(args.changed, design)
+    changed = read_changed(args.changed, design, args.extra)
     tech = load_tech(design, args.lef)
     if "SPECIALNETS" not in design.sections:
         raise SystemExit(f"FAIL {args.def_file} has no SPECIALNETS section")
@@ -422,7 +442,7 @@ def special_entries(design, names):
 
 def splice(args):
     design = Def(args.def_file)
-    changed = read_changed(args.changed, design)
+    changed = read_changed(args.changed, design, args.extra)
     tech = load_tech(design, args.lef)
     held_scratch = Def(args.scratch)
     routed = Def(args.routed)
@@ -505,6 +525,9 @@ def splice(args):
     part.write_text("\n".join(lines))
     verify(args.def_file, part, changed, sorted(new_vias))
     part.replace(args.out)
+    if args.extra and Path(args.extra).exists():
+        extra = [line.strip() for line in Path(args.extra).read_text().splitlines() if line.strip()]
+        print(f"held nets routed again: {len(extra)}" + (f" ({' '.join(extra)})" if extra else ""))
 
 
 # the written DEF read back against the input
@@ -543,23 +566,103 @@ def verify(input_path, output_path, changed, new_vias):
     print(f"vias added: {len(new_vias)}")
 
 
+# a pin's rectangles on the die, from its cell's placement and orientation
+def placed_pin(tech, master, origin, orient, term):
+    if master not in tech.macros:
+        raise SystemExit(f"FAIL cell {master} is not in the LEF")
+    width, height, pins = tech.macros[master]
+    if term not in pins:
+        raise SystemExit(f"FAIL cell {master} has no pin {term}")
+    flips = {"N": (False, False), "S": (True, True), "FN": (True, False), "FS": (False, True)}
+    if orient not in flips:
+        raise SystemExit(f"FAIL orientation {orient} is not supported")
+    flip_x, flip_y = flips[orient]
+    rects = []
+    for layer, x1, y1, x2, y2 in pins[term]:
+        if flip_x:
+            x1, x2 = width - x2, width - x1
+        if flip_y:
+            y1, y2 = height - y2, height - y1
+        rects.append((layer, origin[0] + x1, origin[1] + y1, origin[0] + x2, origin[1] + y2))
+    return rects
+
+
+# held nets whose wiring comes within the margin of the given pins on the pin's layer or the two
+# above it, which the router needs to reach the pin, or of the places of violations on changed
+# nets on the same layers
+def neighbours(args):
+    design = Def(args.def_file)
+    changed = read_changed(args.changed, design, args.extra)
+    tech = load_tech(design, args.lef)
+    margin = tech.units(args.margin)
+    boxes = []
+    places = Path(args.places).read_text().split("\n") if args.places else []
+    for place in filter(None, places):
+        layer, *corners = place.split()
+        x1, y1, x2, y2 = (tech.units(value) for value in corners)
+        index = tech.order.index(layer)
+        if layer in tech.width:
+            layers = {layer}
+        else:
+            layers = {tech.order[index - 1], tech.order[index + 1]}
+        boxes.append((layers, x1 - margin, y1 - margin, x2 + margin, y2 + margin, False))
+    wanted = {pin.rpartition("/")[0]: [] for pin in args.pins}
+    for pin in args.pins:
+        wanted[pin.rpartition("/")[0]].append(pin.rpartition("/")[2])
+    for line in design.section("COMPONENTS"):
+        match = re.match(r"\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+        if not match or plain(match[1]) not in wanted:
+            continue
+        for term in wanted.pop(plain(match[1])):
+            for layer, x1, y1, x2, y2 in placed_pin(tech, match[2], (int(match[3]), int(match[4])), match[5], term):
+                index = tech.order.index(layer)
+                layers = {name for name in tech.order[index:] if name in tech.width}
+                layers = set(sorted(layers, key=tech.order.index)[:3])
+                boxes.append((layers, x1 - margin, y1 - margin, x2 + margin, y2 + margin, True))
+    if wanted:
+        raise SystemExit(f"FAIL cells not in {args.def_file}: {' '.join(sorted(wanted))}")
+    # the clock tree's wires of a non-default rule are moved only to reach a pin
+    found = set()
+    for entry in design.entries:
+        if plain(entry.name) in changed or not entry.wiring:
+            continue
+        near = [box for box in boxes if box[5] or entry.rule is None]
+        for shape in regular_shapes(entry.wiring, entry.rule, tech, guard=True):
+            if shape[0] == "via":
+                layers = set(tech.routing_layers(shape[1]))
+                x1 = x2 = shape[2]
+                y1 = y2 = shape[3]
+            else:
+                layers = {shape[1]}
+                x1, y1, x2, y2 = shape[2:]
+            if any(layers & box[0] and x1 <= box[3] and x2 >= box[1] and y1 <= box[4] and y2 >= box[2]
+                   for box in near):
+                found.add(entry.name)
+                break
+    Path(args.out).write_text("".join(f"{name}\n" for name in sorted(found)))
+    print(f"held nets beside {len(args.pins)} pins without access and {len(list(filter(None, places)))} "
+          f"violations: {len(found)}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
-    for name in ("scratch", "splice"):
+    for name in ("scratch", "splice", "neighbours"):
         command = commands.add_parser(name)
         command.add_argument("--def", dest="def_file", required=True, help="the patched DEF with A's wiring")
         command.add_argument("--changed", required=True, help="changed nets, one a line")
+        command.add_argument("--extra", help="held nets to route again with the changed nets, one a line")
         command.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cell LEFs")
     commands.choices["scratch"].add_argument("--out", required=True, help="scratch DEF to route")
     commands.choices["splice"].add_argument("--scratch", required=True, help="scratch DEF given to the router")
     commands.choices["splice"].add_argument("--routed", required=True, help="scratch DEF after routing")
     commands.choices["splice"].add_argument("--out", required=True)
+    commands.choices["neighbours"].add_argument("--pins", nargs="*", default=[], help="pins without access, as CELL/PIN")
+    commands.choices["neighbours"].add_argument("--places", help="violations on changed nets: layer and corners in um")
+    commands.choices["neighbours"].add_argument("--margin", default="0.5", help="distance from the pin in um")
+    commands.choices["neighbours"].add_argument("--out", required=True, help="held nets found, one a line")
     args = parser.parse_args()
-    if args.command == "scratch":
-        scratch(args)
-    else:
-        splice(args)
+    {"scratch": scratch, "splice": splice, "neighbours": neighbours}[args.command](args)
 
 
 if __name__ == "__main__":
