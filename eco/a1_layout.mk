@@ -21,6 +21,9 @@ export A1_LEAF_SINKS = 2
 # routes of the changed nets, each after spare diode_2 cells within reach (um) have taken the antenna faults
 export A1_ANTENNA_ROUNDS = 3
 export A1_DIODE_REACH = 50
+# spares for the patch, chosen by annealing over its weighted wire length
+export A1_ASSIGN = eco/stepping_a1/assign.py
+export A1_ANNEAL_STEPS = 400000
 # spares that the map leaves alone, besides those that the router found without pin access
 export A1_SKIP_SPARES ?=
 
@@ -30,15 +33,16 @@ stepping-a1: $(A1_DIR)/6_final_ss.spef $(A1_DIR)/6_final.gds
 
 # the patch on the spare cells: the map report, the connected DEF and the nets whose pins changed
 $(A1_DIR)/6_eco.key: FORCE $(A1_DIR)/patch.json
-	@$(HASH) $@ --files $(A1_LAYOUT_START) $(A1_DIR)/patch.json eco/stepping_a1.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) \
+	@$(HASH) $@ --files $(A1_LAYOUT_START) $(A1_DIR)/patch.json eco/stepping_a1.tcl $(A1_ASSIGN) $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) \
 		$(SCRIPTS_DIR)/clock_report.py $(SCRIPTS_DIR)/clock_report.tcl \
 		--values "A1_REACH_1X=$(A1_REACH_1X)" "A1_REACH_BUFFER=$(A1_REACH_BUFFER)" "A1_CLOCK_REACH=$(A1_CLOCK_REACH)" \
-		"A1_LEAF_SINKS=$(A1_LEAF_SINKS)" "INSERTION_MAX=$(INSERTION_MAX)" "A1_SKIP_SPARES=$(A1_SKIP_SPARES)"
+		"A1_LEAF_SINKS=$(A1_LEAF_SINKS)" "INSERTION_MAX=$(INSERTION_MAX)" "A1_SKIP_SPARES=$(A1_SKIP_SPARES)" \
+		"A1_ANNEAL_STEPS=$(A1_ANNEAL_STEPS)"
 # The new flops' clock leaves are chosen on stepping A's clock arrivals at the slow corner, which
 # the clock report measures. Its verdict on A is the clock-report target's, so only its log is read.
 # A spare whose pin the router cannot reach through A's wiring (DRT-0073) is left to the map, and
 # the patch is mapped and routed again.
-A1_MAP_ROUNDS = 4
+A1_ACCESS_ROUNDS = 4
 $(A1_DIR)/6_eco.def $(A1_DIR)/changed_nets.txt &: $(A1_DIR)/6_eco.key
 	@mkdir -p $(A1_LOGS)/stepping_a $(A1_REPORTS)
 	@rm -f $(A1_DIR)/blocked_spares.txt && touch $(A1_DIR)/blocked_spares.txt
@@ -46,13 +50,13 @@ $(A1_DIR)/6_eco.def $(A1_DIR)/changed_nets.txt &: $(A1_DIR)/6_eco.key
 		--spef $(abspath $(A1_START))/6_final_CORNER.spef --logs $(A1_LOGS)/stepping_a --corners ss --modes func \
 		--insertion $(INSERTION_MIN) $(INSERTION_MAX) --skew $(SKEW_MAX) --slew-limit $(CLOCK_SLEW_LIMIT) \
 		> $(A1_LOGS)/stepping_a/clock_report.log 2>&1; \
-	for round in $$(seq 1 $(A1_MAP_ROUNDS)); do \
+	for round in $$(seq 1 $(A1_ACCESS_ROUNDS)); do \
 		A1_STEP=map A1_CLOCK_LOG=$(A1_LOGS)/stepping_a/clock_ss_func.log $(A1_ENV) \
 			$(call run_pnr,eco/stepping_a1.tcl,$(A1_LOGS)/6_eco.log); \
 		grep -E "^patch:|^nets over" $(A1_LOGS)/6_eco.log; \
 		$(MAKE) --no-print-directory $(A1_DIR)/6_route.def && break; \
 		blocked=$$(grep -o "No access point for spare_[^/ ]*" $(A1_LOGS)/6_route.log | cut -d" " -f5); \
-		test -n "$$blocked" -a $$round -lt $(A1_MAP_ROUNDS) || exit 1; \
+		test -n "$$blocked" -a $$round -lt $(A1_ACCESS_ROUNDS) || exit 1; \
 		echo "spares without pin access: $$blocked"; \
 		echo "$$blocked" >> $(A1_DIR)/blocked_spares.txt; \
 	done; $(A1_TIME)
@@ -73,11 +77,15 @@ $(addprefix $(A1_DIR)/,6_final.odb 6_final.def 6_final.v) &: $(A1_DIR)/6_final.k
 	done; $(A1_TIME)
 
 # parasitics at each corner, and timing on them with stepping A's constraints
+# The parasitics come from the ECO's extraction, as the sign-off's do, so that A1's own timing reads
+# as the sign-off's (runs/15_eco_timing.rst).
 $(A1_DIR)/6_spef.key: FORCE $(A1_DIR)/6_final.odb
-	@$(HASH) $@ --files $(A1_DIR)/6_final.def $(SDC_FILE) $(SHIFT_SDC_FILE) $(SCRIPTS_DIR)/extract.tcl \
-		$(SCRIPTS_DIR)/report.tcl $(SCRIPTS_DIR)/load.tcl $(RCX_RULES_MAX) $(RCX_RULES_NOM) $(RCX_RULES_MIN)
+	@$(HASH) $@ --files $(A1_DIR)/6_final.def $(SDC_FILE) $(SHIFT_SDC_FILE) $(SCRIPTS_DIR)/extract.tcl eco/extract_round.tcl \
+		$(SCRIPTS_DIR)/report.tcl $(SCRIPTS_DIR)/load.tcl $(RCX_RULES_MAX) $(RCX_RULES_NOM) $(RCX_RULES_MIN) \
+		--values "KIT_VIA_RESISTANCE=$(KIT_VIA_RESISTANCE)"
 $(A1_DIR)/6_final_ss.spef: $(A1_DIR)/6_spef.key
-	@start=$$(date +%s); $(A1_ENV) $(call run_pnr,$(SCRIPTS_DIR)/extract.tcl,$(A1_LOGS)/6_spef.log); $(A1_TIME)
+	@start=$$(date +%s); $(call eco_extract,$(A1_DIR)/6_final.def,$(A1_DIR),ss tt ff,$(A1_LOGS)/6_rcx.log); \
+		EXTRACTED=1 $(A1_ENV) $(call run_pnr,$(SCRIPTS_DIR)/extract.tcl,$(A1_LOGS)/6_spef.log); $(A1_TIME)
 	@grep -E "^worst slack|^tns" $(A1_LOGS)/6_spef.log
 	@echo "transition misses: $$(grep -c VIOLATED $(A1_REPORTS)/6_final_drv.rpt) pins"
 
@@ -98,6 +106,9 @@ a1-checks: $(A1_DIR)/6_final_ss.spef
 	python3 $(SCRIPTS_DIR)/flow_checks.py --results $(A1_REPORTS)/flow_checks_func.txt $(A1_REPORTS)/flow_checks_shift.txt \
 		--logs $(A1_LOGS)/flow_checks_func.log $(A1_LOGS)/flow_checks_shift.log --pending signoff/pending \
 		--design $(DESIGN_NAME)_a1 || status=1; \
+	if [ ! -f $(A1_DIR)/route_faults.txt ]; then echo "FAIL the route of the changed nets left no fault list"; status=1; \
+	elif [ -s $(A1_DIR)/route_faults.txt ]; then sed 's/^/FAIL /' $(A1_DIR)/route_faults.txt; status=1; \
+	else echo "changed nets routed clean"; fi; \
 	$(MAKE) --no-print-directory a1-frozen || status=1; \
 	exit $$status
 

@@ -28,10 +28,13 @@ $(A1_DIR)/6_route.key: FORCE $(A1_DIR)/6_eco.def $(A1_DIR)/changed_nets.txt
 # A round that ends on a pin without access, or with violations on changed nets, hands the held
 # nets beside them to the next round, which routes them again with the changed nets. They are
 # listed in route_extra_nets.txt. Antenna faults left on changed nets fail nothing here and are
-# listed in antenna_nets.txt for the layout step's diodes. The spliced DEF is checked again.
+# listed in antenna_nets.txt for the layout step's diodes. The spliced DEF is checked again. Faults
+# left after the last round are written to route_faults.txt, which fails a1-checks, and the layout
+# goes on so that every later check sees them.
 $(A1_DIR)/6_route.def: $(A1_DIR)/6_route.key
 	@mkdir -p $(A1_LOGS)
-	@start=$$(date +%s); rm -f $(ROUTE_EXTRA) $(A1_DIR)/antenna_nets.txt $(A1_LOGS)/6_route_[0-9]*.log; touch $(ROUTE_EXTRA); \
+	@start=$$(date +%s); rm -f $(ROUTE_EXTRA) $(A1_DIR)/antenna_nets.txt $(A1_DIR)/route_faults.txt $(A1_LOGS)/6_route_[0-9]*.log; \
+	touch $(ROUTE_EXTRA) $(A1_DIR)/route_faults.txt; \
 	for round in $$(seq 1 $(ROUTE_ROUNDS)); do \
 		$(HELD_ROUTES) scratch --def $(A1_DIR)/6_eco.def --changed $(A1_DIR)/changed_nets.txt --extra $(ROUTE_EXTRA) \
 			--lef $(HELD_ROUTES_LEF) --out $(A1_DIR)/6_route_scratch.def > $(A1_LOGS)/6_route_scratch.log 2>&1 \
@@ -52,7 +55,7 @@ $(A1_DIR)/6_route.def: $(A1_DIR)/6_route.key
 		cat $(A1_DIR)/route_beside.txt >> $(A1_DIR)/route_neighbours.txt; \
 		added=$$(sort -u $(A1_DIR)/route_neighbours.txt | grep -vxF -f $(ROUTE_EXTRA)); \
 		if [ -z "$$added" -o $$round -eq $(ROUTE_ROUNDS) ]; then \
-			echo "changed nets not routed clean after round $$round"; exit 1; \
+			echo "changed nets not routed clean after round $$round" | tee $(A1_DIR)/route_faults.txt; break; \
 		fi; \
 		echo "$$added" >> $(ROUTE_EXTRA); \
 		echo "round $$round: held nets routed again: $$(echo $$added)"; \
@@ -62,6 +65,7 @@ $(A1_DIR)/6_route.def: $(A1_DIR)/6_route.key
 		> $(A1_LOGS)/6_route_splice.log 2>&1 || { cat $(A1_LOGS)/6_route_splice.log; exit 1; }; \
 	cat $(A1_LOGS)/6_route_splice.log; \
 	cat $(A1_DIR)/changed_nets.txt $(ROUTE_EXTRA) > $(A1_DIR)/route_nets.txt; \
-	( $(ROUTE_CHECK_ENV) $(call run_pnr,eco/route_changed.tcl,$(A1_LOGS)/6_route_check.log) ) || { rm -f $@; exit 1; }; \
+	( $(ROUTE_CHECK_ENV) $(call run_pnr,eco/route_changed.tcl,$(A1_LOGS)/6_route_check.log) ) \
+		|| echo "the spliced DEF has faults on changed nets (logs/6_route_check.log)" >> $(A1_DIR)/route_faults.txt; \
 	grep -E "^spliced DEF" $(A1_LOGS)/6_route_check.log; \
 	echo "$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(A1_LOGS)/times.log

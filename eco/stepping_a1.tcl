@@ -176,6 +176,7 @@ if {$step eq "map"} {
 
   # stepping A's nets that the patch reads
   set known [dict create]
+  set drivers [dict create]
   foreach element $elements {
     dict for {pin name} [dict get $element pins] {
       if {[dict exists $new_nets $name] || [dict exists $constants $name]} continue
@@ -191,6 +192,7 @@ if {$step eq "map"} {
       }
       if {$driver ne ""} {
         dict set known $name [list {*}[center $driver] [unit_of [$driver getName]]]
+        dict set drivers $name [[$driver getMaster] getName]
       } else {
         set box [[lindex [$net getBTerms] 0] getBBox]
         dict set known $name [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] port]
@@ -287,13 +289,71 @@ if {$step eq "map"} {
     error "[dict get [lindex $::elements $index] name] connects to nothing placed"
   }
 
-  # spares, nearest first
+  # spares chosen together over the patch's weighted wire length
+  set problem [open $a1/assign_in.txt w]
+  dict for {master spares} $free {
+    foreach spare $spares {
+      lassign $spare inst cluster x y
+      puts $problem "spare [$inst getName] $master $cluster $x $y"
+    }
+  }
+  foreach element $elements {
+    set pins {}
+    dict for {pin name} [dict get $element pins] {
+      if {![dict exists $constants $name]} {
+        lappend pins "$pin=$name"
+      }
+    }
+    set unit [expr {[dict get $element unit] eq "" ? "-" : [dict get $element unit]}]
+    puts $problem "element [dict get $element name] [dict get $element master] $unit [join $pins]"
+  }
+  dict for {name point} $known {
+    puts $problem "point $name [lindex $point 0] [lindex $point 1]"
+    if {[dict exists $drivers $name]} {
+      puts $problem "driver $name [dict get $drivers $name]"
+    }
+  }
+  dict for {name points} $register_points {
+    foreach point $points {
+      puts $problem "point $name [lindex $point 0] [lindex $point 1]"
+    }
+  }
+  set units [dict create]
+  foreach element $elements {
+    if {[dict get $element unit] ne ""} {
+      dict set units [dict get $element unit] 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set unit [unit_of [$inst getName]]
+    if {![dict exists $units $unit] || [$inst findITerm RESET_B] eq "NULL"} continue
+    puts $problem "unit $unit [join [center $inst]]"
+  }
+  close $problem
+  puts [exec python3 $::env(A1_ASSIGN) --problem $a1/assign_in.txt --out $a1/assignment.txt \
+    --steps $::env(A1_ANNEAL_STEPS) --reach $::env(A1_REACH_1X) 2>@1]
+  set assigned [dict create]
+  set file [open $a1/assignment.txt]
+  while {[gets $file line] >= 0} {
+    dict set assigned {*}$line
+  }
+  close $file
+  proc take_named {master name} {
+    set spares [dict get $::free $master]
+    set position [lsearch -exact -index 0 [lmap spare $spares {list [[lindex $spare 0] getName]}] $name]
+    if {$position < 0} {
+      error "spare $name of $master is not free"
+    }
+    dict set ::free $master [lreplace $spares $position $position]
+    return [lindex $spares $position]
+  }
+
   set spare_of [dict create]
   puts $map "element master spare x y target_distance"
   set index 0
   foreach element $elements {
     set target [target_of $index]
-    set spare [take_spare [dict get $element master] $target]
+    set spare [take_named [dict get $element master] [dict get $assigned [dict get $element name]]]
     lassign $spare inst cluster x y
     dict set spare_of $index $spare
     dict set placed $index [list $x $y [dict get $element unit]]
@@ -508,6 +568,7 @@ if {$step eq "map"} {
       lappend long_nets [list $name $driver $loads $places $length $reach [expr {$length / $reach}]]
     }
   }
+  set buffers_used 0
   puts $map "\nnet driver span reach hops"
   set unbuffered 0
   foreach entry [lsort -real -decreasing -index 6 $long_nets] {
@@ -516,12 +577,19 @@ if {$step eq "map"} {
     set hops {}
     set current [center [$driver getInst]]
     set source [$block findNet $name]
+    set existing [expr {![dict exists $new_nets [string map {\\[ [ \\] ]} $name]]}]
     while {[span [list $current {*}$places]] > $reach} {
       set best ""
       foreach spare [dict get $free sky130_fd_sc_hd__buf_4] {
         set place [lrange $spare 2 3]
         set left [distance $place $target]
         if {[distance $current $place] > $reach} continue
+
+        # the first buffer on stepping A's own net goes next to its driver, so that the net's
+        # wiring grows as little as it can
+        if {$existing && [llength $hops] == 0} {
+          set left [distance $place $current]
+        }
         if {[llength $hops] && $left >= [distance $current $target]} continue
         if {$best eq "" || $left < [lindex $best 1]} {
           set best [list $spare $left]
@@ -536,6 +604,7 @@ if {$step eq "map"} {
       rewire [$buffer findITerm A] $source
       rewire [$buffer findITerm X] $hop
       lappend hops [$buffer getName]
+      incr buffers_used
       set source $hop
       set current [lrange $spare 2 3]
       set reach $::env(A1_REACH_BUFFER)
@@ -550,6 +619,7 @@ if {$step eq "map"} {
       [expr {[llength $hops] ? $hops : "-"}]]
   }
   puts "nets over their driver's reach: [llength $long_nets], left over it for want of a buf_4: $unbuffered"
+  puts "buf_4 used: $buffers_used of [expr {$buffers_used + [llength [dict get $free sky130_fd_sc_hd__buf_4]]}] free"
 
   # spares left by region, and near the changed units
   puts $map "\nleft by region"

@@ -14,7 +14,14 @@ file            content
                 copy of ``tb/``
 ``cones.py``    finds the changed registers, extracts their cones and maps them
                 onto the spare kinds, and writes the patch description
+``assign.py``   chooses a spare for every patch gate and flop by simulated
+                annealing over the patch's wire length, weighted by logic depth,
+                with a penalty for nets beyond their driver's reach
 ==============  ==================================================================
+
+The layout step (``eco/stepping_a1.tcl``, ``eco/a1_layout.mk``) and the
+routing of the changed nets (``eco/held_routes.py``, ``eco/route_changed.tcl``,
+``eco/route.mk``) stand beside this folder.
 
 Logic side
 ----------
