@@ -2,7 +2,8 @@
 
 CHECK_LOG := build/check
 
-# The function checks, mostly simulation, run beside the flow and its checks.
+# The function checks, mostly simulation, run beside the flow and its checks, and both ECOs on the
+# routed stepping A beside the checks that follow the flow.
 check:
 	@mkdir -p $(CHECK_LOG)
 	@rm -f $(CHECK_LOG)/results
@@ -11,15 +12,17 @@ check:
 	function=$$!; \
 	$(MAKE) --no-print-directory check-step STEP=model COMMAND="python3 -m pytest -q -p no:cacheprovider model"; \
 	$(MAKE) --no-print-directory check-step STEP=flow COMMAND="$(MAKE) --no-print-directory ci-flow"; \
-	$(MAKE) --no-print-directory check-step STEP=eco COMMAND="$(MAKE) --no-print-directory eco-checks equiv-b"; \
-	$(MAKE) --no-print-directory check-step STEP=a1 COMMAND="$(MAKE) --no-print-directory a1-checks equiv-a1"; \
+	$(MAKE) --no-print-directory check-step STEP=eco COMMAND="$(MAKE) --no-print-directory eco-checks equiv-b" & \
+	eco=$$!; \
+	$(MAKE) --no-print-directory check-step STEP=a1 COMMAND="$(MAKE) --no-print-directory a1-checks equiv-a1" & \
+	a1=$$!; \
 	$(MAKE) --no-print-directory check-step STEP=early COMMAND="$(MAKE) --no-print-directory early"; \
 	$(MAKE) --no-print-directory check-step STEP=floorplan COMMAND="$(MAKE) --no-print-directory check-floorplan check-floorplan-detects"; \
 	$(MAKE) --no-print-directory check-step STEP=scan COMMAND="$(MAKE) --no-print-directory scan-shift scan-shift-detects"; \
 	$(MAKE) --no-print-directory check-step STEP=xcheck COMMAND="$(MAKE) --no-print-directory xcheck"; \
 	$(MAKE) --no-print-directory check-step STEP=units COMMAND="$(MAKE) --no-print-directory unit-checks read-path-bench read-path-bench-detects"; \
 	$(MAKE) --no-print-directory check-step STEP=equiv COMMAND="$(MAKE) --no-print-directory equiv"; \
-	wait $$function; \
+	wait $$function $$eco $$a1; \
 	passed=$$(grep -c ' pass$$' $(CHECK_LOG)/results || true); \
 	failed=$$(grep -c ' fail$$' $(CHECK_LOG)/results || true); \
 	cat $(CHECK_LOG)/results; \
