@@ -12,18 +12,19 @@ instantiates it with no parameter override. The ports and registers are
 specified in ``doc/interface.rst`` and the design behind them in
 ``doc/plan.rst``.
 
-This is the hand-off of release 1.2, built by the release run, runs 24
-(stepping A) and 25 (stepping B) of ``runs/README.rst``. Release 1.2 builds
-the top of the ``clk_sym`` tree by script, and every sink now lies inside the
-insertion window. The RTL, ports, registers, port budgets, outline, pins and
-supply straps are those of release 1.1, so the top sees only new clock
-figures and slacks in the views. Figures that rest on an estimate are marked
+This is the hand-off of release 1.3, built by the release run, runs 29
+(stepping A), 30 (stepping B) and 31 (stepping A1) of ``runs/README.rst``.
+Release 1.3 adds spare cells to stepping A and makes stepping A1, a metal-only
+change on them. The RTL of A and B, the ports, port budgets, outline, pins and
+supply straps are those of release 1.2, so the top sees only new clock
+figures and slacks in A's and B's views. Read on the sign-off's extraction,
+the ``clk_sym`` tree misses the insertion window by up to 0.21 ns (Clocks). Figures that rest on an estimate are marked
 as planned. The block is not signed off (see `Status`_).
 
 .. figure:: ../runs/layout_stepping_a.png
    :width: 70%
 
-   Routed layout of stepping A, run 24.
+   Routed layout of stepping A, run 29.
 
 Deliverables
 ------------
@@ -76,8 +77,8 @@ runs stepping A's stages, so stepping A must be routed before ``make
 handoff-b`` runs (``make handoff-a`` or ``make route``). Stepping B's
 abstract is written from its own database. The ECO changes no pin, outline
 or supply strap, so below the ``MACRO`` line the abstracts differ only in
-antenna figures. On run 25 one pin differs, ``scan_in[11]``, where the ECO
-resized the cell behind it. ``make handoff-b`` compares the two and prints the result,
+antenna figures. On run 30 none differs; in release 1.2 one pin,
+``scan_in[11]``, did, where the ECO resized the cell behind it. ``make handoff-b`` compares the two and prints the result,
 which informs and does not fail the target.
 
 ``make clock-report`` measures the insertion delay from the clock pins, the
@@ -185,10 +186,10 @@ Static drop is judged at ss, 100 C, 1.60 V with each SRAM taken at 3 mW. The
 block's limit is 3% of 1.60 V, 48 mV a rail, from the strap ends to the
 cells. The drops of the levels add, so the top must budget its own drop from
 the chip's supply to the strap ends within the chip's total, on top of the
-block's share. On run 24 the sign-off measured 0.62% (9.97 mV) with every
-strap end fed, and the workload drew 244.9 mW at ss, about 153 mA a rail, or
-about 1.0 mA a strap end on the 146 ``VDD`` ends. Stepping B drew 245.0 mW
-and dropped the same (run 25). The block thus used about a fifth of its 3%
+block's share. On run 29 the sign-off measured 0.62% (9.91 mV) with every
+strap end fed, and the workload drew 243.6 mW at ss, about 153 mA a rail, or
+about 1.0 mA a strap end on the 146 ``VDD`` ends. Stepping B drew 243.6 mW
+and dropped the same (run 30). The block thus used about a fifth of its 3%
 budget.
 
 Clocks
@@ -213,20 +214,26 @@ For that reason the insertion delay has a fixed window and the block's tree
 may not grow to hide skew. Any difference between the top's arrival at the
 encoder or shaper and the block's mean arrival comes out of the port budget.
 
-==========================================  ===============  ==============================  ==============================
-figure at ss                                limit            stepping A, run 24              stepping B, run 25
-==========================================  ===============  ==============================  ==============================
-``clk_sym`` insertion delay from the pin    3.5 to 4.0 ns    3.628 to 3.918 ns (mean 3.736)  3.618 to 3.910 ns (mean 3.726)
-``clk_sym`` skew, SRAM clock pins included  at most 0.6 ns   0.290 ns                        0.291 ns
-``clk_fab`` insertion delay and skew                         0.556 to 0.566 ns, 0.011 ns     0.556 to 0.566 ns, 0.011 ns
-slew at every pin of both trees             at most 1.0 ns   0.663 ns                        0.663 ns
-hold uncertainty, both clocks                                0.04 ns                         0.06 ns
-setup uncertainty, both clocks                               0.3 ns                          0.3 ns
-==========================================  ===============  ==============================  ==============================
+==========================================  ===============  ==============================  ==============================  ==============================
+figure at ss                                limit            stepping A, run 29              stepping B, run 30              stepping A1, run 31
+==========================================  ===============  ==============================  ==============================  ==============================
+``clk_sym`` insertion delay from the pin,   3.5 to 4.0 ns    3.896 to 4.214 ns (mean 4.072)  3.893 to 4.202 ns (mean 4.061)  3.890 to 4.209 ns (mean 4.072)
+the sign-off's extraction
+the same on the router's extraction         3.5 to 4.0 ns    3.727 to 3.963 ns (mean 3.862)
+``clk_sym`` skew, SRAM clock pins included  at most 0.6 ns   0.318 ns                        0.309 ns                        0.319 ns
+``clk_fab`` insertion delay and skew                         0.567 to 0.580 ns, 0.014 ns     0.583 to 0.602 ns, 0.018 ns
+slew at every pin of both trees             at most 1.0 ns   0.663 ns                        0.730 ns
+hold uncertainty, both clocks                                0.04 ns                         0.06 ns                         0.04 ns
+setup uncertainty, both clocks                               0.3 ns                          0.3 ns                          0.3 ns
+==========================================  ===============  ==============================  ==============================  ==============================
 
-At tt the ``clk_sym`` sinks see 2.005 to 2.153 ns from the pin and at ff
-1.317 to 1.458 ns on run 24, which the tt and ff views carry. The SRAM clock
-pins of run 24 lie at 3.628 to 3.885 ns at ss.
+At tt the ``clk_sym`` sinks see 2.158 to 2.361 ns from the pin and at ff
+about 1.42 to 1.58 ns on the sign-off's extraction (B's figures; A's own
+report reads 2.041 to 2.193 and 1.339 to 1.466 ns on the router's), which the
+tt and ff views carry as written from each stepping's own parasitics. The
+stepping A figures on the router's extraction are those that the tree was
+tuned on; the sign-off's extraction reads the clock wires heavier and puts
+every sink 0.17 to 0.25 ns later, past the window's end for most of them.
 
 The insertion delay is the block's own latency from the ``clk_sym`` pin to
 each sink, which is the clock tree path that the Liberty views give the top.
@@ -241,10 +248,9 @@ every path from the pin to a tap, so the taps carry the clock in its own
 polarity. Group buffers at the taps, at the clock gates and, for the bank
 field, at the centre feed the leaf trees, and delay cells ahead of the early
 groups bring each group's mean arrival to the latest. The tree comes out at
-a mean of 3.736 ns from the pin at ss without root delay, so the earliest
-sink keeps 0.128 ns and the latest 0.082 ns to the ends of the window. The
-mean arrival, which the top balances against, is 3.736 ns in stepping A and
-3.726 ns in stepping B.
+a mean of 3.862 ns from the pin at ss on the router's extraction and
+4.072 ns on the sign-off's, which the top should balance against; the latest
+sink then lies 0.214 ns past the window's end.
 
 ``clk_sym`` and ``clk_fab`` are asynchronous, and the top needs no phase or
 frequency relation between them. They cross inside the block only through
@@ -328,13 +334,13 @@ file of its own. Its register-to-register paths are the functional mode's,
 which are timed at 100 and 50 MHz, so capture at 25 MHz has setup margin on
 them, but capture is not timed as a mode.
 Paths between ``clk_sym`` and ``clk_fab`` have no hold check in any mode,
-and the two trees differ in insertion by 3.18 ns at ss (run 24), so each
+and the two trees differ in insertion by 3.29 ns at ss (run 29), so each
 capture cycle must pulse one clock only, or the test program must mask the
 registers that take data across the handshake.
 
 Full scan has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains
 0 to 14 are on ``clk_sym`` and chain 15 is on ``clk_fab``, and no chain
-mixes clocks. In run 24 chains 0 to 14 hold 1,257 or 1,258 flops each and
+mixes clocks. In run 29 chains 0 to 14 hold 1,257 or 1,258 flops each and
 chain 15 holds 114, so a load takes about 50 us at 25 MHz. In shift the ``ahb_`` ports, ``rst_fab_n`` and chain 15 are timed on
 ``clk_fab`` and every other port on ``clk_sym``.
 
@@ -395,24 +401,27 @@ Liberty will report these 304 pins and needs the same listing.
 Status
 ------
 
-Release 1.2 is stepping A (run 24) and stepping B (run 25), built by one
-``make signoff`` in a fresh clone. The block is not signed off. These items
-are open:
+Release 1.3 is stepping A (run 29), stepping B (run 30) and stepping A1
+(run 31), built by one ``make signoff`` in a fresh clone. The block is not
+signed off. These items are open:
 
 ========================================  =================================  ==========================
 item                                      figure                             target
 ========================================  =================================  ==========================
-die area, both steppings                  6,499,494 um², 40.8% at the first  5,742,000 um², the 55%
+die area, every stepping                  6,499,494 um², 40.8% at the first  5,742,000 um², the 55%
                                           global placement                   outline
-global route before detailed routing      146 tracks over the router's       no overflow
-                                          reserve (run 24)
+global route before detailed routing      124 tracks over the router's       no overflow
+                                          reserve (run 29)
 mutants of the RTL                        25 of 30 caught                    26 of 30
+``clk_sym`` insertion, sign-off's         up to 4.214 ns (A), 4.202 (B),     3.5 to 4.0 ns
+extraction                                4.209 (A1)
+stepping A1 setup and transition          see Stepping A1, Open items        met
 ========================================  =================================  ==========================
 
-``signoff run --release``, which allows nothing open, fails both steppings
-on the die area and the mutant score. On run 24 detailed routing finishes
-without violations, no antenna fault is left, and the insertion window, the
-skew and the clock-path slew are met. One SRAM clock pin
+``signoff run --release``, which allows nothing open, fails every stepping
+on the die area and the mutant score, and A1 also on its timing. On run 29
+detailed routing finishes without violations, no antenna fault is left, and
+the skew and the clock-path slew are met. One SRAM clock pin
 (``u_queue_table.u_word0.u_macro/clk1``) sees a 0.166 ns edge at tt, over the
 0.15 ns that the sign-off holds register clock pins to. The Liberty views
 limit the edge at both clock ports to 1.0 ns. The README lists every open
@@ -427,8 +436,9 @@ asks for a wider hold margin and faster edges. It is an ECO on stepping A's
 routed database with no RTL change, so the ports, pins, outline, SRAMs,
 flops and clock tree are those of stepping A, and the abstract, pin table
 and power grid above hold for both. Only its own constraints and the cells
-that the ECO adds or resizes differ. In release 1.2 the ECO runs unchanged
-on stepping A's new routed database (run 25).
+that the ECO adds or resizes differ. In release 1.3 the ECO runs on stepping
+A's database with its spare cells (run 30), which it leaves as they are; its
+rounds and its final parasitics now come from the sign-off's extraction.
 
 =========================  ====================  ====================
 figure                     stepping A            stepping B
@@ -555,24 +565,24 @@ Spare cells
 
 Stepping A carries 84 clusters: 24 of the west kind, 12 of the field kind
 along the read channels and 48 of the east kind. The table gives the spares
-of each kind in stock, used by A1 and left after it, by region.
+of each kind in stock, used by A1 and left after it, by region (run 31).
 
 =================  =================  =================  =================
 kind               west               field              east
                    (stock/used/left)  (stock/used/left)  (stock/used/left)
 =================  =================  =================  =================
-``dfrtp_1``        192 / 40 / 152     36 / 1 / 35        144 / 3 / 141
-``mux2_1``         96 / 22 / 74       24 / 0 / 24        96 / 0 / 96
-``a22oi_1``        48 / 29 / 19       12 / 1 / 11        48 / 4 / 44
-``a21oi_1``        48 / 25 / 23       12 / 1 / 11        48 / 4 / 44
-``o21ai_1``        48 / 19 / 29       12 / 0 / 12        48 / 2 / 46
-``nand2_1``        96 / 45 / 51       36 / 2 / 34        144 / 4 / 140
-``nand2_2``        48 / 14 / 34       0                  0
-``nor2_1``         96 / 55 / 41       24 / 2 / 22        96 / 0 / 96
-``xor2_1``         48 / 2 / 46        12 / 0 / 12        48 / 0 / 48
+``dfrtp_1``        192 / 41 / 151     36 / 2 / 34        144 / 1 / 143
+``mux2_1``         96 / 21 / 75       24 / 0 / 24        96 / 0 / 96
+``a22oi_1``        48 / 30 / 18       12 / 0 / 12        48 / 4 / 44
+``a21oi_1``        48 / 26 / 22       12 / 1 / 11        48 / 3 / 45
+``o21ai_1``        48 / 29 / 19       12 / 0 / 12        48 / 2 / 46
+``nand2_1``        96 / 47 / 49       36 / 0 / 36        144 / 4 / 140
+``nand2_2``        48 / 15 / 33       0                  0
+``nor2_1``         96 / 49 / 47       24 / 1 / 23        96 / 0 / 96
+``xor2_1``         48 / 1 / 47        12 / 0 / 12        48 / 0 / 48
 ``xnor2_1``        48 / 2 / 46        24 / 0 / 24        96 / 0 / 96
-``inv_2``          48 / 23 / 25       12 / 1 / 11        48 / 3 / 45
-``buf_4``          24 / 16 / 8        24 / 5 / 19        48 / 4 / 44
+``inv_2``          48 / 29 / 19       12 / 2 / 10        48 / 2 / 46
+``buf_4``          24 / 18 / 6        24 / 5 / 19        48 / 4 / 44
 ``dlygate4sd3_1``  24 / 0 / 24        12 / 0 / 12        48 / 0 / 48
 ``diode_2``        48 / 0 / 48        12 / 0 / 12        48 / 0 / 48
 =================  =================  =================  =================
@@ -612,38 +622,38 @@ moved and resized at 0.
 Open items
 ~~~~~~~~~~
 
-Stepping A1 is built but is not fit for hand-off. In the build of this
-revision it meets the frozen table, the equivalence and the clock targets,
-and misses setup, transition and routing. The figures are those of that
-build and of one sign-off run on it, with the changed nets routed by the
-held-net method as it stood.
+Stepping A1 is built but is not fit for hand-off. In the release run (run 31)
+it meets the frozen table, the equivalence, the routing and the hold target,
+and misses setup, transition and the insertion window.
 
 ==================================  =============================================
-figure                              stepping A1
+figure                              stepping A1 (run 31)
 ==================================  =============================================
-cells added, removed, moved,        0, 0, 0, 0 (sign-off frozen check), with 531
-resized                             nets rerouted, the changed nets exactly
+cells added, removed, moved,        0, 0, 0, 0 (sign-off frozen check); 312
+resized                             spares used, 544 changed nets and 172 held
+                                    nets beside them routed again
 met5, via4, pins, outline           unchanged
 equivalence with the patched RTL    proved, register by register (``make
                                     equiv-a1`` and the sign-off's equiv and rtl)
-new clock sinks                     44, inserted 3.898 to 3.951 ns at ss, edges at
-                                    most 0.119 ns at tt, all sinks 3.734 to 3.986 ns
-setup                               -24.97 ns at ss (933 of 43,716 endpoints, all
-                                    in the ingress or on the new flops), -7.15 ns
-                                    at tt
-transition at ss                    615 pins over 1.5 ns
-routing                             33 shorts and 25 spacing faults between
-                                    changed nets and their neighbours, 31 nets
-                                    over the antenna ratio, 7 shorts in LVS
+router faults, antennas             none (the router's check on the spliced DEF)
+new clock sinks                     44, 4.045 to 4.143 ns at ss on the sign-off's
+                                    extraction, edges at most 0.116 ns at tt
+all clk_sym sinks at ss             3.890 to 4.209 ns, skew 0.319 ns
+setup                               -10.718 ns at ss (934 of 43,716 endpoints, in
+                                    the ingress or on the new flops), -0.412 ns
+                                    at tt; hold +0.122 ns
+transition at ss                    270 pins over 1.5 ns (worst 5.33 ns), 52 over
+                                    their capacitance limit
 hold-buffer share                   0.16%
 ==================================  =============================================
 
-The cause is the place of the spares. The patch needs 243 cells in the west,
-among them 29 ``a22oi_1``, 25 ``a21oi_1`` and 55 ``nor2_1`` at two to four a
-cluster, so it spreads over most of the 24 west clusters, up to about 1 mm
-from the ingress. Of its nets, 295 span more than their driver's reach and
-only 15 found a free ``buf_4`` within it. The long wires slow the new logic,
-up to 20 cells deep on the stream error's path, and load stepping A's own
-ingress nets that the patch reads, so stepping A's ingress paths fail as
-well. The stream error itself crosses the field on five ``buf_4`` cells as
-planned.
+The cause is the place of the spares. The patch takes 268 gates and 44 flops,
+so it spreads over most of the 24 west clusters, which stand about 170 um
+apart, farther than the roughly 150 um that a 1x spare drives, and it reads A
+nets whose drivers lie up to 1 mm apart. Of its nets, 181 span more than
+their driver's reach and 167 of those found no free ``buf_4``, since the west
+clusters hold one each. The long wires slow the new logic and load stepping
+A's own ingress nets that the patch reads. The stream error crosses the bank
+field on the field clusters' ``buf_4`` cells as planned. The insertion window
+is missed by the tree that A1 keeps from A (Clock tree above, and the row
+``clock-insertion-window`` of ``signoff/pending``).

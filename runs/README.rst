@@ -40,6 +40,9 @@ beside this file.
    "26", "stepping B rebuilt on run 24 with the sign-off's extraction in its rounds", detailed route and sign-off timing, +0.057, 0, "+0.130 (0.06 ns uncertainty)", n/a, 0, "0.64% of cells changed"
    "27", "spare cells in stepping A (84 clusters, 2,292 cells) on run 24's netlist and outline", detailed route and sign-off, +0.273, 0, +0.125, 124, 0, "70,751 synthesized / 42.0% at placement"
    "28", "stepping A1, metal-only ECO on run 27's spares (attempts a1-1 to a1-3 in 17_stepping_a1.rst)", detailed route, -10.828, -2835, +0.122, n/a, 0, "312 spares used, no cell added, moved or resized"
+   "29", "release 1.3: stepping A with spare cells, release run of 75f5124 (repeats run 27)", detailed route and sign-off, +0.273, 0, +0.125, 124, 0, "70,751 synthesized / 42.0% at placement"
+   "30", "release 1.3: stepping B, ECO on run 29 with the sign-off's extraction", detailed route and sign-off, +0.202, 0, "+0.102 (0.06 ns uncertainty)", n/a, 0, "0.82% of cells changed"
+   "31", "release 1.3: stepping A1, metal-only ECO on run 29's spares", detailed route and sign-off, -10.716, -2906, +0.122, n/a, 0, "312 spares used, no cell added, moved or resized"
 
 Records: ``01_cell_count.rst`` (runs 1 and 2, and the choice of ``NUM_CARRIERS``),
 ``02_crossings.rst`` (runs 2 to 4), ``03_first_route.rst`` (runs 5 and 6),
@@ -50,7 +53,7 @@ Records: ``01_cell_count.rst`` (runs 1 and 2, and the choice of ``NUM_CARRIERS``
 runs 20 and 21), ``12_release.rst`` (release 1.1, runs 22 and 23), ``13_release.rst`` (release 1.2, runs 24
 and 25), ``15_eco_timing.rst`` (stepping B's timing against the sign-off's, run 26),
 ``16_spares.rst`` (spare cells, run 27), ``17_stepping_a1.rst`` (stepping A1, run 28 and
-attempts a1-1 to a1-3). The floorplan attempts of
+attempts a1-1 to a1-3), ``14_release.rst`` (release 1.3, runs 29 to 31). The floorplan attempts of
 release 1.1 (base, lim, wk, s, f, h, i, j and k) are in ``08_outline.rst`` and its clock-tree
 attempts (a3, d, e and g) in ``09_clock_tree.rst``; they ran on the read-group netlist through
 global route or detailed route and are named there rather than numbered here. So are release

@@ -6,18 +6,18 @@ Stepping A1 adds the stream error flag of the interface specification
 the change and the script that maps it onto A's spare cells. The make targets
 are in ``eco/a1_logic.mk`` and write to ``build/stepping_a1``.
 
-==============  ==================================================================
-file            content
-==============  ==================================================================
-``rtl.patch``   the RTL change, applied to a copy of ``rtl/``
-``bench.patch`` the testbench change with the ``stream_error`` run, applied to a
-                copy of ``tb/``
-``cones.py``    finds the changed registers, extracts their cones and maps them
-                onto the spare kinds, and writes the patch description
-``assign.py``   chooses a spare for every patch gate and flop by simulated
-                annealing over the patch's wire length, weighted by logic depth,
-                with a penalty for nets beyond their driver's reach
-==============  ==================================================================
+================  ==================================================================
+file              content
+================  ==================================================================
+``rtl.patch``     the RTL change, applied to a copy of ``rtl/``
+``bench.patch``   the testbench change with the ``stream_error`` run, applied to a
+                  copy of ``tb/``
+``cones.py``      finds the changed registers, extracts their cones and maps them
+                  onto the spare kinds, and writes the patch description
+``assign.py``     chooses a spare for every patch gate and flop by simulated
+                  annealing over the patch's wire length, weighted by logic depth,
+                  with a penalty for nets beyond their driver's reach
+================  ==================================================================
 
 The layout step (``eco/stepping_a1.tcl``, ``eco/a1_layout.mk``) and the
 routing of the changed nets (``eco/held_routes.py``, ``eco/route_changed.tcl``,
@@ -55,22 +55,15 @@ final netlist with the patch as plain instances, and ``make a1-patch-equiv``
 proves it equal to A1's synthesized netlist register by register. The
 layout step places the patch on spare cells and proves its own netlist.
 
-Release 1.2's layout
+Release 1.3's layout
 --------------------
 
-On release 1.2's layout, which has no spare cells yet, the change is 2
-changed registers (``u_regs.irq`` and ``u_regs.control_data_q[4]``) and 44 new
-ones: ``u_ingress.page_index`` (40 bits) and ``u_ingress.stream_error`` in the
+On stepping A of release 1.3 (run 29) the change is 2 changed registers
+(``u_regs.irq`` and ``u_regs.control_data_q[4]``) and 44 new ones:
+``u_ingress.page_index`` (40 bits) and ``u_ingress.stream_error`` in the
 west, ``u_regs.stream_event``, ``u_regs.irq_status[4]`` and
-``u_regs.stream_irq_enable`` in the east. The patch reads 123 of A's nets.
-
-======  =====  ======  =====================================================
-region  flops  gates   most used kind
-======  =====  ======  =====================================================
-west    41     243     a22oi_1, 30 of the planned 48
-east    3      17      a21oi_1 and a22oi_1, 4 of the planned 48
-======  =====  ======  =====================================================
-
-The single net between the two parts is the output of
+``u_regs.stream_irq_enable`` in the east. Mapped for depth, the west takes
+251 spare gates (the most used kind at 62% of the west stock) and the east 17,
+268 in all. The single net between the two parts is the output of
 ``u_ingress.stream_error``, which crosses the bank field to
-``u_regs.stream_event``.
+``u_regs.stream_event`` through the field clusters' ``buf_4`` cells.
