@@ -133,7 +133,7 @@ place: $(LAYOUT_DIR)/4_2_place.odb report image
 CLOCK_SETTINGS = CLOCK_TRUNK_CELL CLOCK_TRUNK_STAGE CLOCK_ROOT_OFFSET CLOCK_TAP_LEVELS \
 	CLOCK_TRUNK_SPACING CLOCK_GROUP_CELL CLOCK_GATE_DRIVER CLOCK_GROUP_SIZE CLOCK_GATED_GROUP_SIZE \
 	CLOCK_GROUP_MIN_SINKS CLOCK_SMALL_CLUSTER_DIAMETER CLOCK_FIELD_NDR CLOCK_FIELD_ALLOWANCE \
-	CLOCK_FIELD_ALLOWANCE_MM CLOCK_TRIM_DELAY_STEP CLOCK_TRIM_STEP CLOCK_TRIM_ROUNDS CLOCK_GROUP_SIZES \
+	CLOCK_FIELD_ALLOWANCE_MM CLOCK_WEST_ALLOWANCE CLOCK_TRIM_DELAY_STEP CLOCK_TRIM_STEP CLOCK_TRIM_ROUNDS CLOCK_GROUP_SIZES \
 	CLOCK_GATE_DRIVER_SIZES CLOCK_SLEW_LIMIT
 CTS_SETTINGS = $(CLOCK_SETTINGS) CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS_CLUSTER_DIAMETER CTS_NDR CTS_ARGS PADDED_CELLS CTS_INSERTION_TARGET CTS_ROOT_DELAY_CELL CTS_ROOT_TRIM_CELL HOLD_SLACK_MARGIN \
 	SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
@@ -175,11 +175,15 @@ $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.key
 	@grep -E "faults|violations|^worst slack|^tns" $(LOGS)/6_final.log
 
 # parasitics at each corner, and timing on them
+# Stepping A is extracted as the ECOs and the sign-off extract it, from the DEF with the kit's
+# contact resistances. The router's own extraction read the clk_sym tree 0.17 to 0.25 ns early.
 $(LAYOUT_DIR)/6_spef.key: FORCE $(LAYOUT_DIR)/6_final.odb
 	@$(HASH) $@ --files $(LAYOUT_DIR)/6_final.def $(SDC_FILE) $(SHIFT_SDC_FILE) $(SCRIPTS_DIR)/extract.tcl $(SCRIPTS_DIR)/report.tcl \
-		$(SCRIPTS_DIR)/load.tcl $(RCX_RULES_MAX) $(RCX_RULES_NOM) $(RCX_RULES_MIN)
+		$(SCRIPTS_DIR)/load.tcl eco/extract_round.tcl $(RCX_RULES_MAX) $(RCX_RULES_NOM) $(RCX_RULES_MIN) \
+		--values "KIT_VIA_RESISTANCE=$(KIT_VIA_RESISTANCE)"
 $(LAYOUT_DIR)/6_final_ss.spef: $(LAYOUT_DIR)/6_spef.key
-	@start=$$(date +%s); $(call run_pnr,$(SCRIPTS_DIR)/extract.tcl,$(LOGS)/6_spef.log); $(STAGE_TIME)
+	@start=$$(date +%s); $(call eco_extract,$(LAYOUT_DIR)/6_final.def,$(LAYOUT_DIR),ss tt ff,$(LOGS)/6_rcx.log); \
+		EXTRACTED=1 $(call run_pnr,$(SCRIPTS_DIR)/extract.tcl,$(LOGS)/6_spef.log); $(STAGE_TIME)
 	@grep -E "^worst slack|^tns" $(LOGS)/6_spef.log
 
 route: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef image-route

@@ -140,8 +140,10 @@ export CLOCK_TRUNK_SPACING = met3:met4 *2
 
 # groups below the trunk: the most sinks in a region group and in a gated group, and the fewest in
 # a field group
+# A gate driver drives one clock gate, so a clkinv_4 serves, and its light input kept the east
+# node's load and the lanes' insertion down (0.1 ns against clkinv_16).
 export CLOCK_GROUP_CELL = sky130_fd_sc_hd__clkbuf_16
-export CLOCK_GATE_DRIVER = sky130_fd_sc_hd__clkinv_16
+export CLOCK_GATE_DRIVER = sky130_fd_sc_hd__clkinv_4
 export CLOCK_GROUP_SIZE = 1200
 export CLOCK_GATED_GROUP_SIZE = 500
 export CLOCK_GROUP_MIN_SINKS = 12
@@ -154,6 +156,9 @@ export CLOCK_SMALL_CLUSTER_DIAMETER = 30
 export CLOCK_FIELD_NDR = none
 export CLOCK_FIELD_ALLOWANCE = 0.04
 export CLOCK_FIELD_ALLOWANCE_MM = 0.16
+# On the sign-off's extraction the west groups came out 0.1 to 0.15 ns earlier than the east's
+# against the estimate, so they are aimed late by as much.
+export CLOCK_WEST_ALLOWANCE = -0.10
 
 # group trim: delay cells of CTS_ROOT_DELAY_CELL and CTS_ROOT_TRIM_CELL with their slow-corner delay
 # as they are used here, then a choice of cell for each group buffer and gate driver

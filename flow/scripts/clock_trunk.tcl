@@ -342,6 +342,25 @@ foreach pin $gates {
     lappend group_nets [get_full_name [get_nets -of_objects [lindex $part 0]]]
   }
 }
+# The west half takes a twin of the centre's inverter, in parallel with it, so that neither drives
+# both runs. One clkinv_16 took 0.63 ns into the two 1.4 mm runs and the field buffer.
+set center_inverter [sta::sta_to_db_inst [lindex $trunk_inverters end]]
+set center_input [[$center_inverter findITerm A] getNet]
+set twin_name clk_sym_trunk_[incr trunk_count]
+set twin [odb::dbInst_create $block [$center_inverter getMaster] $twin_name]
+set twin_net [odb::dbNet_create $block clk_sym_trunk_net_$trunk_count]
+$twin_net setSigType CLOCK
+[$twin findITerm A] connect $center_input
+[$twin findITerm Y] connect $twin_net
+foreach pin $west {
+  set iterm [sta::sta_to_db_pin $pin]
+  $iterm disconnect
+  $iterm connect $twin_net
+}
+$twin setLocation {*}[$center_inverter getLocation]
+$twin setPlacementStatus PLACED
+lappend trunk_inverters [get_cells $twin_name]
+
 foreach part [list $west $east] x [list $west_x $east_x] {
   set node [list $x $channel_y]
   run_trunk $part $center $node
@@ -354,6 +373,13 @@ foreach part [list $west $east] x [list $west_x $east_x] {
     }
   }
   run_branches $registers $node $half_height $::env(CLOCK_TAP_LEVELS)
+}
+# The west half's groups route earlier than the east's against the estimate, so the trim aims them
+# late by CLOCK_WEST_ALLOWANCE (a negative allowance).
+foreach input $tap_groups {
+  if {[lindex [pin_location $input] 0] < $field_west} {
+    dict set group_allowances $input $::env(CLOCK_WEST_ALLOWANCE)
+  }
 }
 puts "clk_sym trunk: [llength $trunk_inverters] inverters, [llength $tap_groups] groups, [llength $gates] clock gates"
 
