@@ -40,9 +40,13 @@ $(ECO_SHIFT_SDC): $(STEPPING_B_DIR)/sdc.key
 # OpenROAD extracts from the DEF with the kit's contact resistances. Net by net the router's own
 # extraction read up to 36% less capacitance beside new wires (0.101 against 0.140 pF), and path by
 # path it put setup up to 0.23 ns off the sign-off's either way, in steppings A and B alike.
+# The corners are extracted side by side, one session each, with a log each.
 define eco_extract
-	ECO_EXTRACT_DEF=$(1) ECO_EXTRACT_DIR=$(2) ECO_EXTRACT_CORNERS="$(3)" openroad -threads $(THREADS) -no_init -no_splash \
-		-exit eco/extract_round.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+	extract_jobs=""; for corner in $(3); do \
+		ECO_EXTRACT_DEF=$(1) ECO_EXTRACT_DIR=$(2) ECO_EXTRACT_CORNERS=$$corner openroad -threads $(THREADS) -no_init -no_splash \
+			-exit eco/extract_round.tcl > $(basename $(4))_$$corner.log 2>&1 & extract_jobs="$$extract_jobs $$!"; \
+	done; \
+	for job in $$extract_jobs; do wait $$job || { tail -20 $(basename $(4))_*.log; exit 1; }; done
 endef
 
 # rounds of transition, hold and setup repair, incremental routing and fill
