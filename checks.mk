@@ -47,7 +47,8 @@ model:
 .PHONY: model
 
 # the whole sign-off from a clean checkout: the layout to GDS, the command, and the project's own checks,
-# then the same for steppings B and A1, which both start from stepping A's routed database
+# then the same for steppings B and A1, which both start from stepping A's routed database. Their
+# layouts are built beside stepping A's checks and sign-off, and their logs shown when they are due.
 # Every check runs even when one before it fails, so that one run gives every verdict; the target
 # fails at the end if any did. The figures of all three runs go to runs/signoff.csv for the record check.
 # the sign-off's own parallel jobs, apart from the flow's thread count
@@ -57,28 +58,33 @@ SIGNOFF_B_CHECKS = eco-checks eco-clock-report eco-hold-area equiv-b
 SIGNOFF_A1_CHECKS = a1-checks a1-clock-report a1-hold-area equiv-a1
 signoff:
 	$(MAKE) --no-print-directory route gds handoff-a
-	@failed=""; \
+	@mkdir -p build/logs; \
+	$(MAKE) --no-print-directory stepping-b handoff-b > build/logs/stepping_b.log 2>&1 & b_build=$$!; \
+	$(MAKE) --no-print-directory stepping-a1 handoff-a1 > build/logs/stepping_a1.log 2>&1 & a1_build=$$!; \
+	failed=""; \
 	for step in $(SIGNOFF_A_CHECKS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	signoff run signoff/atemoya_sfa.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/atemoya_sfa || failed="$$failed signoff-a"; \
-	if $(MAKE) --no-print-directory stepping-b handoff-b; then \
+	if wait $$b_build; then \
+		cat build/logs/stepping_b.log; \
 		for step in $(SIGNOFF_B_CHECKS); do \
 			$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 		done; \
 		signoff run signoff/atemoya_sfa_b.toml -D stepping_a=$(ECO_START) -D stepping_b=$(STEPPING_B_DIR) -j $(SIGNOFF_JOBS) \
 			--record --out build/signoff/atemoya_sfa_b || failed="$$failed signoff-b"; \
 	else \
-		failed="$$failed stepping-b"; \
+		cat build/logs/stepping_b.log; failed="$$failed stepping-b"; \
 	fi; \
-	if $(MAKE) --no-print-directory stepping-a1 handoff-a1; then \
+	if wait $$a1_build; then \
+		cat build/logs/stepping_a1.log; \
 		for step in $(SIGNOFF_A1_CHECKS); do \
 			$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 		done; \
 		signoff run signoff/atemoya_sfa_a1.toml -D stepping_a=$(A1_START) -D stepping_a1=$(A1_DIR) -j $(SIGNOFF_JOBS) \
 			--record --out build/signoff/atemoya_sfa_a1 || failed="$$failed signoff-a1"; \
 	else \
-		failed="$$failed stepping-a1"; \
+		cat build/logs/stepping_a1.log; failed="$$failed stepping-a1"; \
 	fi; \
 	echo "failed:$${failed:- none}"; \
 	test -z "$$failed"
