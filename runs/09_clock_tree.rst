@@ -255,3 +255,55 @@ sign-off command, were not run on r4 or r5. The flow's own router checks found n
 antenna violation on either. The 0.166 ns SRAM clock pin at tt stands open. The clock-tree
 stage's key in the Makefile does not yet cover ``flow/scripts/clock_trunk.tcl`` or the ``CLOCK_``
 settings, so each attempt above removed ``5_1_cts.key`` to make the stage run again.
+
+The tree on the sign-off's extraction
+-------------------------------------
+
+Release 1.3's tree (run 29) met the window on the router's extraction, on which it had been
+tuned, at 3.727 to 3.963 ns, and missed it on the sign-off's, at 3.896 to 4.214 ns from the pin
+at ss. Stepping A's extraction is now the sign-off's (OpenROAD from the DEF with the kit's
+contact resistances, as steppings B and A1 already were), and the clock report reads it.
+
+The latest sinks were the lanes' gated registers. Their path on the sign-off's extraction:
+
+.. code-block:: text
+
+   clk_sym_trunk_1/Y   clkinv_16  0.350 pF  0.349 ns   root, the run to the centre
+   clk_sym_trunk_2/Y   clkinv_16  0.648 pF  0.631 ns   centre, both 1.4 mm runs and the field buffer
+   clk_sym_trunk_10/Y  clkinv_16  0.620 pF  0.816 ns   east node, 8 clkinv_16 gate drivers and 2 branches
+   clk_sym_gate_11/Y   clkinv_16  0.030 pF  0.267 ns   gate driver
+   u_gate/GCLK         sdlclkp_4            0.353 ns   lane clock gate
+   gated group and its tree                 1.96 ns    trim, group buffer, six levels
+
+Attempts cx1 to cx6 ran from run 27's placement through detailed routing, extraction and ``make
+clock-report``:
+
+=======  ===========================================================  ===============  ==========  ==========
+attempt  change                                                       ss insertion     skew (ns)   setup (ns)
+=======  ===========================================================  ===============  ==========  ==========
+run 29   release 1.3                                                  3.896 to 4.214   0.318       +0.320
+cx1      clkinv_4 gate drivers                                        3.798 to 4.103   0.305       +0.333
+cx2      cx1 and a twin inverter at the centre for the west run       3.522 to 3.834   0.312       +0.146
+cx3      cx2 with every group aimed 0.10 ns past the latest           3.678 to 4.046   0.368       +0.032
+cx4      cx2 with every group aimed 0.06 ns past the latest           3.609 to 4.047   0.438       +0.289
+cx5      cx2 with the west groups aimed 0.10 ns late                  3.603 to 3.904   0.301       +0.104
+cx6      cx2 with the west groups aimed 0.15 ns late                  3.596 to 4.034   0.439       +0.385
+=======  ===========================================================  ===============  ==========  ==========
+
+The setup column is the flow's own on the sign-off's extraction, and run 29's is the sign-off's.
+A gate driver drives one clock gate, so a clkinv_4 serves and takes a quarter of the input load
+off its node. The twin inverter takes the west run off the centre inverter, with no inverter added
+on the path. cx2 then met the window by 0.022 ns at its start. A lift that every group shares
+moved the groups near the top as well, which took slower buffers and routed later than foretold
+(cx3, cx4). Per group on cx2, the west region's and west gated groups' mean arrivals were 0.1 to
+0.15 ns under the east's and the field's, so cx5 aims only the west groups late, as the field
+groups are already aimed early by an allowance. cx6 overshot on a few groups.
+
+The flow takes cx5's settings. In cx5 the SRAM clock pins lie at 3.620 to 3.903 ns at ss. The
+worst at tt have a 0.145 ns edge (``u_queue_table.u_word0.u_macro/clk1`` and
+``u_bank_array.u_bank_1.u_macro/clk0``), under the 0.15 ns that the register pins are held to.
+The hold buffers rose from 0.16% to 0.41% of cell area (1,085 cells). Stepping B on cx5 reads
+3.602 to 3.931 ns, share 0.68%, setup +0.059 ns and hold +0.091 ns at 0.06 ns uncertainty.
+
+Unchecked: the sign-off command did not run on cx1 to cx6; the release run's figures are in
+``14_release.rst``.
