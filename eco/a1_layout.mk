@@ -15,6 +15,10 @@ A1_ENV = A1_START=$(A1_START) A1_DIR=$(A1_DIR) LAYOUT_DIR=$(A1_DIR) REPORTS_DIR=
 # reach of a new net's driver in um: a 1x cell, and buf_4 between the field clusters
 export A1_REACH_1X = 150
 export A1_REACH_BUFFER = 800
+# A net of stepping A that the patch loads this many times takes a buf_4 within this many um of its
+# driver for the patch loads
+export A1_ISOLATE_LOADS = 2
+export A1_ISOLATE_REACH = 120
 # clock hook-up: the leaves within this many um of a new flop, and the new sinks a leaf may take
 export A1_CLOCK_REACH = 50
 export A1_LEAF_SINKS = 2
@@ -36,7 +40,8 @@ $(A1_DIR)/6_eco.key: FORCE $(A1_DIR)/patch.json
 	@$(HASH) $@ --files $(A1_LAYOUT_START) $(A1_DIR)/patch.json eco/stepping_a1.tcl $(A1_ASSIGN) $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) \
 		$(SCRIPTS_DIR)/clock_report.py $(SCRIPTS_DIR)/clock_report.tcl \
 		--values "A1_REACH_1X=$(A1_REACH_1X)" "A1_REACH_BUFFER=$(A1_REACH_BUFFER)" "A1_CLOCK_REACH=$(A1_CLOCK_REACH)" \
-		"A1_LEAF_SINKS=$(A1_LEAF_SINKS)" "INSERTION_MAX=$(INSERTION_MAX)" "A1_SKIP_SPARES=$(A1_SKIP_SPARES)" \
+		"A1_LEAF_SINKS=$(A1_LEAF_SINKS)" "INSERTION_MAX=$(INSERTION_MAX)" \
+		"A1_ISOLATE_LOADS=$(A1_ISOLATE_LOADS)" "A1_ISOLATE_REACH=$(A1_ISOLATE_REACH)" "A1_SKIP_SPARES=$(A1_SKIP_SPARES)" \
 		"A1_ANNEAL_STEPS=$(A1_ANNEAL_STEPS)"
 # The new flops' clock leaves are chosen on stepping A's clock arrivals at the slow corner, which
 # the clock report measures. Its verdict on A is the clock-report target's, so only its log is read.

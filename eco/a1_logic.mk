@@ -2,6 +2,10 @@
 A1_DIR ?= build/stepping_a1
 A1_START ?= $(LAYOUT_DIR)
 
+# The cone map and the annealed assignment walk sets of names, whose order follows the hash seed,
+# so the seed is fixed for a build to repeat.
+export PYTHONHASHSEED = 0
+
 # names are fixed here, before the synthesis of the copies sets RTL_FILES for itself
 A1_RTL_FILES := $(addprefix $(A1_DIR)/,$(RTL_FILES))
 A1_TB_SOURCES := $(wildcard tb/*)

@@ -11,6 +11,10 @@ set step $::env(A1_STEP)
 
 if {$step eq "map"} {
   read_db $::env(A1_START)/6_final.odb
+
+  # stepping A's timing at ss, for the weights of the assignment
+  read_sdc -mode func $::env(SDC_FILE)
+  read_spef -corner slow $::env(A1_START)/6_final_ss.spef
 } else {
   read_def $a1/6_route.def
 }
@@ -25,6 +29,10 @@ proc center {inst} {
 
 proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc straight {a b} {
+  return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
 }
 
 proc db_name {name} {
@@ -176,6 +184,7 @@ if {$step eq "map"} {
 
   # stepping A's nets that the patch reads
   set known [dict create]
+  set arrivals [dict create]
   set drivers [dict create]
   foreach element $elements {
     dict for {pin name} [dict get $element pins] {
@@ -188,6 +197,10 @@ if {$step eq "map"} {
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           set driver [$iterm getInst]
+          set pin [get_pins -quiet [$driver getName]/[[$iterm getMTerm] getName]]
+          if {$pin ne ""} {
+            dict set arrivals $name [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+          }
         }
       }
       if {$driver ne ""} {
@@ -312,6 +325,9 @@ if {$step eq "map"} {
     if {[dict exists $drivers $name]} {
       puts $problem "driver $name [dict get $drivers $name]"
     }
+    if {[dict exists $arrivals $name]} {
+      puts $problem [format "arrival %s %.3f" $name [dict get $arrivals $name]]
+    }
   }
   dict for {name points} $register_points {
     foreach point $points {
@@ -338,14 +354,19 @@ if {$step eq "map"} {
     dict set assigned {*}$line
   }
   close $file
-  proc take_named {master name} {
-    set spares [dict get $::free $master]
-    set position [lsearch -exact -index 0 [lmap spare $spares {list [[lindex $spare 0] getName]}] $name]
-    if {$position < 0} {
-      error "spare $name of $master is not free"
+  # The assignment may give an element a stronger spare of its kind (nand2_2 for nand2_1), whose
+  # pins have the same names.
+  proc take_named {kind name} {
+    set family [regsub {_\d+$} $kind ""]
+    dict for {master spares} $::free {
+      if {[regsub {_\d+$} $master ""] ne $family} continue
+      set position [lsearch -exact -index 0 [lmap spare $spares {list [[lindex $spare 0] getName]}] $name]
+      if {$position >= 0} {
+        dict set ::free $master [lreplace $spares $position $position]
+        return [lindex $spares $position]
+      }
     }
-    dict set ::free $master [lreplace $spares $position $position]
-    return [lindex $spares $position]
+    error "spare $name of $kind is not free"
   }
 
   set spare_of [dict create]
@@ -558,42 +579,58 @@ if {$step eq "map"} {
     if {$driver eq ""} continue
     set from [center [$driver getInst]]
     set reach [reach_of [[[$driver getInst] getMaster] getName]]
+    # An A net that the patch loads with A1_ISOLATE_LOADS pins or more, or beyond its driver's
+    # reach, hands all its patch loads to a buf_4 beside the driver, so that A's own paths
+    # through it keep their timing.
+    set isolate 0
     if {![dict exists $new_nets [string map {\\[ [ \\] ]} $name]]} {
-      set loads [lmap iterm $loads {expr {[distance $from [center [$iterm getInst]]] > $reach ? $iterm : [continue]}}]
-      if {[llength $loads] == 0} continue
+      set far [lmap iterm $loads {expr {[distance $from [center [$iterm getInst]]] > $reach ? $iterm : [continue]}}]
+      if {[llength $far] == 0 && [llength $loads] < $::env(A1_ISOLATE_LOADS)} continue
+      set isolate [expr {[llength $far] ? 1 : 2}]
     }
     set places [lmap iterm $loads {center [$iterm getInst]}]
     set length [span [list $from {*}$places]]
-    if {$length > $reach} {
-      lappend long_nets [list $name $driver $loads $places $length $reach [expr {$length / $reach}]]
+    if {$length > $reach || $isolate} {
+      lappend long_nets [list $name $driver $loads $places $length $reach [expr {$length / $reach}] $isolate]
     }
   }
   set buffers_used 0
   puts $map "\nnet driver span reach hops"
   set unbuffered 0
   foreach entry [lsort -real -decreasing -index 6 $long_nets] {
-    lassign $entry name driver loads places length reach
+    lassign $entry name driver loads places length reach - isolate
     set target [mean_place $places]
     set hops {}
     set current [center [$driver getInst]]
     set source [$block findNet $name]
     set existing [expr {![dict exists $new_nets [string map {\\[ [ \\] ]} $name]]}]
-    while {[span [list $current {*}$places]] > $reach} {
+    # Where no buf_4 stands within the driver's reach, the first may stand up to twice as far,
+    # which still leaves the driver a shorter wire than the whole net. A net whose patch loads
+    # all lie within reach takes a buffer within A1_ISOLATE_REACH of its driver, or within half
+    # the span of those loads.
+    set limit [expr {$isolate == 2 ? max($::env(A1_ISOLATE_REACH), $length / 2) : $reach}]
+    while {[span [list $current {*}$places]] > $reach || ($isolate && [llength $hops] == 0)} {
       set best ""
       foreach spare [dict get $free sky130_fd_sc_hd__buf_4] {
         set place [lrange $spare 2 3]
         set left [distance $place $target]
-        if {[distance $current $place] > $reach} continue
+        if {[distance $current $place] > $limit} continue
 
         # the first buffer on stepping A's own net goes next to its driver, so that the net's
         # wiring grows as little as it can
         if {$existing && [llength $hops] == 0} {
           set left [distance $place $current]
         }
-        if {[llength $hops] && $left >= [distance $current $target]} continue
+        # A later hop must come nearer the loads in a straight line. Measured along x and y, a hop
+        # across the field to a cluster in another row would count as no nearer.
+        if {[llength $hops] && [straight $place $target] >= [straight $current $target]} continue
         if {$best eq "" || $left < [lindex $best 1]} {
           set best [list $spare $left]
         }
+      }
+      if {$best eq "" && [llength $hops] == 0 && $limit == $reach && $isolate != 2} {
+        set limit [expr {2 * $reach}]
+        continue
       }
       if {$best eq ""} break
       set spare [lindex $best 0]
@@ -608,6 +645,7 @@ if {$step eq "map"} {
       set source $hop
       set current [lrange $spare 2 3]
       set reach $::env(A1_REACH_BUFFER)
+      set limit $reach
     }
     foreach iterm $loads {
       rewire $iterm $source

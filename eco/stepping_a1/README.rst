@@ -14,9 +14,10 @@ file              content
                   copy of ``tb/``
 ``cones.py``      finds the changed registers, extracts their cones and maps them
                   onto the spare kinds, and writes the patch description
-``assign.py``     chooses a spare for every patch gate and flop by simulated
-                  annealing over the patch's wire length, weighted by logic depth,
-                  with a penalty for nets beyond their driver's reach
+``assign.py``     chooses a spare for every patch gate and flop, of its kind or a
+                  stronger one of the same function, by simulated annealing over
+                  the patch's wire length, weighted by logic depth, with a penalty
+                  for nets beyond their driver's reach
 ================  ==================================================================
 
 The layout step (``eco/stepping_a1.tcl``, ``eco/a1_layout.mk``) and the

@@ -14,6 +14,7 @@ def read_problem(path):
     points = defaultdict(list)
     unit_flops = defaultdict(list)
     drivers = {}
+    arrivals = {}
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -30,9 +31,16 @@ def read_problem(path):
                 points[fields[1]].append((float(fields[2]), float(fields[3])))
             elif fields[0] == "driver":
                 drivers[fields[1]] = fields[2]
+            elif fields[0] == "arrival":
+                arrivals[fields[1]] = float(fields[2])
             elif fields[0] == "unit":
                 unit_flops[fields[1]].append((float(fields[2]), float(fields[3])))
-    return spares, elements, points, unit_flops, drivers
+    return spares, elements, points, unit_flops, drivers, arrivals
+
+
+# cells of one function and pin names, whatever their drive: nand2_1 and nand2_2
+def family(master):
+    return master.rsplit("_", 1)[0]
 
 
 def drive_reach(master, reach_1x):
@@ -83,7 +91,29 @@ def net_depths(elements):
         return best
 
     nets = set(driver) | set(loads)
-    return {net: arrive(net) + leave(net) for net in nets}, driver
+    return {net: arrive(net) + leave(net) for net in nets}, driver, leave
+
+
+# latest arrival at the registers of each patch net, from stepping A's arrivals and a fixed delay a
+# level, which stands for a spare gate and its wire
+def net_estimates(elements, arrivals, driver, leave, level, flop_arrival):
+    estimate = {}
+
+    def arrive(net, stack=()):
+        if net in estimate:
+            return estimate[net]
+        index = driver.get(net)
+        if index is None:
+            estimate[net] = arrivals.get(net, flop_arrival)
+        elif elements[index]["unit"] is not None or net in stack:
+            estimate[net] = flop_arrival
+        else:
+            inputs = [other for pin, other in elements[index]["pins"].items() if pin not in OUTPUT_PINS]
+            estimate[net] = level + max((arrive(other, stack + (net,)) for other in inputs), default=flop_arrival)
+        return estimate[net]
+
+    nets = {net for element in elements for net in element["pins"].values()}
+    return {net: arrive(net) + level * leave(net) for net in nets}
 
 
 def main():
@@ -100,28 +130,44 @@ def main():
     parser.add_argument("--existing-share", type=float, default=0.5)
     parser.add_argument("--candidates", type=int, default=8)
     parser.add_argument("--tile", type=float, default=100.0)
+    parser.add_argument("--level", type=float, default=0.45, help="delay of a spare gate and its wire at ss (ns)")
+    parser.add_argument("--flop-arrival", type=float, default=4.6, help="arrival of a new flop's output at ss (ns)")
+    parser.add_argument("--window", type=float, default=3.0,
+                        help="nets whose estimate lies within this of the latest are weighted as critical (ns)")
     args = parser.parse_args()
 
-    spares, elements, points, unit_flops, drivers = read_problem(args.problem)
+    spares, elements, points, unit_flops, drivers, arrivals = read_problem(args.problem)
     random.seed(args.seed)
 
-    # candidate spares of each master
+    # candidate spares of each function, of any drive
+    # An element may take a stronger spare of its kind, which drives a longer net.
     spare_place = {}
+    spare_master = {}
     by_master = defaultdict(list)
     for name, master, cluster, x, y in spares:
         spare_place[name] = (x, y)
-        by_master[master].append(name)
+        spare_master[name] = master
+        by_master[family(master)].append(name)
+    for element in elements:
+        element["family"] = family(element["master"])
     demand = defaultdict(int)
     for element in elements:
-        demand[element["master"]] += 1
-    for master, count in sorted(demand.items()):
-        if count > len(by_master[master]):
-            raise SystemExit(f"assign: {count} elements of {master} against {len(by_master[master])} free spares")
+        demand[element["family"]] += 1
+    for kind, count in sorted(demand.items()):
+        if count > len(by_master[kind]):
+            raise SystemExit(f"assign: {count} elements of {kind} against {len(by_master[kind])} free spares")
 
-    # net weights: deep nets count more, as do nets driven by weak cells beyond their reach
-    depth, driver = net_depths(elements)
+    # net weights: deep nets count more, or with stepping A's arrivals, the nets on late paths
+    depth, driver, leave = net_depths(elements)
     longest = max(depth.values(), default=1) or 1
     weight = {net: 1.0 + args.critical_weight * (depth.get(net, 0) / longest) ** 2 for net in depth}
+    if arrivals:
+        late = net_estimates(elements, arrivals, driver, leave, args.level, args.flop_arrival)
+        latest = max(late.values())
+        weight = {net: 1.0 + args.critical_weight * max(0.0, 1 - (latest - value) / args.window) ** 2
+                  for net, value in late.items()}
+        print(f"assign: {len(arrivals)} arrivals of A nets, latest estimate {latest:.2f} ns, "
+              f"{sum(1 for value in late.values() if latest - value < args.window)} nets within {args.window} ns of it")
     nets = defaultdict(list)
     for index, element in enumerate(elements):
         for pin, net in element["pins"].items():
@@ -131,7 +177,7 @@ def main():
     for net, members in nets.items():
         for index in set(members):
             element_nets[index].append(net)
-    reach = {net: drive_reach(elements[driver[net]]["master"], args.reach) for net in nets if net in driver}
+    reach = {}
     for net, master in drivers.items():
         if net in nets and re.search(r"_\d+$", master):
             reach[net] = args.existing_share * drive_reach(master, args.reach)
@@ -143,19 +189,25 @@ def main():
         if unit is None or unit in unit_gap or not unit_flops.get(unit):
             continue
         unit_gap[unit] = {}
-        for name in by_master[element["master"]]:
+        for name in by_master[element["family"]]:
             x, y = spare_place[name]
             unit_gap[unit][name] = min(abs(x - fx) + abs(y - fy) for fx, fy in unit_flops[unit])
 
     place = {}
+
+    def reach_of(net):
+        if net in driver:
+            return drive_reach(spare_master[assigned[driver[net]]], args.reach)
+        return reach.get(net)
 
     def net_cost(net):
         xs = [place[index][0] for index in nets[net]] + [p[0] for p in points.get(net, [])]
         ys = [place[index][1] for index in nets[net]] + [p[1] for p in points.get(net, [])]
         length = max(xs) - min(xs) + max(ys) - min(ys)
         cost = length
-        if net in reach and length > reach[net]:
-            cost += args.reach_weight * (length - reach[net])
+        limit = reach_of(net)
+        if limit is not None and length > limit:
+            cost += args.reach_weight * (length - limit)
         return weight.get(net, 1.0) * cost
 
     def element_cost(index, spare):
@@ -184,7 +236,7 @@ def main():
     order = sorted(range(len(elements)), key=lambda index: -max((weight.get(net, 1.0) for net in element_nets[index]), default=1.0))
     for index in order:
         target = estimate[index]
-        free = [name for name in by_master[elements[index]["master"]] if name not in owner]
+        free = [name for name in by_master[elements[index]["family"]] if name not in owner]
         chosen = min(free, key=lambda name: abs(spare_place[name][0] - target[0]) + abs(spare_place[name][1] - target[1]))
         owner[chosen] = index
         assigned[index] = chosen
@@ -201,10 +253,10 @@ def main():
             anchors += points.get(net, [])
             anchors += [place[other] for other in nets[net] if other != index]
         if not anchors:
-            return by_master[elements[index]["master"]]
+            return by_master[elements[index]["family"]]
         x = sum(p[0] for p in anchors) / len(anchors)
         y = sum(p[1] for p in anchors) / len(anchors)
-        grid = by_grid[elements[index]["master"]]
+        grid = by_grid[elements[index]["family"]]
         key = (int(x // args.tile), int(y // args.tile))
         found = []
         radius = 0
@@ -214,25 +266,24 @@ def main():
                     if max(abs(column - key[0]), abs(row - key[1])) == radius:
                         found += grid.get((column, row), [])
             radius += 1
-        return found or by_master[elements[index]["master"]]
+        return found or by_master[elements[index]["family"]]
 
     by_grid = defaultdict(lambda: defaultdict(list))
     for name, master, cluster, x, y in spares:
-        by_grid[master][(int(x // args.tile), int(y // args.tile))].append(name)
+        by_grid[family(master)][(int(x // args.tile), int(y // args.tile))].append(name)
 
-    # annealing: move an element to a free spare of its master, or swap two elements of one master
-    movable = [index for index in range(len(elements)) if len(by_master[elements[index]["master"]]) > 1]
+    # annealing: move an element to a free spare of its kind, or swap two elements of one kind
+    movable = [index for index in range(len(elements)) if len(by_master[elements[index]["family"]]) > 1]
     temperature = max(total / max(len(nets), 1), 1.0)
     final_temperature = 0.05
     cooling = (final_temperature / temperature) ** (1.0 / max(args.steps, 1))
     accepted = 0
     for step in range(args.steps):
         index = random.choice(movable)
-        master = elements[index]["master"]
         if random.random() < args.local_share:
             spare = random.choice(nearest(index))
         else:
-            spare = random.choice(by_master[master])
+            spare = random.choice(by_master[elements[index]["family"]])
         if spare == assigned[index]:
             temperature *= cooling
             continue
@@ -277,11 +328,13 @@ def main():
         ys = [place[index][1] for index in nets[net]] + [p[1] for p in points.get(net, [])]
         lengths.append((max(xs) - min(xs) + max(ys) - min(ys), net))
     lengths.sort(reverse=True)
-    over = sum(1 for length, net in lengths if net in reach and length > reach[net])
+    over = sum(1 for length, net in lengths if reach_of(net) is not None and length > reach_of(net))
     print(f"assign: {over} nets over their driver's reach, longest: "
           + ", ".join(f"{net} {length:.0f}" for length, net in lengths[:5]))
     clusters = {name: cluster for name, master, cluster, x, y in spares}
     print(f"assign: {len({clusters[spare] for spare in assigned.values()})} clusters used")
+    stronger = [index for index in assigned if spare_master[assigned[index]] != elements[index]["master"]]
+    print(f"assign: {len(stronger)} elements on a spare of another drive")
 
     with open(args.out, "w") as handle:
         for index, element in enumerate(elements):
