@@ -80,8 +80,7 @@ $(LAYOUT_DIR)/4_1_global.odb: $(LAYOUT_DIR)/4_1_global.key
 	@start=$$(date +%s); $(call run_pnr,$(SCRIPTS_DIR)/global_place.tcl,$(LOGS)/4_1_global.log); $(STAGE_TIME)
 
 # spare cells for later metal-only changes, placed by the logic around them
-SPARE_SETTINGS = SPARE_TILE SPARE_TILE_EAST SPARE_DENSITY SPARE_CORE_UNITS SPARE_CORE_DENSITY SPARE_CORE SPARE_WEST SPARE_EAST \
-	SPARE_FIELD MACRO_HALO BANK_MACRO
+SPARE_SETTINGS = SPARE_TILE SPARE_DENSITY SPARE_WEST SPARE_EAST SPARE_FIELD MACRO_HALO BANK_MACRO
 spares: $(LAYOUT_DIR)/4_1_spares.odb
 $(LAYOUT_DIR)/4_1_spares.key: FORCE $(LAYOUT_DIR)/4_1_global.odb
 	@$(HASH) $@ --files $(LAYOUT_DIR)/4_1_global.def $(SDC_FILE) $(SCRIPTS_DIR)/spares.tcl $(SCRIPTS_DIR)/load.tcl \

@@ -550,9 +550,8 @@ A's stages.
 
 The spares are chosen together by simulated annealing over the patch's wire
 length, weighted by logic depth, with a penalty for a net beyond its driver's
-reach. An element may take a stronger spare of its kind (``nand2_2`` or
-``nor2_2`` for a 1x gate, ``inv_4`` for ``inv_2``, ``mux2_2`` for
-``mux2_1``), which the annealing prefers where the net that it drives is
+reach. An element may take a stronger spare of its kind (``nand2_2`` for
+``nand2_1``), which the annealing prefers where the net that it drives is
 long. A flop keeps to the cells of its own unit. Its clock is the ungated leaf
 within 50 um that has taken fewer than two new sinks and whose latest sink
 has the most room before the 4.0 ns end of the insertion window, read from
@@ -562,43 +561,36 @@ n n times that, and ``buf_4`` 800 um. A net that spans more than its driver's
 reach hands its patch loads to a chain of spare ``buf_4`` cells, the nets
 that overrun their reach most first. Where no ``buf_4`` stands within the
 driver's reach, the first may stand up to twice as far. A net of stepping A
-that the patch loads three times or more hands all its patch loads to a
-``buf_4`` within 60 um of its driver, so that stepping A's own paths through
+that the patch loads twice or more hands all its patch loads to a
+``buf_4`` within 120 um of its driver, so that stepping A's own paths through
 it keep their timing. The stream error crosses the bank field
 so, through the field clusters of the middle read channel.
 
 Spare cells
 ~~~~~~~~~~~
 
-Stepping A carries 96 clusters: 39 core clusters over the ingress and the
-register file and 18 of the west kind west of the field, 12 of the field kind
-along the read channels and 27 of the east kind. Core and west clusters count
-as west stock. The table gives the spares of each kind in stock, used by A1
-and left after it, by region (run 33).
+Stepping A carries 84 clusters: 24 of the west kind, 12 of the field kind
+along the read channels and 48 of the east kind. The table gives the spares
+of each kind in stock, used by A1 and left after it, by region (run 31).
 
 =================  =================  =================  =================
 kind               west               field              east
                    (stock/used/left)  (stock/used/left)  (stock/used/left)
 =================  =================  =================  =================
-``dfrtp_1``        150 / 42 / 108     36 / 0 / 36        81 / 2 / 79
-``mux2_1``         72 / 0 / 72        24 / 0 / 24        54 / 0 / 54
-``mux2_2``         78 / 13 / 65       0                  0
-``a22oi_1``        153 / 41 / 112     12 / 1 / 11        27 / 3 / 24
-``a21oi_1``        114 / 15 / 99      12 / 1 / 11        27 / 3 / 24
-``a21oi_2``        39 / 5 / 34        0                  0
-``o21ai_1``        114 / 25 / 89      12 / 0 / 12        27 / 2 / 25
-``o21ai_2``        39 / 8 / 31        0                  0
-``nand2_1``        189 / 35 / 154     36 / 1 / 35        81 / 3 / 78
-``nand2_2``        114 / 24 / 90      0                  0
-``nor2_1``         189 / 30 / 159     24 / 0 / 24        54 / 0 / 54
-``nor2_2``         78 / 15 / 63       0                  0
-``xor2_1``         75 / 1 / 74        12 / 0 / 12        27 / 0 / 27
-``xnor2_1``        75 / 1 / 74        24 / 0 / 24        54 / 0 / 54
-``inv_2``          114 / 24 / 90      12 / 0 / 12        27 / 3 / 24
-``inv_4``          39 / 8 / 31        0                  0
-``buf_4``          153 / 54 / 99      24 / 2 / 22        27 / 7 / 20
-``dlygate4sd3_1``  18 / 0 / 18        12 / 0 / 12        27 / 0 / 27
-``diode_2``        75 / 0 / 75        12 / 0 / 12        27 / 0 / 27
+``dfrtp_1``        192 / 41 / 151     36 / 2 / 34        144 / 1 / 143
+``mux2_1``         96 / 21 / 75       24 / 0 / 24        96 / 0 / 96
+``a22oi_1``        48 / 30 / 18       12 / 0 / 12        48 / 4 / 44
+``a21oi_1``        48 / 26 / 22       12 / 1 / 11        48 / 3 / 45
+``o21ai_1``        48 / 29 / 19       12 / 0 / 12        48 / 2 / 46
+``nand2_1``        96 / 47 / 49       36 / 0 / 36        144 / 4 / 140
+``nand2_2``        48 / 15 / 33       0                  0
+``nor2_1``         96 / 49 / 47       24 / 1 / 23        96 / 0 / 96
+``xor2_1``         48 / 1 / 47        12 / 0 / 12        48 / 0 / 48
+``xnor2_1``        48 / 2 / 46        24 / 0 / 24        96 / 0 / 96
+``inv_2``          48 / 29 / 19       12 / 2 / 10        48 / 2 / 46
+``buf_4``          24 / 18 / 6        24 / 5 / 19        48 / 4 / 44
+``dlygate4sd3_1``  24 / 0 / 24        12 / 0 / 12        48 / 0 / 48
+``diode_2``        48 / 0 / 48        12 / 0 / 12        48 / 0 / 48
 =================  =================  =================  =================
 
 The map report, ``build/stepping_a1/reports/a1_map.rpt``, lists each patch
@@ -636,32 +628,38 @@ moved and resized at 0.
 Open items
 ~~~~~~~~~~
 
-Stepping A1 is built but is not fit for hand-off. On the denser spares of
-run 32 (run 33) it meets the hold target, setup at tt and ff and the routing,
-and misses setup at ss, transition and the insertion window. The sign-off's
-frozen check passes on it, with no cell added, removed, moved or resized. Its
-equivalence with the patched RTL was last proved on release 1.3's layout
-(run 31).
+Stepping A1 is built but is not fit for hand-off. In the release run (run 31)
+it meets the frozen table, the equivalence, the routing and the hold target,
+and misses setup, transition and the insertion window.
 
 ==================================  =============================================
-figure                              stepping A1 (run 33)
+figure                              stepping A1 (run 31)
 ==================================  =============================================
-spares used                         306 for the patch (262 gates, 44 flops) and
-                                    63 ``buf_4``; 600 changed nets
+cells added, removed, moved,        0, 0, 0, 0 (sign-off frozen check); 312
+resized                             spares used, 544 changed nets and 172 held
+                                    nets beside them routed again
+met5, via4, pins, outline           unchanged
+equivalence with the patched RTL    proved, register by register (``make
+                                    equiv-a1`` and the sign-off's equiv and rtl)
 router faults, antennas             none (the router's check on the spliced DEF)
-setup                               -2.218 ns at ss (462 of 43,716 endpoints,
-                                    TNS -213 ns, all in the ingress or on the new
-                                    flops), +2.61 ns at tt, +3.21 ns at ff
-hold                                +0.147 ns at ff
-transition at ss                    32 pins over 1.5 ns (worst 2.81 ns), 10 over
-                                    their capacitance limit; 1 pin over at tt
+new clock sinks                     44, 4.045 to 4.143 ns at ss on the sign-off's
+                                    extraction, edges at most 0.116 ns at tt
+all clk_sym sinks at ss             3.890 to 4.209 ns, skew 0.319 ns
+setup                               -10.718 ns at ss (934 of 43,716 endpoints, in
+                                    the ingress or on the new flops), -0.412 ns
+                                    at tt; hold +0.122 ns
+transition at ss                    270 pins over 1.5 ns (worst 5.33 ns), 52 over
+                                    their capacitance limit
+hold-buffer share                   0.16%
 ==================================  =============================================
 
-The patch now takes 30 clusters, 22 of them core clusters, and its west part
-lies in a block of about 410 by 430 um over the ingress. Its worst paths start in
-stepping A's own ingress logic, which reaches the patch late (up to 10.0 ns
-at ss in A) and slows where the patch loads it. The patch reuses these A
-nets because they have the function that it needs, where a cone taken back
-to the registers would be earlier. The insertion window is missed by the
-tree that A1 keeps from A (Clock tree above, and the row
+The cause is the place of the spares. The patch takes 268 gates and 44 flops,
+so it spreads over most of the 24 west clusters, which stand about 170 um
+apart, farther than the roughly 150 um that a 1x spare drives, and it reads A
+nets whose drivers lie up to 1 mm apart. Of its nets, 181 span more than
+their driver's reach and 167 of those found no free ``buf_4``, since the west
+clusters hold one each. The long wires slow the new logic and load stepping
+A's own ingress nets that the patch reads. The stream error crosses the bank
+field on the field clusters' ``buf_4`` cells as planned. The insertion window
+is missed by the tree that A1 keeps from A (Clock tree above, and the row
 ``clock-insertion-window`` of ``signoff/pending``).

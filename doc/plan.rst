@@ -1065,11 +1065,8 @@ cluster.
 =======  ======================================================================  =====  ==========
 kind     cells                                                                   cells  area (um²)
 =======  ======================================================================  =====  ==========
-core     2 dfrtp_1, 2 mux2_2, 3 a22oi_1, 3 nand2_1, 2 nand2_2, 3 nor2_1,          34     244.0
-         2 nor2_2, xor2_1, xnor2_1, 2 a21oi_1, a21oi_2, 2 o21ai_1, o21ai_2,
-         2 inv_2, inv_4, 3 buf_4, diode_2, 2 conb_1
-west     4 dfrtp_1, 4 mux2_1, 2 a22oi_1, 4 nand2_1, 2 nand2_2, 4 nor2_1,          37     302.8
-         2 xor2_1, 2 xnor2_1, 2 a21oi_1, 2 o21ai_1, 2 inv_2, 2 buf_4,
+west     8 dfrtp_1, 4 mux2_1, 2 a22oi_1, 4 nand2_1, 2 nand2_2, 4 nor2_1,          40     395.4
+         2 xor2_1, 2 xnor2_1, 2 a21oi_1, 2 o21ai_1, 2 inv_2, buf_4,
          dlygate4sd3_1, 2 diode_2, 2 conb_1
 east     3 dfrtp_1, 2 mux2_1, a22oi_1, 3 nand2_1, 2 nor2_1, xor2_1, 2 xnor2_1,    22     191.4
          a21oi_1, o21ai_1, inv_2, buf_4, dlygate4sd3_1, diode_2, 2 conb_1
@@ -1084,67 +1081,33 @@ gates, the diodes and both tie nets are dont_touch from their creation, so that
 repair neither resizes nor buffers them. The flops get dont_touch only once the
 clock tree is built, because the tree builder stops on a dont_touch flop.
 Spare flops are not scan flops, so the scan swap and stitch pass them by, and
-their tied clock pins keep them out of the clock tree.
-
-The drives follow the wire that a new net may need. A 1x gate drives at most
-about 150 um (at the slow corner 300 um of met2 or met3 is 41 to 65 fF, which
-takes a21oi_1 and xor2_1 past the 1.5 ns transition limit), a 2x gate about
-300 um and buf_4 about 800 um. The core kind is sized for a change of the size
-of stepping A1's ingress part, about 250 gates and 40 flops read from one
-corner of the ingress. At 26 logic gates a cluster it takes nine or ten core
-clusters, a block of three by three half tiles about 250 um across. Any two
-neighbouring core clusters stand within 1x reach, and a 2x gate or one buf_4
-spans the whole block. Each core cluster therefore holds a 2x gate of most
-kinds of the stepping A1 mix (mux2_2 takes the area of mux2_1) and three
-buf_4, for the long nets of the change and for the A nets whose drivers the
-change would load. Its flops are fewer than the west kind's, because a flop
-is the largest spare and a change of this size needs one flop for about six
-gates.
+their tied clock pins keep them out of the clock tree. The drives follow the
+wire a new net may need: a 1x gate drives at most about 150 um (at the slow
+corner 300 um of met2 or met3 is 41 to 65 fF, which takes a21oi_1 and xor2_1
+past the 1.5 ns transition limit), and buf_4 or nand2_2 drive longer hops.
 
 Places
 ~~~~~~
 
 The clusters are placed after global placement by flow/scripts/spares.tcl,
-which reads the placed logic by query. Three tilings are used.
+which reads the placed logic by query. The core is cut into tiles of 170 um.
+A tile whose logic cells (taps, fill and macros aside) cover 5% of it or more
+gets one cluster at the centroid of those cells, of the west or east kind by
+the region that holds the centroid. The field's logic is too thin for that
+rule. Each of the three read channels (C0, C2 and C4) gets a field cluster at
+both ends and where it crosses each of the two column gaps, twelve in all, so
+that a net across the field finds a buf_4 at most about 700 um on. On the
+release outline this gives 24 west, 48 east and 12 field clusters, 2,292 cells
+and 21,065 um², 2.0% of A's cell area at global placement and 1.9% of the
+routed cell area (run 27).
 
-* The ingress and the register file (cells of ``u_ingress`` and ``u_regs``,
-  found by name) are where a change most often lands. West of the bank field
-  they are cut into half tiles of 85 um, and a half tile whose cells of these
-  two units cover 20% of it gets a core cluster at the centroid of all its
-  logic cells.
-* The rest of the west is cut into tiles of 170 um, and a tile whose logic
-  cells (taps, fill and macros aside) cover 5% of it gets a west cluster at
-  their centroid.
-* The east is cut into tiles of 240 um by the same 5% rule. Its logic is the
-  eight lanes and the crossbar, which an ECO changes in one lane at a time, so
-  east clusters stand farther apart.
-
-The field's logic is too thin for the tile rule. Each of the three read
-channels (C0, C2 and C4) gets a field cluster at both ends and where it
-crosses each of the two column gaps, twelve in all, so that a net across the
-field finds a buf_4 at most about 700 um on.
-
-On the release outline this gives 96 clusters and 2,862 cells of 22,522 um²,
-2.2% of A's cell area at global placement and 2.0% of the routed cell area.
-
-======  ==============  =====  ===========  ===========  ============  ===============
-region  clusters        cells  spares       logic        spare share   p95 / farthest
-                               (um²)        (um²)        at placement  distance (um)
-======  ==============  =====  ===========  ===========  ============  ===============
-west    39 core,        1,992  14,966       375,236      3.8%          88 / 472
-        18 west
-field   12              276    2,387        25,144       8.7%          500 / 598
-east    27              594    5,169        622,241      0.8%          135 / 184
-======  ==============  =====  ===========  ===========  ============  ===============
-
-The distance is from each logic cell to its nearest cluster centre at global
-placement, as spares.tcl reports it. Of the 3,740 cells of the ingress and
-the register file west of the field, 95% stand within 57 um of a west or core
-cluster centre. The farthest west cells
-are in the thin strips between the queue-table SRAMs and the die edge. In the
-field the read channels come to about 350 um, and the write channels (C1 and
-C3) and the middle of the column gaps, which have no cluster of their own,
-reach 600 um, so a change there draws on the clusters at the channel mouths.
+spares.tcl reports the distance from each logic cell to its nearest cluster,
+by region, after detailed placement. On run 27 it is at most 125 um in the
+east (96 um for 95% of the cells), 101 um for 95% in the west but up to
+471 um in the thin strips between the queue-table SRAMs and the die edge, and
+358 um along the read channels. The write channels (C1 and C3) and the middle
+of the column gaps have no cluster of their own and reach 600 um, so a change
+there draws on the clusters at the channel mouths.
 
 Counts in the checks
 ~~~~~~~~~~~~~~~~~~~~

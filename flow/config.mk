@@ -102,22 +102,13 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # spare cells, added after global placement
 # A tile whose logic covers SPARE_DENSITY percent of it gets a cluster. Every cluster also has two
-# tie cells, one for its flops and one for its gates. The lanes change one at a time, so the east
-# tiles are larger.
+# tie cells, one for its flops and one for its gates.
 export SPARE_TILE = 170
-export SPARE_TILE_EAST = 240
 export SPARE_DENSITY = 5
-# The ingress and the register file take most changes, so they are tiled at half the pitch, and a
-# half tile whose cells of these units cover SPARE_CORE_DENSITY percent of it gets a core cluster.
-# A change there spans several core clusters, so they hold 2x gates and three buf_4, and mux2_2,
-# which takes the area of mux2_1.
-export SPARE_CORE_UNITS = u_ingress u_regs
-export SPARE_CORE_DENSITY = 20
-export SPARE_CORE = 2 dfrtp_1 2 mux2_2 3 a22oi_1 3 nand2_1 2 nand2_2 3 nor2_1 2 nor2_2 1 xor2_1 1 xnor2_1 \
-	2 a21oi_1 1 a21oi_2 2 o21ai_1 1 o21ai_2 2 inv_2 1 inv_4 3 buf_4 1 diode_2
-# the rest of the west: pin registers, scheduler and queue table
-export SPARE_WEST = 4 dfrtp_1 4 mux2_1 2 a22oi_1 4 nand2_1 2 nand2_2 4 nor2_1 2 xor2_1 2 xnor2_1 \
-	2 a21oi_1 2 o21ai_1 2 inv_2 2 buf_4 1 dlygate4sd3_1 2 diode_2
+# The west clusters serve the ingress and the register file, where the changes most often land,
+# so they hold more flops, selects and drives.
+export SPARE_WEST = 8 dfrtp_1 4 mux2_1 2 a22oi_1 4 nand2_1 2 nand2_2 4 nor2_1 2 xor2_1 2 xnor2_1 \
+	2 a21oi_1 2 o21ai_1 2 inv_2 1 buf_4 1 dlygate4sd3_1 2 diode_2
 export SPARE_EAST = 3 dfrtp_1 2 mux2_1 1 a22oi_1 3 nand2_1 2 nor2_1 1 xor2_1 2 xnor2_1 1 a21oi_1 1 o21ai_1 \
 	1 inv_2 1 buf_4 1 dlygate4sd3_1 1 diode_2
 # A net across the field finds a buf_4 in each of these, about 700 um apart.

@@ -41,8 +41,8 @@ The floorplan check and the hold-buffer share pass. The project's clock report f
 (bank read-address registers in the channels, two write clocks of bank SRAMs, and a few
 scheduler and register flops) end up to 78 ps past the 4.0 ns end of the window, against none
 in run 29. The tree's scripts and settings are unchanged, so the loss comes from the placement
-that the new spares leave it. The tree is being reworked apart from this change, and this run
-did not try to mend it.
+that the new spares leave it. The tree on the dense spares is the subject of the section after
+stepping A1's.
 
 Stepping A1
 -----------
@@ -62,8 +62,9 @@ extraction, which is the sign-off's.
    "d7", "run 32", "as d6, the isolating buf_4 up to half the span of the patch loads from the driver", -2.33, -163, 49
    "d8", "run 32", "as d7, each buf_4 hop nearer the loads in a straight line", -2.68, -168, 69
 
-The annealing draws in another order on each run, so neighbouring attempts differ by up to about
-0.5 ns for reasons other than their change. Weighting the nets by stepping A's arrivals took the
+The annealing drew in another order on each run, because it walks sets of names whose order
+followed Python's hash seed, so neighbouring attempts differ by up to about 0.5 ns for reasons
+other than their change. The seed is now fixed (``PYTHONHASHSEED`` in ``eco/a1_logic.mk``). Weighting the nets by stepping A's arrivals took the
 most: the map step reads A's arrival at ss of every A net that the patch reads, estimates each
 patch net's arrival at the registers at 0.45 ns a level, and weights the nets within 3 ns of the
 latest up to five times.
@@ -121,6 +122,39 @@ Of the 32 pins over the transition limit at ss, 16 are on west spares, 11 on the
 file's patch in the east and the flops that it reads, and 5 on A cells whose nets the patch
 loads. The east clusters, 240 um apart, leave the register file's flops up to 330 um from the
 patch cells with no buf_4 within reach.
+
+The dense spares under the reworked tree
+----------------------------------------
+
+The clock tree was reworked for the sign-off's extraction on release 1.3's spares
+(``09_clock_tree.rst``, attempt cx5: 3.603 to 3.904 ns, skew 0.301 ns). Built with run 32's
+spares, the same scripts gave a wider tree, and no setting tried met the window. Each attempt
+ran from the dense spares' placement through extraction and ``make clock-report``.
+
+=======  =========================================================  ===============  =========  ============
+attempt  change against cx5's settings                              ss insertion     skew (ns)  outside
+=======  =========================================================  ===============  =========  ============
+fd0      none, run 32's spares                                      3.512 to 4.080   0.567      3 sinks
+fa1      field groups aimed 0.20 ns early (0.04 before)             3.385 to 3.989   0.604      180 sinks
+fa2      field groups aimed 0.12 ns early                           3.507 to 4.016   0.509      1 sink
+fb1      field groups hung on the centre net, no field buffer       3.597 to 4.277   0.680      78 sinks
+fb2      fb1, field groups aimed 0.12 ns early                      3.582 to 4.168   0.586      6 sinks
+fs1      fa2, field group buffers kept to strong cells               3.337 to 3.979   0.642      169 sinks
+fs2      fs1, field groups aimed 0.08 ns early                      3.366 to 4.008   0.642      136 sinks
+=======  =========================================================  ===============  =========  ============
+
+On fd0 the latest sinks were the write clocks of banks 10 and 11 (4.080 and 4.047 ns) and one
+register in the column gap, and per group the field's untrimmed groups, whose trees run north
+and south through the column gaps behind a buf_4 chosen by the trim, came out 0.25 to 0.35 ns
+later than the rest. Aiming the field early lowered the trimmed field groups too, and so the
+earliest sinks (read-word registers in the channels). Without the field buffer the centre
+inverter took the field's load and the east run came later. Strong field buffers left the
+groups that the trim had raised by sizing early. Stepping A1 on fd0 read -3.585 ns at ss with 34
+pins over their limits.
+
+The release therefore keeps release 1.3's spare clusters (84 clusters, 2,292 cells) with the
+reworked tree, and A1's assignment, isolation and drive choice of d8 on them. The spare-cell
+plan in the design specification stays that of release 1.3.
 
 Not run
 -------

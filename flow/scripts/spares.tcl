@@ -56,10 +56,9 @@ puts [format "bank field x %.2f to %.2f um, column gaps at %s um, read channels 
 # logic area and centroid of each tile
 # Taps, fill, antenna diodes and macros carry no logic, so only plain core cells count.
 set tile [expr {round($::env(SPARE_TILE) * $units)}]
-set east_tile [expr {round($::env(SPARE_TILE_EAST) * $units)}]
-set core_tile [expr {$tile / 2}]
-set cells {}
-set core_area [dict create]
+set tiles [dict create]
+set logic {}
+set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} continue
@@ -67,35 +66,7 @@ foreach inst [$block getInsts] {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
-  set key [list [expr {($x - [$core xMin]) / $core_tile}] [expr {($y - [$core yMin]) / $core_tile}]]
-  lappend cells [list $x $y $area $key]
-  if {$x < $field_west && [lindex [split [$inst getName] .] 0] in $::env(SPARE_CORE_UNITS)} {
-    set sum [expr {[dict exists $core_area $key] ? [dict get $core_area $key] : 0.0}]
-    dict set core_area $key [expr {$sum + $area}]
-  }
-}
-
-# The ingress and the register file, where changes most often land, are tiled at half the pitch.
-# A half tile whose cells of those units cover SPARE_CORE_DENSITY percent of it is a core tile.
-set core_keys [dict create]
-dict for {key area} $core_area {
-  if {$area >= $::env(SPARE_CORE_DENSITY) / 100.0 * $core_tile * $core_tile} {
-    dict set core_keys $key 1
-  }
-}
-set tiles [dict create]
-set logic {}
-set cell_area 0.0
-set region_logic [dict create west 0.0 field 0.0 east 0.0]
-foreach cell $cells {
-  lassign $cell x y area core_key
-  if {[dict exists $core_keys $core_key]} {
-    set key [list core $core_tile {*}$core_key]
-  } elseif {$x > $field_east} {
-    set key [list east $east_tile [expr {($x - [$core xMin]) / $east_tile}] [expr {($y - [$core yMin]) / $east_tile}]]
-  } else {
-    set key [list west $tile [expr {($x - [$core xMin]) / $tile}] [expr {($y - [$core yMin]) / $tile}]]
-  }
+  set key [list [expr {($x - [$core xMin]) / $tile}] [expr {($y - [$core yMin]) / $tile}]]
   if {[dict exists $tiles $key]} {
     lassign [dict get $tiles $key] sum sum_x sum_y
   } else {
@@ -104,37 +75,30 @@ foreach cell $cells {
   dict set tiles $key [list [expr {$sum + $area}] [expr {$sum_x + $area * $x}] [expr {$sum_y + $area * $y}]]
   lappend logic $x $y
   set cell_area [expr {$cell_area + $area}]
-  set region [expr {$x < $field_west ? "west" : ($x > $field_east ? "east" : "field")}]
-  dict set region_logic $region [expr {[dict get $region_logic $region] + $area}]
 }
 
 # clusters: one at the centroid of each tile with enough logic
-# Core and west clusters share the letter w, so that the ECO counts both as west stock.
 set clusters {}
 set counts [dict create w 0 e 0 f 0]
 proc add_cluster {kind x y region} {
   global clusters counts
-  set letter [expr {$kind eq "core" ? "w" : [string index $kind 0]}]
+  set letter [string index $kind 0]
   lappend clusters [list [format "spare_%s%02d" $letter [dict get $counts $letter]] $kind $x $y $region]
   dict incr counts $letter
 }
 proc region_of {x} {
   expr {$x < $::field_west ? "west" : ($x > $::field_east ? "east" : "field")}
 }
-foreach key [lsort -integer -index 3 [lsort -integer -index 2 [lsort -index 0 [dict keys $tiles]]]] {
+foreach key [lsort -integer -index 1 [lsort -integer -index 0 [dict keys $tiles]]] {
   lassign [dict get $tiles $key] area sum_x sum_y
-  lassign $key grid size column row
-  set x0 [expr {[$core xMin] + $column * $size}]
-  set y0 [expr {[$core yMin] + $row * $size}]
-  set tile_area [expr {double(min($x0 + $size, [$core xMax]) - $x0) * (min($y0 + $size, [$core yMax]) - $y0)}]
-  if {$grid ne "core" && $area < $::env(SPARE_DENSITY) / 100.0 * $tile_area} continue
+  lassign $key column row
+  set x0 [expr {[$core xMin] + $column * $tile}]
+  set y0 [expr {[$core yMin] + $row * $tile}]
+  set tile_area [expr {double(min($x0 + $tile, [$core xMax]) - $x0) * (min($y0 + $tile, [$core yMax]) - $y0)}]
+  if {$area < $::env(SPARE_DENSITY) / 100.0 * $tile_area} continue
   set x [expr {round($sum_x / $area)}]
   set y [expr {round($sum_y / $area)}]
-  if {$grid eq "core"} {
-    add_cluster core $x $y west
-  } else {
-    add_cluster [expr {$x < $field_west ? "west" : "east"}] $x $y [region_of $x]
-  }
+  add_cluster [expr {$x < $field_west ? "west" : "east"}] $x $y [region_of $x]
 }
 
 # The field's logic is too thin for the tile rule, so each read channel gets clusters at its two
@@ -195,8 +159,7 @@ proc contents {kind} {
 set window [expr {150 * $units}]
 set kind_count [dict create]
 set placed_area [dict create]
-set region_spares [dict create west 0.0 field 0.0 east 0.0]
-foreach cell [concat [contents core] [contents west] [contents east] [contents field] conb_1] {
+foreach cell [concat [contents west] [contents east] [contents field] conb_1] {
   dict set kind_count $cell 0
   dict set placed_area $cell 0.0
 }
@@ -281,7 +244,6 @@ foreach cluster $clusters {
     dict incr kind_count $cell
     set area [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $units / $units}]
     dict set placed_area $cell [expr {[dict get $placed_area $cell] + $area}]
-    dict set region_spares $region [expr {[dict get $region_spares $region] + $area}]
   }
 
   # Repair must neither size nor buffer a spare. The flops stay free until the clock tree is
@@ -296,11 +258,11 @@ foreach cluster $clusters {
 }
 
 # clusters by region and kind
-puts "spare clusters     core   west   east  field  total"
+puts "spare clusters     west   east  field  total"
 set cluster_regions [lmap cluster $clusters {list [lindex $cluster 4] [lindex $cluster 1]}]
 foreach region {west field east} {
-  set row [lmap kind {core west east field} {llength [lsearch -all -exact $cluster_regions [list $region $kind]]}]
-  puts [format "  %-12s %6d %6d %6d %6d %6d" $region {*}$row [tcl::mathop::+ {*}$row]]
+  set row [lmap kind {west east field} {llength [lsearch -all -exact $cluster_regions [list $region $kind]]}]
+  puts [format "  %-12s %6d %6d %6d %6d" $region {*}$row [tcl::mathop::+ {*}$row]]
 }
 
 # cells by kind
@@ -311,12 +273,6 @@ foreach cell [dict keys $kind_count] {
   set spare_area [expr {$spare_area + [dict get $placed_area $cell]}]
 }
 set cell_area [expr {$cell_area / $units / $units}]
-puts "spare area by region  spares (um2)  logic (um2)  share"
-foreach region {west field east} {
-  set logic_area [expr {[dict get $region_logic $region] / $units / $units}]
-  set spares [dict get $region_spares $region]
-  puts [format "  %-12s %12.1f %12.0f %5.2f%%" $region $spares $logic_area [expr {100 * $spares / ($logic_area + $spares)}]]
-}
 puts [format "spare total: %d clusters, %d cells, %.1f um2, %.2f%% of %.0f um2 of cells with the spares" \
   [llength $clusters] [tcl::mathop::+ {*}[dict values $kind_count]] $spare_area \
   [expr {100 * $spare_area / ($cell_area + $spare_area)}] [expr {$cell_area + $spare_area}]]
