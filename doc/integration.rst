@@ -558,13 +558,17 @@ has the most room before the 4.0 ns end of the insertion window, read from
 stepping A's clock report at ss. Its reset is the reset net of the nearest
 flop of its unit. A 1x cell is taken to drive 150 um of wire, a cell of drive
 n n times that, and ``buf_4`` 800 um. A net that spans more than its driver's
-reach hands its patch loads to a chain of spare ``buf_4`` cells, the nets
-that overrun their reach most first. Where no ``buf_4`` stands within the
-driver's reach, the first may stand up to twice as far. A net of stepping A
-that the patch loads twice or more hands all its patch loads to a
-``buf_4`` within 120 um of its driver, so that stepping A's own paths through
-it keep their timing. The stream error crosses the bank field
-so, through the field clusters of the middle read channel.
+reach hands its patch loads to a chain of spare ``buf_4`` cells, the first
+of them next to the driver. Where no ``buf_4`` stands within the driver's
+reach, the first may stand up to twice as far. A net of stepping A that the
+patch loads twice or more, or that arrives after 8.5 ns at ss in A, hands all
+its patch loads to a ``buf_4`` within 120 um of its driver, so that stepping
+A's own paths through it keep their timing. These nets take their buffers
+before the patch's own nets, the latest in A first. Where every ``buf_4``
+near such a driver is taken, the map may use a free ``mux2_2`` as the buffer,
+with its select and second input left on the cluster's low tie, but stepping
+A's clusters hold none. The stream error
+crosses the bank field through the field clusters of the middle read channel.
 
 Spare cells
 ~~~~~~~~~~~

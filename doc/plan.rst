@@ -1142,8 +1142,9 @@ removed, moved or resized, fill included.
    the patch's wire length, with the nets on A's latest paths weighted most,
    and an element may take a 2x spare of its kind for a long net. A net
    longer than its driver's reach gets a spare buf_4 on its way, an A net
-   that the patch loads twice or more hands those loads to a buf_4 beside its
-   driver, and the stream error crosses the field through the field clusters. The changed registers'
+   that the patch loads twice or more, or that arrives after 8.5 ns at ss in A,
+   hands those loads to a buf_4 beside its driver, ahead of the patch's own
+   nets, and the stream error crosses the field through the field clusters. The changed registers'
    D pins, the new flops' clocks and resets, and the spare pins are rewired by
    plain connect and disconnect commands. A new flop takes its clock from an
    ungated ``clk_sym`` leaf net of A's tree near it, with at most two new sinks

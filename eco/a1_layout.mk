@@ -15,9 +15,10 @@ A1_ENV = A1_START=$(A1_START) A1_DIR=$(A1_DIR) LAYOUT_DIR=$(A1_DIR) REPORTS_DIR=
 # reach of a new net's driver in um: a 1x cell, and buf_4 between the field clusters
 export A1_REACH_1X = 150
 export A1_REACH_BUFFER = 800
-# A net of stepping A that the patch loads this many times takes a buf_4 within this many um of its
-# driver for the patch loads
+# A net of stepping A that the patch loads this many times, or that arrives this late at ss in A
+# (ns), takes a buf_4 within this many um of its driver for the patch loads
 export A1_ISOLATE_LOADS = 2
+export A1_ISOLATE_ARRIVAL ?= 8.5
 export A1_ISOLATE_REACH = 120
 # clock hook-up: the leaves within this many um of a new flop, and the new sinks a leaf may take
 export A1_CLOCK_REACH = 50
@@ -33,7 +34,11 @@ export A1_SKIP_SPARES ?=
 
 .PHONY: stepping-a1 a1-checks a1-frozen a1-clock-report a1-hold-area handoff-a1
 
-stepping-a1: $(A1_DIR)/6_final_ss.spef $(A1_DIR)/6_final.gds
+# The map step routes the patch itself, and a make that has already looked at 6_route.def would
+# route it again afterwards, so the layout after the map runs in a second make.
+stepping-a1:
+	@$(MAKE) --no-print-directory $(A1_DIR)/6_eco.def
+	@$(MAKE) --no-print-directory $(A1_DIR)/6_final_ss.spef $(A1_DIR)/6_final.gds
 
 # the patch on the spare cells: the map report, the connected DEF and the nets whose pins changed
 $(A1_DIR)/6_eco.key: FORCE $(A1_DIR)/patch.json
@@ -41,7 +46,7 @@ $(A1_DIR)/6_eco.key: FORCE $(A1_DIR)/patch.json
 		$(SCRIPTS_DIR)/clock_report.py $(SCRIPTS_DIR)/clock_report.tcl \
 		--values "A1_REACH_1X=$(A1_REACH_1X)" "A1_REACH_BUFFER=$(A1_REACH_BUFFER)" "A1_CLOCK_REACH=$(A1_CLOCK_REACH)" \
 		"A1_LEAF_SINKS=$(A1_LEAF_SINKS)" "INSERTION_MAX=$(INSERTION_MAX)" \
-		"A1_ISOLATE_LOADS=$(A1_ISOLATE_LOADS)" "A1_ISOLATE_REACH=$(A1_ISOLATE_REACH)" "A1_SKIP_SPARES=$(A1_SKIP_SPARES)" \
+		"A1_ISOLATE_LOADS=$(A1_ISOLATE_LOADS)" "A1_ISOLATE_ARRIVAL=$(A1_ISOLATE_ARRIVAL)" "A1_ISOLATE_REACH=$(A1_ISOLATE_REACH)" "A1_SKIP_SPARES=$(A1_SKIP_SPARES)" \
 		"A1_ANNEAL_STEPS=$(A1_ANNEAL_STEPS)"
 # The new flops' clock leaves are chosen on stepping A's clock arrivals at the slow corner, which
 # the clock report measures. Its verdict on A is the clock-report target's, so only its log is read.

@@ -64,14 +64,16 @@ $(A1_DIR)/a_final.v: $(A1_DIR)/a_final.key
 A1_SPARE_KINDS = inv_2 nand2_1 nand2_2 nor2_1 xor2_1 xnor2_1 a21oi_1 o21ai_1 a22oi_1 mux2_1 buf_4
 A1_PATTERN_WORDS = 128
 A1_MAP_ROUNDS = 8
+A1_REUSE ?= near
+A1_REUSE_REACH = 100
 $(A1_DIR)/patch.key: FORCE $(A1_DIR)/1_synth.v $(A1_DIR)/a_final.v
 	@$(HASH) $@ --files $(A1_DIR)/1_synth.v $(A1_DIR)/a_final.v $(A1_START_DEF) eco/stepping_a1/cones.py $(SLOW_LIB) \
 		$(MACRO_LIB_FILES) $(A1_MAP_FILES) --values "A1_SPARE_KINDS=$(A1_SPARE_KINDS)" "A1_PATTERN_WORDS=$(A1_PATTERN_WORDS)" \
-		"A1_MAP_ROUNDS=$(A1_MAP_ROUNDS)" "A1_MAP_COMMAND=$(A1_MAP_COMMAND)"
+		"A1_MAP_ROUNDS=$(A1_MAP_ROUNDS)" "A1_MAP_COMMAND=$(A1_MAP_COMMAND)" "A1_REUSE=$(A1_REUSE)" "A1_REUSE_REACH=$(A1_REUSE_REACH)"
 $(A1_DIR)/patch.json $(A1_DIR)/a_patched.v &: $(A1_DIR)/patch.key
 	@mkdir -p $(A1_DIR)/logs && rm -f $(A1_DIR)/patch.json $(A1_DIR)/a_patched.v
 	python3 eco/stepping_a1/cones.py --a-netlist $(A1_DIR)/a_final.v --a1-netlist $(A1_DIR)/1_synth.v \
 		--def $(A1_START_DEF) --lib $(SLOW_LIB) --macro-lib $(MACRO_LIB_FILES) --kinds $(A1_SPARE_KINDS) \
-		--words $(A1_PATTERN_WORDS) --map-rounds $(A1_MAP_ROUNDS) --map-command "$(A1_MAP_COMMAND)" --work $(A1_DIR)/cones \
+		--words $(A1_PATTERN_WORDS) --map-rounds $(A1_MAP_ROUNDS) --map-command "$(A1_MAP_COMMAND)" --reuse $(A1_REUSE) --reuse-reach $(A1_REUSE_REACH) --work $(A1_DIR)/cones \
 		--apply $(A1_DIR)/a_patched.v --out $(A1_DIR)/patch.json \
 		> $(A1_DIR)/logs/cones.log 2>&1; status=$$?; cat $(A1_DIR)/logs/cones.log; test $$status -eq 0

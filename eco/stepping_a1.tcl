@@ -579,25 +579,32 @@ if {$step eq "map"} {
     if {$driver eq ""} continue
     set from [center [$driver getInst]]
     set reach [reach_of [[[$driver getInst] getMaster] getName]]
-    # An A net that the patch loads with A1_ISOLATE_LOADS pins or more, or beyond its driver's
-    # reach, hands all its patch loads to a buf_4 beside the driver, so that A's own paths
-    # through it keep their timing.
+    # An A net that the patch loads with A1_ISOLATE_LOADS pins or more, beyond its driver's reach,
+    # or that arrives after A1_ISOLATE_ARRIVAL at ss in stepping A, hands all its patch loads to a
+    # buf_4 beside the driver, so that A's own paths through it keep their timing.
     set isolate 0
-    if {![dict exists $new_nets [string map {\\[ [ \\] ]} $name]]} {
+    set patch_name [string map {\\[ [ \\] ]} $name]
+    set arrival [expr {[dict exists $arrivals $patch_name] ? [dict get $arrivals $patch_name] : 0.0}]
+    if {![dict exists $new_nets $patch_name]} {
       set far [lmap iterm $loads {expr {[distance $from [center [$iterm getInst]]] > $reach ? $iterm : [continue]}}]
-      if {[llength $far] == 0 && [llength $loads] < $::env(A1_ISOLATE_LOADS)} continue
+      if {[llength $far] == 0 && [llength $loads] < $::env(A1_ISOLATE_LOADS) && $arrival < $::env(A1_ISOLATE_ARRIVAL)} continue
       set isolate [expr {[llength $far] ? 1 : 2}]
     }
     set places [lmap iterm $loads {center [$iterm getInst]}]
     set length [span [list $from {*}$places]]
     if {$length > $reach || $isolate} {
-      lappend long_nets [list $name $driver $loads $places $length $reach [expr {$length / $reach}] $isolate]
+      lappend long_nets [list $name $driver $loads $places $length $reach [expr {$length / $reach}] $isolate $arrival]
     }
   }
+
+  # A's own nets take their buf_4 first, the latest in stepping A first, because a buffer beside
+  # a late driver serves A's paths more than a hop on a patch net that barely overruns its reach.
+  set isolated [lsort -real -decreasing -index 8 [lmap entry $long_nets {expr {[lindex $entry 7] ? $entry : [continue]}}]]
+  set others [lsort -real -decreasing -index 6 [lmap entry $long_nets {expr {[lindex $entry 7] ? [continue] : $entry}}]]
   set buffers_used 0
-  puts $map "\nnet driver span reach hops"
+  puts $map "\nnet driver span reach arrival hops"
   set unbuffered 0
-  foreach entry [lsort -real -decreasing -index 6 $long_nets] {
+  foreach entry [concat $isolated $others] {
     lassign $entry name driver loads places length reach - isolate
     set target [mean_place $places]
     set hops {}
@@ -616,9 +623,9 @@ if {$step eq "map"} {
         set left [distance $place $target]
         if {[distance $current $place] > $limit} continue
 
-        # the first buffer on stepping A's own net goes next to its driver, so that the net's
-        # wiring grows as little as it can
-        if {$existing && [llength $hops] == 0} {
+        # The first buffer goes next to the driver. On stepping A's own net that keeps the net's
+        # wiring as it was, and a 1x patch gate would otherwise drive its whole reach at ss.
+        if {[llength $hops] == 0} {
           set left [distance $place $current]
         }
         # A later hop must come nearer the loads in a straight line. Measured along x and y, a hop
@@ -632,19 +639,35 @@ if {$step eq "map"} {
         set limit [expr {2 * $reach}]
         continue
       }
+
+      # The ingress logic is dense, so a late A net may find every buf_4 beside its driver taken.
+      # A free mux2_2 there isolates it instead, with its select and other input left on the
+      # cluster's low tie. A mux2_1 is too weak for the patch loads at ss.
+      set kind sky130_fd_sc_hd__buf_4
+      set pin A
+      if {$best eq "" && $existing && [llength $hops] == 0 && [dict exists $free sky130_fd_sc_hd__mux2_2]} {
+        foreach spare [dict get $free sky130_fd_sc_hd__mux2_2] {
+          set gap [distance [lrange $spare 2 3] $current]
+          if {$gap <= $::env(A1_ISOLATE_REACH) && ($best eq "" || $gap < [lindex $best 1])} {
+            set best [list $spare $gap]
+            set kind sky130_fd_sc_hd__mux2_2
+            set pin A0
+          }
+        }
+      }
       if {$best eq ""} break
       set spare [lindex $best 0]
-      set position [lsearch -exact [dict get $free sky130_fd_sc_hd__buf_4] $spare]
-      dict set free sky130_fd_sc_hd__buf_4 [lreplace [dict get $free sky130_fd_sc_hd__buf_4] $position $position]
+      set position [lsearch -exact [dict get $free $kind] $spare]
+      dict set free $kind [lreplace [dict get $free $kind] $position $position]
       set buffer [lindex $spare 0]
       set hop [new_net "[string map {\\[ [ \\] ]} $name]_hop[expr {[llength $hops] + 1}]"]
-      rewire [$buffer findITerm A] $source
+      rewire [$buffer findITerm $pin] $source
       rewire [$buffer findITerm X] $hop
       lappend hops [$buffer getName]
       incr buffers_used
       set source $hop
       set current [lrange $spare 2 3]
-      set reach $::env(A1_REACH_BUFFER)
+      set reach [reach_of $kind]
       set limit $reach
     }
     foreach iterm $loads {
@@ -653,11 +676,11 @@ if {$step eq "map"} {
     if {[span [list $current {*}$places]] > $reach} {
       incr unbuffered
     }
-    puts $map [format "%s %s %.0f %.0f %s" $name [[$driver getInst] getName] $length [lindex $entry 5] \
-      [expr {[llength $hops] ? $hops : "-"}]]
+    puts $map [format "%s %s %.0f %.0f %.2f %s" $name [[$driver getInst] getName] $length [lindex $entry 5] \
+      [lindex $entry 8] [expr {[llength $hops] ? $hops : "-"}]]
   }
   puts "nets over their driver's reach: [llength $long_nets], left over it for want of a buf_4: $unbuffered"
-  puts "buf_4 used: $buffers_used of [expr {$buffers_used + [llength [dict get $free sky130_fd_sc_hd__buf_4]]}] free"
+  puts "buffers used: $buffers_used, buf_4 left: [llength [dict get $free sky130_fd_sc_hd__buf_4]]"
 
   # spares left by region, and near the changed units
   puts $map "\nleft by region"

@@ -123,6 +123,45 @@ file's patch in the east and the flops that it reads, and 5 on A cells whose net
 loads. The east clusters, 240 um apart, leave the register file's flops up to 330 um from the
 patch cells with no buf_4 within reach.
 
+Stepping A1 on the dense spares and the twin-inverter tree
+----------------------------------------------------------
+
+Attempts m1 to m4 ran the A1 chain on run 32's spares with the reworked clock tree of
+``09_clock_tree.rst`` (stepping A setup +0.393 ns at ss, attempt fd0 below). Each of them lets A's own nets take their ``buf_4`` ahead of
+the patch's nets, the latest in A first. They also isolate every A net that arrives after
+8.5 ns at ss in A, and fall back to a free mux2 beside the driver when no buf_4 is left there.
+The cone map either keeps the nearest A net of a function (near) or takes the one with the
+fewest levels of logic within 100 um of the nearest (early).
+
+.. csv-table::
+   :header: "attempt", "reuse", "first buffer of a patch net", "isolating mux2", "setup at ss (ns)", "TNS (ns)", "slew / cap pins"
+
+   "m1", "early", "nearest the loads", "mux2_2 or mux2_1", -2.915, -441, "71 / 13"
+   "m2", "near", "nearest the loads", "mux2_2 or mux2_1", -3.734, -65, "25 / 9"
+   "m3", "near", "next to the driver", "mux2_2", -3.820, -80, 39
+   "m4", "early", "next to the driver", "mux2_2", -3.127, -455, 62
+
+Hold is +0.090 to +0.105 ns at ff in every attempt. Early reuse lowers the latest estimated
+arrival at the patch registers from 13.42 to 12.71 ns, and the worst ingress path, but the
+earlier nets lie further from the patch and TNS grows sixfold. Near reuse leaves the worst
+path in the register file, where a 1x gate crosses the 240 um east clusters twice.
+
+.. code-block:: text
+
+   0.634    9.351 v _077866_/Y (sky130_fd_sc_hd__o22ai_1)
+   1.556   11.551 ^ spare_e12_a21oi_1_0/Y (sky130_fd_sc_hd__a21oi_1)
+   1.644   14.601 ^ spare_e15_a21oi_1_0/Y (sky130_fd_sc_hd__a21oi_1)
+   0.719   16.438 v spare_e12_nand2_1_1/Y (sky130_fd_sc_hd__nand2_1)
+          -3.820   slack (VIOLATED)
+
+The chain used to route the patch twice, because the make that had looked at ``6_route.def``
+before the map step routed it again afterwards. ``make stepping-a1`` now runs the map in a
+make of its own, and the chain took 10 to 11 minutes in place of about 18.
+
+On m3, ``make equiv-a1`` passed and A1's flow checks passed outside the pending list, with the
+changed nets routed clean. The frozen check did not run, because the copy of stepping A that
+it read had no macro views. The sign-off's slack and electrical checks were not run.
+
 The dense spares under the reworked tree
 ----------------------------------------
 
@@ -153,7 +192,7 @@ groups that the trim had raised by sizing early. Stepping A1 on fd0 read -3.585 
 pins over their limits.
 
 The release therefore keeps release 1.3's spare clusters (84 clusters, 2,292 cells) with the
-reworked tree, and A1's assignment, isolation and drive choice of d8 on them. The spare-cell
+reworked tree, and A1's mapping of m3 on them. The spare-cell
 plan in the design specification stays that of release 1.3.
 
 Not run
@@ -163,3 +202,4 @@ The sign-off's frozen check passed on run 33 (9 of 9 items, and no cell added, r
 or resized). The whole sign-off of stepping A was not run on run 32, and stepping B was not
 rebuilt on it. The equivalence of A1 with the patched RTL and A1's flow checks were not run on
 run 33.
+

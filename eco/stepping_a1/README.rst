@@ -40,7 +40,10 @@ register is changed when it is new in A1 or when its next-state function
 differs from A's. Its cone is taken from A1's netlist back to registers,
 ports, SRAM outputs, or nets whose function an A net already has, found by
 signature. A net that is 1 or 0 on fewer than 32 patterns is never reused. An
-A net that has the complement is reused through an inverter. The cones are
+A net that has the complement is reused through an inverter. Of several A nets
+with one function, ``--reuse near`` (the default) takes the nearest and
+``--reuse early`` the one with the fewest levels of logic within
+``--reuse-reach`` of it; register outputs always take the nearest copy. The cones are
 split by the region of the registers that they feed and mapped with the
 synthesis tool onto the spare kinds of that region. Over a few rounds the
 area of each kind is raised by the share of its stock that the last round
