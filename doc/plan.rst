@@ -981,22 +981,27 @@ its sinks by up to 0.3 ns between settings that differ little and balances no
 listed net against another (``runs/09_clock_tree.rst``). The trunk is an
 H-tree of ``clkinv_16`` inverters: one at the pin, one at the centre in C2
 midway between the middles of the west and east regions, one at the middle of
-each region, and one tap 500 um north and one 500 um south of each. Every path
-from the pin to a tap passes four inverters and equal lengths of wire, routed
-at double spacing on met3 and met4. Each tap drives group buffers beside it,
+each region, and one tap 500 um north and one 500 um south of each. The
+centre inverter has a twin beside it that drives the west run, so that neither
+drives both 1.4 mm runs. Every path from the pin to a tap passes four
+inverters and equal lengths of wire, routed at double spacing on met3 and
+met4. Each tap drives group buffers beside it,
 one for each part of at most 1,200 sinks of its region. Each clock gate stands
 at the middle of its registers, which are cut into groups of at most 500 with
-a buffer at the gate, and is driven by an inverter of its own a level above
-the taps. The bank field's registers and SRAM clock pins form groups by
+a buffer at the gate, and is driven by a ``clkinv_4`` of its own a level
+above the taps, which keeps the load on the region's node light. The bank field's registers and SRAM clock pins form groups by
 channel and column, hung on one buffer at the centre, so that their trees
 reach the channels through the column gaps and not through the mouths of the
 write channels. The builder grows the leaf tree of every group below its
 buffer. After the tree, each group's mean arrival is brought to that of the
 latest group by delay cells ahead of its buffer and by the choice of cell for
-the buffer, and the field's groups are aimed a little early for their slower
-routing through the gaps. The tree then comes out at a mean of about 3.74 ns
-at ss without root delay, and the root delay step adds nothing. Routed, it
-spans 3.628 to 3.918 ns from the pin at ss in both modes, skew 0.290 ns.
+the buffer. The field's groups are aimed a little early for their slower
+routing through the gaps, and the west region's groups 0.1 ns late, because
+they route earlier than the east's against the estimate. The root delay step
+adds nothing. Routed and extracted as the sign-off extracts, the tree spans
+3.603 to 3.904 ns from the pin at ss in both modes, skew 0.301 ns
+(``runs/09_clock_tree.rst``, attempt cx5; release 1.2's tree, tuned on the
+router's extraction, read 0.17 to 0.25 ns later there).
 
 Gated branches are balanced with the rest of the tree. The lane gates sit at
 their lanes, and the register-group gates sit beside their groups.

@@ -192,8 +192,20 @@ groups that the trim had raised by sizing early. Stepping A1 on fd0 read -3.585 
 pins over their limits.
 
 The release therefore keeps release 1.3's spare clusters (84 clusters, 2,292 cells) with the
-reworked tree, and A1's mapping of m3 on them. The spare-cell
-plan in the design specification stays that of release 1.3.
+reworked tree, and A1's mapping of m3 on them. The spare-cell plan in the design specification
+stays that of release 1.3. On those spares and the reworked tree the mappings compare so:
+
+.. csv-table::
+   :header: "mapping", "setup at ss (ns)", "TNS (ns)", "pins over limits at ss"
+
+   "release 1.3's (run 31's scripts)", -12.284, "", 379
+   "m3, isolation by arrival and by loads off", -11.929, "", 301
+   "m3, isolation by arrival off", -11.929, "", 301
+   "m3 (the release's)", -11.876, -4377, 312
+
+With one buf_4 in a west cluster the isolation finds no free buffer beside the late A drivers, so
+switching it off changes little. The miss stays where release 1.3 left it, set by the distance
+between the west clusters.
 
 Not run
 -------
