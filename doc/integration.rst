@@ -12,19 +12,21 @@ instantiates it with no parameter override. The ports and registers are
 specified in ``doc/interface.rst`` and the design behind them in
 ``doc/plan.rst``.
 
-This is the hand-off of release 1.3, built by the release run, runs 29
-(stepping A), 30 (stepping B) and 31 (stepping A1) of ``runs/README.rst``.
+This is the hand-off of release 1.3, built by its second release run from
+commit 45bc9d7, runs 34 (stepping A), 35 (stepping B) and 36 (stepping A1) of
+``runs/README.rst``.
 Release 1.3 adds spare cells to stepping A and makes stepping A1, a metal-only
 change on them. The RTL of A and B, the ports, port budgets, outline, pins and
 supply straps are those of release 1.2, so the top sees only new clock
-figures and slacks in A's and B's views. Read on the sign-off's extraction,
-the ``clk_sym`` tree misses the insertion window by up to 0.21 ns (Clocks). Figures that rest on an estimate are marked
+figures and slacks in A's and B's views. Every stepping is extracted as the
+sign-off extracts, and the ``clk_sym`` tree meets its insertion window on that
+extraction in all three (Clocks). Figures that rest on an estimate are marked
 as planned. The block is not signed off (see `Status`_).
 
 .. figure:: ../runs/layout_stepping_a.png
    :width: 70%
 
-   Routed layout of stepping A, run 29.
+   Routed layout of stepping A, run 34.
 
 Deliverables
 ------------
@@ -77,8 +79,8 @@ runs stepping A's stages, so stepping A must be routed before ``make
 handoff-b`` runs (``make handoff-a`` or ``make route``). Stepping B's
 abstract is written from its own database. The ECO changes no pin, outline
 or supply strap, so below the ``MACRO`` line the abstracts differ only in
-antenna figures. On run 30 none differs; in release 1.2 one pin,
-``scan_in[11]``, did, where the ECO resized the cell behind it. ``make handoff-b`` compares the two and prints the result,
+antenna figures. On run 35 one pin, ``scan_in[11]``, differs, where the ECO
+sized the cell behind it, as in release 1.2; on run 30 none did. ``make handoff-b`` compares the two and prints the result,
 which informs and does not fail the target.
 
 ``make clock-report`` measures the insertion delay from the clock pins, the
@@ -186,10 +188,10 @@ Static drop is judged at ss, 100 C, 1.60 V with each SRAM taken at 3 mW. The
 block's limit is 3% of 1.60 V, 48 mV a rail, from the strap ends to the
 cells. The drops of the levels add, so the top must budget its own drop from
 the chip's supply to the strap ends within the chip's total, on top of the
-block's share. On run 29 the sign-off measured 0.62% (9.91 mV) with every
-strap end fed, and the workload drew 243.6 mW at ss, about 153 mA a rail, or
-about 1.0 mA a strap end on the 146 ``VDD`` ends. Stepping B drew 243.6 mW
-and dropped the same (run 30). The block thus used about a fifth of its 3%
+block's share. On run 34 the sign-off measured 0.62% (9.85 mV) with every
+strap end fed, and the workload drew 242.0 mW at ss, about 151 mA a rail, or
+about 1.0 mA a strap end on the 146 ``VDD`` ends. Stepping B drew 242.0 mW
+and dropped the same (run 35). The block thus used about a fifth of its 3%
 budget.
 
 Clocks
@@ -215,25 +217,23 @@ may not grow to hide skew. Any difference between the top's arrival at the
 encoder or shaper and the block's mean arrival comes out of the port budget.
 
 ==========================================  ===============  ==============================  ==============================  ==============================
-figure at ss                                limit            stepping A, run 29              stepping B, run 30              stepping A1, run 31
+figure at ss                                limit            stepping A, run 34              stepping B, run 35              stepping A1, run 36
 ==========================================  ===============  ==============================  ==============================  ==============================
-``clk_sym`` insertion delay from the pin,   3.5 to 4.0 ns    3.896 to 4.214 ns (mean 4.072)  3.893 to 4.202 ns (mean 4.061)  3.890 to 4.209 ns (mean 4.072)
-the sign-off's extraction
-the same on the router's extraction         3.5 to 4.0 ns    3.727 to 3.963 ns (mean 3.862)
-``clk_sym`` skew, SRAM clock pins included  at most 0.6 ns   0.318 ns                        0.309 ns                        0.319 ns
-``clk_fab`` insertion delay and skew                         0.567 to 0.580 ns, 0.014 ns     0.583 to 0.602 ns, 0.018 ns
-slew at every pin of both trees             at most 1.0 ns   0.663 ns                        0.730 ns
+``clk_sym`` insertion delay from the pin    3.5 to 4.0 ns    3.603 to 3.904 ns (mean 3.750)  3.602 to 3.931 ns (mean 3.749)  3.606 to 3.910 ns; new sinks 3.755 to 3.881
+``clk_sym`` skew, SRAM clock pins included  at most 0.6 ns   0.301 ns                        0.330 ns                        0.303 ns at ss
+``clk_fab`` insertion delay and skew                         0.582 to 0.601 ns, 0.019 ns     0.582 to 0.601 ns, 0.019 ns
+slew at every pin of both trees             at most 1.0 ns   0.555 ns                        0.555 ns
 hold uncertainty, both clocks                                0.04 ns                         0.06 ns                         0.04 ns
 setup uncertainty, both clocks                               0.3 ns                          0.3 ns                          0.3 ns
 ==========================================  ===============  ==============================  ==============================  ==============================
 
-At tt the ``clk_sym`` sinks see 2.158 to 2.361 ns from the pin and at ff
-about 1.42 to 1.58 ns on the sign-off's extraction (B's figures; A's own
-report reads 2.041 to 2.193 and 1.339 to 1.466 ns on the router's), which the
-tt and ff views carry as written from each stepping's own parasitics. The
-stepping A figures on the router's extraction are those that the tree was
-tuned on; the sign-off's extraction reads the clock wires heavier and puts
-every sink 0.17 to 0.25 ns later, past the window's end for most of them.
+At tt the ``clk_sym`` sinks see 1.988 to 2.201 ns from the pin and at ff
+1.315 to 1.452 ns (stepping A), which the tt and ff views carry as written
+from each stepping's own parasitics. Every figure here is on the sign-off's
+extraction, from the DEF with the kit's contact resistances, which all three
+steppings now use for their own timing. Release 1.3's first release run tuned
+the tree on the router's extraction, which reads every sink 0.17 to 0.25 ns
+earlier, and missed the window on the sign-off's (``runs/09_clock_tree.rst``).
 
 The insertion delay is the block's own latency from the ``clk_sym`` pin to
 each sink, which is the clock tree path that the Liberty views give the top.
@@ -245,12 +245,12 @@ the top's balancing sees the block's insertion.
 
 The top of the tree is an H-tree of ``clkinv_16`` inverters with four on
 every path from the pin to a tap, so the taps carry the clock in its own
-polarity. Group buffers at the taps, at the clock gates and, for the bank
-field, at the centre feed the leaf trees, and delay cells ahead of the early
-groups bring each group's mean arrival to the latest. The tree comes out at
-a mean of 3.862 ns from the pin at ss on the router's extraction and
-4.072 ns on the sign-off's, which the top should balance against; the latest
-sink then lies 0.214 ns past the window's end.
+polarity, and a twin of the centre inverter drives the west run. Group
+buffers at the taps, at the clock gates (each driven by a ``clkinv_4``) and,
+for the bank field, at the centre feed the leaf trees, and delay cells ahead
+of the early groups bring each group's mean arrival to the latest. The tree
+comes out at a mean of 3.750 ns from the pin at ss, which the top should
+balance against, with 0.103 ns to the window's start and 0.096 ns to its end.
 
 ``clk_sym`` and ``clk_fab`` are asynchronous, and the top needs no phase or
 frequency relation between them. They cross inside the block only through
@@ -334,13 +334,13 @@ file of its own. Its register-to-register paths are the functional mode's,
 which are timed at 100 and 50 MHz, so capture at 25 MHz has setup margin on
 them, but capture is not timed as a mode.
 Paths between ``clk_sym`` and ``clk_fab`` have no hold check in any mode,
-and the two trees differ in insertion by 3.29 ns at ss (run 29), so each
+and the two trees differ in insertion by 3.16 ns at ss (run 34), so each
 capture cycle must pulse one clock only, or the test program must mask the
 registers that take data across the handshake.
 
 Full scan has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains
 0 to 14 are on ``clk_sym`` and chain 15 is on ``clk_fab``, and no chain
-mixes clocks. In run 29 chains 0 to 14 hold 1,257 or 1,258 flops each and
+mixes clocks. In run 34 chains 0 to 14 hold 1,257 or 1,258 flops each and
 chain 15 holds 114, so a load takes about 50 us at 25 MHz. In shift the ``ahb_`` ports, ``rst_fab_n`` and chain 15 are timed on
 ``clk_fab`` and every other port on ``clk_sym``.
 
@@ -401,8 +401,8 @@ Liberty will report these 304 pins and needs the same listing.
 Status
 ------
 
-Release 1.3 is stepping A (run 29), stepping B (run 30) and stepping A1
-(run 31), built by one ``make signoff`` in a fresh clone. The block is not
+Release 1.3 is stepping A (run 34), stepping B (run 35) and stepping A1
+(run 36), built by one ``make signoff`` in a fresh clone of commit 45bc9d7. The block is not
 signed off. These items are open:
 
 ========================================  =================================  ==========================
@@ -410,20 +410,18 @@ item                                      figure                             tar
 ========================================  =================================  ==========================
 die area, every stepping                  6,499,494 um², 40.8% at the first  5,742,000 um², the 55%
                                           global placement                   outline
-global route before detailed routing      124 tracks over the router's       no overflow
-                                          reserve (run 29)
+global route before detailed routing      99 tracks over the router's        no overflow
+                                          reserve (run 34)
 mutants of the RTL                        25 of 30 caught                    26 of 30
-``clk_sym`` insertion, sign-off's         up to 4.214 ns (A), 4.202 (B),     3.5 to 4.0 ns
-extraction                                4.209 (A1)
 stepping A1 setup and transition          see Stepping A1, Open items        met
 ========================================  =================================  ==========================
 
 ``signoff run --release``, which allows nothing open, fails every stepping
-on the die area and the mutant score, and A1 also on its timing. On run 29
+on the die area and the mutant score, and A1 also on its timing. On run 34
 detailed routing finishes without violations, no antenna fault is left, and
-the skew and the clock-path slew are met. One SRAM clock pin
-(``u_queue_table.u_word0.u_macro/clk1``) sees a 0.166 ns edge at tt, over the
-0.15 ns that the sign-off holds register clock pins to. The Liberty views
+the insertion window, the skew and the clock-path slew are met. The worst
+SRAM clock pin edge at tt is 0.145 ns (``u_bank_array.u_bank_1.u_macro/clk0``),
+under the 0.15 ns that the sign-off holds register clock pins to. The Liberty views
 limit the edge at both clock ports to 1.0 ns. The README lists every open
 item with its figure and cause, and ``signoff/pending`` holds the rows of the
 sign-off.
@@ -437,7 +435,7 @@ routed database with no RTL change, so the ports, pins, outline, SRAMs,
 flops and clock tree are those of stepping A, and the abstract, pin table
 and power grid above hold for both. Only its own constraints and the cells
 that the ECO adds or resizes differ. In release 1.3 the ECO runs on stepping
-A's database with its spare cells (run 30), which it leaves as they are; its
+A's database with its spare cells (run 35), which it leaves as they are; its
 rounds and its final parasitics now come from the sign-off's extraction.
 
 =========================  ====================  ====================
@@ -575,7 +573,7 @@ Spare cells
 
 Stepping A carries 84 clusters: 24 of the west kind, 12 of the field kind
 along the read channels and 48 of the east kind. The table gives the spares
-of each kind in stock, used by A1 and left after it, by region (run 31).
+of each kind in stock, used by A1 and left after it, by region (run 36).
 
 =================  =================  =================  =================
 kind               west               field              east
@@ -583,16 +581,16 @@ kind               west               field              east
 =================  =================  =================  =================
 ``dfrtp_1``        192 / 41 / 151     36 / 2 / 34        144 / 1 / 143
 ``mux2_1``         96 / 21 / 75       24 / 0 / 24        96 / 0 / 96
-``a22oi_1``        48 / 30 / 18       12 / 0 / 12        48 / 4 / 44
+``a22oi_1``        48 / 29 / 19       12 / 1 / 11        48 / 4 / 44
 ``a21oi_1``        48 / 26 / 22       12 / 1 / 11        48 / 3 / 45
-``o21ai_1``        48 / 29 / 19       12 / 0 / 12        48 / 2 / 46
-``nand2_1``        96 / 47 / 49       36 / 0 / 36        144 / 4 / 140
-``nand2_2``        48 / 15 / 33       0                  0
-``nor2_1``         96 / 49 / 47       24 / 1 / 23        96 / 0 / 96
+``o21ai_1``        48 / 28 / 20       12 / 1 / 11        48 / 2 / 46
+``nand2_1``        96 / 40 / 56       36 / 1 / 35        144 / 4 / 140
+``nand2_2``        48 / 21 / 27       0                  0
+``nor2_1``         96 / 50 / 46       24 / 0 / 24        96 / 0 / 96
 ``xor2_1``         48 / 1 / 47        12 / 0 / 12        48 / 0 / 48
 ``xnor2_1``        48 / 2 / 46        24 / 0 / 24        96 / 0 / 96
 ``inv_2``          48 / 29 / 19       12 / 2 / 10        48 / 2 / 46
-``buf_4``          24 / 18 / 6        24 / 5 / 19        48 / 4 / 44
+``buf_4``          24 / 24 / 0        24 / 5 / 19        48 / 11 / 37
 ``dlygate4sd3_1``  24 / 0 / 24        12 / 0 / 12        48 / 0 / 48
 ``diode_2``        48 / 0 / 48        12 / 0 / 12        48 / 0 / 48
 =================  =================  =================  =================
@@ -608,8 +606,9 @@ Test
 The 44 new flops are on no scan chain, so a test program can neither load
 nor unload them. In capture they take the value of their own logic, and
 their outputs are unknown to the pattern generator. The faults of the used
-spares are therefore lost to scan test: their 1,120 connected pins are 0.31%
-of the 363,631 connected pins of A1's logic cells. This is a bound, because
+spares are therefore lost to scan test: on run 36 the 352 used spares have
+1,177 connected pins, 0.32% of the 368,245 connected pins of A1's logic cells
+(``eco/stepping_a1/scan_cost.py`` counts them from A1's final DEF). This is a bound, because
 part of the new logic is also seen by the scanned registers ``u_regs.irq``
 and ``u_regs.control_data_q[4]``.
 
@@ -632,38 +631,40 @@ moved and resized at 0.
 Open items
 ~~~~~~~~~~
 
-Stepping A1 is built but is not fit for hand-off. In the release run (run 31)
-it meets the frozen table, the equivalence, the routing and the hold target,
-and misses setup, transition and the insertion window.
+Stepping A1 is built but is not fit for hand-off. In the release run (run 36)
+it meets the frozen table, the equivalence, the routing, the hold target and
+the insertion window with its new sinks, and misses setup and its
+electrical limits.
 
 ==================================  =============================================
-figure                              stepping A1 (run 31)
+figure                              stepping A1 (run 36)
 ==================================  =============================================
 cells added, removed, moved,        0, 0, 0, 0 (sign-off frozen check); 312
-resized                             spares used, 544 changed nets and 172 held
-                                    nets beside them routed again
+resized                             spares and 40 ``buf_4`` used, 572 changed
+                                    nets and 57 held nets beside them routed again
 met5, via4, pins, outline           unchanged
 equivalence with the patched RTL    proved, register by register (``make
                                     equiv-a1`` and the sign-off's equiv and rtl)
 router faults, antennas             none (the router's check on the spliced DEF)
-new clock sinks                     44, 4.045 to 4.143 ns at ss on the sign-off's
-                                    extraction, edges at most 0.116 ns at tt
-all clk_sym sinks at ss             3.890 to 4.209 ns, skew 0.319 ns
-setup                               -10.718 ns at ss (934 of 43,716 endpoints, in
-                                    the ingress or on the new flops), -0.412 ns
-                                    at tt; hold +0.122 ns
-transition at ss                    270 pins over 1.5 ns (worst 5.33 ns), 52 over
-                                    their capacitance limit
-hold-buffer share                   0.16%
+new clock sinks                     44, 3.755 to 3.881 ns at ss, edges at most
+                                    0.130 ns at tt
+all clk_sym sinks at ss             3.606 to 3.910 ns, skew 0.303 ns
+setup                               -11.876 ns at ss (939 of 43,716 endpoints, in
+                                    the ingress or on the new flops), -0.952 ns
+                                    at tt (8 endpoints); hold +0.111 ns
+transition at ss                    270 pins over 1.5 ns (worst 6.98 ns), 38 over
+                                    their capacitance limit; 109 and 25 pins over
+                                    1.5 ns at tt and ff
+hold-buffer share                   0.41%
 ==================================  =============================================
 
 The cause is the place of the spares. The patch takes 268 gates and 44 flops,
 so it spreads over most of the 24 west clusters, which stand about 170 um
 apart, farther than the roughly 150 um that a 1x spare drives, and it reads A
-nets whose drivers lie up to 1 mm apart. Of its nets, 181 span more than
-their driver's reach and 167 of those found no free ``buf_4``, since the west
-clusters hold one each. The long wires slow the new logic and load stepping
-A's own ingress nets that the patch reads. The stream error crosses the bank
-field on the field clusters' ``buf_4`` cells as planned. The insertion window
-is missed by the tree that A1 keeps from A (Clock tree above, and the row
-``clock-insertion-window`` of ``signoff/pending``).
+nets whose drivers lie up to 1 mm apart. The west clusters hold one ``buf_4``
+each, and all 24 are used, so long nets and the late A nets that the patch
+loads find no buffer. The stream error crosses the bank field on the field
+clusters' ``buf_4`` cells as planned. Denser core clusters over the ingress
+took the miss to -2.2 to -3.8 ns but widened the ``clk_sym`` tree past its
+insertion window, so stepping A keeps these clusters
+(``runs/18_dense_spares.rst``).

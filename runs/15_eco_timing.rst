@@ -136,3 +136,19 @@ The sign-off's equivalence, frozen-object, routing, DRC and LVS checks, the proj
 (``make eco-checks``, ``make equiv-b``) and B's GDS and hand-off views were not rerun on run 26.
 Stepping A's own extraction is unchanged and still differs from the sign-off's by up to 0.23 ns
 on single paths.
+
+Release 1.3's second release run
+--------------------------------
+
+Stepping A now takes the same extraction, and B's rounds start from it. In runs 34 and 35 the
+flow's own figures and the sign-off's compare so:
+
+.. csv-table::
+   :header: "stepping", "own setup at ss (ns)", "sign-off setup at ss (ns)", "difference"
+
+   "A (run 34)", +0.104, +0.106, "2 ps"
+   "B (run 35)", +0.059, +0.091, "32 ps"
+   "A1 (run 36)", -11.876, -11.876, "0 ps"
+
+B's and A1's differences lie within the 50 ps bound. Why B's difference grew from 2 ps
+(run 30) to 32 ps was not traced.

@@ -1,50 +1,50 @@
 name,figure,value
 atemoya_sfa,bench_carrier_msym_per_s,200
-atemoya_sfa,cell_area_um2,1.11827e+06
+atemoya_sfa,cell_area_um2,1.11536e+06
 atemoya_sfa,core_area_um2,6.38909e+06
 atemoya_sfa,die_area_um2,6.49949e+06
 atemoya_sfa,die_aspect,1.58707
 atemoya_sfa,die_plan_area_um2,6.49949e+06
 atemoya_sfa,excepted_endpoints,300
 atemoya_sfa,exceptions,14
-atemoya_sfa,hold_slack_ns,0.122396
+atemoya_sfa,hold_slack_ns,0.111219
 atemoya_sfa,max_delays_ns,10
 atemoya_sfa,period_ns,10
-atemoya_sfa,power_mw,243.552
-atemoya_sfa,setup_slack_ns,0.320134
+atemoya_sfa,power_mw,242.012
+atemoya_sfa,setup_slack_ns,0.10609
 atemoya_sfa,synth_cells,71122
 atemoya_sfa,timed_endpoints,111092
-atemoya_sfa,wire_length_um,6.79681e+06
+atemoya_sfa,wire_length_um,6.78952e+06
 atemoya_sfa_a1,bench_carrier_msym_per_s,200
-atemoya_sfa_a1,cell_area_um2,1.11827e+06
+atemoya_sfa_a1,cell_area_um2,1.11536e+06
 atemoya_sfa_a1,core_area_um2,6.38909e+06
 atemoya_sfa_a1,die_area_um2,6.49949e+06
 atemoya_sfa_a1,die_aspect,1.58707
 atemoya_sfa_a1,die_plan_area_um2,6.49949e+06
 atemoya_sfa_a1,excepted_endpoints,300
 atemoya_sfa_a1,exceptions,14
-atemoya_sfa_a1,hold_slack_ns,0.122394
+atemoya_sfa_a1,hold_slack_ns,0.111219
 atemoya_sfa_a1,max_delays_ns,10
 atemoya_sfa_a1,period_ns,10
-atemoya_sfa_a1,power_mw,243.919
-atemoya_sfa_a1,setup_slack_ns,-10.7176
+atemoya_sfa_a1,power_mw,242.403
+atemoya_sfa_a1,setup_slack_ns,-11.8761
 atemoya_sfa_a1,synth_cells,71236
 atemoya_sfa_a1,timed_endpoints,111268
-atemoya_sfa_a1,wire_length_um,6.89827e+06
+atemoya_sfa_a1,wire_length_um,6.89993e+06
 atemoya_sfa_b,bench_carrier_msym_per_s,200
-atemoya_sfa_b,cell_area_um2,1.11984e+06
+atemoya_sfa_b,cell_area_um2,1.11678e+06
 atemoya_sfa_b,core_area_um2,6.38909e+06
 atemoya_sfa_b,die_area_um2,6.49949e+06
 atemoya_sfa_b,die_aspect,1.58707
 atemoya_sfa_b,die_plan_area_um2,6.49949e+06
-atemoya_sfa_b,eco_share_pct,0.823929
+atemoya_sfa_b,eco_share_pct,0.672636
 atemoya_sfa_b,excepted_endpoints,300
 atemoya_sfa_b,exceptions,14
-atemoya_sfa_b,hold_slack_ns,0.102396
+atemoya_sfa_b,hold_slack_ns,0.091219
 atemoya_sfa_b,max_delays_ns,10
 atemoya_sfa_b,period_ns,10
-atemoya_sfa_b,power_mw,243.607
-atemoya_sfa_b,setup_slack_ns,0.204045
-atemoya_sfa_b,synth_cells,90924
+atemoya_sfa_b,power_mw,242.049
+atemoya_sfa_b,setup_slack_ns,0.090751
+atemoya_sfa_b,synth_cells,91246
 atemoya_sfa_b,timed_endpoints,111092
-atemoya_sfa_b,wire_length_um,6.79013e+06
+atemoya_sfa_b,wire_length_um,6.77558e+06
