@@ -13,7 +13,7 @@ which flags three stream protocol errors in `IRQ_STATUS` bit 4.
 
 ![Routed layout, stepping A](runs/layout_stepping_a.png)
 
-The picture is run 29 of [runs/README.rst](runs/README.rst), stepping A of release 1.3:
+The picture is run 34 of [runs/README.rst](runs/README.rst), stepping A of release 1.3:
 3.21 x 2.02 mm, the bank field of 3 x 4 SRAMs in the middle, the two queue-table SRAMs in the
 west corners with ingress, registers and scheduler between them, crossbar and eight lanes east.
 
@@ -26,31 +26,35 @@ stepping A and B again on that layout, and makes the first metal-only change on 
 ([doc/interface.rst](doc/interface.rst), Stepping A1: stream errors). A1 is built from A's routed
 database by `make stepping-a1`: the RTL and bench changes are patches in `eco/stepping_a1/`,
 the changed registers' cones are taken from the patched synthesis and mapped onto the spares,
-and only the changed nets are routed, with every other wire held. Stepping B's and A1's own
-timing now use the sign-off's extraction, so B's figure lies within 2 ps of the sign-off's
-([runs/15_eco_timing.rst](runs/15_eco_timing.rst)). The ports, registers of A, port budgets and
-outline are those of release 1.2.
+and only the changed nets are routed, with every other wire held. All three steppings now take
+their own timing and clock reports from the sign-off's extraction, on which the `clk_sym` tree
+was reworked to meet its insertion window ([runs/09_clock_tree.rst](runs/09_clock_tree.rst), the
+tree on the sign-off's extraction). Denser spare clusters over the ingress were tried for A1 and
+not taken, because they widened that tree past the window
+([runs/18_dense_spares.rst](runs/18_dense_spares.rst)). The ports, registers of A, port budgets
+and outline are those of release 1.2.
 
-Release 1.3 is steppings A, B and A1 as built from commit 75f5124 (the release candidate) by
-the release run, runs 29 (A), 30 (B) and 31 (A1) of [runs/README.rst](runs/README.rst): one
-`make signoff` in a fresh clone of that commit beside the specification's locked files, with an
-empty build folder, followed by `signoff run --release` on all three configurations on the same
+Release 1.3 is steppings A, B and A1 as built from commit 45bc9d7 (the release candidate) by
+the second release run, runs 34 (A), 35 (B) and 36 (A1) of [runs/README.rst](runs/README.rst):
+one `make signoff` in a fresh clone of that commit beside the specification's locked files,
+with an empty build folder, and `signoff run --release` on all three configurations on the same
 build. Record: [runs/14_release.rst](runs/14_release.rst); excerpts with every check's line and
-the verdict in [runs/excerpts/](runs/excerpts/) (`release13_*.txt`).
+the verdict in [runs/excerpts/](runs/excerpts/) (`release13b_*.txt`). The first release run, of
+commit 75f5124 (runs 29 to 31), stays recorded there.
 
-| run on commit 75f5124 | stepping A (run 29) | stepping B (run 30) | stepping A1 (run 31) |
+| run on commit 45bc9d7 | stepping A (run 34) | stepping B (run 35) | stepping A1 (run 36) |
 | --- | --- | --- | --- |
 | `make signoff`, sign-off | SIGNOFF OPEN: 27 passed, open: mutants, goals | SIGNOFF OPEN: 28 passed, open: mutants, goals | SIGNOFF OPEN: 26 passed, open: mutants, slack, electrical, goals |
-| `make signoff`, the project's own checks | all passed: clock report (on the router's extraction), hold-buffer share, scan shift, four-state check, equivalence with the RTL, floorplan check | passed: B's flow checks, hold-buffer share, ECO share, frozen objects, equivalence with A; failed: clock report (insertion window) | passed: A1's flow checks (with its open rows), clean routing of the changed nets, the sign-off's frozen check, hold-buffer share, equivalence with the patched RTL; failed: clock report (insertion window) |
+| `make signoff`, the project's own checks | all passed: clock report, hold-buffer share, scan shift, four-state check, equivalence with the RTL, floorplan check | all passed: B's flow checks, clock report, hold-buffer share, ECO share, frozen objects, equivalence with A | all passed: A1's flow checks (with its open rows), clean routing of the changed nets, the sign-off's frozen check, clock report, hold-buffer share, equivalence with the patched RTL |
 | `signoff run --release` | SIGNOFF FAIL: 28 passed, failed: mutants, goals (die area) | SIGNOFF FAIL: 29 passed, failed: mutants, goals (die area) | SIGNOFF FAIL: 27 passed, failed: mutants, slack, electrical, goals (die area) |
 
 **No stepping is signed off.** The release bars allow nothing open. The die-area goal (6,499,494
 um² against at most 5,742,000) and the mutant score (25 of 30 against 26) hold every stepping, as
-in release 1.2. Stepping A1 also misses setup (-10.718 ns at ss) and transition (270 pins over 1.5 ns at ss), both listed in `signoff/pending`, so it is open in its sign-off on slack and electrical as well and is not fit for hand-off. The insertion window of the `clk_sym` tree is open again: read on
-the sign-off's extraction, stepping A's tree spans 3.896 to 4.214 ns from the pin at ss, past
-the 4.0 ns end of the window, while the project's clock report of A, on the router's
-extraction on which the tree was tuned, reads 3.727 to 3.963 ns. Steppings B and A1, whose own
-extraction is now the sign-off's, fail their clock reports for that reason.
+in release 1.2, and steppings A and B have nothing else open. Stepping A1 also misses setup
+(-11.88 ns at ss, -0.95 ns at tt) and its electrical limits (270 transition and 38 capacitance
+pins at ss), both listed in `signoff/pending`, so
+it is not fit for hand-off. The `clk_sym` insertion window, open after the first release run,
+is met by all three steppings on the sign-off's extraction.
 
 The specification's outline has now been attempted three times, and the die area stays a listed
 miss:
@@ -70,7 +74,7 @@ To rebuild release 1.3, with `signoff` and the tools of [tools/README.rst](tools
 installed, in a clone beside the specification's locked files (the sign-off's lock check
 looks for them beside the checkout and reports itself not applicable without them):
 
-    git clone <repository> atemoya && cd atemoya && git checkout 75f5124
+    git clone <repository> atemoya && cd atemoya && git checkout 45bc9d7
     mkdir -p /var/cache/atemoya-release && ln -s /var/cache/atemoya-release build
     make signoff
     signoff run signoff/atemoya_sfa.toml --release -j 8 --out build/signoff/release_atemoya_sfa
@@ -79,41 +83,46 @@ looks for them beside the checkout and reports itself not applicable without the
     signoff run signoff/atemoya_sfa_a1.toml --release -D stepping_a=build/flow \
         -D stepping_a1=build/stepping_a1 -j 8 --out build/signoff/release_atemoya_sfa_a1
 
-`make signoff` took 140 minutes on 4 threads for the flow and 8 sign-off jobs. The views
-for the chip are then under `build/flow/handoff` (A), `build/stepping_b/handoff` (B) and
+`make signoff` took 146 minutes (8,790 s) on 4 threads for the flow and 8 sign-off jobs, beside
+the `--release` runs of A and B and a CI run, and ended with `failed: none`. The views for the
+chip are then under `build/flow/handoff` (A), `build/stepping_b/handoff` (B) and
 `build/stepping_a1/handoff` (A1), as listed in [doc/integration.rst](doc/integration.rst).
-`bash .ci/run` runs the test command, `make check`, in a fresh build folder. It passed on commit dfe1724, which
-differs from the release commit only in documents, records and the reasons in
-`signoff/pending`, in a fresh clone with an empty HOME beside the release run: 11 passed,
-0 failed, in 1,673 s.
+`bash .ci/run` runs the test command, `make check`, in a fresh build folder. Its last complete
+run, on commit 6e80a62 (the reworked tree and extraction, release 1.3's spares and mapping), in
+a fresh clone with an empty HOME, gave 11 passed, 0 failed, in 1,222 s. A run on the candidate
+45bc9d7 beside the release run had passed 10 of its 11 steps when it was stopped at 54 minutes,
+with A1's step unfinished, because the machine was oversubscribed (a load of 31 on 15 cores) and
+one `--release` run had been killed for want of memory; it is no figure for CI's time.
 
-Earlier releases are rebuilt the same way from their candidates, release 1.2 with
-`git checkout 0ff45c1` (runs 24 and 25, [runs/13_release.rst](runs/13_release.rst); commit
-f0e116b, "Release 1.2"), release 1.1 with `git checkout 5788188` (runs 22 and 23,
-[runs/12_release.rst](runs/12_release.rst); commit f784a0b) and release 1.0 with
-`git checkout cbd7ce7` (runs 20 and 21, [runs/11_release.rst](runs/11_release.rst); commit
-2296bea), each followed by `make signoff` and the `--release` runs of A and B only, since those
-releases have no stepping A1. Release 1.0's flow ran on 8 threads.
+Earlier releases are rebuilt the same way from their candidates, release 1.3's first release
+run with `git checkout 75f5124` (runs 29 to 31), release 1.2 with `git checkout 0ff45c1` (runs
+24 and 25, [runs/13_release.rst](runs/13_release.rst); commit f0e116b, "Release 1.2"), release
+1.1 with `git checkout 5788188` (runs 22 and 23, [runs/12_release.rst](runs/12_release.rst);
+commit f784a0b) and release 1.0 with `git checkout cbd7ce7` (runs 20 and 21,
+[runs/11_release.rst](runs/11_release.rst); commit 2296bea), each followed by `make signoff`
+and the `--release` runs of A and B only, since releases 1.0 to 1.2 have no stepping A1. Release
+1.0's flow ran on 8 threads.
 
 ## Targets and results
 
-Figures are those of the release run of commit 75f5124 (runs 29, 30 and 31), from its sign-off
-reports and the project's own checks. The insertion delay is measured from the `clk_sym` pin.
+Figures are those of the second release run of commit 45bc9d7 (runs 34, 35 and 36), from its
+sign-off reports and the project's own checks. The insertion delay is measured from the
+`clk_sym` pin, and every stepping's own timing is on the sign-off's extraction.
 
-| target | limit | stepping A (run 29) | stepping B (run 30) | stepping A1 (run 31) | status |
+| target | limit | stepping A (run 34) | stepping B (run 35) | stepping A1 (run 36) | status |
 | --- | --- | --- | --- | --- | --- |
-| setup, func and shift, every corner | 10 ns (shift 40 ns), 0.3 ns uncertainty, 5% OCV | +0.320 ns at ss | +0.204 ns at ss (own timing +0.202) | -10.718 ns at ss, -0.412 at tt (own timing -10.716) | A, B met; A1 open |
-| hold, func and shift, every corner | 0.04 ns uncertainty (B 0.06 ns) | +0.122 ns at ff | +0.102 ns | +0.122 ns | met |
-| clk_sym insertion from the pin at ss, every sink, both modes | 3.5 to 4.0 ns | 3.727 to 3.963 ns on the router's extraction; 3.896 to 4.214 ns on the sign-off's | 3.893 to 4.202 ns | 3.890 to 4.209 ns; new sinks 4.045 to 4.143 | open |
-| clk_sym skew, every corner | at most 0.6 ns | 0.236 ns at ss (0.318 on the sign-off's extraction) | 0.309 ns at ss | 0.319 ns at ss | met |
-| clock-pin slew at tt (sign-off rule) | at most 150 ps | met (sign-off clocks, 105.6 ps) | met (sign-off clocks) | met (sign-off clocks, 116.3 ps) | met |
-| transition on other nets | A and A1 1.5 ns, B 1.0 ns | no violation (sign-off electrical) | no pin over 1.0 ns | 270 pins over 1.5 ns at ss (worst 5.33 ns), 52 over their capacitance | A, B met; A1 open |
-| hold buffers | under 2% of cell area | 0.16% (439 cells) | 0.16% (440 cells) | 0.16% | met |
-| static IR drop at ss, each SRAM at 3 mW | 3% a rail | 0.62% (9.91 mV) | 0.62% | 0.62% (9.92 mV) | met |
+| setup, func and shift, every corner | 10 ns (shift 40 ns), 0.3 ns uncertainty, 5% OCV | +0.106 ns at ss (own timing +0.104) | +0.091 ns at ss (own timing +0.059) | -11.876 ns at ss, -0.952 at tt (own timing -11.876) | A, B met; A1 open |
+| hold, func and shift, every corner | 0.04 ns uncertainty (B 0.06 ns) | +0.111 ns at ff | +0.091 ns | +0.111 ns | met |
+| clk_sym insertion from the pin at ss, every sink, both modes | 3.5 to 4.0 ns | 3.603 to 3.904 ns | 3.602 to 3.931 ns | 3.606 to 3.910 ns; new sinks 3.755 to 3.881 | met |
+| clk_sym skew, every corner | at most 0.6 ns | 0.301 ns at ss | 0.330 ns at ss | 0.303 ns at ss | met |
+| clock-pin slew at tt (sign-off rule) | at most 150 ps | met (sign-off clocks, 125.5 ps) | met (sign-off clocks) | met (sign-off clocks, 129.5 ps) | met |
+| transition on other nets | A and A1 1.5 ns, B 1.0 ns | no violation (sign-off electrical) | no pin over 1.0 ns | 270 pins over 1.5 ns at ss (worst 6.98 ns), 109 at tt, 25 at ff; 38 over their capacitance at ss | A, B met; A1 open |
+| hold buffers | under 2% of cell area | 0.41% (1,085 cells) | 0.41% | 0.41% | met |
+| static IR drop at ss, each SRAM at 3 mW | 3% a rail | 0.62% (9.85 mV) | 0.62% (9.85 mV) | 0.62% (9.85 mV) | met |
 | routing, antennas, DRC, LVS | clean | clean (sign-off routing, antenna, drc, lvs) | clean | clean (sign-off routing, antenna, drc, lvs) | met |
-| global route before detailed routing | no overflow | 124 tracks over the router's reserve | not rerouted globally | only changed nets routed | open |
-| spare cells | about 1 to 2% of cell area, by region | 84 clusters, 2,292 cells, 21,065 um², 1.9% | kept as A's | 312 used (268 gates, 44 flops) | met |
-| ECO share of stepping A's cells | B at most 4%; A1 no cell added, removed, moved or resized | | 0.82% (452 added, 291 resized, 9 moved) | 0 added, removed, moved or resized (sign-off frozen); met5, via4, pins, outline and clock tree kept | met |
+| global route before detailed routing | no overflow | 99 tracks over the router's reserve | not rerouted globally | only changed nets routed | open |
+| spare cells | about 1 to 2% of cell area, by region | 84 clusters, 2,292 cells, 21,065 um², 1.9% | kept as A's | 312 used (268 gates, 44 flops) and 40 `buf_4` | met |
+| ECO share of stepping A's cells | B at most 4%; A1 no cell added, removed, moved or resized | | 0.67% (377 added, 233 resized, 6 moved; the ECO's own count 386, 233, 0) | 0 added, removed, moved or resized (sign-off frozen); met5, via4, pins, outline and clock tree kept | met |
 | equivalence | B with A; A1 with the patched RTL; A with the RTL, X not don't-care | sign-off equiv and rtl; `make equiv` | sign-off equiv and `make equiv-b` | sign-off equiv and rtl against the patched RTL; `make equiv-a1` | met |
 | outline at 55% starting utilization (at most 5,742,000 um²) | 55% | 6,499,494 um², 40.8% (42.0% with spares at placement) | same | same | open (listed miss) |
 | carrier symbol rate | 200 Msym/s | 200.0 | same RTL | 200.0 | met |
@@ -121,33 +130,31 @@ reports and the project's own checks. The insertion delay is measured from the `
 | mutants | 26 of 30 and 14 of 20 | 25 of 30 and 19 of 20 | same RTL | 25 of 30 and 18 of 20 | open (listed miss) |
 | hand-off views of each stepping | LEF, netlist, Liberty and SPEF at ss, tt, ff, SDC per mode, GDS; clock ports at 1.0 ns | `make handoff-a` | `make handoff-b` | `make handoff-a1` | met |
 
-Closed: timing in both modes at every corner for steppings A and B, the skew and the sign-off's
-clock-pin slew at tt, the electrical limits of A and B (1.0 ns on every net in B), routing,
-antennas, DRC, LVS, power and IR drop, crossings, the bench with coverage and gate simulation
-(twelve runs for A1), the read-path bench, the scan chains (16 chains, no spare on them), the
-equivalence of A's routed netlist with the RTL without the reference's X as don't-care, B's
-frozen objects, ECO share and equivalence with A, the spare cells in A (kept by B), A1's frozen
-base layers, met5 and via4, its equivalence with the patched RTL and its clean routing, and the
-hand-off views of all three steppings with 1.0 ns at the clock ports.
+Closed: timing in both modes at every corner for steppings A and B, the `clk_sym` insertion
+window, skew and the sign-off's clock-pin slew at tt for all three steppings on the sign-off's
+extraction, the electrical limits of A and B (1.0 ns on every net in B), routing, antennas, DRC,
+LVS, power and IR drop, crossings, the bench with coverage and gate simulation (twelve runs for
+A1), the read-path bench, the scan chains (16 chains, no spare on them), the equivalence of A's
+routed netlist with the RTL without the reference's X as don't-care, B's frozen objects, ECO
+share and equivalence with A, the spare cells in A (kept by B), A1's frozen base layers, met5 and
+via4, its equivalence with the patched RTL and its clean routing, and the hand-off views of all
+three steppings with 1.0 ns at the clock ports. Steppings A and B have nothing open beyond
+release 1.2's listed misses.
 
 Open, each with its figure and cause:
-- Stepping A1's timing: setup -10.718 ns at ss and -0.412 ns at tt, 270 pins over 1.5 ns at ss
-  (rows of [signoff/pending](signoff/pending)). The patch of 268 gates and 44 flops spreads over
-  the west spare clusters, which stand about 170 um apart, farther than a 1x spare drives, and
-  167 long nets found no free `buf_4`. Four attempts took the miss from 25 to 10.7 ns; closing
-  it needs denser or stronger spares beside the ingress, a change to stepping A's layout
-  ([runs/17_stepping_a1.rst](runs/17_stepping_a1.rst)). A1 is not fit for hand-off.
-- The `clk_sym` insertion window: on the sign-off's extraction the tree of all three steppings
-  arrives at 3.89 to 4.21 ns from the pin at ss, up to 0.21 ns past the window's end. The trunk
-  and trims were tuned on the router's extraction, on which A reads 3.727 to 3.963 ns; release
-  1.2's "met" rested on it too ([runs/14_release.rst](runs/14_release.rst)).
+- Stepping A1's timing: setup -11.876 ns at ss and -0.952 ns at tt, 270 pins over 1.5 ns at ss (rows of [signoff/pending](signoff/pending)). The patch of
+  268 gates and 44 flops spreads over the west spare clusters, which stand about 170 um apart,
+  farther than a 1x spare drives, with one `buf_4` each. Denser core clusters over the ingress
+  took the miss to -2.2 to -3.8 ns, but with them the `clk_sym` tree spread 0.51 to 0.68 ns and
+  missed the insertion window in each of seven settings, so stepping A keeps release 1.3's
+  clusters ([runs/18_dense_spares.rst](runs/18_dense_spares.rst)). A1 is not fit for hand-off.
 - The 55% outline (die area at most 5,742,000 um², the die-area goal of every configuration).
   Three attempts missed it (table above). The release ships release 1.1's outline, 6.50 mm² at
   40.8% starting utilization.
-- Global route ends with 124 tracks over the router's reserve before detailed routing (all with
-  free tracks beneath; 146 in release 1.2). Detailed routing finishes without violations. On
-  other placer seeds the outline ended at 488 tracks or did not route
-  ([runs/08_outline.rst](runs/08_outline.rst)).
+- Global route ends with 99 tracks over the router's reserve before detailed routing (all with
+  free tracks beneath; 124 in release 1.3's first run, 146 in release 1.2). Detailed routing
+  finishes without violations. On other placer seeds the outline ended at 488 tracks or did not
+  route ([runs/08_outline.rst](runs/08_outline.rst)).
 - Mutants: 25 of 30 caught against 26 (19 of 20 in control logic). The locked bench takes no
   input that adds traffic: its eleven runs are all listed, its other plusargs change no traffic,
   and its vector file is locked. Survivors 8 and 12 do change outputs at the ports: they move
@@ -158,16 +165,14 @@ Open, each with its figure and cause:
   bound assertions of `make unit-checks` and the read-path bench catch it. Survivor 12 changes
   the order in which returned credits are issued. Survivors 7, 14, 29 and 106 are argued in
   [runs/06_mutants.rst](runs/06_mutants.rst) to change no output.
-- A1's 44 new flops are on no scan chain; at most 0.31% of the connected pins of A1's logic
-  cells are lost to scan test ([doc/integration.rst](doc/integration.rst), Stepping A1).
+- A1's 44 new flops are on no scan chain; 0.32% of the connected pins of A1's logic cells (1,177
+  of 368,245, on the 352 used spares) are lost to scan test, counted on run 36 by
+  `eco/stepping_a1/scan_cost.py` ([doc/integration.rst](doc/integration.rst), Stepping A1).
 - `IRQ_ENABLE` bit 4 of A1 is write-only and reads 0, so that the locked bench's read-back of
   `IRQ_ENABLE`, which expects stepping A's value, passes unchanged.
 - Inside the read channels each bit of a row's AND-OR is one gate fed by three banks, so two
   banks' words run side by side at the eastern columns, and C0 keeps 6.3% of its tracks free
   against the plan's 10% (design review RR-3).
-- One SRAM clock pin (`u_queue_table.u_word0.u_macro/clk1`) saw 0.166 ns at tt in release 1.2,
-  over the 0.15 ns that the sign-off holds register clock pins to; the rule does not cover macro
-  pins, and it was not measured again ([runs/09_clock_tree.rst](runs/09_clock_tree.rst)).
 - Scan capture is not a timed mode (design review HR-9).
 - SRAM timing rests on the kit's typical-only views with a 10% derate, so the sign-off marks
   paths through the macros as estimates.
@@ -191,8 +196,8 @@ Open, each with its figure and cause:
 
 The project needs the installed sign-off command `signoff`, which is the sign-off of record,
 plus the synthesis, place-and-route, simulation and equivalence tools listed with their
-versions in [tools/README.rst](tools/README.rst), OpenROAD and KLayout (pictures, the ECOs'
-extraction and the GDS merge), Verilator, Python 3 with pytest, and Rumur for the
+versions in [tools/README.rst](tools/README.rst), OpenROAD and KLayout (pictures, the
+extraction of every stepping and the GDS merge), Verilator, Python 3 with pytest, and Rumur for the
 protocol models.
 
 ## Use
