@@ -709,8 +709,8 @@ carrier's beats from the frame-start beat (position 0) modulo 1024. A
 frame-start beat of frame size 3 is not checked for E3.
 
 For a beat checked at edge s with any of these, ``IRQ_STATUS`` bit 4 is set at
-edge s + 2 and reads 1 from then on. With ``IRQ_ENABLE`` bit 4 set, the
-symbol side's interrupt rises at edge s + 3 and ``ahb_irq`` rises at the
+edge s + 3 and reads 1 from then on. With ``IRQ_ENABLE`` bit 4 set, the
+symbol side's interrupt rises at edge s + 4 and ``ahb_irq`` rises at the
 second or third ``clk_fab`` edge after that (two-flop synchronizer). Bit 4 is
 write-1-to-clear like bits 0 to 3; a write of 1 in the cycle in which a new
 stream error sets it leaves it set. ``IRQ_ENABLE`` bit 4 is taken at once,

@@ -1054,7 +1054,12 @@ In the ingress (west) it needs each carrier's page index in its frame (40
 flops), the event flop, and about 180 gates: the counters' increment and
 clear (about 18 gates a carrier), the 8:1 select of the page index and the
 frame size (about 35 mux2 or 20 a22oi, and 14 gates), the compare with the
-last position and the three error terms. In the register file, whose
+last position and the three error terms. That was the count for a check in
+the beat's own cycle. The check that A1 now makes registers the beat's
+fields and the ingress decision first (17 more flops) and checks the beat a
+cycle later, with a counter and a last-page compare in each carrier: 260
+gates of the synthesized netlist, 360 spare cells once mapped onto the spare
+kinds (Stepping A1). In the register file, whose
 interrupt registers and read path stand in the east (x 2,656 to 2,750 um on
 the release outline), it needs the input event flop, the status and enable
 flops of bit 4 and about 10 gates. One new net, the stream error, crosses the
@@ -1146,9 +1151,10 @@ removed, moved or resized, fill included.
    on spares found by query. The spares are chosen together by annealing over
    the patch's wire length, with the nets on A's latest paths weighted most,
    and an element may take a 2x spare of its kind for a long net. A net
-   longer than its driver's reach gets a spare buf_4 on its way, an A net
+   longer than its driver's reach gets a spare buf_4 on its way. Patch nets
+   of four times their driver's reach or more take theirs first, then an A net
    that the patch loads twice or more, or that arrives after 8.5 ns at ss in A,
-   hands those loads to a buf_4 beside its driver, ahead of the patch's own
+   hands those loads to a buf_4 beside its driver, ahead of the patch's other
    nets, and the stream error crosses the field through the field clusters. The changed registers'
    D pins, the new flops' clocks and resets, and the spare pins are rewired by
    plain connect and disconnect commands. A new flop takes its clock from an

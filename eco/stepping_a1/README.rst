@@ -59,15 +59,32 @@ final netlist with the patch as plain instances, and ``make a1-patch-equiv``
 proves it equal to A1's synthesized netlist register by register. The
 layout step places the patch on spare cells and proves its own netlist.
 
-Release 1.3's layout
---------------------
+The change
+----------
 
-On stepping A of release 1.3 (run 29) the change is 2 changed registers
-(``u_regs.irq`` and ``u_regs.control_data_q[4]``) and 44 new ones:
-``u_ingress.page_index`` (40 bits) and ``u_ingress.stream_error`` in the
-west, ``u_regs.stream_event``, ``u_regs.irq_status[4]`` and
-``u_regs.stream_irq_enable`` in the east. Mapped for depth, the west takes
-251 spare gates (the most used kind at 62% of the west stock) and the east 17,
-268 in all. The single net between the two parts is the output of
-``u_ingress.stream_error``, which crosses the bank field to
-``u_regs.stream_event`` through the field clusters' ``buf_4`` cells.
+The stream-error check of ``rtl.patch`` runs one cycle after the beat. The
+ingress's decision on a beat (``consume``, ``act_start``, ``live``), the
+beat's fields (carrier, frame start, page start, last, size) and the beat
+count of its carrier's page are taken into 17 ``seen_*`` registers, and the
+check and the page counters work from those. Each carrier counts the pages of
+its frame itself (``page_index``, 5 bits), so the counters share no adder, and
+compares its count with its frame size's last page; the checked beat's carrier
+selects that compare and the frame size. A stepping A net is thus loaded by
+one register where the check reads it, and the check's own paths start at a
+register. Bit 4 of ``IRQ_STATUS`` then rises one cycle later than a check in
+the beat's cycle would set it (interface specification, Stepping A1: stream
+errors). The mapping onto the spare kinds is for area (``tools/eco_patch.tcl``).
+
+Layout on release 1.3's stepping A
+----------------------------------
+
+On stepping A of release 1.3 the change is 2 changed registers
+(``u_regs.irq`` and ``u_regs.control_data_q[4]``) and 62 new ones:
+``u_ingress.page_index`` (40 bits), the 17 ``u_ingress.seen_*`` registers and
+``u_ingress.stream_error`` in the west, ``u_regs.stream_event``,
+``u_regs.irq_status[4]`` and ``u_regs.stream_irq_enable`` in the east. The
+west takes 408 spare cells with its flops (the most used kind, ``nor2_1``, at
+92% of the west stock) and the east 18, 365 gates in all. The single net
+between the two parts is the output of ``u_regs.stream_event``, which crosses
+the bank field through the field clusters' ``buf_4`` cells
+(``runs/19_a1_pipeline.rst``).

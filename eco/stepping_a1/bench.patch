@@ -71,8 +71,8 @@
 +  int irq_rise_edge = -1;
 +  bit bad_held = 0;
 +
-+  // clk_fab edges after edge t + 4 of a bad beat taken at edge t, up to the one at which ahb_irq rises
-+  always @(posedge clk_fab) if (bad_taken_ns >= 0.0 && $realtime > bad_taken_ns + 4.0 * period_ns + 0.01) irq_edges++;
++  // clk_fab edges after edge t + 5 of a bad beat taken at edge t, up to the one at which ahb_irq rises
++  always @(posedge clk_fab) if (bad_taken_ns >= 0.0 && $realtime > bad_taken_ns + 5.0 * period_ns + 0.01) irq_edges++;
 +  always @(posedge ahb_irq) if (bad_taken_ns >= 0.0 && irq_rise_edge < 0) irq_rise_edge = irq_edges;
 +  always @(negedge clk_sym)
 +    if (bad_taken_ns >= 0.0 && $realtime < bad_taken_ns + 3.0 * period_ns && fec_tready !== 1'b1) bad_held = 1;
@@ -120,7 +120,7 @@
 +    wait_sym(8);
 +  endtask
 +
-+  // ahb_irq rises at the second or third clk_fab edge after edge t + 4
++  // ahb_irq rises at the second or third clk_fab edge after edge t + 5
 +  task automatic check_irq_rise(input string what);
 +    int n;
 +    n = 0;
@@ -137,8 +137,8 @@
 +    else if (irq_rise_edge < 0) fail($sformatf("%s: ahb_irq did not rise with IRQ_ENABLE bit 4 set", what));
 +    else if (bad_held) $display("note cycle %0d: %s: the ingress held the bad beat, so the rise time is not judged", cyc, what);
 +    else if (irq_rise_edge < 2 || irq_rise_edge > 3)
-+      fail($sformatf("%s: ahb_irq rose at clk_fab edge %0d after edge t+4 of the bad beat, not 2 or 3", what, irq_rise_edge));
-+    else $display("%s: ahb_irq rose at clk_fab edge %0d after edge t+4", what, irq_rise_edge);
++      fail($sformatf("%s: ahb_irq rose at clk_fab edge %0d after edge t+5 of the bad beat, not 2 or 3", what, irq_rise_edge));
++    else $display("%s: ahb_irq rose at clk_fab edge %0d after edge t+5", what, irq_rise_edge);
 +  endtask
 +
 +  // one stream error, then bit 4 read, written with 0 and with 1, and read again; an enable of -1 leaves

@@ -38,23 +38,69 @@
  );
  
    localparam int ANSWER_DEPTH = 4;
-@@ -918,6 +919,67 @@
+@@ -918,6 +919,121 @@
      end
    end
  
-+  // page index of each carrier's frame, for the position of a beat in its frame
++  // Stream errors (stepping A1). The check runs one cycle after the beat, on registered copies of the
++  // beat's fields and of the ingress decision, so that it loads each net of the ingress that it reads
++  // once and starts its own logic from registers.
++  localparam int SELECT_BITS = $clog2(NUM_CARRIERS);
++
++  logic                    seen_consume;
++  logic [CARRIER_BITS-1:0] seen_carrier;
++  logic                    seen_start;
++  logic                    seen_live;
++  logic                    seen_frame_start;
++  logic                    seen_page_start;
++  logic [5:0]              seen_count;
++  logic                    seen_last;
++  logic [1:0]              seen_size;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      seen_consume <= 1'b0;
++      seen_carrier <= '0;
++      seen_start <= 1'b0;
++      seen_live <= 1'b0;
++      seen_frame_start <= 1'b0;
++      seen_page_start <= 1'b0;
++      seen_count <= '0;
++      seen_last <= 1'b0;
++      seen_size <= '0;
++    end else begin
++      seen_consume <= consume;
++      seen_carrier <= beat_carrier;
++      seen_start <= act_start;
++      seen_live <= live;
++      seen_frame_start <= beat_frame_start;
++      seen_page_start <= beat_user[TUSER_PAGE_START];
++      seen_count <= selected_count;
++      seen_last <= beat_last;
++      seen_size <= beat_size;
++    end
++  end
++
++  // page index of each carrier's frame, for the position of a beat in its frame; each carrier counts
++  // its own pages, so the counters need no shared adder
 +  logic [NUM_CARRIERS-1:0][4:0] page_index;
-+  logic [4:0]                   selected_index;
-+  logic [1:0]                   selected_size;
++  logic [NUM_CARRIERS-1:0]      seen_select;
++  logic [NUM_CARRIERS-1:0]      index_last;
++  logic                         seen_known;
++  logic                         seen_new_page;
++
++  assign seen_known = seen_carrier < CARRIER_BITS'(NUM_CARRIERS);
++  assign seen_new_page = seen_live & ~seen_frame_start & seen_page_start & seen_count[5];
 +
 +  always_comb begin
-+    selected_index = '0;
-+    selected_size = '0;
 +    for (int c = 0; c < NUM_CARRIERS; c++) begin
-+      if (beat_select[c]) begin
-+        selected_index = page_index[c];
-+        selected_size = frame_size[c];
-+      end
++      seen_select[c] = seen_consume & (seen_carrier == CARRIER_BITS'(c));
++      case (frame_size[c])
++        SIZE_NORMAL: index_last[c] = page_index[c] == 5'd31;
++        SIZE_MEDIUM: index_last[c] = page_index[c] == 5'd15;
++        SIZE_SHORT: index_last[c] = page_index[c] == 5'd7;
++        default: index_last[c] = 1'b0;
++      endcase
 +    end
 +  end
 +
@@ -63,43 +109,51 @@
 +      page_index <= '0;
 +    end else begin
 +      for (int c = 0; c < NUM_CARRIERS; c++) begin
-+        if (consume && beat_select[c] && act_start) begin
++        if (seen_select[c] && seen_start) begin
 +          page_index[c] <= '0;
 +        end
-+        if (consume && beat_select[c] && act_new_page) begin
-+          page_index[c] <= selected_index + 1'b1;
++        if (seen_select[c] && seen_new_page) begin
++          page_index[c] <= page_index[c] + 1'b1;
 +        end
 +      end
 +    end
 +  end
 +
-+  // stream errors: a new page inside a page, a carrier out of range, a misplaced last beat
-+  logic position_last;
-+  logic page_error;
-+  logic carrier_error;
-+  logic last_error;
++  // the checked beat's carrier: its page index against the last page, and its frame size
++  // A frame's size changes only on its frame-start beat, whose position is not compared.
++  logic       selected_index_last;
++  logic [1:0] selected_size;
++  logic       position_last;
++
++  assign selected_index_last = index_last[seen_carrier[SELECT_BITS-1:0]];
++  assign selected_size = frame_size[seen_carrier[SELECT_BITS-1:0]];
 +
 +  // The last positions (1012, 506 and 253) are compared as page index and beats already in the page.
-+  // None of them is a multiple of 32, so the beat after a full page (count 32) never matches, and no adder
-+  // is needed.
++  // None of them is a multiple of 32, so the beat after a full page (count 32) never matches.
 +  always_comb begin
 +    case (selected_size)
-+      SIZE_NORMAL: position_last = (selected_index == 5'd31) & (selected_count == 6'd20);
-+      SIZE_MEDIUM: position_last = (selected_index == 5'd15) & (selected_count == 6'd26);
-+      SIZE_SHORT: position_last = (selected_index == 5'd7) & (selected_count == 6'd29);
++      SIZE_NORMAL: position_last = selected_index_last & (seen_count == 6'd20);
++      SIZE_MEDIUM: position_last = selected_index_last & (seen_count == 6'd26);
++      SIZE_SHORT: position_last = selected_index_last & (seen_count == 6'd29);
 +      default: position_last = 1'b0;
 +    endcase
 +  end
 +
-+  assign page_error = live & ~beat_frame_start & beat_user[TUSER_PAGE_START] & ~selected_full;
-+  assign carrier_error = ~beat_known;
-+  assign last_error = beat_last & ((act_start & (beat_size != 2'd3)) | (live & ~beat_frame_start & ~position_last));
++  // a new page inside a page, a carrier out of range, a misplaced last beat
++  logic page_error;
++  logic carrier_error;
++  logic last_error;
++
++  assign page_error = seen_live & ~seen_frame_start & seen_page_start & ~seen_count[5];
++  assign carrier_error = ~seen_known;
++  assign last_error = seen_last & ((seen_start & (seen_size != 2'd3))
++                                   | (seen_live & ~seen_frame_start & ~position_last));
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      stream_error <= 1'b0;
 +    end else begin
-+      stream_error <= consume & (page_error | carrier_error | last_error);
++      stream_error <= seen_consume & (page_error | carrier_error | last_error);
 +    end
 +  end
 +
