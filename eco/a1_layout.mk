@@ -26,9 +26,13 @@ export A1_LEAF_SINKS = 2
 # routes of the changed nets, each after spare diode_2 cells within reach (um) have taken the antenna faults
 export A1_ANTENNA_ROUNDS = 3
 export A1_DIODE_REACH = 50
-# spares for the patch, chosen by annealing over its weighted wire length
+# spares for the patch, chosen by annealing over its weighted wire length, with a penalty of this
+# many um for each um that a net runs beyond its driver's reach
 export A1_ASSIGN = eco/stepping_a1/assign.py
 export A1_ANNEAL_STEPS = 400000
+export A1_REACH_WEIGHT ?= 2
+# patch nets this many times their driver's reach take their buf_4 before A's own nets do
+export A1_FAR_SPAN ?= 4
 # spares that the map leaves alone, besides those that the router found without pin access
 export A1_SKIP_SPARES ?=
 
@@ -47,7 +51,7 @@ $(A1_DIR)/6_eco.key: FORCE $(A1_DIR)/patch.json
 		--values "A1_REACH_1X=$(A1_REACH_1X)" "A1_REACH_BUFFER=$(A1_REACH_BUFFER)" "A1_CLOCK_REACH=$(A1_CLOCK_REACH)" \
 		"A1_LEAF_SINKS=$(A1_LEAF_SINKS)" "INSERTION_MAX=$(INSERTION_MAX)" \
 		"A1_ISOLATE_LOADS=$(A1_ISOLATE_LOADS)" "A1_ISOLATE_ARRIVAL=$(A1_ISOLATE_ARRIVAL)" "A1_ISOLATE_REACH=$(A1_ISOLATE_REACH)" "A1_SKIP_SPARES=$(A1_SKIP_SPARES)" \
-		"A1_ANNEAL_STEPS=$(A1_ANNEAL_STEPS)"
+		"A1_ANNEAL_STEPS=$(A1_ANNEAL_STEPS)" "A1_REACH_WEIGHT=$(A1_REACH_WEIGHT)" "A1_FAR_SPAN=$(A1_FAR_SPAN)"
 # The new flops' clock leaves are chosen on stepping A's clock arrivals at the slow corner, which
 # the clock report measures. Its verdict on A is the clock-report target's, so only its log is read.
 # A spare whose pin the router cannot reach through A's wiring (DRT-0073) is left to the map, and

@@ -91,13 +91,15 @@ if {[info exists ::env(ROUTE_CHECK_DEF)]} {
 
   # every other net is special, so the router takes its wiring as fixed metal
   # The router stops a call once its count falls too slowly, and a further call goes on from its
-  # wires, so it is called again while the changed nets keep violations and the count falls.
+  # wires, so it is called again while the changed nets keep violations and the count falls by a
+  # quarter or more (at least 2). A slower fall leaves the rest to the next round, which routes the
+  # held neighbours of the violations again and clears them sooner than more calls do.
   set last -1
   for {set call 1} {$call <= $::env(ROUTE_CALLS)} {incr call} {
     detailed_route -output_drc $reports/6_route_drc.rpt -bridge_antennas -verbose 1
     lassign [count_violations $reports/6_route_drc.rpt $changed] on_changed held_alone neighbours places
     puts "detailed route call $call: $on_changed violations on changed nets, $held_alone among held nets alone"
-    if {$on_changed == 0 || ($last >= 0 && $on_changed >= $last)} {
+    if {$on_changed == 0 || ($last >= 0 && $last - $on_changed < max(2, $last / 4))} {
       break
     }
     set last $on_changed

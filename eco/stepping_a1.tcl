@@ -347,7 +347,7 @@ if {$step eq "map"} {
   }
   close $problem
   puts [exec python3 $::env(A1_ASSIGN) --problem $a1/assign_in.txt --out $a1/assignment.txt \
-    --steps $::env(A1_ANNEAL_STEPS) --reach $::env(A1_REACH_1X) 2>@1]
+    --steps $::env(A1_ANNEAL_STEPS) --reach $::env(A1_REACH_1X) --reach-weight $::env(A1_REACH_WEIGHT) 2>@1]
   set assigned [dict create]
   set file [open $a1/assignment.txt]
   while {[gets $file line] >= 0} {
@@ -597,14 +597,18 @@ if {$step eq "map"} {
     }
   }
 
-  # A's own nets take their buf_4 first, the latest in stepping A first, because a buffer beside
-  # a late driver serves A's paths more than a hop on a patch net that barely overruns its reach.
+  # Patch nets of A1_FAR_SPAN times their driver's reach or more take their buf_4 first, the
+  # longest first: unbuffered, such a net (the stream error across the field) takes a transition
+  # of several ns into everything after it. A's own nets come next, the latest in stepping A first,
+  # because a buffer beside a late driver serves A's paths more than a hop on a patch net that
+  # barely overruns its reach.
+  set far_nets [lsort -real -decreasing -index 6 [lmap entry $long_nets {expr {![lindex $entry 7] && [lindex $entry 6] >= $::env(A1_FAR_SPAN) ? $entry : [continue]}}]]
   set isolated [lsort -real -decreasing -index 8 [lmap entry $long_nets {expr {[lindex $entry 7] ? $entry : [continue]}}]]
-  set others [lsort -real -decreasing -index 6 [lmap entry $long_nets {expr {[lindex $entry 7] ? [continue] : $entry}}]]
+  set others [lsort -real -decreasing -index 6 [lmap entry $long_nets {expr {[lindex $entry 7] || [lindex $entry 6] >= $::env(A1_FAR_SPAN) ? [continue] : $entry}}]]
   set buffers_used 0
   puts $map "\nnet driver span reach arrival hops"
   set unbuffered 0
-  foreach entry [concat $isolated $others] {
+  foreach entry [concat $far_nets $isolated $others] {
     lassign $entry name driver loads places length reach - isolate
     set target [mean_place $places]
     set hops {}
