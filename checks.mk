@@ -4,7 +4,7 @@ CHECK_LOG := build/check
 
 # The function checks, mostly simulation, run beside the flow and its checks, and both ECOs on the
 # routed stepping A beside the checks that follow the flow. Stepping A1 is built by its own target
-# first, whose second make keeps the route of the changed nets from running twice.
+# first, whose second make keeps the route of the changed nets from running twice (a1-ci).
 check:
 	@mkdir -p $(CHECK_LOG)
 	@rm -f $(CHECK_LOG)/results
@@ -15,7 +15,7 @@ check:
 	$(MAKE) --no-print-directory check-step STEP=flow COMMAND="$(MAKE) --no-print-directory ci-flow"; \
 	$(MAKE) --no-print-directory check-step STEP=eco COMMAND="$(MAKE) --no-print-directory eco-checks equiv-b" & \
 	eco=$$!; \
-	$(MAKE) --no-print-directory check-step STEP=a1 COMMAND="$(MAKE) --no-print-directory stepping-a1 a1-checks equiv-a1" & \
+	$(MAKE) --no-print-directory check-step STEP=a1 COMMAND="$(MAKE) --no-print-directory a1-ci" & \
 	a1=$$!; \
 	$(MAKE) --no-print-directory check-step STEP=early COMMAND="$(MAKE) --no-print-directory early"; \
 	$(MAKE) --no-print-directory check-step STEP=floorplan COMMAND="$(MAKE) --no-print-directory check-floorplan check-floorplan-detects"; \

@@ -36,7 +36,7 @@ export A1_FAR_SPAN ?= 4
 # spares that the map leaves alone, besides those that the router found without pin access
 export A1_SKIP_SPARES ?=
 
-.PHONY: stepping-a1 a1-checks a1-frozen a1-clock-report a1-hold-area handoff-a1
+.PHONY: stepping-a1 a1-checks a1-frozen a1-clock-report a1-hold-area handoff-a1 a1-ci
 
 # The map step routes the patch itself, and a make that has already looked at 6_route.def would
 # route it again afterwards, so the layout after the map runs in a second make.
@@ -74,6 +74,12 @@ $(A1_DIR)/6_eco.def $(A1_DIR)/changed_nets.txt &: $(A1_DIR)/6_eco.key
 		echo "spares without pin access: $$blocked"; \
 		echo "$$blocked" >> $(A1_DIR)/blocked_spares.txt; \
 	done; $(A1_TIME)
+
+# CI's step for stepping A1: the layout by its own target, then its checks and its equivalence
+# side by side, since both only read the finished database
+a1-ci:
+	@$(MAKE) --no-print-directory stepping-a1
+	@$(MAKE) --no-print-directory -j2 a1-checks equiv-a1
 
 # the final database from the routed DEF
 # After an antenna fault on a changed net the final step connects a spare diode, writes the DEF
