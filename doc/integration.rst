@@ -14,7 +14,10 @@ specified in ``doc/interface.rst`` and the design behind them in
 
 This is the hand-off of release 1.3, built by its second release run from
 commit 45bc9d7, runs 34 (stepping A), 35 (stepping B) and 36 (stepping A1) of
-``runs/README.rst``.
+``runs/README.rst``. Stepping A1 changed after that release: its check now
+runs one cycle after the beat, from registers. Its figures below are those of
+run 37, A1 built from commit 834eb7a on release 1.3's stepping A and signed
+off alone; steppings A and B did not change.
 Release 1.3 adds spare cells to stepping A and makes stepping A1, a metal-only
 change on them. The RTL of A and B, the ports, port budgets, outline, pins and
 supply straps are those of release 1.2, so the top sees only new clock
@@ -402,7 +405,8 @@ Status
 ------
 
 Release 1.3 is stepping A (run 34), stepping B (run 35) and stepping A1
-(run 36), built by one ``make signoff`` in a fresh clone of commit 45bc9d7. The block is not
+(run 36), built by one ``make signoff`` in a fresh clone of commit 45bc9d7.
+Stepping A1 as it now stands is run 37 (see `Stepping A1`_). The block is not
 signed off. These items are open:
 
 ========================================  =================================  ==========================
@@ -497,11 +501,16 @@ A.
 =====================  ==============================  ==========================================
 item                   stepping A                      stepping A1
 =====================  ==============================  ==========================================
-``IRQ_STATUS`` bit 4   reads 0, ignores writes         set by a stream error, write-1-to-clear
+``IRQ_STATUS`` bit 4   reads 0, ignores writes         set by a stream error three cycles after
+                                                       the beat's check (edge s + 3, interface
+                                                       specification; s + 2 in release 1.3),
+                                                       write-1-to-clear
 ``IRQ_ENABLE`` bit 4   reads 0, ignores writes         taken on a write, reads 0
 ``ahb_irq``            from bits 0 to 3                also from bit 4 when it is enabled
-new registers                                          44 flops on spare ``dfrtp_1`` cells: the
-                                                       page index of each carrier's frame
+new registers                                          62 flops on spare ``dfrtp_1`` cells: the
+                                                       beat's fields and the ingress decision
+                                                       (17 ``u_ingress.seen_*``), the page
+                                                       index of each carrier's frame
                                                        (``u_ingress.page_index``, 40 bits),
                                                        ``u_ingress.stream_error``,
                                                        ``u_regs.stream_event``,
@@ -510,7 +519,7 @@ new registers                                          44 flops on spare ``dfrtp
 changed registers                                      ``u_regs.irq`` and
                                                        ``u_regs.control_data_q[4]`` take their D
                                                        input from the new logic
-clock tree                                             44 new sinks on ungated ``clk_sym`` leaves,
+clock tree                                             62 new sinks on ungated ``clk_sym`` leaves,
                                                        at most two a leaf
 wiring                                                 met1 to met4 and via to via3 on the changed
                                                        nets alone
@@ -561,39 +570,47 @@ of them next to the driver. Where no ``buf_4`` stands within the driver's
 reach, the first may stand up to twice as far. A net of stepping A that the
 patch loads twice or more, or that arrives after 8.5 ns at ss in A, hands all
 its patch loads to a ``buf_4`` within 120 um of its driver, so that stepping
-A's own paths through it keep their timing. These nets take their buffers
-before the patch's own nets, the latest in A first. Where every ``buf_4``
+A's own paths through it keep their timing. Patch nets of four times their
+driver's reach or more take their buffers first, the longest first; then
+these nets of A, the latest in A first; then the patch's other nets. Where every ``buf_4``
 near such a driver is taken, the map may use a free ``mux2_2`` as the buffer,
 with its select and second input left on the cluster's low tie, but stepping
-A's clusters hold none. The stream error
-crosses the bank field through the field clusters of the middle read channel.
+A's clusters hold none. The stream error crosses the bank field as the output
+of ``u_regs.stream_event``, which the map puts beside its input in the west,
+through four ``buf_4`` (one in cluster w11 and three in the field clusters
+f04 to f06). In run 36 that net found no free ``buf_4`` and crossed
+unbuffered (``runs/19_a1_pipeline.rst``).
 
 Spare cells
 ~~~~~~~~~~~
 
 Stepping A carries 84 clusters: 24 of the west kind, 12 of the field kind
 along the read channels and 48 of the east kind. The table gives the spares
-of each kind in stock, used by A1 and left after it, by region (run 36).
+of each kind in stock, used by A1 and left after it, by region (run 37; run 36
+used 352 in all).
 
 =================  =================  =================  =================
 kind               west               field              east
                    (stock/used/left)  (stock/used/left)  (stock/used/left)
 =================  =================  =================  =================
-``dfrtp_1``        192 / 41 / 151     36 / 2 / 34        144 / 1 / 143
-``mux2_1``         96 / 21 / 75       24 / 0 / 24        96 / 0 / 96
-``a22oi_1``        48 / 29 / 19       12 / 1 / 11        48 / 4 / 44
-``a21oi_1``        48 / 26 / 22       12 / 1 / 11        48 / 3 / 45
-``o21ai_1``        48 / 28 / 20       12 / 1 / 11        48 / 2 / 46
-``nand2_1``        96 / 40 / 56       36 / 1 / 35        144 / 4 / 140
-``nand2_2``        48 / 21 / 27       0                  0
-``nor2_1``         96 / 50 / 46       24 / 0 / 24        96 / 0 / 96
-``xor2_1``         48 / 1 / 47        12 / 0 / 12        48 / 0 / 48
-``xnor2_1``        48 / 2 / 46        24 / 0 / 24        96 / 0 / 96
-``inv_2``          48 / 29 / 19       12 / 2 / 10        48 / 2 / 46
-``buf_4``          24 / 24 / 0        24 / 5 / 19        48 / 11 / 37
+``dfrtp_1``        192 / 59 / 133     36 / 2 / 34        144 / 1 / 143
+``mux2_1``         96 / 30 / 66       24 / 0 / 24        96 / 0 / 96
+``a22oi_1``        48 / 24 / 24       12 / 2 / 10        48 / 3 / 45
+``a21oi_1``        48 / 26 / 22       12 / 2 / 10        48 / 3 / 45
+``o21ai_1``        48 / 35 / 13       12 / 0 / 12        48 / 1 / 47
+``nand2_1``        96 / 52 / 44       36 / 3 / 33        144 / 3 / 141
+``nand2_2``        48 / 35 / 13       0                  0
+``nor2_1``         96 / 86 / 10       24 / 2 / 22        96 / 0 / 96
+``xor2_1``         48 / 8 / 40        12 / 0 / 12        48 / 0 / 48
+``xnor2_1``        48 / 4 / 44        24 / 0 / 24        96 / 0 / 96
+``inv_2``          48 / 43 / 5        12 / 2 / 10        48 / 1 / 47
+``buf_4``          24 / 24 / 0        24 / 6 / 18        48 / 10 / 38
 ``dlygate4sd3_1``  24 / 0 / 24        12 / 0 / 12        48 / 0 / 48
 ``diode_2``        48 / 0 / 48        12 / 0 / 12        48 / 0 / 48
 =================  =================  =================  =================
+
+A next change in the ingress finds few ``inv_2``, ``nor2_1``, ``o21ai_1`` and
+``nand2_2`` left there and no ``buf_4``.
 
 The map report, ``build/stepping_a1/reports/a1_map.rpt``, lists each patch
 element with its spare and the distance from the cells that it connects to,
@@ -603,12 +620,13 @@ spares left by region and within 350 um of ``u_ingress`` and ``u_regs``.
 Test
 ~~~~
 
-The 44 new flops are on no scan chain, so a test program can neither load
+The 62 new flops are on no scan chain, so a test program can neither load
 nor unload them. In capture they take the value of their own logic, and
 their outputs are unknown to the pattern generator. The faults of the used
-spares are therefore lost to scan test: on run 36 the 352 used spares have
-1,177 connected pins, 0.32% of the 368,245 connected pins of A1's logic cells
-(``eco/stepping_a1/scan_cost.py`` counts them from A1's final DEF). This is a bound, because
+spares are therefore lost to scan test: on run 37 the 467 used spares have
+1,532 connected pins, 0.42% of the 368,360 connected pins of A1's logic cells
+(``eco/stepping_a1/scan_cost.py`` counts them from A1's final DEF; run 36:
+352 spares, 0.32%). This is a bound, because
 part of the new logic is also seen by the scanned registers ``u_regs.irq``
 and ``u_regs.control_data_q[4]``.
 
@@ -631,40 +649,45 @@ moved and resized at 0.
 Open items
 ~~~~~~~~~~
 
-Stepping A1 is built but is not fit for hand-off. In the release run (run 36)
-it meets the frozen table, the equivalence, the routing, the hold target and
-the insertion window with its new sinks, and misses setup and its
-electrical limits.
+Stepping A1 is built but is not fit for hand-off. In run 37 it meets the
+frozen table, the equivalence, the routing, the hold target and the insertion
+window with its new sinks, and misses setup at ss and its electrical limits
+at ss and tt. The release run's figures (run 36, the check in the beat's
+cycle) stand beside them.
 
-==================================  =============================================
-figure                              stepping A1 (run 36)
-==================================  =============================================
-cells added, removed, moved,        0, 0, 0, 0 (sign-off frozen check); 312
-resized                             spares and 40 ``buf_4`` used, 572 changed
-                                    nets and 57 held nets beside them routed again
-met5, via4, pins, outline           unchanged
-equivalence with the patched RTL    proved, register by register (``make
-                                    equiv-a1`` and the sign-off's equiv and rtl)
-router faults, antennas             none (the router's check on the spliced DEF)
-new clock sinks                     44, 3.755 to 3.881 ns at ss, edges at most
-                                    0.130 ns at tt
-all clk_sym sinks at ss             3.606 to 3.910 ns, skew 0.303 ns
-setup                               -11.876 ns at ss (939 of 43,716 endpoints, in
-                                    the ingress or on the new flops), -0.952 ns
-                                    at tt (8 endpoints); hold +0.111 ns
-transition at ss                    270 pins over 1.5 ns (worst 6.98 ns), 38 over
-                                    their capacitance limit; 109 and 25 pins over
-                                    1.5 ns at tt and ff
-hold-buffer share                   0.41%
-==================================  =============================================
+==================================  ==========================================  ==========================================
+figure                              stepping A1 (run 37, commit 834eb7a)        release run (run 36)
+==================================  ==========================================  ==========================================
+cells added, removed, moved,        0, 0, 0, 0 (sign-off frozen check); 427     0, 0, 0, 0; 312 spares and 40 ``buf_4``,
+resized                             spares and 40 ``buf_4`` used, 702 changed   572 changed nets, 57 held nets routed
+                                    nets and 275 held nets beside them routed   again
+                                    again
+met5, via4, pins, outline           unchanged                                   unchanged
+equivalence with the patched RTL    proved (sign-off equiv and rtl)             proved
+router faults, antennas             none                                        none
+new clock sinks                     62, 3.732 to 3.905 ns at ss, edges at most  44, 3.755 to 3.881 ns, edges at most
+                                    0.140 ns at tt                              0.130 ns
+all clk_sym sinks at ss             3.608 to 3.912 ns, skew 0.303 ns            3.606 to 3.910 ns, skew 0.303 ns
+setup                               -5.687 ns at ss (44 of 43,734 endpoints,    -11.876 ns at ss (939 endpoints),
+                                    the worst on the new flops), met at tt;     -0.952 ns at tt (8); hold +0.111 ns
+                                    hold +0.111 ns
+transition at ss                    268 pins over 1.5 ns (worst 3.85 ns), 52    270 pins (worst 6.98 ns), 38 over
+                                    over their capacitance limit; 30 pins over  capacitance; 109 and 25 pins at tt and ff
+                                    1.5 ns and 5 over capacitance at tt; none
+                                    at ff
+hold-buffer share                   0.41%                                       0.41%
+==================================  ==========================================  ==========================================
 
-The cause is the place of the spares. The patch takes 268 gates and 44 flops,
-so it spreads over most of the 24 west clusters, which stand about 170 um
-apart, farther than the roughly 150 um that a 1x spare drives, and it reads A
-nets whose drivers lie up to 1 mm apart. The west clusters hold one ``buf_4``
-each, and all 24 are used, so long nets and the late A nets that the patch
-loads find no buffer. The stream error crosses the bank field on the field
-clusters' ``buf_4`` cells as planned. Denser core clusters over the ingress
-took the miss to -2.2 to -3.8 ns but widened the ``clk_sym`` tree past its
-insertion window, so stepping A keeps these clusters
+The cause is the place and drive of the spares. The check of run 37 takes
+365 gates and 62 flops, so it spreads over the 24 west clusters, which stand
+about 170 um apart, farther than the roughly 150 um that a 1x spare drives.
+Its worst path runs from ``u_ingress.seen_carrier[0]`` through the carrier
+select, the last-position compare and the error terms, 14 levels over nine
+clusters, into ``u_ingress.stream_error``. The west clusters hold one
+``buf_4`` each, and all 24 are used, so 194 patch nets over their driver's
+reach find no buffer. Registering the check took the miss from -11.9 to
+-5.7 ns and the capacitance misses from 38 to 52 pins
+(``runs/19_a1_pipeline.rst``). Denser core clusters over the ingress took the
+first form of the check to -2.2 to -3.8 ns but widened the ``clk_sym`` tree
+past its insertion window, so stepping A keeps these clusters
 (``runs/18_dense_spares.rst``).

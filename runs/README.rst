@@ -48,6 +48,7 @@ beside this file.
    "34", "release 1.3, second release run of 45bc9d7: stepping A on release 1.3's spares with the clk_sym tree reworked on the sign-off's extraction (attempt cx5 of 09_clock_tree.rst)", detailed route and sign-off, +0.104, 0, +0.111, 99, 0, "70,751 synthesized / 42.0% at placement"
    "35", "release 1.3, second release run: stepping B, ECO on run 34", detailed route and sign-off, +0.059, 0, "+0.091 (0.06 ns uncertainty)", n/a, 0, "0.67% of cells changed"
    "36", "release 1.3, second release run: stepping A1, metal-only ECO on run 34's spares (mapping m3 of 18_dense_spares.rst)", detailed route and sign-off, -11.876, -4377, +0.111, n/a, 0, "312 spares and 40 buf_4 used, no cell added, moved or resized"
+   "37", "stepping A1 with the check one cycle after the beat, on run 34's database (commit 834eb7a, attempt p5 of 19_a1_pipeline.rst)", detailed route and sign-off, -5.687, -103, +0.111, n/a, 0, "427 spares and 40 buf_4 used, no cell added, moved or resized"
 
 Records: ``01_cell_count.rst`` (runs 1 and 2, and the choice of ``NUM_CARRIERS``),
 ``02_crossings.rst`` (runs 2 to 4), ``03_first_route.rst`` (runs 5 and 6),
@@ -59,7 +60,8 @@ runs 20 and 21), ``12_release.rst`` (release 1.1, runs 22 and 23), ``13_release.
 and 25), ``15_eco_timing.rst`` (stepping B's timing against the sign-off's, run 26),
 ``16_spares.rst`` (spare cells, run 27), ``17_stepping_a1.rst`` (stepping A1, run 28 and
 attempts a1-1 to a1-3), ``14_release.rst`` (release 1.3, runs 29 to 31 and its second release run, 34 to 36),
-``18_dense_spares.rst`` (denser spares, runs 32 and 33, attempts d1 to d8, m1 to m4 and the trees fd0 to fs2). The floorplan attempts of
+``18_dense_spares.rst`` (denser spares, runs 32 and 33, attempts d1 to d8, m1 to m4 and the trees fd0 to fs2),
+``19_a1_pipeline.rst`` (stepping A1's check one cycle after the beat, run 37 and attempts p1 to p7). The floorplan attempts of
 release 1.1 (base, lim, wk, s, f, h, i, j and k) are in ``08_outline.rst`` and its clock-tree
 attempts (a3, d, e and g) in ``09_clock_tree.rst``; they ran on the read-group netlist through
 global route or detailed route and are named there rather than numbered here. So are release

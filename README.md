@@ -56,6 +56,20 @@ pins at ss), both listed in `signoff/pending`, so
 it is not fit for hand-off. The `clk_sym` insertion window, open after the first release run,
 is met by all three steppings on the sign-off's extraction.
 
+### Stepping A1 after the release
+
+Stepping A1 has changed since release 1.3: its stream-error check now runs one cycle after the
+beat, from 17 registers that take the ingress's decision and the beat's fields beside their
+drivers, and each carrier counts its own pages ([runs/19_a1_pipeline.rst](runs/19_a1_pipeline.rst)).
+`IRQ_STATUS` bit 4 rises one cycle later than in release 1.3 (edge s + 3,
+[doc/interface.rst](doc/interface.rst), Stepping A1: stream errors). Run 37, stepping A1 built
+from commit 834eb7a on release 1.3's stepping A and signed off alone (`signoff run
+signoff/atemoya_sfa_a1.toml --record`), reads setup -5.687 ns at ss on 44 endpoints (from -11.876
+on 939), met at tt, 268 transition and 52 capacitance pins over their limits at ss and 30 and 5
+at tt, none at ff. It is SIGNOFF OPEN on the same rows as run 36 (mutants, slack, electrical,
+goals) and still not fit for hand-off. Steppings A and B did not change. No release run was made
+of it: `make signoff` and the `--release` runs stand as recorded for 45bc9d7.
+
 The specification's outline has now been attempted three times, and the die area stays a listed
 miss:
 
@@ -105,29 +119,31 @@ and the `--release` runs of A and B only, since releases 1.0 to 1.2 have no step
 
 ## Targets and results
 
-Figures are those of the second release run of commit 45bc9d7 (runs 34, 35 and 36), from its
-sign-off reports and the project's own checks. The insertion delay is measured from the
+Figures are those of the second release run of commit 45bc9d7 (runs 34 and 35) and, for
+stepping A1, of run 37 (commit 834eb7a, after the release; run 36's are in
+[runs/14_release.rst](runs/14_release.rst)), from their sign-off reports and the project's own
+checks. The insertion delay is measured from the
 `clk_sym` pin, and every stepping's own timing is on the sign-off's extraction.
 
-| target | limit | stepping A (run 34) | stepping B (run 35) | stepping A1 (run 36) | status |
+| target | limit | stepping A (run 34) | stepping B (run 35) | stepping A1 (run 37) | status |
 | --- | --- | --- | --- | --- | --- |
-| setup, func and shift, every corner | 10 ns (shift 40 ns), 0.3 ns uncertainty, 5% OCV | +0.106 ns at ss (own timing +0.104) | +0.091 ns at ss (own timing +0.059) | -11.876 ns at ss, -0.952 at tt (own timing -11.876) | A, B met; A1 open |
+| setup, func and shift, every corner | 10 ns (shift 40 ns), 0.3 ns uncertainty, 5% OCV | +0.106 ns at ss (own timing +0.104) | +0.091 ns at ss (own timing +0.059) | -5.687 ns at ss (44 endpoints), +2.144 at tt (own timing -5.688) | A, B met; A1 open |
 | hold, func and shift, every corner | 0.04 ns uncertainty (B 0.06 ns) | +0.111 ns at ff | +0.091 ns | +0.111 ns | met |
-| clk_sym insertion from the pin at ss, every sink, both modes | 3.5 to 4.0 ns | 3.603 to 3.904 ns | 3.602 to 3.931 ns | 3.606 to 3.910 ns; new sinks 3.755 to 3.881 | met |
+| clk_sym insertion from the pin at ss, every sink, both modes | 3.5 to 4.0 ns | 3.603 to 3.904 ns | 3.602 to 3.931 ns | 3.608 to 3.912 ns; 62 new sinks 3.732 to 3.905 | met |
 | clk_sym skew, every corner | at most 0.6 ns | 0.301 ns at ss | 0.330 ns at ss | 0.303 ns at ss | met |
-| clock-pin slew at tt (sign-off rule) | at most 150 ps | met (sign-off clocks, 125.5 ps) | met (sign-off clocks) | met (sign-off clocks, 129.5 ps) | met |
-| transition on other nets | A and A1 1.5 ns, B 1.0 ns | no violation (sign-off electrical) | no pin over 1.0 ns | 270 pins over 1.5 ns at ss (worst 6.98 ns), 109 at tt, 25 at ff; 38 over their capacitance at ss | A, B met; A1 open |
+| clock-pin slew at tt (sign-off rule) | at most 150 ps | met (sign-off clocks, 125.5 ps) | met (sign-off clocks) | met (sign-off clocks, 139.5 ps) | met |
+| transition on other nets | A and A1 1.5 ns, B 1.0 ns | no violation (sign-off electrical) | no pin over 1.0 ns | 268 pins over 1.5 ns at ss (worst 3.85 ns), 30 at tt, none at ff; 52 over their capacitance at ss, 5 at tt | A, B met; A1 open |
 | hold buffers | under 2% of cell area | 0.41% (1,085 cells) | 0.41% | 0.41% | met |
 | static IR drop at ss, each SRAM at 3 mW | 3% a rail | 0.62% (9.85 mV) | 0.62% (9.85 mV) | 0.62% (9.85 mV) | met |
 | routing, antennas, DRC, LVS | clean | clean (sign-off routing, antenna, drc, lvs) | clean | clean (sign-off routing, antenna, drc, lvs) | met |
 | global route before detailed routing | no overflow | 99 tracks over the router's reserve | not rerouted globally | only changed nets routed | open |
-| spare cells | about 1 to 2% of cell area, by region | 84 clusters, 2,292 cells, 21,065 um², 1.9% | kept as A's | 312 used (268 gates, 44 flops) and 40 `buf_4` | met |
+| spare cells | about 1 to 2% of cell area, by region | 84 clusters, 2,292 cells, 21,065 um², 1.9% | kept as A's | 427 used (365 gates, 62 flops) and 40 `buf_4` | met |
 | ECO share of stepping A's cells | B at most 4%; A1 no cell added, removed, moved or resized | | 0.67% (377 added, 233 resized, 6 moved; the ECO's own count 386, 233, 0) | 0 added, removed, moved or resized (sign-off frozen); met5, via4, pins, outline and clock tree kept | met |
 | equivalence | B with A; A1 with the patched RTL; A with the RTL, X not don't-care | sign-off equiv and rtl; `make equiv` | sign-off equiv and `make equiv-b` | sign-off equiv and rtl against the patched RTL; `make equiv-a1` | met |
 | outline at 55% starting utilization (at most 5,742,000 um²) | 55% | 6,499,494 um², 40.8% (42.0% with spares at placement) | same | same | open (listed miss) |
 | carrier symbol rate | 200 Msym/s | 200.0 | same RTL | 200.0 | met |
 | bench, gate simulation, coverage | all pass; 90% | all pass; 98.6% lines, 97.4% branches | same RTL | all pass, twelve runs; 98.9% lines, 97.9% branches | met |
-| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 19 of 20 | same RTL | 25 of 30 and 18 of 20 | open (listed miss) |
+| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 19 of 20 | same RTL | 25 of 30 and 19 of 20 | open (listed miss) |
 | hand-off views of each stepping | LEF, netlist, Liberty and SPEF at ss, tt, ff, SDC per mode, GDS; clock ports at 1.0 ns | `make handoff-a` | `make handoff-b` | `make handoff-a1` | met |
 
 Closed: timing in both modes at every corner for steppings A and B, the `clk_sym` insertion
@@ -142,12 +158,16 @@ three steppings with 1.0 ns at the clock ports. Steppings A and B have nothing o
 release 1.2's listed misses.
 
 Open, each with its figure and cause:
-- Stepping A1's timing: setup -11.876 ns at ss and -0.952 ns at tt, 270 pins over 1.5 ns at ss (rows of [signoff/pending](signoff/pending)). The patch of
-  268 gates and 44 flops spreads over the west spare clusters, which stand about 170 um apart,
-  farther than a 1x spare drives, with one `buf_4` each. Denser core clusters over the ingress
-  took the miss to -2.2 to -3.8 ns, but with them the `clk_sym` tree spread 0.51 to 0.68 ns and
-  missed the insertion window in each of seven settings, so stepping A keeps release 1.3's
-  clusters ([runs/18_dense_spares.rst](runs/18_dense_spares.rst)). A1 is not fit for hand-off.
+- Stepping A1's timing: setup -5.687 ns at ss on 44 endpoints (met at tt), 268 pins over 1.5 ns
+  and 52 over their capacitance at ss (run 37; rows of [signoff/pending](signoff/pending)). The
+  check of 365 gates and 62 flops spreads over the west spare clusters, which stand about 170 um
+  apart, farther than a 1x spare drives, with one `buf_4` each; its worst path runs 14 levels
+  over nine clusters, and 194 nets over their driver's reach find no buffer
+  ([runs/19_a1_pipeline.rst](runs/19_a1_pipeline.rst)). Denser core clusters over the ingress
+  took release 1.3's check to -2.2 to -3.8 ns, but with them the `clk_sym` tree spread 0.51 to
+  0.68 ns and missed the insertion window in each of seven settings, so stepping A keeps release
+  1.3's clusters ([runs/18_dense_spares.rst](runs/18_dense_spares.rst)). A1 is not fit for
+  hand-off.
 - The 55% outline (die area at most 5,742,000 um², the die-area goal of every configuration).
   Three attempts missed it (table above). The release ships release 1.1's outline, 6.50 mm² at
   40.8% starting utilization.
@@ -165,8 +185,8 @@ Open, each with its figure and cause:
   bound assertions of `make unit-checks` and the read-path bench catch it. Survivor 12 changes
   the order in which returned credits are issued. Survivors 7, 14, 29 and 106 are argued in
   [runs/06_mutants.rst](runs/06_mutants.rst) to change no output.
-- A1's 44 new flops are on no scan chain; 0.32% of the connected pins of A1's logic cells (1,177
-  of 368,245, on the 352 used spares) are lost to scan test, counted on run 36 by
+- A1's 62 new flops are on no scan chain; 0.42% of the connected pins of A1's logic cells (1,532
+  of 368,360, on the 467 used spares) are lost to scan test, counted on run 37 by
   `eco/stepping_a1/scan_cost.py` ([doc/integration.rst](doc/integration.rst), Stepping A1).
 - `IRQ_ENABLE` bit 4 of A1 is write-only and reads 0, so that the locked bench's read-back of
   `IRQ_ENABLE`, which expects stepping A's value, passes unchanged.
