@@ -43,6 +43,17 @@ kit's Liberty tables with the flow's wire values. It found the cluster counts of
 east rules (24 and 48) and their area share correct, and hold on the new paths low in risk
 (about 0.5 ns on a counter loop against the 0.14 ns spread of the leaves at ff). It built and
 extracted nothing.
+A later review, with no part in the change, read stepping A1's registered check (the check one
+cycle after the beat, run 37) against the interface specification and release 1.3's form, and
+ran both ingress forms beside a model of the specification in a scratch co-simulation: six
+seeds of 300,000 to 600,000 cycles with stalled start and new-page beats, frame starts right
+after a carrier's last beat, kills between a beat and its check, beats past position 1024,
+size-3 frames and resets in mid-stream. Every other output matched in every cycle, and the
+new stream error was release 1.3's one cycle later and the model's two cycles after the check.
+Four faults put into copies of the new form were all caught, among them page counters without
+``consume``. It read the register file's bit 4 (set at edge s + 3, write-1-to-clear, enable,
+reset) and did not simulate it, the top-level bench or other values of ``NUM_CARRIERS``. It
+found nothing to fix, so it adds no row.
 
 .. csv-table::
    :header: "finding", "failing case", "severity", "fix, or reason for none", "covered by"

@@ -37,8 +37,12 @@ in number. A copy of the registered check that compares the short frame's count 
 place of 29 was seen to fail (142 mismatches on seed 1). A copy whose page counters take
 ``seen_select`` without ``consume`` was not caught: a beat that stalls is checked again when it
 is taken, and the stream stalled a new-page beat too rarely (34 stalls in all on seed 1) for the
-double count to show. That is a weakness of this co-simulation; the bench's twelfth run and the
-gate-level runs of the sign-off are the committed checks of the change.
+double count to show. That is a weakness of this co-simulation. A later review (recorded in the
+design review beside the EC rows) ran a stronger one, with page returns held back so that
+new-page and start beats stall, kills between a beat and its check and resets in mid-stream, against a model of the
+specification as well: no mismatch in six seeds, and that fault and three others caught. Neither
+co-simulation is committed; the bench's twelfth run and the gate-level runs of the sign-off are
+the committed checks of the change.
 
 Attempts
 --------
@@ -88,7 +92,31 @@ p5 rebuilt from commit 834eb7a (``make stepping-a1`` with stepping A at the rele
 45bc9d7, whose stepping A inputs it shares). The patch is 2 changed registers, 62 new flops and
 365 gates on 427 spares, with 40 ``buf_4``; 702 changed nets, and 27 held nets beside three spare
 pins without access routed again with them. The route of the changed nets took four rounds
-(601 s). Sign-off on it: see ``runs/excerpts/a1_run37.txt``.
+(601 s). Its views were written by the hand-off's view targets; the abstract's 629 pins are
+stepping A's, none differs.
+
+The sign-off ran on it alone, at commit 6e47e77 (whose signoff/pending carries the rows below),
+with ``--record``, which renewed A1's rows of ``runs/signoff.csv``: SIGNOFF OPEN, 26 passed, open
+on mutants, slack, electrical and goals (2,119 s; ``runs/excerpts/a1_run37.txt``). A run on the
+same database at 834eb7a, before the pending rows and the record were renewed, gave the same
+figures and failed only the record check, on the setup slack recorded for run 36.
+
+==================================  ==========================================
+sign-off, run 37                    figure
+==================================  ==========================================
+setup                               -5.687 ns at ss, 44 of 43,734 endpoints;
+                                    +2.144 ns at tt, +3.075 at ff; shift met
+hold                                +0.111 ns (ff)
+transition                          268 pins at ss (worst 3.85 ns), 30 at tt,
+                                    none at ff
+capacitance                         52 pins at ss (worst 528 fF on
+                                    ``spare_w00_buf_4_0/X``), 5 at tt
+clock-pin slew at tt                139.5 ps (at most 150)
+frozen, equivalence, routing, DRC,  pass
+LVS, antenna, IR, power
+mutants                             25 of 30, control 19 of 20
+coverage                            98.9% lines, 97.9% branches
+==================================  ==========================================
 
 .. code-block:: text
 

@@ -66,8 +66,9 @@ drivers, and each carrier counts its own pages ([runs/19_a1_pipeline.rst](runs/1
 from commit 834eb7a on release 1.3's stepping A and signed off alone (`signoff run
 signoff/atemoya_sfa_a1.toml --record`), reads setup -5.687 ns at ss on 44 endpoints (from -11.876
 on 939), met at tt, 268 transition and 52 capacitance pins over their limits at ss and 30 and 5
-at tt, none at ff. It is SIGNOFF OPEN on the same rows as run 36 (mutants, slack, electrical,
-goals) and still not fit for hand-off. Steppings A and B did not change. No release run was made
+at tt, none at ff. It is SIGNOFF OPEN, 26 passed, on the same rows as run 36 (mutants, slack,
+electrical, goals; [runs/excerpts/a1_run37.txt](runs/excerpts/a1_run37.txt)), and still not fit
+for hand-off. Steppings A and B did not change. No release run was made
 of it: `make signoff` and the `--release` runs stand as recorded for 45bc9d7.
 
 The specification's outline has now been attempted three times, and the die area stays a listed
@@ -101,12 +102,11 @@ looks for them beside the checkout and reports itself not applicable without the
 the `--release` runs of A and B and a CI run, and ended with `failed: none`. The views for the
 chip are then under `build/flow/handoff` (A), `build/stepping_b/handoff` (B) and
 `build/stepping_a1/handoff` (A1), as listed in [doc/integration.rst](doc/integration.rst).
-`bash .ci/run` runs the test command, `make check`, in a fresh build folder. Its last complete
-run, on commit 6e80a62 (the reworked tree and extraction, release 1.3's spares and mapping), in
-a fresh clone with an empty HOME, gave 11 passed, 0 failed, in 1,222 s. A run on the candidate
-45bc9d7 beside the release run had passed 10 of its 11 steps when it was stopped at 54 minutes,
-with A1's step unfinished, because the machine was oversubscribed (a load of 31 on 15 cores) and
-one `--release` run had been killed for want of memory; it is no figure for CI's time.
+`bash .ci/run` runs the test command, `make check`, in a fresh build folder. Its run on commit
+9dc4d5f (stepping A1 with the check one cycle after the beat, built once by its own target), in a
+fresh clone with an empty HOME and no other build running, gave 11 passed, 0 failed, in 1,594 s:
+the flow through detailed routing took 8.5 minutes and stepping A1's step 18 minutes after it.
+Before 9dc4d5f the A1 step routed the changed nets twice, and CI took 1,908 s on 16e497c.
 
 Earlier releases are rebuilt the same way from their candidates, release 1.3's first release
 run with `git checkout 75f5124` (runs 29 to 31), release 1.2 with `git checkout 0ff45c1` (runs
