@@ -103,10 +103,11 @@ the `--release` runs of A and B and a CI run, and ended with `failed: none`. The
 chip are then under `build/flow/handoff` (A), `build/stepping_b/handoff` (B) and
 `build/stepping_a1/handoff` (A1), as listed in [doc/integration.rst](doc/integration.rst).
 `bash .ci/run` runs the test command, `make check`, in a fresh build folder. Its run on commit
-9dc4d5f (stepping A1 with the check one cycle after the beat, built once by its own target), in a
-fresh clone with an empty HOME and no other build running, gave 11 passed, 0 failed, in 1,594 s:
-the flow through detailed routing took 8.5 minutes and stepping A1's step 18 minutes after it.
-Before 9dc4d5f the A1 step routed the changed nets twice, and CI took 1,908 s on 16e497c.
+6e47e77 (stepping A1 with the check one cycle after the beat, built once by `make a1-ci`), in a
+fresh clone with an empty HOME and no other build running, gave 11 passed, 0 failed, in 1,284 s;
+the run on 9dc4d5f took 1,594 s (its route of A1's changed nets 583 s, against
+485 s for the same result). Before 9dc4d5f the A1 step routed the changed nets twice, and CI took
+1,908 s on 16e497c.
 
 Earlier releases are rebuilt the same way from their candidates, release 1.3's first release
 run with `git checkout 75f5124` (runs 29 to 31), release 1.2 with `git checkout 0ff45c1` (runs
