@@ -211,6 +211,25 @@ module sfa_lane
   assign strobe_restart = start_strobe && active;
   assign strobe_cut = start_strobe && in_superframe && !superframe_end;
 
+  // The rest of the superframe's configuration is taken one edge after sf_length, as SOSF enters
+  // stage a, so that the last symbols of the ending superframe keep their own values. The header
+  // gain then passes the three registers of the gain unit with the first SOSF symbol.
+  logic [GAIN_BITS-1:0]      hdr_gain_taken;
+  logic [7:0]                sosf_row_taken;
+  logic [3:0]                sffi_format_taken;
+  logic [SCRAMBLER_BITS-1:0] pl_init_taken;
+  logic [SCRAMBLER_BITS-1:0] sf_init_taken;
+
+  always_ff @(posedge clk) begin
+    if (strobe_restart) begin
+      hdr_gain_taken <= hdr_gain;
+      sosf_row_taken <= sosf_row;
+      sffi_format_taken <= sffi_format;
+      pl_init_taken <= pl_init;
+      sf_init_taken <= sf_init;
+    end
+  end
+
   // frame start at a boundary
   logic start_ticket_frame;
 
@@ -344,12 +363,12 @@ module sfa_lane
   always_comb begin
     case (segment)
       SEG_SOSF: begin
-        header_bits[0] = ^(sosf_row[7:1] & header_index);
-        header_bits[1] = header_bits[0] ^ sosf_row[0];
+        header_bits[0] = ^(sosf_row_taken[7:1] & header_index);
+        header_bits[1] = header_bits[0] ^ sosf_row_taken[0];
       end
       SEG_SFFI: begin
-        header_bits[0] = (header_index[0] ? sffi_format[1] : sffi_format[3]) ^ (^header_index);
-        header_bits[1] = (header_index[0] ? sffi_format[0] : sffi_format[2]) ^ !(^header_index);
+        header_bits[0] = (header_index[0] ? sffi_format_taken[1] : sffi_format_taken[3]) ^ (^header_index);
+        header_bits[1] = (header_index[0] ? sffi_format_taken[0] : sffi_format_taken[2]) ^ !(^header_index);
       end
       SEG_VLSNR: begin
         header_bits[0] = ^(header_index & {2'b10, frame_modcod[5:1]});
@@ -692,7 +711,7 @@ module sfa_lane
   sfa_lane_scrambler u_pl_scrambler (
     .clk       (clk),
     .rst_n     (rst_n),
-    .init      (pl_init),
+    .init      (pl_init_taken),
     .restart   (a_pl_on && !b_pl_on),
     .advance   (a_pl_on),
     .rotation0 (pl_rotation0),
@@ -702,7 +721,7 @@ module sfa_lane
   sfa_lane_scrambler u_sf_scrambler (
     .clk       (clk),
     .rst_n     (rst_n),
-    .init      (sf_init),
+    .init      (sf_init_taken),
     .restart   (a_sf_on && !b_sf_on),
     .advance   (a_sf_on),
     .rotation0 (sf_rotation0),
@@ -874,7 +893,7 @@ module sfa_lane
 
   assign d_valid = d_symbol_valid;
 
-  // Hr follows HDR_GAIN, A and Ar are computed during each PLHEADER
+  // Hr follows the taken HDR_GAIN, A and Ar are computed during each PLHEADER
   logic [11:0] full_pos;
   logic [11:0] full_neg;
   logic [11:0] reduced_pos;
@@ -885,7 +904,7 @@ module sfa_lane
   sfa_lane_gain u_gain (
     .clk          (clk),
     .rst_n        (rst_n),
-    .hdr_gain     (hdr_gain),
+    .hdr_gain     (hdr_gain_taken),
     .frame_gain   (frame_gain),
     .select_frame (segment == SEG_PLHEADER && segment_cycle == 9'd4 && frame_data),
     .full_pos     (full_pos),
