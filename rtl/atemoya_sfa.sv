@@ -173,6 +173,7 @@ module atemoya_sfa
   logic [NUM_CARRIERS-1:0][1:0][QUEUE_BITS-1:0] lane_queue;
   logic                                         lane_busy;
   logic [NUM_CARRIERS-1:0]                      underrun;
+  logic [NUM_CARRIERS-1:0]                      lane_drop;
   logic [NUM_CARRIERS-1:0]                      early_strobe;
   logic [NUM_CARRIERS-1:0]                      late_strobe;
 
@@ -379,6 +380,7 @@ module atemoya_sfa
     .page_meta      (page_meta),
     .modcod_table   (modcod_table),
     .sf_length      (sf_length),
+    .lane_drop      (lane_drop),
     .drop_pulse     (scheduler_drop)
   );
 
@@ -532,6 +534,7 @@ module atemoya_sfa
       .queue_valid        (lane_queue_valid[lane]),
       .queue_id           (lane_queue[lane]),
       .underrun_pulse     (underrun[lane]),
+      .drop_pulse         (lane_drop[lane]),
       .early_strobe_pulse (early_strobe[lane]),
       .late_strobe_pulse  (late_strobe[lane]),
       .sym_data           (sym_data[48*lane +: 48]),

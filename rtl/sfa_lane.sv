@@ -54,6 +54,7 @@ module sfa_lane
 
   // events
   output logic underrun_pulse,
+  output logic drop_pulse,
   output logic early_strobe_pulse,
   output logic late_strobe_pulse,
 
@@ -80,6 +81,7 @@ module sfa_lane
   held_ticket_t              ticket_held;
   logic                      ticket_fits;
   logic [SF_LENGTH_BITS-1:0] ticket_cus_after;
+  logic                      ticket_stale;
 
   // strobe capture, enable and clock gate on the free clock
   logic                      start_strobe;
@@ -426,7 +428,7 @@ module sfa_lane
   // a ticket without a length cannot be sent, so it is handed back like a dropped one
   assign ticket_take = ticket_valid && !ticket.drop && ticket.cus != '0 && active;
   assign ticket_refuse = ticket_valid && !ticket_take;
-  assign held_release = has_ticket && !active && !drop_pending && !ticket_refuse;
+  assign held_release = has_ticket && (!active || ticket_stale) && !drop_pending && !ticket_refuse;
   assign ticket_cus_next = ticket_take ? ticket.cus : ticket_held.cus;
   assign ticket_difference = {1'b0, sf_cus} - {2'd0, ticket_cus_next};
 
@@ -436,6 +438,7 @@ module sfa_lane
       ticket_held <= '0;
       ticket_fits <= 1'b0;
       ticket_cus_after <= '0;
+      ticket_stale <= 1'b0;
       want_ticket <= 1'b0;
     end else begin
       ticket_fits <= !ticket_difference[SF_LENGTH_BITS];
@@ -450,6 +453,14 @@ module sfa_lane
         has_ticket <= 1'b0;
       end else if (held_release) begin
         has_ticket <= 1'b0;
+      end
+
+      // In SOSF cycle 1 the fit check has seen the new superframe's CUs, so a kept ticket that
+      // fails it can never fit. It is handed back and counted as a drop.
+      if (held_release) begin
+        ticket_stale <= 1'b0;
+      end else if (segment == SEG_SOSF && segment_cycle == 9'd1) begin
+        ticket_stale <= has_ticket && !ticket_fits;
       end
 
       want_ticket <= active && !has_ticket && !ticket_valid && !drop_pending
@@ -628,10 +639,12 @@ module sfa_lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       underrun_pulse <= 1'b0;
+      drop_pulse <= 1'b0;
       early_strobe_pulse <= 1'b0;
       late_strobe_pulse <= 1'b0;
     end else begin
       underrun_pulse <= take && take_empty && !frame_underran;
+      drop_pulse <= held_release && ticket_stale;
       early_strobe_pulse <= strobe_cut;
       late_strobe_pulse <= superframe_end && !start_strobe;
     end

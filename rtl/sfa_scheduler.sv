@@ -31,6 +31,9 @@ module sfa_scheduler
   input  modcod_entry_t [NUM_MODCODS-1:0] modcod_table,
   input  logic [SF_LENGTH_BITS-1:0]       sf_length,
 
+  // kept tickets that the lanes hand back as drops
+  input  logic [NUM_CARRIERS-1:0] lane_drop,
+
   output logic drop_pulse
 );
 
@@ -499,15 +502,31 @@ module sfa_scheduler
     end
   end
 
+  // The drop count takes one event a cycle from here, so drops handed back by the lanes wait for a
+  // cycle without a drop at ticket issue.
+  logic [NUM_CARRIERS-1:0] lane_drop_q;
+  logic [NUM_CARRIERS-1:0] lane_drop_waiting;
+  logic [NUM_CARRIERS-1:0] lane_drop_first;
+  logic                    issue_drop;
+  logic                    lane_drop_count;
+
+  assign issue_drop = frame_valid & frame_drop;
+  assign lane_drop_first = lane_drop_waiting & (~lane_drop_waiting + 1'b1);
+  assign lane_drop_count = (|lane_drop_waiting) & ~issue_drop;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ticket_valid_q <= '0;
       ticket_after <= '0;
+      lane_drop_q <= '0;
+      lane_drop_waiting <= '0;
       drop_pulse <= 1'b0;
     end else begin
       ticket_valid_q <= frame_select & {NUM_CARRIERS{frame_valid}};
       ticket_after <= ticket_valid_q;
-      drop_pulse <= frame_valid & frame_drop;
+      lane_drop_q <= lane_drop;
+      lane_drop_waiting <= (lane_drop_waiting & ~(lane_drop_first & {NUM_CARRIERS{lane_drop_count}})) | lane_drop_q;
+      drop_pulse <= issue_drop | lane_drop_count;
     end
   end
 
