@@ -220,6 +220,7 @@ module sfa_ingress
   carrier_set_t on_first_page;
   carrier_set_t frame_bad;
   carrier_set_t walk_request;
+  carrier_set_t first_held;
   logic [NUM_CARRIERS-1:0][QUEUE_BITS-1:0]  frame_queue;
   logic [NUM_CARRIERS-1:0][MODCOD_BITS-1:0] frame_modcod;
   logic [NUM_CARRIERS-1:0][1:0]             frame_size;
@@ -244,6 +245,7 @@ module sfa_ingress
   carrier_set_t walk_hit;
   carrier_set_t enqueue_pick;
   carrier_set_t drop_walk_pick;
+  carrier_set_t first_freed;
   logic         answer_full;
 
   // beat decision
@@ -276,6 +278,8 @@ module sfa_ingress
   logic                   selected_pending;
   logic                   selected_walk;
   logic                   selected_enqueued;
+  logic                   selected_held;
+  logic [PAGE_BITS-1:0]   selected_first;
   logic [PAGE_BITS-1:0]   selected_page;
   logic [ROW_BITS-1:0]    selected_row;
   logic [2:0]             selected_pair;
@@ -287,6 +291,8 @@ module sfa_ingress
     selected_pending = 1'b0;
     selected_walk = 1'b0;
     selected_enqueued = 1'b0;
+    selected_held = 1'b0;
+    selected_first = '0;
     selected_page = '0;
     selected_row = '0;
     selected_pair = '0;
@@ -298,6 +304,8 @@ module sfa_ingress
         selected_pending = check_wait[c] | (frame_approved[c] & ~enqueue_done[c] & ~frame_dead[c]);
         selected_walk = walk_request[c];
         selected_enqueued = enqueue_done[c] | enqueue_pick[c];
+        selected_held = first_held[c];
+        selected_first = first_page[c];
         selected_page = current_page[c];
         selected_row = current_row[c];
         selected_pair = current_pair[c];
@@ -354,6 +362,8 @@ module sfa_ingress
   logic [PAGE_BITS-1:0] update_previous;
   logic [4:0]           update_beat;
   logic                 update_last;
+  logic                 dead_write;
+  logic [PAGE_BITS-1:0] dead_page;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -366,6 +376,8 @@ module sfa_ingress
       update_previous <= '0;
       update_beat <= '0;
       update_last <= 1'b0;
+      dead_write <= 1'b0;
+      dead_page <= '0;
     end else begin
       write_pair_en <= '0;
       if (take_spare) begin
@@ -386,6 +398,8 @@ module sfa_ingress
       update_close <= error_drop & selected_enqueued;
       update_previous <= selected_page;
       update_last <= beat_last;
+      dead_write <= error_drop & selected_enqueued & selected_held;
+      dead_page <= selected_first;
     end
   end
 
@@ -532,10 +546,16 @@ module sfa_ingress
     meta_value.pilots <= answer_pilots;
   end
 
+  // An enqueued frame that is dropped gets the reserved frame size in its metadata, so the scheduler
+  // frees it without sending. Once its first page has been freed, the frame has its ticket and the
+  // page may belong to another frame, so the mark is not written.
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PAGES; p++) begin
       if (meta_write && meta_page == PAGE_BITS'(p)) begin
         page_meta[p] <= meta_value;
+      end
+      if (dead_write && dead_page == PAGE_BITS'(p)) begin
+        page_meta[p].size <= 2'd3;
       end
     end
   end
@@ -688,6 +708,7 @@ module sfa_ingress
       on_first_page <= '0;
       frame_bad <= '0;
       walk_request <= '0;
+      first_held <= '0;
       frame_queue <= '0;
       frame_modcod <= '0;
       frame_size <= '0;
@@ -719,9 +740,13 @@ module sfa_ingress
         if (enqueue_pick[c]) begin
           enqueue_done[c] <= 1'b1;
         end
+        if (first_freed[c]) begin
+          first_held[c] <= 1'b0;
+        end
         if (consume && beat_select[c]) begin
           if (act_start) begin
             frame_open[c] <= ~beat_last;
+            first_held[c] <= 1'b1;
             frame_dead[c] <= 1'b0;
             check_wait[c] <= 1'b1;
             frame_approved[c] <= 1'b0;
@@ -753,7 +778,7 @@ module sfa_ingress
               first_done[c] <= 1'b1;
             end
           end
-          // protocol error: an enqueued frame is cut short at its current page, any other is freed
+          // protocol error: an enqueued frame is closed at its current page and marked dead, any other is freed
           if (act_error) begin
             frame_open[c] <= 1'b0;
             frame_dead[c] <= 1'b1;
@@ -811,6 +836,14 @@ module sfa_ingress
       walk_return_carrier <= walk_carrier;
       discard_return_valid <= credit_back;
       discard_return_carrier <= beat_carrier;
+    end
+  end
+
+  // a frame's first page is held until the lane or the walker frees it
+  always_comb begin
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      first_freed[c] = (lane_return_valid & (lane_return_page == first_page[c]))
+                     | (walk_return_valid & (walk_return_page == first_page[c]));
     end
   end
 

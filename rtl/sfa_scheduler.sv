@@ -454,6 +454,7 @@ module sfa_scheduler
   logic [FRAME_CU_BITS-1:0]  frame_cus;
   logic                      frame_invalid;
   logic [SF_LENGTH_BITS-1:0] frame_limit;
+  logic                      frame_dead;
   logic                      frame_drop;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -477,7 +478,9 @@ module sfa_scheduler
     frame_limit <= sf_length - SF_LENGTH_BITS'(8);
   end
 
-  assign frame_drop = frame_invalid | ({1'b0, frame_cus} > frame_limit);
+  // the ingress marks a frame that it dropped after the enqueue with frame size 3, and has counted it
+  assign frame_dead = frame_meta.size == 2'd3;
+  assign frame_drop = frame_dead | frame_invalid | ({1'b0, frame_cus} > frame_limit);
 
   // ticket register, shared by all lanes
   ticket_t                 ticket_q;
@@ -510,7 +513,7 @@ module sfa_scheduler
   logic                    issue_drop;
   logic                    lane_drop_count;
 
-  assign issue_drop = frame_valid & frame_drop;
+  assign issue_drop = frame_valid & frame_drop & ~frame_dead;
   assign lane_drop_first = lane_drop_waiting & (~lane_drop_waiting + 1'b1);
   assign lane_drop_count = (|lane_drop_waiting) & ~issue_drop;
 
