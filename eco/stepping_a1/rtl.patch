@@ -38,7 +38,7 @@
  );
  
    localparam int ANSWER_DEPTH = 4;
-@@ -918,6 +919,121 @@
+@@ -951,6 +952,144 @@
      end
    end
  
@@ -139,21 +139,44 @@
 +    endcase
 +  end
 +
-+  // a new page inside a page, a carrier out of range, a misplaced last beat
-+  logic page_error;
++  // a new page inside a page or a misplaced last beat in the body of a frame, a carrier out of range,
++  // and a last beat on a frame-start beat
++  logic body_error;
 +  logic carrier_error;
-+  logic last_error;
++  logic start_error;
 +
-+  assign page_error = seen_live & ~seen_frame_start & seen_page_start & ~seen_count[5];
++  assign body_error = seen_live & ~seen_frame_start
++                    & ((seen_page_start & ~seen_count[5]) | (seen_last & ~position_last));
 +  assign carrier_error = ~seen_known;
-+  assign last_error = seen_last & ((seen_start & (seen_size != 2'd3))
-+                                   | (seen_live & ~seen_frame_start & ~position_last));
++  assign start_error = seen_last & seen_start & (seen_size != 2'd3);
++
++  // A body error of a frame whose first-beat lookup has not answered is held until the answer, and
++  // forgotten if the first-beat checks drop the frame, because its beats are then discards.
++  logic [NUM_CARRIERS-1:0] lookup_open;
++  logic [NUM_CARRIERS-1:0] held_error;
++  logic                    seen_waiting;
++  logic                    error_release;
++
++  always_comb begin
++    for (int c = 0; c < NUM_CARRIERS; c++) begin
++      lookup_open[c] = seen_select[c] & check_wait[c];
++    end
++  end
++
++  assign seen_waiting = |lookup_open;
++  assign error_release = ~answer_bad & (|(answer_select & held_error)
++                                      | (body_error & |(answer_select & lookup_open)));
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
++      held_error <= '0;
 +      stream_error <= 1'b0;
 +    end else begin
-+      stream_error <= seen_consume & (page_error | carrier_error | last_error);
++      for (int c = 0; c < NUM_CARRIERS; c++) begin
++        held_error[c] <= (held_error[c] | (lookup_open[c] & body_error)) & ~answer_select[c];
++      end
++      stream_error <= (seen_consume & (carrier_error | start_error | (body_error & ~seen_waiting)))
++                    | error_release;
 +    end
 +  end
 +
