@@ -91,8 +91,8 @@ module sfa_ahb_slave (
   assign ahb_hresp = state[3];
   assign hs_req = state[2];
 
-  // in the first cycle after reset a high hready shows that no data phase of this slave is pending
-  assign address_phase = ahb_hreadyout | (state == RESET);
+  // while hreadyout is low after reset or in a first error cycle, a high hready ends another slave's data phase
+  assign address_phase = ahb_hreadyout | (state == RESET) | (state == ERROR);
   assign accept = address_phase & ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign start = ready & ~busy & ~ack;
 
@@ -162,8 +162,15 @@ module sfa_ahb_slave (
             state <= ERROR;
           end
         end
+        // an error started for another slave's wait state ends when the bus goes ready
         ERROR: begin
-          state <= ERROR_END;
+          if (accept) begin
+            state <= CAPTURE;
+          end else if (ahb_hready) begin
+            state <= IDLE;
+          end else begin
+            state <= ERROR_END;
+          end
         end
         // a data phase cut by the reset ends with the two-cycle error
         default: begin
