@@ -275,9 +275,10 @@ reset          minimum  after release
 ``rst_sym_n``  45 ns    the 256-cycle initialization sweep runs, and ``fec_link_up`` rises
                         258 to 262 ``clk_sym`` cycles after the pin. Until then every AHB
                         access ends with ERROR.
-``rst_fab_n``  25 ns    the AHB slave starts idle, or gives a two-cycle ERROR if
-                        ``ahb_hready`` is low in the first cycle after it. The symbol
-                        domain keeps running.
+``rst_fab_n``  25 ns    in the first cycle after release the AHB slave drives
+                        ``ahb_hreadyout`` 0 and samples ``ahb_hready``. High, it starts
+                        idle. Low, it gives an ERROR, which a high ``ahb_hready`` ends
+                        after its first cycle. The symbol domain keeps running.
 =============  =======  ==================================================================
 
 The minimum lengths are derived in ``doc/interface.rst``, section Minimum

@@ -94,9 +94,10 @@ A frame of B bits is ``ceil(B / 64)`` beats: 1013 (normal), 507 (medium) or
 is in beat ``i div 64`` at ``fec_tdata`` bit ``63 - (i mod 64)``.
 
 A frame is split into pages of 32 beats. The last page can be shorter and ends
-with ``fec_tlast``. The beats of one page are contiguous on the stream, and
-pages of different carriers can interleave between pages. A carrier's frames
-arrive whole and in order.
+with ``fec_tlast``. The beats of one page are contiguous on the stream. No beat
+of another page comes between them, but ``fec_tvalid`` may be low between any
+two of them. Pages of different carriers can interleave between pages. A
+carrier's frames arrive whole and in order.
 
 Credits
 ~~~~~~~
@@ -122,10 +123,21 @@ Link-up and acceptance
 
 ``fec_link_up`` and ``fec_tready`` are low from the assertion of
 ``rst_sym_n`` until the initialization sweep has ended (see `Resets`_). After
-link-up ``fec_tready`` is high except while the page free list is empty. With
-the default limits, or any limits that sum to 96 or less, the free list cannot
-run empty, so ``fec_tready`` stays high. A larger sum lets one carrier's pages
-hold the stream for every carrier until a lane frees a page.
+link-up ``fec_tready`` falls only when the ingress holds a beat, and no beat is
+lost. A page-start beat is held while the page free list is empty. With the
+default limits, or any limits that sum to 96 or less, the free list cannot run
+empty. A larger sum lets one carrier's pages hold the stream for every carrier
+until a lane frees a page.
+
+A frame-start beat is held while the previous frame of its carrier waits for
+its lookup, its enqueue or the start of the walk that frees its pages, and
+while the queue-table pipeline has not yet taken the previous lookup. With the
+limits above, ``fec_tready`` therefore stays high while frame starts on the
+stream are at least 11 beats apart, and frames of the three sizes put them at
+least 32 beats apart. A frame start that comes sooner can hold it low for up to
+10 cycles. Both figures hold while no other frame's pages are being freed when
+a frame is dropped. Otherwise the next frame start of the dropped frame's
+carrier also waits while those pages are freed, one a cycle.
 
 After link-up the block discards each carrier's beats, returning one credit a
 page, until that carrier's first beat with frame start set. This removes the
@@ -143,7 +155,10 @@ Frame drops and discards
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A dropped frame has its written pages freed and its remaining beats
-discarded up to ``fec_tlast``, and every page returns its credit.
+discarded up to ``fec_tlast``, and every page returns its credit. A frame start
+that comes before the ``fec_tlast`` of a frame dropped at its first beat is
+discarded with the rest of that frame, and so is the new frame, which is not
+counted.
 
 .. list-table::
    :header-rows: 1
@@ -165,16 +180,19 @@ discarded up to ``fec_tlast``, and every page returns its credit.
      - first beat
      - ``DROP_COUNT``, IRQ bit 1
    * - page start 0 on a beat where a page is due to start, or frame start
-       while the carrier has a frame open; the open frame is dropped, this
-       beat is discarded, and the carrier's beats are discarded until its
-       next frame start
+       while the carrier has a frame open that is not yet dropped; the open
+       frame is dropped, this beat is discarded, and the carrier's beats are
+       discarded until its next frame start
      - any beat
      - ``DROP_COUNT``, IRQ bit 1
    * - MODCOD entry not valid (or modulation 3) when the ticket is issued
      - scheduler
      - ``DROP_COUNT``, IRQ bit 1
-   * - frame longer than ``SF_LENGTH - 8`` CUs, which can never fit
-     - scheduler
+   * - frame longer than ``SF_LENGTH - 8`` CUs, which can never fit (the
+       register's value when the ticket is issued, or for a ticket kept from
+       the last superframe the ``SF_LENGTH`` taken at the next superframe's
+       start)
+     - scheduler, or lane for a kept ticket
      - ``DROP_COUNT``, IRQ bit 1
    * - ticketed frame of a carrier that is being disabled (software asked for
        it, so it is not counted)
@@ -182,11 +200,13 @@ discarded up to ``fec_tlast``, and every page returns its credit.
      - none
    * - frame in flight when an early strobe cuts the superframe
      - lane
-     - ``EARLY_STROBE_COUNT``, IRQ bit 2
+     - ``EARLY_STROBE_COUNT``, IRQ bit 2 (one count for each carrier whose
+       superframe the strobe cuts, with or without a frame in flight, a
+       carrier being disabled at that strobe included)
 
-Page start 1 on a beat inside a page, a carrier field of N or more, and
-``fec_tlast`` on any beat other than the last beat of the frame's size are not
-allowed, and their outcome is not specified. Stepping A1 flags them in
+Page start 1 with frame start 0 on a beat inside a page, a carrier field of N
+or more, and ``fec_tlast`` on any beat other than the last beat of the frame's
+size are not allowed, and their outcome is not specified. Stepping A1 flags them in
 ``IRQ_STATUS`` bit 4 and otherwise treats these beats as stepping A does
 (Stepping A1: stream errors).
 
@@ -195,12 +215,14 @@ Underrun
 
 A lane underruns when its word FIFO must supply a payload word that has not
 arrived yet (its beat is not written, or its read has not returned). That word
-is sent as 32 zero bits and is skipped. Later words that have arrived in time
-are sent as usual, so after an underrun the payload holds zero words and data
-words in an order that depends on the encoder's timing, and a symbol that
-spans a zero word and a data word carries bits of both. Headers, pilots,
-padding and scrambling carry on, and the frame
-keeps its length, so the superframe timing is unchanged. The frame counts once
+is sent as 32 zero bits and is skipped. The lane's reads go on in order from
+the missing word and pass the words already sent as zero at about one a cycle,
+so a later word is also sent as zero until the reads have caught up with it,
+even though its beat has been written. After an underrun the payload therefore
+holds zero words and data words in an order that depends on the encoder's
+timing, and a symbol that spans a zero word and a data word carries bits of
+both. Headers, pilots, padding and scrambling carry on, and the frame keeps its
+length, so the superframe timing is unchanged. The frame counts once
 in ``UNDERRUN_COUNT`` and sets IRQ bit 0. At the frame's end the lane frees
 its pages, and the block discards the frame's remaining beats and returns
 their credits.
@@ -222,8 +244,8 @@ with length L CUs. It ends at edge ``p + 8 + 45L``.
 * A strobe at ``n = p + 45L`` is on time. The next SOSF follows the last CU
   with no idle cycle.
 * A strobe at ``n < p + 45L`` is early. It cuts the superframe at edge n+8,
-  where the new SOSF starts. The frame in flight is dropped and counted, and
-  the ticketed next frame is kept.
+  where the new SOSF starts. The frame in flight is dropped, the cut is
+  counted, and the ticketed next frame is kept.
 * If no strobe has come by ``p + 45L``, the strobe is late. ``sym_valid[c]``
   is 0 from edge ``p + 8 + 45L`` until the SOSF at n+8, and IRQ bit 3 is set
   at the first idle cycle.
@@ -332,8 +354,11 @@ Header bits
 ~~~~~~~~~~~
 
 Every header symbol is pi/2-BPSK of one bit with amplitude H. For SOSF and
-SFFI, k counts from the segment's own first symbol. For the PLHEADER and the
-VL-SNR header, k counts from the PLHEADER's first symbol.
+SFFI, k counts from the segment's own first symbol, in the table and for the
+pi/2-BPSK phase. The table's k of the VL-SNR header also counts from the
+header's own first symbol, while its pi/2-BPSK phase, like the PLHEADER's,
+counts from the PLHEADER's first symbol. Both give the same parity, because the
+PLHEADER is 90 symbols.
 
 =========================  =========================================================================
 segment                    bit k
@@ -405,9 +430,9 @@ ERROR                                                    cycle 1 ``ahb_hreadyout
 =======================================================  ===========================================
 
 Write data is taken in the first data-phase cycle. An address phase can
-coincide with the last cycle of the previous response. While the symbol
-domain runs, an access ends within 32 ``clk_fab`` cycles of its address phase.
-A register access usually takes 6 to 8 wait states. A queue-table access can
+coincide with the last cycle of the previous response. At the rated clocks,
+and while the symbol domain runs, an access ends within 32 ``clk_fab`` cycles
+of its address phase. A register access usually takes 6 to 8 wait states. A queue-table access can
 take a few more, because it shares a pipeline with the frame traffic.
 
 An access gets ERROR and changes nothing when ``ahb_hsize`` is not 2,
@@ -465,7 +490,12 @@ address      name                         access            reset              f
 0x0024       ``UNDERRUN_COUNT``           RO, write clears  0                  [15:0] frames that underran,
                                                                                saturating
 0x0028       ``EARLY_STROBE_COUNT``       RO, write clears  0                  [15:0] superframes cut, one
-                                                                               per carrier, saturating
+                                                                               for each carrier whose
+                                                                               superframe an early strobe
+                                                                               cuts, with or without a frame
+                                                                               in flight, a carrier being
+                                                                               disabled at that strobe
+                                                                               included, saturating
 0x0040 + 4c  ``CREDIT_LIMIT[c]``          RW                floor(96 / N)      [6:0] page pool of carrier c,
                                                                                0 to 96
 0x0080 + 4c  ``PL_SCRAMBLE_INIT[c]``      RW                1                  [17:0] initial x state of
@@ -479,8 +509,10 @@ address      name                         access            reset              f
                                                                                [14] VL-SNR, [15] valid
 0x0800 + 8q  ``QUEUE_W0[q]``, q = 0..255  RO                0 after sweep      [6:0] head page, [14:8] tail
                                                                                page, [22:16] depth in frames
-0x0804 + 8q  ``QUEUE_W1[q]``, q = 0..255  RW                0x040 after sweep  [5:0] MODCOD (last enqueued),
-                                                                               [8:6] spreading factor 1 to 5,
+0x0804 + 8q  ``QUEUE_W1[q]``, q = 0..255  RW                0x040 after sweep  [5:0] MODCOD (last enqueued,
+                                                                               or written until the next
+                                                                               enqueue), [8:6] spreading
+                                                                               factor 1 to 5,
                                                                                [9] pilots, [13:10] carrier,
                                                                                [14] enable
 ===========  ===========================  ================  =================  ==============================
@@ -553,14 +585,17 @@ reset                effect
                      reached the fabric side ends with the response the symbol side gave before the
                      reset. ``ahb_irq`` falls within two ``clk_fab`` cycles.
 ``rst_fab_n`` alone  ``ahb_hreadyout`` is low and ``ahb_hresp`` 0 throughout the reset, and
-                     ``ahb_irq`` is low. If ``ahb_hready`` is low in the first cycle after
-                     release, the bus still waits on a data phase that the reset interrupted, and the
-                     slave ends it with a two-cycle ERROR (one address phase in the second cycle is
-                     taken as usual). If ``ahb_hready`` is high, no data phase is pending and the
-                     slave starts idle, ready for an address phase in that cycle. The
-                     symbol domain and its configuration keep running. A request that the symbol
-                     side had accepted completes there (a write takes effect) but its response is
-                     lost. One not yet accepted has no effect.
+                     ``ahb_irq`` is low. In the first cycle after release the slave still drives
+                     ``ahb_hreadyout`` 0 and ``ahb_hresp`` 0, and it samples ``ahb_hready``. If
+                     ``ahb_hready`` is high, no data phase of this slave is pending, and the slave
+                     starts idle and takes an address phase in that cycle as usual. If it is low,
+                     the bus still waits on a data phase that the reset interrupted, and the slave
+                     ends it with a two-cycle ERROR (one address phase in the second cycle is taken
+                     as usual). A high ``ahb_hready`` in the first cycle of that ERROR ends the
+                     error there, because the data phase was another slave's, and that cycle's
+                     address phase is taken as usual. The symbol domain and its configuration keep
+                     running. A request that the symbol side had accepted completes there (a write
+                     takes effect) but its response is lost. One not yet accepted has no effect.
 both                 Each does what it does alone. After both are released, accesses get ERROR until
                      the sweep has ended and the fabric side has seen it, which takes at most three
                      ``clk_fab`` cycles more.
@@ -570,13 +605,12 @@ Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 A reset must be held until every flop that it clears has been taken by each
-synchronizer on the other clock that watches it, and until the registers
-without reset that copy cleared flops have taken their values. A watched
-level must meet two edges of the watching clock inside the pulse, because the
-first can fall on the transition and resolve either way. The second stage
-passes it on the next edge, and the resetting side cannot raise the level
-again before then. Each figure adds 2 ns for the reset network and 0.5 ns for
-setup and hold.
+synchronizer on the other clock that watches it, and until the SRAM macros
+have taken the cleared selects. A watched level must meet two edges of the
+watching clock inside the pulse, because the first can fall on the transition
+and resolve either way. The second stage passes it on the next edge, and the
+resetting side cannot raise the level again before then. Each figure adds 2 ns
+for the reset network and 0.5 ns for setup and hold.
 
 .. list-table::
    :header-rows: 1
@@ -587,11 +621,11 @@ setup and hold.
      - edges
      - time
    * - ``rst_sym_n``
-     - the select registers at the SRAM pins, which have no reset, take the
-       cleared selects, and the macros then take them (one edge may fall
-       while the clear is propagating)
-     - 3 ``clk_sym``
-     - 32.5 ns
+     - the select registers at the SRAM pins are cleared with the control
+       flops, and the macros take the cleared selects at the next edge (one
+       edge may fall while the clear is propagating)
+     - 2 ``clk_sym``
+     - 22.5 ns
    * - 
      - fabric-side synchronizers of acknowledge, busy, ready and the
        interrupt see them low; the symbol side cannot raise acknowledge or

@@ -117,7 +117,9 @@ A frame passes through the block as follows.
    ticket from the first-page metadata and the MODCOD table: modulation,
    VL-SNR flag, gain and CU count. A frame that can never fit in the
    superframe, or whose MODCOD entry is no longer valid, gets a drop ticket,
-   and its pages are freed.
+   and its pages are freed. A ticket that waits for the next superframe is
+   dropped by its lane in the same way at that superframe's start if its
+   frame is longer than the ``SF_LENGTH`` taken there, less 8 CUs.
 #. At a frame boundary the lane starts its ticket's frame if it fits. It
    walks the page links, requests words, maps, spreads, inserts headers and
    pilots and scrambles. It frees each page once its last word has been read,
@@ -377,9 +379,13 @@ ports, the handshake rules and the minimum lengths (45 ns for ``rst_sym_n``,
 design rules. The registers that cross a domain (address, data and direction
 on the fabric side, read data and error on the symbol side) have no reset and
 change only when a transfer starts or is accepted. Every control flop has an
-asynchronous reset. The select registers at the SRAM pins are copies without
-reset and take the cleared value at the next edge, and data registers and the
-arrays that the sweep rewrites have no reset.
+asynchronous reset, and so have these registers at the SRAM pins: the bank
+write and read selects, and the queue table's read and write selects,
+addresses and data. A select that changes inside a macro's cycle at the
+assertion can disturb only words of that macro. Every bank word is discarded
+by the reset, which frees every page, and every queue-table word is rewritten
+by the sweep. The bank address and data registers, the other data registers
+and the arrays have no reset.
 
 Clock gates
 ~~~~~~~~~~~
