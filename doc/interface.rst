@@ -204,6 +204,14 @@ counted.
        superframe the strobe cuts, with or without a frame in flight, a
        carrier being disabled at that strobe included)
 
+A frame dropped on a sequence error after its first page has been enqueued
+stays in its queue until the scheduler reaches it, and is then freed with its
+pages and credits without being sent or counted again. If its ticket has
+already been issued, it is sent to its end as for an underrun (Underrun) and
+also counts once in ``UNDERRUN_COUNT``. For a drop at a beat checked at edge
+s, a ticket issued by edge s + 4 counts as issued, and near that edge the
+order is free.
+
 Page start 1 with frame start 0 on a beat inside a page, a carrier field of N
 or more, and ``fec_tlast`` on any beat other than the last beat of the frame's
 size are not allowed, and their outcome is not specified. Stepping A1 flags them in
@@ -545,8 +553,9 @@ When configuration is taken
      - taken
    * - ``SF_LENGTH``, ``HDR_GAIN``, ``SF_FORMAT``, ``PL_SCRAMBLE_INIT[c]``,
        ``SF_SCRAMBLE_INIT[c]``, ``CARRIER_ENABLE`` bit c
-     - by each carrier at the strobe that starts its superframe, by edge n+2
-       of a strobe sampled at n; used for that whole superframe
+     - by each carrier at the strobe that starts its superframe, at edge n+2
+       of a strobe sampled at n (``SF_LENGTH`` and ``CARRIER_ENABLE``) or
+       edge n+3 (the others); used for that whole superframe
    * - ``QUEUE_W1`` enable, carrier, spreading factor, pilots
      - on a frame's first beat, when its lookup passes the queue-table
        pipeline; spreading and pilots are then kept with the frame
@@ -633,8 +642,8 @@ for the reset network and 0.5 ns for setup and hold.
      - 2 ``clk_fab``
      - 42.5 ns
    * - ``rst_fab_n``
-     - the symbol-side request synchronizer sees the request low; the fabric
-       side cannot raise it again until its two-cycle ERROR has ended
+     - the symbol-side request synchronizer sees the request low, which the
+       reset holds low throughout
      - 2 ``clk_sym``
      - 22.5 ns
    * - 
@@ -743,8 +752,15 @@ carrier's beats from the frame-start beat (position 0) modulo 1024. A
 frame-start beat of frame size 3 is not checked for E3.
 
 For a beat checked at edge s with any of these, ``IRQ_STATUS`` bit 4 is set at
-edge s + 3 and reads 1 from then on. With ``IRQ_ENABLE`` bit 4 set, the
-symbol side's interrupt rises at edge s + 4 and ``ahb_irq`` rises at the
+edge s + 3 and reads 1 from then on. An E1 or E3 on a beat that is checked
+before the first-beat checks of its frame (Frame drops and discards) have
+ended waits for them. If they pass the frame, bit 4 is set at the later of
+edge s + 3 and edge f + 8, where f is the edge at which the frame-start beat
+was checked, or up to edge f + 11 while other requests hold the queue table.
+If they drop the frame, its beats are discards and set nothing.
+
+With ``IRQ_ENABLE`` bit 4 set, the symbol side's interrupt rises one edge
+after bit 4 is set (s + 4) and ``ahb_irq`` rises at the
 second or third ``clk_fab`` edge after that (two-flop synchronizer). Bit 4 is
 write-1-to-clear like bits 0 to 3; a write of 1 in the cycle in which a new
 stream error sets it leaves it set. ``IRQ_ENABLE`` bit 4 is taken at once,
