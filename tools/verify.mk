@@ -139,3 +139,30 @@ read-path-bench-detects:
 		grep -q "fifo_never_empty failed" $$log && grep -q "grant_bound failed" $$log || exit 1; \
 		echo "read path bench: the slow group was caught with $$lanes lanes"; \
 	done
+
+# port-level benches: sequence-error drops, the bus after a fabric reset, and stepping A1's
+# stream-error flag on first-beat drops
+STREAM_BUS_DIR = $(DFT)/stream_bus
+define run_stream_bus
+	@mkdir -p $(STREAM_BUS_DIR)
+	@start=$$(date +%s); $(SIM) sim $(SIM_MODELS) $(1) tb/sfa_tb_pkg.sv tests/stream_bus/stream_bus_tb.sv \
+		--top stream_bus_tb --seed 1 --threads 2 +test=$(2) > $(STREAM_BUS_DIR)/$(2).log 2>&1; status=$$?; \
+		grep -aE "ERROR|FATAL|Fatal|^carrier|write taken" $(STREAM_BUS_DIR)/$(2).log | head -30; \
+		grep -a "^STREAM BUS" $(STREAM_BUS_DIR)/$(2).log; \
+		echo "stream bus $(2): exit $$status, $$(( $$(date +%s) - start )) s"; \
+		test $$status -eq 0 && grep -q "^STREAM BUS PASS: $(2)$$" $(STREAM_BUS_DIR)/$(2).log
+endef
+
+.PHONY: stream-bus-all stream-bus-drops stream-bus-restart-drop stream-bus-page-drop stream-bus-fabric-reset stream-bus-a1
+stream-bus-all: stream-bus-drops stream-bus-fabric-reset stream-bus-a1
+stream-bus-drops: stream-bus-restart-drop stream-bus-page-drop
+stream-bus-restart-drop:
+	$(call run_stream_bus,$(RTL_FILES),restart_drop)
+stream-bus-page-drop:
+	$(call run_stream_bus,$(RTL_FILES),page_drop)
+stream-bus-fabric-reset:
+	$(call run_stream_bus,$(RTL_FILES),fabric_reset_wait)
+
+# runs on the patched copies of stepping A1
+stream-bus-a1: a1-copies
+	$(call run_stream_bus,$(A1_RTL_FILES),first_beat_flag)
