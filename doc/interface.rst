@@ -114,7 +114,8 @@ encoder plus the pages held or being discarded for that carrier never exceed
 the carriers that are owed one. Every page that the encoder sends returns
 exactly one credit to the carrier in its ``fec_tuser`` carrier field,
 whatever becomes of the page: when its lane has read it, when its frame is
-dropped, or, for a discarded page, when its last beat has been taken. A
+dropped (for a frame dropped after its enqueue, when the scheduler reaches
+it), or, for a discarded page, when its last beat has been taken. A
 lowered limit takes nothing back. The block then issues no credit to that
 carrier until the carrier is below the new limit.
 
@@ -205,8 +206,9 @@ counted.
        carrier being disabled at that strobe included)
 
 A frame dropped on a sequence error after its first page has been enqueued
-stays in its queue until the scheduler reaches it, and is then freed with its
-pages and credits without being sent or counted again. If its ticket has
+stays in its queue, and in its depth in ``QUEUE_W0``, until the scheduler
+reaches it, and is then freed with its pages and credits without being sent
+or counted again. If its ticket has
 already been issued, it is sent to its end as for an underrun (Underrun) and
 also counts once in ``UNDERRUN_COUNT``. For a drop at a beat checked at edge
 s, a ticket issued by edge s + 4 counts as issued, and near that edge the
