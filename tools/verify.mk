@@ -2,45 +2,66 @@ DFT = build/dft
 SIM = poppy
 EQUIV = eqcheck
 
-.PHONY: scan-shift scan-shift-detects xcheck equiv
+.PHONY: scan-shift scan-shift-detects scan-shift-b scan-shift-b-detects scan-shift-a1 scan-shift-a1-detects xcheck equiv
 
 # simulation models of the kit's cells and SRAMs
 CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SIM_MODELS = -DFUNCTIONAL -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
 	-v $(SRAM_DIR)/verilog/$(BANK_MACRO).v -v $(SRAM_DIR)/verilog/$(TABLE_MACRO).v
 
-# scan shift through every chain of the stitched netlist
+# scan shift through every chain of a stepping's routed netlist
 # Flops get a unit clock-to-output delay and every other cell none, so that registers behind the
 # clock gates take their scan data on the same edge as the others.
-SCAN_NETLIST ?= $(LAYOUT_DIR)/4_1_stitch.v
-SCAN_CHAINS = $(LAYOUT_DIR)/scan_chains.txt
+SCAN_STEPPING ?= a
+SCAN_NETLIST ?= $(DFT)/scan_shift/a/6_final.v
+SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+SCAN_DIR = $(DFT)/scan_shift/$(SCAN_STEPPING)
 define run_shift
 	$(SIM) sim $(SIM_MODELS) -DUNIT_DELAY=#1 -nospecify $(1) tb/scan_shift_tb.sv --top scan_shift_tb \
 		--seed 1 +lengths=$(2) > $(3) 2>&1
 endef
 
-scan-shift: $(LAYOUT_DIR)/4_1_stitch.odb
-	@mkdir -p $(DFT)/scan_shift
-	@awk '{ print NF }' $(SCAN_CHAINS) > $(DFT)/scan_shift/lengths.txt
-	@start=$$(date +%s); $(call run_shift,$(SCAN_NETLIST),$(DFT)/scan_shift/lengths.txt,$(DFT)/scan_shift/shift.log); \
-		status=$$?; grep -E "^chain|scan shift|Error" $(DFT)/scan_shift/shift.log | head -40; \
-		echo "scan shift $$(( $$(date +%s) - start )) s"; \
-		test $$status -eq 0 && grep -q "scan shift: all 16 chains pass" $(DFT)/scan_shift/shift.log
+scan-shift: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR)
+	@awk '{ print NF }' $(SCAN_CHAINS) > $(SCAN_DIR)/lengths.txt
+	@start=$$(date +%s); $(call run_shift,$(SCAN_NETLIST),$(SCAN_DIR)/lengths.txt,$(SCAN_DIR)/shift.log); \
+		status=$$?; grep -E "^chain|scan shift|Error" $(SCAN_DIR)/shift.log | head -40; \
+		echo "scan shift of $(SCAN_NETLIST) $$(( $$(date +%s) - start )) s"; \
+		test $$status -eq 0 && grep -q "scan shift: all 16 chains pass" $(SCAN_DIR)/shift.log
 
 # a chain cut and two flops exchanged between chains must both fail the shift
-scan-shift-detects: $(LAYOUT_DIR)/4_1_stitch.odb
-	@mkdir -p $(DFT)/scan_shift
-	@awk '{ print NF }' $(SCAN_CHAINS) > $(DFT)/scan_shift/lengths.txt
+scan-shift-detects: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR)
+	@awk '{ print NF }' $(SCAN_CHAINS) > $(SCAN_DIR)/lengths.txt
 	@for damage in cut swap; do \
 		python3 tests/cases/scan_shift_bad/damage.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-			--damage $$damage --out $(DFT)/scan_shift/$$damage.v || exit 1; \
-		if $(call run_shift,$(DFT)/scan_shift/$$damage.v,$(DFT)/scan_shift/lengths.txt,$(DFT)/scan_shift/$$damage.log); then \
+			--damage $$damage --out $(SCAN_DIR)/$$damage.v || exit 1; \
+		if $(call run_shift,$(SCAN_DIR)/$$damage.v,$(SCAN_DIR)/lengths.txt,$(SCAN_DIR)/$$damage.log); then \
 			echo "the netlist with damage '$$damage' passed the scan shift"; exit 1; \
 		fi; \
-		if grep -q "chains pass" $(DFT)/scan_shift/$$damage.log; then exit 1; fi; \
-		grep -E "^chain .*mismatches|scan shift:" $(DFT)/scan_shift/$$damage.log; \
+		if grep -q "chains pass" $(SCAN_DIR)/$$damage.log; then exit 1; fi; \
+		grep -E "^chain .*mismatches|scan shift:" $(SCAN_DIR)/$$damage.log; \
 		echo "damage '$$damage' was caught"; \
 	done
+
+# stepping A's routed netlist, as its handoff view writes it
+$(DFT)/scan_shift/a/6_final.v: $(LAYOUT_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	@printf 'read_db %s\nwrite_verilog -remove_cells {%s} %s\n' $< "$(FILL_CELLS)" $@ > $(@D)/netlist.tcl
+	@$(call run_pnr,$(@D)/netlist.tcl,$(@D)/netlist.log)
+
+# Steppings B and A1 keep stepping A's chains. Their folders are set in files read after this
+# one, so a second make takes the targets above with their netlists.
+SCAN_B = SCAN_STEPPING=b SCAN_NETLIST=$(STEPPING_B_DIR)/6_final.v SCAN_CHAINS=$(ECO_START)/scan_chains.txt
+SCAN_A1 = SCAN_STEPPING=a1 SCAN_NETLIST=$(A1_DIR)/6_final.v SCAN_CHAINS=$(A1_START)/scan_chains.txt
+scan-shift-b:
+	@$(MAKE) --no-print-directory scan-shift $(SCAN_B)
+scan-shift-b-detects:
+	@$(MAKE) --no-print-directory scan-shift-detects $(SCAN_B)
+scan-shift-a1:
+	@$(MAKE) --no-print-directory scan-shift $(SCAN_A1)
+scan-shift-a1-detects:
+	@$(MAKE) --no-print-directory scan-shift-detects $(SCAN_A1)
 
 # four-state check of the RTL: no control output unknown after reset
 xcheck:
