@@ -4,7 +4,9 @@ CHECK_LOG := build/check
 
 # The function checks, mostly simulation, run beside the flow and its checks, and both ECOs on the
 # routed stepping A beside the checks that follow the flow. Stepping A1 is built by its own target
-# first, whose second make keeps the route of the changed nets from running twice (a1-ci).
+# first, whose second make keeps the route of the changed nets from running twice (a1-ci). The scan
+# shift waits for all three steppings, since it runs on their routed netlists.
+SCAN_CHECKS = scan-shift scan-shift-detects scan-shift-b scan-shift-b-detects scan-shift-a1 scan-shift-a1-detects
 check:
 	@mkdir -p $(CHECK_LOG)
 	@rm -f $(CHECK_LOG)/results
@@ -19,11 +21,11 @@ check:
 	a1=$$!; \
 	$(MAKE) --no-print-directory check-step STEP=early COMMAND="$(MAKE) --no-print-directory early"; \
 	$(MAKE) --no-print-directory check-step STEP=floorplan COMMAND="$(MAKE) --no-print-directory check-floorplan check-floorplan-detects"; \
-	$(MAKE) --no-print-directory check-step STEP=scan COMMAND="$(MAKE) --no-print-directory scan-shift scan-shift-detects"; \
 	$(MAKE) --no-print-directory check-step STEP=xcheck COMMAND="$(MAKE) --no-print-directory xcheck"; \
 	$(MAKE) --no-print-directory check-step STEP=units COMMAND="$(MAKE) --no-print-directory unit-checks read-path-bench read-path-bench-detects"; \
 	$(MAKE) --no-print-directory check-step STEP=equiv COMMAND="$(MAKE) --no-print-directory equiv"; \
 	wait $$function $$eco $$a1; \
+	$(MAKE) --no-print-directory check-step STEP=scan COMMAND="$(MAKE) --no-print-directory $(SCAN_CHECKS)"; \
 	passed=$$(grep -c ' pass$$' $(CHECK_LOG)/results || true); \
 	failed=$$(grep -c ' fail$$' $(CHECK_LOG)/results || true); \
 	cat $(CHECK_LOG)/results; \
@@ -54,9 +56,9 @@ model:
 # fails at the end if any did. The figures of all three runs go to runs/signoff.csv for the record check.
 # the sign-off's own parallel jobs, apart from the flow's thread count
 SIGNOFF_JOBS ?= 8
-SIGNOFF_A_CHECKS = clock-report hold-area scan-shift xcheck equiv check-floorplan
-SIGNOFF_B_CHECKS = eco-checks eco-clock-report eco-hold-area equiv-b
-SIGNOFF_A1_CHECKS = a1-checks a1-clock-report a1-hold-area equiv-a1
+SIGNOFF_A_CHECKS = clock-report hold-area scan-shift scan-shift-detects xcheck equiv check-floorplan
+SIGNOFF_B_CHECKS = eco-checks eco-clock-report eco-hold-area equiv-b scan-shift-b scan-shift-b-detects
+SIGNOFF_A1_CHECKS = a1-checks a1-clock-report a1-hold-area equiv-a1 scan-shift-a1 scan-shift-a1-detects
 signoff:
 	$(MAKE) --no-print-directory route gds handoff-a
 	@mkdir -p build/logs; \
