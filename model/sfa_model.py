@@ -8,7 +8,7 @@ the capacity-unit scheduling rules are the project's own, as the interface speci
 import heapq
 import sys
 from collections import deque
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, fields
 from functools import lru_cache
 from typing import Optional
 
@@ -384,12 +384,41 @@ class Config:
 
 
 @dataclass(frozen=True)
+class SuperframeConfig:
+    """the registers that one carrier takes at the strobe that starts its superframe"""
+
+    sf_length: int
+    header_gain: int
+    sosf_row: int
+    sffi_format: int
+    pl_init: int
+    sf_init: int
+
+
+def taken_config(config, carrier):
+    return SuperframeConfig(
+        config.sf_length,
+        config.header_gain,
+        config.sosf_row,
+        config.sffi_format,
+        config.pl_init[carrier],
+        config.sf_init[carrier],
+    )
+
+
+STROBE_REGISTERS = tuple(item.name for item in fields(SuperframeConfig))
+
+
+@dataclass(frozen=True)
 class EncodedFrame:
+    """one frame as the encoder sends it; unmarked_page is a page whose first beat lacks page start"""
+
     number: int
     carrier: int
     queue: int
     size: int
     modcod: int
+    unmarked_page: Optional[int] = None
 
 
 @dataclass(eq=False)
@@ -400,7 +429,9 @@ class Frame:
     entry: Optional[ModcodEntry] = None
     length: Optional[FrameLength] = None
     pages: list = field(default_factory=list)
+    arrived: int = 0
     retired: bool = False
+    dropped: bool = False
     underrun: bool = False
     passed: int = 0
     enqueued: Optional[int] = None
@@ -413,7 +444,8 @@ class Page:
     beats: int
     start: int
     done: Optional[int] = None
-    freed: bool = False
+    freed: Optional[int] = None
+    discarded: bool = False
 
 
 @dataclass(frozen=True)
@@ -433,10 +465,13 @@ class Segment:
 class Lane:
     carrier: int
     ticket: Optional[Frame] = None
+    superframe_start: int = 0
+    superframe_end: int = 0
     segment_start: int = 0
     segment_end: int = 0
     issue_from: int = 0
     superframes: list = field(default_factory=list)
+    settings: list = field(default_factory=list)
 
 
 class FlowModel:
@@ -448,10 +483,11 @@ class FlowModel:
     The encoder sends one beat a cycle, picking carriers round-robin per page among those holding a credit.
     Credits leave the ingress at most one a cycle, in request order. A page is freed on the cycle after the
     lane has sent the symbol that carries its last bit, which is a few cycles later than the hardware with
-    its word FIFO frees it.
+    its word FIFO frees it. Strobes come on time, and each one takes the superframe registers as they stand
+    after the writes made up to its cycle.
     """
 
-    CREDIT, PAGE_DONE, STREAM, FREE, CU = range(5)
+    WRITE, STROBE, CREDIT, PAGE_DONE, STREAM, FREE, CU = range(7)
 
     def __init__(self, config, ticket_rule="early", idle_fill="one_cu"):
         if ticket_rule not in ("early", "frame_start") or idle_fill not in ("one_cu", "remainder"):
@@ -483,11 +519,25 @@ class FlowModel:
         self.strobe_cycle = None
         self.strobe_delay = None
         self.superframes = 0
+        self.strobes = 0
+        self.taken = None
         self.end_cycle = None
+        self.frames = []
 
     def push(self, time, kind, payload=None):
         heapq.heappush(self.events, (time, kind, self.sequence, payload))
         self.sequence += 1
+
+    def write(self, cycle, **registers):
+        """register writes that take effect at `cycle`, so a strobe sampled at that cycle takes them"""
+        for name in registers:
+            if name not in STROBE_REGISTERS:
+                raise ValueError("writes to %s are not modelled" % name)
+        self.push(cycle, self.WRITE, registers)
+
+    def register_write(self, registers):
+        for name, value in registers.items():
+            setattr(self.config, name, list(value) if isinstance(value, list) else value)
 
     # encoder and ingress
 
@@ -532,6 +582,7 @@ class FlowModel:
                     continue
                 source = self.encoder_frames[carrier].popleft()
                 frame = Frame(source)
+                self.frames.append(frame)
                 queue = self.ingress_accepts(source)
                 if queue is None:
                     frame.retired = True
@@ -542,12 +593,16 @@ class FlowModel:
                 frame.pages = [None] * frame_pages(source.size)
                 self.sending[carrier] = frame
             frame = self.sending[carrier]
-            index = sum(1 for page in frame.pages if page is not None)
+            index = frame.arrived
+            frame.arrived += 1
             beats = min(PAGE_BEATS, frame_beats(frame.source.size) - index * PAGE_BEATS)
-            page = Page(frame, index, beats, time)
-            frame.pages[index] = page
+            if index == frame.source.unmarked_page and not frame.retired:
+                self.sequence_drop(frame, time)
+            page = Page(frame, index, beats, time, discarded=frame.dropped)
+            if not page.discarded:
+                frame.pages[index] = page
+                self.pages_held[carrier] += 1
             self.encoder_credits[carrier] -= 1
-            self.pages_held[carrier] += 1
             if index == len(frame.pages) - 1:
                 self.sending[carrier] = None
                 self.sent_frames += 1
@@ -561,19 +616,29 @@ class FlowModel:
             self.push(time + beats, self.STREAM)
             return
 
+    def sequence_drop(self, frame, time):
+        # the rest of the frame is discarded, and a frame already enqueued keeps its written pages until
+        # the scheduler reaches it, or until its lane has sent it as an underrun
+        self.drops += 1
+        frame.dropped = True
+        if frame.enqueued is None:
+            self.retire(frame, time)
+
     def page_done(self, page, time):
         page.done = time
         frame = page.frame
-        if frame.retired or page.index < frame.passed:
+        if page.discarded:
+            self.request_credit(frame.source.carrier, time)
+        elif frame.retired or page.index < frame.passed:
             self.free_page(page, time)
         elif page.index == 0:
             frame.enqueued = time
             self.queues[frame.source.queue].append(frame)
 
     def free_page(self, page, time):
-        if page.freed:
+        if page.freed is not None:
             return
-        page.freed = True
+        page.freed = time
         self.pages_held[page.frame.source.carrier] -= 1
         self.request_credit(page.frame.source.carrier, time)
 
@@ -587,11 +652,20 @@ class FlowModel:
 
     def schedule_strobe(self, cycle):
         self.strobe_cycle = cycle
-        first = cycle + STROBE_LATENCY
-        self.end_cycle = first + self.superframes * self.config.sf_length * CU_CYCLES
-        for lane in self.lanes:
-            if (self.config.carrier_enable >> lane.carrier) & 1:
-                self.push(first, self.CU, (lane, 0))
+        self.push(cycle, self.STROBE)
+
+    def strobe(self, time):
+        self.taken = [taken_config(self.config, carrier) for carrier in range(self.config.num_carriers)]
+        if self.strobes == 0:
+            for lane in self.lanes:
+                if (self.config.carrier_enable >> lane.carrier) & 1:
+                    self.push(time + STROBE_LATENCY, self.CU, (lane, 0))
+        self.strobes += 1
+        following = time + self.taken[0].sf_length * CU_CYCLES
+        if self.strobes < self.superframes:
+            self.push(following, self.STROBE)
+        else:
+            self.end_cycle = following + STROBE_LATENCY
 
     def cycle_of(self, cu):
         return self.strobe_cycle + STROBE_LATENCY + cu * CU_CYCLES
@@ -609,6 +683,9 @@ class FlowModel:
             return
         self.pointer[lane.carrier] = (queue + 1) % NUM_QUEUES
         frame = self.queues[queue].popleft()
+        if frame.dropped:
+            self.retire(frame, time)
+            return
         entry = self.config.modcods.get(frame.source.modcod)
         if entry is None or not entry.valid or entry.modulation not in BITS_PER_SYMBOL:
             self.drops += 1
@@ -644,15 +721,22 @@ class FlowModel:
             self.retire(frame, time)
 
     def lane_cu(self, lane, cu, time):
-        sf_length = self.config.sf_length
-        local = cu % sf_length
-        if local == 0:
+        if cu == lane.superframe_end:
+            settings = self.taken[lane.carrier]
             lane.superframes.append([])
+            lane.settings.append(settings)
+            lane.superframe_start = cu
+            lane.superframe_end = cu + settings.sf_length
             lane.segment_start = cu
             lane.segment_end = cu + HEADER_CUS
             self.set_issue_window(lane)
+            if lane.ticket is not None and lane.ticket.length.cus > settings.sf_length - HEADER_CUS:
+                self.drops += 1
+                self.retire(lane.ticket, time)
+                lane.ticket = None
         elif cu == lane.segment_end:
-            left = sf_length - local
+            local = cu - lane.superframe_start
+            left = lane.superframe_end - cu
             record = lane.superframes[-1]
             if lane.ticket is not None and lane.ticket.length.cus <= left:
                 frame = lane.ticket
@@ -676,7 +760,7 @@ class FlowModel:
         else:
             following = lane.segment_end
         following = min(following, lane.segment_end)
-        if self.cycle_of(following) < self.end_cycle:
+        if self.end_cycle is None or self.cycle_of(following) < self.end_cycle:
             self.push(self.cycle_of(following), self.CU, (lane, following))
 
     def set_issue_window(self, lane):
@@ -702,7 +786,11 @@ class FlowModel:
             time, kind, _, payload = heapq.heappop(self.events)
             if self.end_cycle is not None and time >= self.end_cycle:
                 break
-            if kind == self.CREDIT:
+            if kind == self.WRITE:
+                self.register_write(payload)
+            elif kind == self.STROBE:
+                self.strobe(time)
+            elif kind == self.CREDIT:
                 self.encoder_credits[payload] += 1
                 self.stream_pick(time)
             elif kind == self.PAGE_DONE:
@@ -765,7 +853,9 @@ class StreamChecker:
     The frame-start beat of a frame of size 3 drops the frame. Other first-beat drops depend on the
     configuration and are left to `accepts`, which is given the frame-start beat. Drops that the scheduler or
     a lane decides are reported with drop(). After a drop, and from link-up to a carrier's first frame start,
-    the carrier's beats are discarded and checked for E2 alone.
+    the carrier's beats are discarded and checked for E2 alone. A frame dropped at its first beat is a
+    discard from that beat on, so its frame-start beat is not checked for E3, and it is discarded up to its
+    tlast with any frame that starts before it.
 
     What the block does with a bad beat is not specified, so the checker settles it: an E1 page start is
     ignored and the page goes on, an E2 beat belongs to no carrier, and an E3 tlast ends the frame. A beat
@@ -784,6 +874,7 @@ class StreamChecker:
 
     def link_up(self):
         self.receiving = [False] * self.num_carriers
+        self.awaiting_last = [False] * self.num_carriers
         self.size = [SHORT] * self.num_carriers
         self.position = [0] * self.num_carriers
         self.page_beats = [0] * self.num_carriers
@@ -805,6 +896,9 @@ class StreamChecker:
         carrier = beat.carrier
         if carrier >= self.num_carriers:
             return ("E2",)
+        if self.awaiting_last[carrier]:
+            self.awaiting_last[carrier] = not beat.last
+            return ()
         if beat.frame_start:
             if self.receiving[carrier]:
                 # the open frame is dropped and this beat is discarded
@@ -835,15 +929,14 @@ class StreamChecker:
 
     def first_beat(self, beat):
         carrier = beat.carrier
-        if beat.size == RESERVED_SIZE:
+        if beat.size == RESERVED_SIZE or not (self.accepts is None or self.accepts(beat)):
+            self.awaiting_last[carrier] = not beat.last
             return ()
-        errors = ("E3",) if beat.last else ()
-        accepted = self.accepts is None or self.accepts(beat)
-        self.receiving[carrier] = accepted and not beat.last
+        self.receiving[carrier] = not beat.last
         self.size[carrier] = beat.size
         self.position[carrier] = 0
         self.page_beats[carrier] = 1
-        return errors
+        return ("E3",) if beat.last else ()
 
 
 def stream_errors(beats, num_carriers=8, stepping="a1", accepts=None):
@@ -886,12 +979,13 @@ def interleave_pages(streams):
 
 # lane symbols from a schedule
 
-def lane_superframe_symbols(config, carrier, superframe, frame_bits):
-    """symbols of one lane's superframe from its segments; frame_bits maps a frame number to its bits"""
+def lane_superframe_symbols(settings, superframe, frame_bits):
+    """symbols of one lane's superframe from its segments and the registers taken at its strobe;
+    frame_bits maps a frame number to its bits"""
     frames = []
     for segment in superframe:
         if segment.kind == "dummy":
-            frames.append(dummy_frame_symbols(segment.cus, config.header_gain, config.pl_init[carrier]))
+            frames.append(dummy_frame_symbols(segment.cus, settings.header_gain, settings.pl_init))
             continue
         frame = segment.frame
         source = frame.source
@@ -903,12 +997,12 @@ def lane_superframe_symbols(config, carrier, superframe, frame_bits):
                 frame.entry,
                 frame.spreading,
                 frame.pilots,
-                config.header_gain,
-                config.pl_init[carrier],
+                settings.header_gain,
+                settings.pl_init,
             )
         )
     return superframe_symbols(
-        frames, config.sf_length, config.header_gain, config.sosf_row, config.sffi_format, config.sf_init[carrier]
+        frames, settings.sf_length, settings.header_gain, settings.sosf_row, settings.sffi_format, settings.sf_init
     )
 
 
@@ -960,24 +1054,31 @@ SCENARIO_A_SUPERFRAMES = 3
 SCENARIO_A_STROBE_DELAY = 200
 
 
+def scenario_bits(frames):
+    return {
+        frame.number: beats_to_bits(scenario_beats(frame.number, frame_beats(frame.size)), frame.size)
+        for frame in frames
+    }
+
+
+def lane_words(lane, frame_bits):
+    words = []
+    for superframe, settings in zip(lane.superframes, lane.settings):
+        words.extend(pack_words(lane_superframe_symbols(settings, superframe, frame_bits)))
+    return words
+
+
 def scenario_a_schedule():
-    config = scenario_a_config()
-    flow = FlowModel(config)
+    flow = FlowModel(scenario_a_config())
     frames = scenario_a_frames()
     flow.send(frames)
-    superframes = flow.run(SCENARIO_A_SUPERFRAMES, strobe_delay=SCENARIO_A_STROBE_DELAY)[0]
-    return config, frames, superframes
+    flow.run(SCENARIO_A_SUPERFRAMES, strobe_delay=SCENARIO_A_STROBE_DELAY)
+    return frames, flow.lanes[0]
 
 
 def scenario_a_words():
-    config, frames, superframes = scenario_a_schedule()
-    bits = {}
-    for frame in frames:
-        bits[frame.number] = beats_to_bits(scenario_beats(frame.number, frame_beats(frame.size)), frame.size)
-    words = []
-    for superframe in superframes:
-        words.extend(pack_words(lane_superframe_symbols(config, 0, superframe, bits)))
-    return superframes, words
+    frames, lane = scenario_a_schedule()
+    return lane.superframes, lane_words(lane, scenario_bits(frames))
 
 
 # DR-1 case
@@ -1056,15 +1157,16 @@ def print_lengths():
 
 def eligibility_lead(flow, lanes):
     """smallest time, in CUs, from a frame becoming eligible to the end of the frame before it"""
-    sf_length = flow.config.sf_length
     lead = None
-    for superframes in lanes:
-        for number, superframe in enumerate(superframes):
+    for lane, superframes in zip(flow.lanes, lanes):
+        first = 0
+        for superframe, settings in zip(superframes, lane.settings):
             for before, after in zip(superframe, superframe[1:]):
                 if before.kind == "frame" and after.kind == "frame":
-                    end = flow.cycle_of(number * sf_length + after.start)
+                    end = flow.cycle_of(first + after.start)
                     value = (end - after.frame.enqueued) / CU_CYCLES
                     lead = value if lead is None else min(lead, value)
+            first += settings.sf_length
     return lead
 
 

@@ -176,6 +176,14 @@ def test_plframe_structure():
     assert plain[90 + 1440 + 36] == (848, -848)
 
 
+def test_vlsnr_header_k():
+    # the header's bits count k from its own first symbol, its pi/2-BPSK phase from the PLHEADER's
+    entry = model.ModcodEntry(gain=900, modulation=model.BPSK, vlsnr=True)
+    symbols = model.plframe_symbols(model.SHORT, [0] * 16200, 2, entry, 1, False, 1024, 1)
+    header = unscramble(symbols[90:], 1)[:900]
+    assert header == [model.pi2_bpsk(model.parity(0x82 & (k & 0xFF)), 90 + k, 724) for k in range(900)]
+
+
 def test_bpsk_spreading_takes_own_k():
     entry = model.ModcodEntry(gain=900, modulation=model.BPSK)
     symbols = model.plframe_symbols(model.SHORT, [0] * 16200, 2, entry, 2, False, 1024, 1)
@@ -216,6 +224,110 @@ def test_never_fitting_frame_dropped():
     assert flow.drops == 1
     assert model.summarize(superframes[0]) == "SOSF+SFFI (8 CUs), f1 (63 CUs), 29 x dummy (1 CU)"
     assert sum(flow.pages_held) == 0
+
+
+def kept_ticket_run(write_cycle=None, sf_length=150):
+    flow = model.FlowModel(model.scenario_a_config())
+    flow.send(model.scenario_a_frames() + [model.EncodedFrame(3, 0, 7, model.SHORT, 9)])
+    if write_cycle is not None:
+        flow.write(write_cycle, sf_length=sf_length)
+    superframes = flow.run(3, strobe_cycle=1000)[0]
+    return flow, [model.summarize(superframe) for superframe in superframes]
+
+
+def test_kept_ticket_dropped_at_a_shorter_superframe():
+    flow, summaries = kept_ticket_run()
+    assert summaries[1] == "SOSF+SFFI (8 CUs), f2 (196 CUs), dummy (46 CUs)"
+    assert flow.drops == 0
+
+    # f2's ticket is issued at CU 220 and kept, then the strobe at cycle 12250 takes 150 CUs
+    assert flow.cycle_of(220) == 10908 and flow.cycle_of(250) - 8 == 12250
+    flow, summaries = kept_ticket_run(write_cycle=12250)
+    assert [settings.sf_length for settings in flow.lanes[0].settings] == [250, 150, 150]
+    assert summaries[1] == "SOSF+SFFI (8 CUs), f3 (121 CUs), 21 x dummy (1 CU)"
+    assert summaries[2] == "SOSF+SFFI (8 CUs), 142 x dummy (1 CU)"
+    assert (flow.drops, flow.underruns) == (1, 0)
+    dropped = next(frame for frame in flow.frames if frame.source.number == 2)
+    assert [page.freed for page in dropped.pages] == [flow.cycle_of(250)] * 8
+    assert sum(flow.pages_held) == 0
+
+    # a write one cycle after the strobe is taken at the next one, where f3 fits
+    flow, summaries = kept_ticket_run(write_cycle=12251)
+    assert [settings.sf_length for settings in flow.lanes[0].settings] == [250, 250, 150]
+    assert summaries[1:] == [
+        "SOSF+SFFI (8 CUs), f2 (196 CUs), dummy (46 CUs)",
+        "SOSF+SFFI (8 CUs), f3 (121 CUs), 21 x dummy (1 CU)",
+    ]
+    assert flow.drops == 0
+
+
+def test_superframe_registers_taken_at_the_strobe():
+    def words(config, registers=None):
+        flow = model.FlowModel(config)
+        frames = model.scenario_a_frames()
+        flow.send(frames)
+        if registers:
+            flow.write(5000, **registers)
+        flow.run(3, strobe_delay=model.SCENARIO_A_STROBE_DELAY)
+        return flow, model.lane_words(flow.lanes[0], model.scenario_bits(frames))
+
+    registers = dict(
+        header_gain=1500, sosf_row=0x33, sffi_format=5, pl_init=[0x1234] + [1] * 7, sf_init=[0x3F00F] + [1] * 7
+    )
+    _, before = words(model.scenario_a_config())
+    flow, written = words(model.scenario_a_config(), registers)
+    _, after = words(dataclasses.replace(model.scenario_a_config(), **registers))
+    # the write lands inside the first superframe, which keeps the values taken at its strobe
+    assert flow.strobe_cycle + 8 < 5000 < flow.cycle_of(250)
+    assert flow.lanes[0].settings[0] == model.SuperframeConfig(250, 1024, 0x5A, 9, 1, 0x2A5F3)
+    assert flow.lanes[0].settings[1] == model.SuperframeConfig(250, 1500, 0x33, 5, 0x1234, 0x3F00F)
+    length = 250 * model.CU_CYCLES
+    assert written[:length] == before[:length]
+    assert written[length:] == after[length:] != before[length:]
+    assert model.unpack_word(written[length])[0] == (1061, 1061)
+    with pytest.raises(ValueError):
+        flow.write(0, credit_limit=[12] * 8)
+
+
+def test_sequence_drop_of_a_queued_frame():
+    # page 3 of f0 lacks page start, after f0 was enqueued and before any ticket
+    flow = model.FlowModel(model.scenario_a_config())
+    flow.send(
+        [
+            model.EncodedFrame(0, 0, 3, model.SHORT, 5, unmarked_page=3),
+            model.EncodedFrame(1, 0, 7, model.SHORT, 9),
+        ]
+    )
+    superframes = flow.run(2, strobe_delay=model.SCENARIO_A_STROBE_DELAY)[0]
+    assert model.summarize(superframes[0]) == "SOSF+SFFI (8 CUs), f1 (121 CUs), 121 x dummy (1 CU)"
+    assert (flow.drops, flow.underruns) == (1, 0)
+    # its written pages wait in the queue until the scheduler reaches it at CU 6, and every page returns
+    # its credit
+    dropped = flow.frames[0]
+    assert dropped.enqueued < flow.strobe_cycle
+    assert [page and page.freed for page in dropped.pages] == [flow.cycle_of(6)] * 3 + [None] * 5
+    assert sum(flow.pages_held) == 0 and flow.encoder_credits[0] == 40
+
+
+def test_sequence_drop_of_a_ticketed_frame():
+    # page 12 of a medium frame lacks page start after the lane took its ticket at CU 6
+    flow = model.FlowModel(model.scenario_a_config())
+    flow.send(
+        [
+            model.EncodedFrame(0, 0, 3, model.MEDIUM, 5, unmarked_page=12),
+            model.EncodedFrame(1, 0, 7, model.SHORT, 9),
+        ]
+    )
+    superframes = flow.run(2, strobe_cycle=0)[0]
+    assert flow.cycle_of(6) < 12 * model.PAGE_BEATS
+    assert model.summarize(superframes[0]) == "SOSF+SFFI (8 CUs), f0 (186 CUs), dummy (56 CUs)"
+    assert model.summarize(superframes[1]) == "SOSF+SFFI (8 CUs), f1 (121 CUs), 121 x dummy (1 CU)"
+    assert (flow.drops, flow.underruns) == (1, 1)
+    # the lane frees each written page as it reads it
+    dropped = flow.frames[0]
+    freed = [page.freed for page in dropped.pages[:12]]
+    assert freed == sorted(set(freed)) and freed[0] > flow.cycle_of(8) and dropped.pages[12:] == [None] * 4
+    assert sum(flow.pages_held) == 0 and flow.encoder_credits[0] == 40
 
 
 def test_dr1_data_share():
@@ -403,6 +515,32 @@ def test_discarded_beats_are_checked_for_e2_only():
     assert model.stream_errors(due) == ([], False)
     # but E2 is found on any of them
     assert model.stream_errors(changed(resumed, 30, carrier=12)) == ([(30, ("E2",))], True)
+
+
+FIRST_BEAT_CAUSES = [dict(size=3), dict(modcod=0), dict(queue=9), dict(queue=4)]
+
+
+def first_beat_checks(beat):
+    # MODCOD 0, queue 9 not enabled, queue 4 assigned to carrier 2
+    return beat.modcod != 0 and beat.queue != 9 and not (beat.queue == 4 and beat.carrier != 2)
+
+
+@pytest.mark.parametrize("cause", FIRST_BEAT_CAUSES)
+def test_first_beat_drop_sets_nothing(cause):
+    single = changed(model.frame_stream(1, model.MEDIUM), 0, last=True, **cause)[:1]
+    assert model.stream_errors(single + model.frame_stream(1, model.SHORT), accepts=first_beat_checks) == ([], False)
+
+    dropped = [dataclasses.replace(beat, **cause) for beat in model.frame_stream(1, model.MEDIUM)[:40]]
+    dropped = changed(dropped, 20, page_start=True)
+    # a frame that starts before the dropped frame's tlast is discarded up to its own tlast
+    discarded = changed(changed(model.frame_stream(1, model.SHORT), 50, page_start=True), 70, last=True)[:71]
+    received = changed(model.frame_stream(1, model.SHORT), 100, last=True)[:101]
+    beats = dropped + discarded + received
+    assert model.stream_errors(beats, accepts=first_beat_checks) == ([(len(beats) - 1, ("E3",))], True)
+    # E2 is found on the discarded beats all the same
+    beats = changed(beats, 30, carrier=12)
+    found, _ = model.stream_errors(beats, accepts=first_beat_checks)
+    assert found == [(30, ("E2",)), (len(beats) - 1, ("E3",))]
 
 
 def test_bit_4_write_1_to_clear_and_stepping_a():
