@@ -187,3 +187,35 @@ stream-bus-fabric-reset:
 # runs on the patched copies of stepping A1
 stream-bus-a1: a1-copies
 	$(call run_stream_bus,$(A1_RTL_FILES),first_beat_flag)
+
+# the superframe bench: configuration held for the running superframe, and a kept ticket that can never fit
+SUPERFRAME_DIR = $(DFT)/superframe
+SUPERFRAME_RUNS = hdr_gain sf_format sf_scramble_init pl_scramble_init kept_ticket
+SUPERFRAME_RUN = $(SIM) sim $(SIM_MODELS) $(RTL_FILES) tb/sfa_tb_pkg.sv tests/superframe/superframe_tb.sv \
+	--top superframe_tb --seed 1 --threads 2
+.PHONY: superframe-bench superframe-bench-detects
+superframe-bench:
+	@mkdir -p $(SUPERFRAME_DIR)
+	@failed=""; for run in $(SUPERFRAME_RUNS); do \
+		start=$$(date +%s); \
+		$(SUPERFRAME_RUN) +test=$$run > $(SUPERFRAME_DIR)/$$run.log 2>&1; status=$$?; \
+		grep -m 2 "^ERROR" $(SUPERFRAME_DIR)/$$run.log; grep "superframe bench" $(SUPERFRAME_DIR)/$$run.log; \
+		echo "$$run: exit $$status, $$(( $$(date +%s) - start )) s"; \
+		test $$status -eq 0 && grep -q "superframe bench $$run: PASS" $(SUPERFRAME_DIR)/$$run.log \
+			|| failed="$$failed $$run"; \
+	done; \
+	test -z "$$failed" || { echo "superframe bench: failed:$$failed"; exit 1; }; \
+	echo "superframe bench: $(SUPERFRAME_RUNS) pass"
+
+# every run with its write taken a strobe early, or without the shorter length, must fail
+superframe-bench-detects:
+	@mkdir -p $(SUPERFRAME_DIR)
+	@for run in $(SUPERFRAME_RUNS); do \
+		log=$(SUPERFRAME_DIR)/$$run.detect.log; \
+		if $(SUPERFRAME_RUN) +test=$$run +detect > $$log 2>&1; then \
+			echo "superframe bench: $$run passed with its bad input"; exit 1; \
+		fi; \
+		grep -q "superframe bench $$run: FAIL" $$log || { tail -5 $$log; exit 1; }; \
+		grep -E "symbols differ|reads" $$log | head -3; \
+		echo "superframe bench: $$run was caught"; \
+	done
