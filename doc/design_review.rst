@@ -102,7 +102,8 @@ found nothing to fix, so it adds no row.
    short", "scan stitching (chains of 1,265 and 1,266 flops, and 114 on ``clk_fab``) and the shift simulation (``make scan-shift``)"
    "DR-12 a shortened superframe can block a carrier", "100 CUs cannot hold 8 CUs of headers and
    a 93-CU frame, which waits forever", "minor", "a frame that can never fit is dropped and
-   counted", "``+test=short_sf``"
+   counted, at ticket issue or, for a ticket kept across the shortening, at the next superframe's
+   start", "``+test=short_sf``; ``make superframe-bench`` (run ``kept_ticket``)"
    "DR-13 outline arithmetic", "a 5.6 mm² core at 1.6:1 is 3.00 x 1.87 mm, not 2.96 x
    1.85", "minor", "corrected; the outline formula is in the plan", "outline figure from the
    measured cell area (pending placement)"
