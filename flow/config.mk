@@ -144,6 +144,11 @@ export CLOCK_TRUNK_SPACING = met3:met4 *2
 # node's load and the lanes' insertion down (0.1 ns against clkinv_16).
 export CLOCK_GROUP_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_GATE_DRIVER = sky130_fd_sc_hd__clkinv_4
+# A gate farther than this from its node gets a stronger driver for the long wire. Four lanes'
+# gates sit 530 to 700 um from the east node, where a clkinv_4 gave up to 0.53 ns of slew, and
+# their groups were the latest, which the trim aims every other group at.
+export CLOCK_GATE_DRIVER_REACH = 500
+export CLOCK_FAR_GATE_DRIVER = sky130_fd_sc_hd__clkinv_8
 export CLOCK_GROUP_SIZE = 1200
 export CLOCK_GATED_GROUP_SIZE = 500
 export CLOCK_GROUP_MIN_SINKS = 12

@@ -367,7 +367,12 @@ foreach part [list $west $east] x [list $west_x $east_x] {
   set registers {}
   foreach pin $part {
     if {[lsearch -exact $gates $pin] >= 0} {
-      lappend group_buffers [insert_inverter [list $pin] $node $group_inverter clk_sym_gate]
+      set driver $group_inverter
+      lassign [pin_location $pin] gate_x gate_y
+      if {abs($gate_x - $x) + abs($gate_y - $channel_y) > $::env(CLOCK_GATE_DRIVER_REACH)} {
+        set driver $::env(CLOCK_FAR_GATE_DRIVER)
+      }
+      lappend group_buffers [insert_inverter [list $pin] $node $driver clk_sym_gate]
     } else {
       lappend registers $pin
     }
