@@ -107,8 +107,8 @@ export SPARE_TILE = 170
 export SPARE_DENSITY = 5
 # The west clusters serve the ingress and the register file, where the changes most often land,
 # so they hold more flops, selects and drives.
-export SPARE_WEST = 8 dfrtp_1 4 mux2_1 2 a22oi_1 4 nand2_1 2 nand2_2 4 nor2_1 2 xor2_1 2 xnor2_1 \
-	2 a21oi_1 2 o21ai_1 2 inv_2 1 buf_4 1 dlygate4sd3_1 2 diode_2
+export SPARE_WEST = 8 dfrtp_1 4 mux2_1 2 a22oi_1 4 nand2_1 2 nand2_2 5 nor2_1 2 xor2_1 2 xnor2_1 \
+	2 a21oi_1 2 o21ai_1 3 inv_2 1 buf_4 1 dlygate4sd3_1 2 diode_2
 export SPARE_EAST = 3 dfrtp_1 2 mux2_1 1 a22oi_1 3 nand2_1 2 nor2_1 1 xor2_1 2 xnor2_1 1 a21oi_1 1 o21ai_1 \
 	1 inv_2 1 buf_4 1 dlygate4sd3_1 1 diode_2
 # A net across the field finds a buf_4 in each of these, about 700 um apart.
