@@ -626,6 +626,9 @@ def neighbours(args):
     for entry in design.entries:
         if plain(entry.name) in changed or not entry.wiring:
             continue
+        # supply nets keep their wiring, and the scratch DEF cannot route them
+        if re.search(r"\+\s*USE\s+(POWER|GROUND)", entry.head):
+            continue
         near = [box for box in boxes if box[5] or entry.rule is None]
         for shape in regular_shapes(entry.wiring, entry.rule, tech, guard=True):
             if shape[0] == "via":
