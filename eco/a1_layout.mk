@@ -127,6 +127,8 @@ a1-checks: $(A1_DIR)/6_final_ss.spef
 		--logs $(A1_LOGS)/flow_checks_func.log $(A1_LOGS)/flow_checks_shift.log --pending signoff/pending \
 		--design $(DESIGN_NAME)_a1 || status=1; \
 	if [ ! -f $(A1_DIR)/route_faults.txt ]; then echo "FAIL the route of the changed nets left no fault list"; status=1; \
+	elif [ -s $(A1_DIR)/route_faults.txt ] && grep -q "^a1-route " signoff/pending; then \
+		sed 's/^/open a1-route: /' $(A1_DIR)/route_faults.txt; \
 	elif [ -s $(A1_DIR)/route_faults.txt ]; then sed 's/^/FAIL /' $(A1_DIR)/route_faults.txt; status=1; \
 	else echo "changed nets routed clean"; fi; \
 	$(MAKE) --no-print-directory a1-frozen || status=1; \

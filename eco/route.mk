@@ -12,9 +12,13 @@ ROUTE_ROUNDS = 4
 # held nets this close (um) to a pin without access or to a violation on a changed net are routed
 # again with the changed nets
 ROUTE_MARGIN = 1.0
+# A round that leaves more violations on changed nets than this ends the rounds with its faults.
+# Run 37's rounds left at most 314, and the held neighbours of 1,929 took 16 minutes to find while
+# four calls had taken the count down by a third only.
+ROUTE_MAX_PLACES = 500
 
 ROUTE_CHANGED_SETTINGS = MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT \
-	GRT_CONGESTION_ITERATIONS ANTENNA_RATIO_MARGIN THREADS ROUTE_CALLS ROUTE_ROUNDS ROUTE_MARGIN
+	GRT_CONGESTION_ITERATIONS ANTENNA_RATIO_MARGIN THREADS ROUTE_CALLS ROUTE_ROUNDS ROUTE_MARGIN ROUTE_MAX_PLACES
 ROUTE_EXTRA = $(A1_DIR)/route_extra_nets.txt
 ROUTE_CHANGED_ENV = ROUTE_SCRATCH_DEF=$(A1_DIR)/6_route_scratch.def ROUTE_ROUTED_DEF=$(A1_DIR)/6_route_routed.def \
 	ROUTE_REPORTS=$(A1_DIR)/reports ROUTE_CALLS=$(ROUTE_CALLS) ROUTE_NEIGHBOURS=$(A1_DIR)/route_neighbours.txt \
@@ -47,6 +51,11 @@ $(A1_DIR)/6_route.def: $(A1_DIR)/6_route.key
 		fi; \
 		cp $(A1_LOGS)/6_route.log $(A1_LOGS)/6_route_$$round.log; \
 		grep -E "^(detailed route call|router violations|held neighbours)|No access point" $(A1_LOGS)/6_route.log; \
+		places=$$(cat $(A1_DIR)/route_places.txt 2>/dev/null | grep -c .); \
+		if [ $$places -gt $(ROUTE_MAX_PLACES) ]; then \
+			echo "changed nets not routed clean after round $$round: $$places violations, over $(ROUTE_MAX_PLACES)" \
+				| tee $(A1_DIR)/route_faults.txt; break; \
+		fi; \
 		pins=$$(grep -o "No access point for [^ ]*" $(A1_LOGS)/6_route.log | cut -d" " -f5 | sort -u); \
 		touch $(A1_DIR)/route_neighbours.txt $(A1_DIR)/route_places.txt; \
 		$(HELD_ROUTES) neighbours --def $(A1_DIR)/6_eco.def --changed $(A1_DIR)/changed_nets.txt --extra $(ROUTE_EXTRA) \
