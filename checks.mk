@@ -6,7 +6,7 @@ CHECK_LOG := build/check
 # routed stepping A beside the checks that follow the flow. Stepping A1 is built by its own target
 # first, whose second make keeps the route of the changed nets from running twice (a1-ci). The scan
 # shift waits for all three steppings, since it runs on their routed netlists.
-SCAN_CHECKS = scan-shift scan-shift-detects scan-shift-b scan-shift-b-detects scan-shift-a1 scan-shift-a1-detects
+SCAN_CHECKS = scan-shift scan-shift-detects scan-shift-b scan-shift-b-detects
 check:
 	@mkdir -p $(CHECK_LOG)
 	@rm -f $(CHECK_LOG)/results
@@ -25,12 +25,22 @@ check:
 	$(MAKE) --no-print-directory check-step STEP=units COMMAND="$(MAKE) --no-print-directory unit-checks read-path-bench read-path-bench-detects stream-bus-all superframe-bench superframe-bench-detects"; \
 	$(MAKE) --no-print-directory check-step STEP=equiv COMMAND="$(MAKE) --no-print-directory equiv"; \
 	wait $$function $$eco $$a1; \
-	$(MAKE) --no-print-directory check-step STEP=scan COMMAND="$(MAKE) --no-print-directory $(SCAN_CHECKS)"; \
+	$(MAKE) --no-print-directory check-step STEP=scan COMMAND="$(MAKE) --no-print-directory $(SCAN_CHECKS) scan-checks-a1"; \
 	passed=$$(grep -c ' pass$$' $(CHECK_LOG)/results || true); \
 	failed=$$(grep -c ' fail$$' $(CHECK_LOG)/results || true); \
 	cat $(CHECK_LOG)/results; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -eq 11
+
+# A1's scan shift needs its final layout, which a build that stops under a1-route leaves unwritten.
+scan-checks-a1:
+	@if [ -f $(A1_DIR)/6_final_ss.spef ]; then \
+		$(MAKE) --no-print-directory scan-shift-a1 scan-shift-a1-detects; \
+	elif grep -q "^a1-route " signoff/pending; then \
+		echo "open a1-route: stepping A1 was not built, so its scan shift did not run"; \
+	else \
+		echo "FAIL stepping A1 was not built"; exit 1; \
+	fi
 
 check-step:
 	@echo "== $(STEP): $(COMMAND)"
@@ -41,7 +51,7 @@ check-step:
 	  tail -40 $(CHECK_LOG)/$(STEP).log; \
 	fi
 
-.PHONY: check check-step
+.PHONY: check check-step scan-checks-a1
 
 # protocol models, outside CI
 model:

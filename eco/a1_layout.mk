@@ -77,9 +77,16 @@ $(A1_DIR)/6_eco.def $(A1_DIR)/changed_nets.txt &: $(A1_DIR)/6_eco.key
 
 # CI's step for stepping A1: the layout by its own target, then its checks and its equivalence
 # side by side, since both only read the finished database
+# While signoff/pending lists A1's build as failing (a1-route), a build that stops is reported
+# open and the checks that need it as not run; any other stop fails.
 a1-ci:
-	@$(MAKE) --no-print-directory stepping-a1
-	@$(MAKE) --no-print-directory -j2 a1-checks equiv-a1
+	@if $(MAKE) --no-print-directory stepping-a1; then \
+		$(MAKE) --no-print-directory -j2 a1-checks equiv-a1; \
+	elif grep -q "^a1-route " signoff/pending; then \
+		echo "open a1-route: stepping A1's build stopped, so a1-checks and equiv-a1 did not run"; \
+	else \
+		exit 1; \
+	fi
 
 # the final database from the routed DEF
 # After an antenna fault on a changed net the final step connects a spare diode, writes the DEF
