@@ -29,7 +29,7 @@ as planned. The block is not signed off (see `Status`_).
 .. figure:: ../runs/layout_stepping_a.png
    :width: 70%
 
-   Routed layout of stepping A, run 34.
+   Routed layout of stepping A, run 39.
 
 Deliverables
 ------------
@@ -82,8 +82,8 @@ runs stepping A's stages, so stepping A must be routed before ``make
 handoff-b`` runs (``make handoff-a`` or ``make route``). Stepping B's
 abstract is written from its own database. The ECO changes no pin, outline
 or supply strap, so below the ``MACRO`` line the abstracts differ only in
-antenna figures. On run 35 one pin, ``scan_in[11]``, differs, where the ECO
-sized the cell behind it, as in release 1.2; on run 30 none did. ``make handoff-b`` compares the two and prints the result,
+antenna figures. On run 40 none differs; on run 35 one pin, ``scan_in[11]``,
+differed, where the ECO sized the cell behind it. ``make handoff-b`` compares the two and prints the result,
 which informs and does not fail the target.
 
 ``make clock-report`` measures the insertion delay from the clock pins, the
@@ -191,10 +191,10 @@ Static drop is judged at ss, 100 C, 1.60 V with each SRAM taken at 3 mW. The
 block's limit is 3% of 1.60 V, 48 mV a rail, from the strap ends to the
 cells. The drops of the levels add, so the top must budget its own drop from
 the chip's supply to the strap ends within the chip's total, on top of the
-block's share. On run 34 the sign-off measured 0.62% (9.85 mV) with every
-strap end fed, and the workload drew 242.0 mW at ss, about 151 mA a rail, or
-about 1.0 mA a strap end on the 146 ``VDD`` ends. Stepping B drew 242.0 mW
-and dropped the same (run 35). The block thus used about a fifth of its 3%
+block's share. On run 39 the sign-off measured 0.62% (9.88 mV) with every
+strap end fed, and the workload drew 245.8 mW at ss, about 154 mA a rail, or
+about 1.1 mA a strap end on the 146 ``VDD`` ends. On release 1.3 (run 34) it
+drew 242.0 mW and dropped 9.85 mV, and stepping B dropped the same. The block thus used about a fifth of its 3%
 budget.
 
 Clocks
@@ -219,24 +219,26 @@ For that reason the insertion delay has a fixed window and the block's tree
 may not grow to hide skew. Any difference between the top's arrival at the
 encoder or shaper and the block's mean arrival comes out of the port budget.
 
-==========================================  ===============  ==============================  ==============================  ==============================
-figure at ss                                limit            stepping A, run 34              stepping B, run 35              stepping A1, run 36
-==========================================  ===============  ==============================  ==============================  ==============================
-``clk_sym`` insertion delay from the pin    3.5 to 4.0 ns    3.603 to 3.904 ns (mean 3.750)  3.602 to 3.931 ns (mean 3.749)  3.606 to 3.910 ns; new sinks 3.755 to 3.881
-``clk_sym`` skew, SRAM clock pins included  at most 0.6 ns   0.301 ns                        0.330 ns                        0.303 ns at ss
-``clk_fab`` insertion delay and skew                         0.582 to 0.601 ns, 0.019 ns     0.582 to 0.601 ns, 0.019 ns
-slew at every pin of both trees             at most 1.0 ns   0.555 ns                        0.555 ns
-hold uncertainty, both clocks                                0.04 ns                         0.06 ns                         0.04 ns
-setup uncertainty, both clocks                               0.3 ns                          0.3 ns                          0.3 ns
-==========================================  ===============  ==============================  ==============================  ==============================
+==========================================  ===============  ==============================  ==============================
+figure at ss                                limit            stepping A, run 39              stepping B, run 40
+==========================================  ===============  ==============================  ==============================
+``clk_sym`` insertion delay from the pin    3.5 to 4.0 ns    3.524 to 3.924 ns (mean 3.709)  3.517 to 3.912 ns (mean 3.701)
+``clk_sym`` skew, SRAM clock pins included  at most 0.6 ns   0.400 ns                        0.396 ns
+``clk_fab`` insertion delay and skew                         0.626 to 0.650 ns, 0.024 ns     0.627 to 0.651 ns, 0.024 ns
+slew at every pin of both trees             at most 1.0 ns   0.693 ns                        0.705 ns
+hold uncertainty, both clocks                                0.04 ns                         0.06 ns
+setup uncertainty, both clocks                               0.3 ns                          0.3 ns
+==========================================  ===============  ==============================  ==============================
 
-At tt the ``clk_sym`` sinks see 1.988 to 2.201 ns from the pin and at ff
-1.315 to 1.452 ns (stepping A), which the tt and ff views carry as written
-from each stepping's own parasitics. Every figure here is on the sign-off's
-extraction, from the DEF with the kit's contact resistances, which all three
-steppings now use for their own timing. Release 1.3's first release run tuned
-the tree on the router's extraction, which reads every sink 0.17 to 0.25 ns
-earlier, and missed the window on the sign-off's (``runs/09_clock_tree.rst``).
+Stepping A1 was not built on run 39 (see `Stepping A1`_). At tt the ``clk_sym`` sinks see 1.970 to
+2.175 ns from the pin and at ff 1.297 to 1.434 ns (stepping A), which the tt and ff views carry
+as written from each stepping's own parasitics. Every figure here is on the sign-off's
+extraction, from the DEF with the kit's contact resistances, which the steppings use for their
+own timing. Release 1.3's first release run tuned the tree on the router's extraction, which
+reads every sink 0.17 to 0.25 ns earlier, and missed the window on the sign-off's
+(``runs/09_clock_tree.rst``). The lanes' configuration copies made the farthest lanes' gated
+groups the latest, and the four clock gates beyond 500 um of the east node now have a
+``clkinv_8`` driver (``runs/20_port_defects.rst``).
 
 The insertion delay is the block's own latency from the ``clk_sym`` pin to
 each sink, which is the clock tree path that the Liberty views give the top.
@@ -338,14 +340,14 @@ file of its own. Its register-to-register paths are the functional mode's,
 which are timed at 100 and 50 MHz, so capture at 25 MHz has setup margin on
 them, but capture is not timed as a mode.
 Paths between ``clk_sym`` and ``clk_fab`` have no hold check in any mode,
-and the two trees differ in insertion by 3.16 ns at ss (run 34), so each
+and the two trees differ in insertion by 3.07 ns at ss (run 39), so each
 capture cycle must pulse one clock only, or the test program must mask the
 registers that take data across the handshake.
 
 Full scan has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains
 0 to 14 are on ``clk_sym`` and chain 15 is on ``clk_fab``, and no chain
-mixes clocks. In run 34 chains 0 to 14 hold 1,257 or 1,258 flops each and
-chain 15 holds 114, so a load takes about 50 us at 25 MHz. In shift the ``ahb_`` ports, ``rst_fab_n`` and chain 15 are timed on
+mixes clocks. In run 39 chains 0 to 14 hold 1,292 or 1,293 flops each and
+chain 15 holds 114, so a load takes about 52 us at 25 MHz. In shift the ``ahb_`` ports, ``rst_fab_n`` and chain 15 are timed on
 ``clk_fab`` and every other port on ``clk_sym``.
 
 Timing views at the top
@@ -405,31 +407,31 @@ Liberty will report these 304 pins and needs the same listing.
 Status
 ------
 
-Release 1.3 is stepping A (run 34), stepping B (run 35) and stepping A1
-(run 36), built by one ``make signoff`` in a fresh clone of commit 45bc9d7.
-Stepping A1 as it now stands is run 37 (see `Stepping A1`_). The block is not
-signed off. These items are open:
+The current layout is stepping A of run 39 and stepping B of run 40, built by
+``make signoff`` from the mended RTL. Stepping A1 is not built on it (see
+`Stepping A1`_). Release 1.3 (runs 34 to 36, commit 45bc9d7) carries the
+defects that the mended RTL removes. The block is not signed off. These items
+are open:
 
 ========================================  =================================  ==========================
 item                                      figure                             target
 ========================================  =================================  ==========================
-die area, every stepping                  6,499,494 um², 40.8% at the first  5,742,000 um², the 55%
-                                          global placement                   outline
-global route before detailed routing      99 tracks over the router's        no overflow
-                                          reserve (run 34)
+die area, every stepping                  6,499,494 um², the release         5,742,000 um², the 55%
+                                          outline                            outline
+DRC of steppings A and B                  68 mcon cuts over 0.17 um          clean
+                                          (ct.1_b, run 39)
+global route before detailed routing      180 tracks after the router's      no overflow
+                                          passes (run 39)
 mutants of the RTL                        25 of 30 caught                    26 of 30
-stepping A1 setup and transition          see Stepping A1, Open items        met
+stepping A1                               not built; see Stepping A1,        built and signed off
+                                          Open items
 ========================================  =================================  ==========================
 
-``signoff run --release``, which allows nothing open, fails every stepping
-on the die area and the mutant score, and A1 also on its timing. On run 34
-detailed routing finishes without violations, no antenna fault is left, and
-the insertion window, the skew and the clock-path slew are met. The worst
-SRAM clock pin edge at tt is 0.145 ns (``u_bank_array.u_bank_1.u_macro/clk0``),
-under the 0.15 ns that the sign-off holds register clock pins to. The Liberty views
-limit the edge at both clock ports to 1.0 ns. The README lists every open
-item with its figure and cause, and ``signoff/pending`` holds the rows of the
-sign-off.
+On run 39 detailed routing finishes without router violations, no antenna
+fault is left, and the insertion window, the skew and the clock-path slew
+are met. The Liberty views limit the edge at both clock ports to 1.0 ns. The
+README lists every open item with its figure and cause, and
+``signoff/pending`` holds the rows of the sign-off.
 
 Stepping B
 ----------
@@ -439,8 +441,8 @@ asks for a wider hold margin and faster edges. It is an ECO on stepping A's
 routed database with no RTL change, so the ports, pins, outline, SRAMs,
 flops and clock tree are those of stepping A, and the abstract, pin table
 and power grid above hold for both. Only its own constraints and the cells
-that the ECO adds or resizes differ. In release 1.3 the ECO runs on stepping
-A's database with its spare cells (run 35), which it leaves as they are; its
+that the ECO adds or resizes differ. The ECO runs on stepping A's database
+with its spare cells (run 40), which it leaves as they are; its
 rounds and its final parasitics now come from the sign-off's extraction.
 
 =========================  ====================  ====================
@@ -504,15 +506,18 @@ item                   stepping A                      stepping A1
 =====================  ==============================  ==========================================
 ``IRQ_STATUS`` bit 4   reads 0, ignores writes         set by a stream error three cycles after
                                                        the beat's check (edge s + 3, interface
-                                                       specification; s + 2 in release 1.3),
+                                                       specification; s + 2 in release 1.3), or
+                                                       once the frame's first-beat checks pass,
                                                        write-1-to-clear
 ``IRQ_ENABLE`` bit 4   reads 0, ignores writes         taken on a write, reads 0
 ``ahb_irq``            from bits 0 to 3                also from bit 4 when it is enabled
-new registers                                          62 flops on spare ``dfrtp_1`` cells: the
+new registers                                          70 flops on spare ``dfrtp_1`` cells: the
                                                        beat's fields and the ingress decision
                                                        (17 ``u_ingress.seen_*``), the page
                                                        index of each carrier's frame
-                                                       (``u_ingress.page_index``, 40 bits),
+                                                       (``u_ingress.page_index``, 40 bits), a
+                                                       held error of each carrier
+                                                       (``u_ingress.held_error``, 8 bits),
                                                        ``u_ingress.stream_error``,
                                                        ``u_regs.stream_event``,
                                                        ``u_regs.irq_status[4]`` and
@@ -520,8 +525,8 @@ new registers                                          62 flops on spare ``dfrtp
 changed registers                                      ``u_regs.irq`` and
                                                        ``u_regs.control_data_q[4]`` take their D
                                                        input from the new logic
-clock tree                                             62 new sinks on ungated ``clk_sym`` leaves,
-                                                       at most two a leaf
+clock tree                                             new sinks (62 in run 37) on ungated
+                                                       ``clk_sym`` leaves, at most two a leaf
 wiring                                                 met1 to met4 and via to via3 on the changed
                                                        nets alone
 =====================  ==============================  ==========================================
@@ -587,31 +592,32 @@ Spare cells
 
 Stepping A carries 84 clusters: 24 of the west kind, 12 of the field kind
 along the read channels and 48 of the east kind. The table gives the spares
-of each kind in stock, used by A1 and left after it, by region (run 37; run 36
-used 352 in all).
+of each kind in stock, taken by A1's map and left after it, by region (run
+39's stock and the map of run 41, which was not routed clean; run 37 used 467
+on release 1.3's stock).
 
 =================  =================  =================  =================
 kind               west               field              east
                    (stock/used/left)  (stock/used/left)  (stock/used/left)
 =================  =================  =================  =================
-``dfrtp_1``        192 / 59 / 133     36 / 2 / 34        144 / 1 / 143
-``mux2_1``         96 / 30 / 66       24 / 0 / 24        96 / 0 / 96
-``a22oi_1``        48 / 24 / 24       12 / 2 / 10        48 / 3 / 45
-``a21oi_1``        48 / 26 / 22       12 / 2 / 10        48 / 3 / 45
-``o21ai_1``        48 / 35 / 13       12 / 0 / 12        48 / 1 / 47
-``nand2_1``        96 / 52 / 44       36 / 3 / 33        144 / 3 / 141
+``dfrtp_1``        192 / 68 / 124     36 / 1 / 35        144 / 1 / 143
+``mux2_1``         96 / 38 / 58       24 / 0 / 24        96 / 0 / 96
+``a22oi_1``        48 / 31 / 17       12 / 1 / 11        48 / 3 / 45
+``a21oi_1``        48 / 28 / 20       12 / 1 / 11        48 / 2 / 46
+``o21ai_1``        48 / 23 / 25       12 / 0 / 12        48 / 1 / 47
+``nand2_1``        96 / 62 / 34       36 / 3 / 33        144 / 8 / 136
 ``nand2_2``        48 / 35 / 13       0                  0
-``nor2_1``         96 / 86 / 10       24 / 2 / 22        96 / 0 / 96
-``xor2_1``         48 / 8 / 40        12 / 0 / 12        48 / 0 / 48
-``xnor2_1``        48 / 4 / 44        24 / 0 / 24        96 / 0 / 96
-``inv_2``          48 / 43 / 5        12 / 2 / 10        48 / 1 / 47
-``buf_4``          24 / 24 / 0        24 / 6 / 18        48 / 10 / 38
+``nor2_1``         120 / 106 / 14     24 / 5 / 19        96 / 1 / 95
+``xor2_1``         48 / 10 / 38       12 / 0 / 12        48 / 0 / 48
+``xnor2_1``        48 / 10 / 38       24 / 0 / 24        96 / 0 / 96
+``inv_2``          72 / 60 / 12       12 / 3 / 9         48 / 0 / 48
+``buf_4``          24 / 24 / 0        24 / 10 / 14       48 / 11 / 37
 ``dlygate4sd3_1``  24 / 0 / 24        12 / 0 / 12        48 / 0 / 48
 ``diode_2``        48 / 0 / 48        12 / 0 / 12        48 / 0 / 48
 =================  =================  =================  =================
 
-A next change in the ingress finds few ``inv_2``, ``nor2_1``, ``o21ai_1`` and
-``nand2_2`` left there and no ``buf_4``.
+A next change in the ingress finds few ``inv_2`` and ``nor2_1`` left there and
+no ``buf_4``.
 
 The map report, ``build/stepping_a1/reports/a1_map.rpt``, lists each patch
 element with its spare and the distance from the cells that it connects to,
@@ -621,8 +627,8 @@ spares left by region and within 350 um of ``u_ingress`` and ``u_regs``.
 Test
 ~~~~
 
-The 62 new flops are on no scan chain, so a test program can neither load
-nor unload them. In capture they take the value of their own logic, and
+The new flops (70 in the current patch) are on no scan chain, so a test
+program can neither load nor unload them. In capture they take the value of their own logic, and
 their outputs are unknown to the pattern generator. The faults of the used
 spares are therefore lost to scan test: on run 37 the 467 used spares have
 1,532 connected pins, 0.42% of the 368,360 connected pins of A1's logic cells
@@ -650,11 +656,18 @@ moved and resized at 0.
 Open items
 ~~~~~~~~~~
 
-Stepping A1 is built but is not fit for hand-off. In run 37 it meets the
-frozen table, the equivalence, the routing, the hold target and the insertion
-window with its new sinks, and misses setup at ss and its electrical limits
-at ss and tt. The release run's figures (run 36, the check in the beat's
-cycle) stand beside them.
+Stepping A1 is not fit for hand-off. On the current stepping A (run 39) it is
+not built: its check with held stream errors maps to 431 gates and 70 flops,
+the changed nets do not route clean (2,312 router violations on them after
+the second round, with the global route 201 tracks over and 44 gcell edges
+short of tracks along the west edge of the bank field), and the final step's
+route of the antenna diodes stops (``runs/20_port_defects.rst``). The last
+A1 that was built and signed off is run 37, on release 1.3's stepping A,
+without the held stream errors. In run 37 it meets the frozen table, the
+equivalence, the routing, the hold target and the insertion window with its
+new sinks, and misses setup at ss and its electrical limits at ss and tt. The
+release run's figures (run 36, the check in the beat's cycle) stand beside
+them.
 
 ==================================  ==========================================  ==========================================
 figure                              stepping A1 (run 37, commit 834eb7a)        release run (run 36)
@@ -679,7 +692,7 @@ transition at ss                    268 pins over 1.5 ns (worst 3.85 ns), 52    
 hold-buffer share                   0.41%                                       0.41%
 ==================================  ==========================================  ==========================================
 
-The cause is the place and drive of the spares. The check of run 37 takes
+In run 37 the cause of the misses is the place and drive of the spares. The check takes
 365 gates and 62 flops, so it spreads over the 24 west clusters, which stand
 about 170 um apart, farther than the roughly 150 um that a 1x spare drives.
 Its worst path runs from ``u_ingress.seen_carrier[0]`` through the carrier

@@ -1081,8 +1081,8 @@ cluster.
 =======  ======================================================================  =====  ==========
 kind     cells                                                                   cells  area (um²)
 =======  ======================================================================  =====  ==========
-west     8 dfrtp_1, 4 mux2_1, 2 a22oi_1, 4 nand2_1, 2 nand2_2, 4 nor2_1,          40     395.4
-         2 xor2_1, 2 xnor2_1, 2 a21oi_1, 2 o21ai_1, 2 inv_2, buf_4,
+west     8 dfrtp_1, 4 mux2_1, 2 a22oi_1, 4 nand2_1, 2 nand2_2, 5 nor2_1,          42     402.9
+         2 xor2_1, 2 xnor2_1, 2 a21oi_1, 2 o21ai_1, 3 inv_2, buf_4,
          dlygate4sd3_1, 2 diode_2, 2 conb_1
 east     3 dfrtp_1, 2 mux2_1, a22oi_1, 3 nand2_1, 2 nor2_1, xor2_1, 2 xnor2_1,    22     191.4
          a21oi_1, o21ai_1, inv_2, buf_4, dlygate4sd3_1, diode_2, 2 conb_1
@@ -1113,9 +1113,11 @@ the region that holds the centroid. The field's logic is too thin for that
 rule. Each of the three read channels (C0, C2 and C4) gets a field cluster at
 both ends and where it crosses each of the two column gaps, twelve in all, so
 that a net across the field finds a buf_4 at most about 700 um on. On the
-release outline this gives 24 west, 48 east and 12 field clusters, 2,292 cells
-and 21,065 um², 2.0% of A's cell area at global placement and 1.9% of the
-routed cell area (run 27).
+release outline this gives 24 west, 48 east and 12 field clusters, 2,340 cells
+and 21,245 um², 2.0% of A's cell area at global placement and 1.9% of the
+routed cell area (run 39). The west kind holds a third inv_2 and a fifth
+nor2_1 since stepping A1's check with held stream errors, which needs 54 and
+109 of them in the west.
 
 spares.tcl reports the distance from each logic cell to its nearest cluster,
 by region, after detailed placement. On run 27 it is at most 125 um in the

@@ -576,3 +576,7 @@ lane frees its pages later, and the credits that those pages return leave on
 carriers that are owed a credit gets it first. Both move credit issue in time within what the
 interface specification leaves free (Credits), so no check of the locked bench fails on them,
 and neither changes a symbol output.
+
+The draw of the mended RTL (run 39, ``20_port_defects.rst``) numbers survivor 29 as 28 and
+control survivor 106 as 107, with the same changes, and adds control survivors 101 and 105 in
+the lanes' new logic, which that record treats.
