@@ -49,6 +49,10 @@ beside this file.
    "35", "release 1.3, second release run: stepping B, ECO on run 34", detailed route and sign-off, +0.059, 0, "+0.091 (0.06 ns uncertainty)", n/a, 0, "0.67% of cells changed"
    "36", "release 1.3, second release run: stepping A1, metal-only ECO on run 34's spares (mapping m3 of 18_dense_spares.rst)", detailed route and sign-off, -11.876, -4377, +0.111, n/a, 0, "312 spares and 40 buf_4 used, no cell added, moved or resized"
    "37", "stepping A1 with the check one cycle after the beat, on run 34's database (commit 834eb7a, attempt p5 of 19_a1_pipeline.rst)", detailed route and sign-off, -5.687, -103, +0.111, n/a, 0, "427 spares and 40 buf_4 used, no cell added, moved or resized"
+   "38", "mended port defects: the RTL with the lanes' configuration copies, release 1.3's flow", detailed route and sign-off, +0.185, 0, +0.121, 215, 0, "72,421 synthesized; insertion window missed by 3 ps, one input port unbuffered, A1's west stock short"
+   "39", "run 38 with a clkinv_8 for the four clock gates beyond 500 um and a third inv_2 and fifth nor2_1 in each west spare cluster (attempt t4 of 20_port_defects.rst)", detailed route and sign-off, +0.009, 0, +0.120, 180, 0, "72,421 synthesized / 2,340 spares; sign-off DRC 68 ct.1_b"
+   "40", "stepping B, ECO on run 39", detailed route and sign-off, +0.067, 0, "+0.100 (0.06 ns uncertainty)", n/a, 0, "0.82% of cells changed"
+   "41", "stepping A1 on run 39's spares: the check with held stream errors (431 gates, 70 flops)", "route of the changed nets, not built", n/a, n/a, n/a, "201 (changed nets)", "2,312 on changed nets", "501 spares used"
 
 Records: ``01_cell_count.rst`` (runs 1 and 2, and the choice of ``NUM_CARRIERS``),
 ``02_crossings.rst`` (runs 2 to 4), ``03_first_route.rst`` (runs 5 and 6),
@@ -61,7 +65,8 @@ and 25), ``15_eco_timing.rst`` (stepping B's timing against the sign-off's, run 
 ``16_spares.rst`` (spare cells, run 27), ``17_stepping_a1.rst`` (stepping A1, run 28 and
 attempts a1-1 to a1-3), ``14_release.rst`` (release 1.3, runs 29 to 31 and its second release run, 34 to 36),
 ``18_dense_spares.rst`` (denser spares, runs 32 and 33, attempts d1 to d8, m1 to m4 and the trees fd0 to fs2),
-``19_a1_pipeline.rst`` (stepping A1's check one cycle after the beat, run 37 and attempts p1 to p7). The floorplan attempts of
+``19_a1_pipeline.rst`` (stepping A1's check one cycle after the beat, run 37 and attempts p1 to p7),
+``20_port_defects.rst`` (the mended port defects, runs 38 to 41 and the tree attempts t1 to t5). The floorplan attempts of
 release 1.1 (base, lim, wk, s, f, h, i, j and k) are in ``08_outline.rst`` and its clock-tree
 attempts (a3, d, e and g) in ``09_clock_tree.rst``; they ran on the read-group netlist through
 global route or detailed route and are named there rather than numbered here. So are release

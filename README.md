@@ -13,9 +13,51 @@ which flags three stream protocol errors in `IRQ_STATUS` bit 4.
 
 ![Routed layout, stepping A](runs/layout_stepping_a.png)
 
-The picture is run 34 of [runs/README.rst](runs/README.rst), stepping A of release 1.3:
+The picture is run 39 of [runs/README.rst](runs/README.rst), stepping A with the mended RTL:
 3.21 x 2.02 mm, the bank field of 3 x 4 SRAMs in the middle, the two queue-table SRAMs in the
 west corners with ingress, registers and scheduler between them, crossbar and eight lanes east.
+
+## Mended port defects (runs 38 to 41)
+
+Five defects seen at the ports are mended in the RTL and in stepping A1's patch
+([runs/20_port_defects.rst](runs/20_port_defects.rst)): the lanes take `HDR_GAIN`,
+`SF_FORMAT` and both scrambler states at each superframe's strobe, a frame dropped on a
+sequence error after its enqueue is freed and never sent, a kept ticket that a shortened
+superframe cannot hold is dropped and counted, the slave ends an ERROR begun after `rst_fab_n`
+when another slave's data phase ends, and A1 no longer flags the beats of a frame dropped at its
+first beat. Each has a run in the port-level benches `tests/superframe` and `tests/stream_bus`
+that fails on commit b6164b9 and passes now. The interface specification states the behaviour
+in each case. The scan shift simulation and its damaged cases now run on the final netlist of
+every stepping.
+
+The mends add 472 configuration registers to the lanes, so stepping A was laid out again from
+synthesis. Run 38 (the flow of release 1.3 unchanged) missed the `clk_sym` insertion window by
+3 ps at five sinks. The farthest lane gates now get a `clkinv_8` driver, and each west spare
+cluster a third `inv_2` and a fifth `nor2_1` for A1's larger check (run 39). Stepping B (run 40)
+and A1 (run 41) were built again on run 39. The figures below are from `make signoff` on commit
+890ff99 in a build folder that held runs 39 and 40 from the same settings, and from
+stepping A1 built by `make stepping-a1` on run 39.
+
+| configuration | sign-off | what is open |
+| --- | --- | --- |
+| stepping A (run 39) | SIGNOFF FAIL: 26 passed, failed: drc; open: mutants, goals | 68 mcon cuts over 0.17 um (rule ct.1_b) at `sdfstp_1` scan flops, now listed; mutants 25 of 30; die area |
+| stepping B (run 40) | SIGNOFF FAIL: 27 passed, failed: drc; open: mutants, goals | the drc item is the pending row of A's ct.1_b faults, which matched B too, whose deck found no fault (the row is now A's alone); mutants 25 of 30; die area |
+| stepping A1 (run 41) | A1_VERDICT | the changed nets do not route clean (2,312 router violations on them after the second round), and A1's setup and electrical limits; not fit for hand-off |
+
+**No stepping is signed off.** Steppings A and B met timing, the insertion window, their
+electrical limits, LVS, IR drop and the project's own checks. Stepping A missed the sign-off's
+DRC on one rule that the router's own check does not see, and stepping B's sign-off failed on
+the pending row of those faults, which named B as well although B has none. Stepping A1's patch, 431 gates and 70 flops
+on 501 spares, no longer fits the wiring over the ingress: the global route of its 810 changed
+nets ends with 44 gcell edges short of tracks along the west edge of the bank field. Release
+1.3 (45bc9d7, runs 34 to 36) and run 37's A1 (834eb7a on release 1.3's A) stand as recorded
+below, and are rebuilt from those commits; they carry the defects above.
+
+`bash .ci/run` runs the test command, `make check`, in a fresh build folder. Its run on commit
+261e279, in a fresh clone with an empty HOME and beside the `make signoff` run, gave 11 passed, 0
+failed, in 2,223 s; its a1 and scan steps report stepping A1's stop as open under the pending row
+`a1-route`, with the checks that did not run. Later commits change documents, records and
+pending texts only.
 
 ## Release 1.3
 
@@ -58,8 +100,8 @@ is met by all three steppings on the sign-off's extraction.
 
 ### Stepping A1 after the release
 
-Stepping A1 has changed since release 1.3: its stream-error check now runs one cycle after the
-beat, from 17 registers that take the ingress's decision and the beat's fields beside their
+After release 1.3 and before the mends above, stepping A1's stream-error check was moved to one
+cycle after the beat, from 17 registers that take the ingress's decision and the beat's fields beside their
 drivers, and each carrier counts its own pages ([runs/19_a1_pipeline.rst](runs/19_a1_pipeline.rst)).
 `IRQ_STATUS` bit 4 rises one cycle later than in release 1.3 (edge s + 3,
 [doc/interface.rst](doc/interface.rst), Stepping A1: stream errors). Run 37, stepping A1 built
@@ -68,8 +110,9 @@ signoff/atemoya_sfa_a1.toml --record`), reads setup -5.687 ns at ss on 44 endpoi
 on 939), met at tt, 268 transition and 52 capacitance pins over their limits at ss and 30 and 5
 at tt, none at ff. It is SIGNOFF OPEN, 26 passed, on the same rows as run 36 (mutants, slack,
 electrical, goals; [runs/excerpts/a1_run37.txt](runs/excerpts/a1_run37.txt)), and still not fit
-for hand-off. Steppings A and B did not change. No release run was made
-of it: `make signoff` and the `--release` runs stand as recorded for 45bc9d7.
+for hand-off. Steppings A and B did not change then. No release run was made
+of it: `make signoff` and the `--release` runs stand as recorded for 45bc9d7. Run 37 is rebuilt
+from commit b6164b9 with `make stepping-a1` on release 1.3's stepping A.
 
 The specification's outline has now been attempted three times, and the die area stays a listed
 miss:
@@ -120,75 +163,77 @@ and the `--release` runs of A and B only, since releases 1.0 to 1.2 have no step
 
 ## Targets and results
 
-Figures are those of the second release run of commit 45bc9d7 (runs 34 and 35) and, for
-stepping A1, of run 37 (commit 834eb7a, after the release; run 36's are in
-[runs/14_release.rst](runs/14_release.rst)), from their sign-off reports and the project's own
-checks. The insertion delay is measured from the
-`clk_sym` pin, and every stepping's own timing is on the sign-off's extraction.
+Figures are those of runs 39 (stepping A) and 40 (stepping B), from `make signoff` on commit
+890ff99 and the project's own checks. Stepping A1 was not built on run 39 (run 41); its
+column gives what its map and route reached, and run 37's figures (the last A1 built and signed
+off, on release 1.3's stepping A) are in [doc/integration.rst](doc/integration.rst). The
+insertion delay is measured from the `clk_sym` pin, and every stepping's own timing is on the
+sign-off's extraction.
 
-| target | limit | stepping A (run 34) | stepping B (run 35) | stepping A1 (run 37) | status |
+| target | limit | stepping A (run 39) | stepping B (run 40) | stepping A1 (run 41) | status |
 | --- | --- | --- | --- | --- | --- |
-| setup, func and shift, every corner | 10 ns (shift 40 ns), 0.3 ns uncertainty, 5% OCV | +0.106 ns at ss (own timing +0.104) | +0.091 ns at ss (own timing +0.059) | -5.687 ns at ss (44 endpoints), +2.144 at tt (own timing -5.688) | A, B met; A1 open |
-| hold, func and shift, every corner | 0.04 ns uncertainty (B 0.06 ns) | +0.111 ns at ff | +0.091 ns | +0.111 ns | met |
-| clk_sym insertion from the pin at ss, every sink, both modes | 3.5 to 4.0 ns | 3.603 to 3.904 ns | 3.602 to 3.931 ns | 3.608 to 3.912 ns; 62 new sinks 3.732 to 3.905 | met |
-| clk_sym skew, every corner | at most 0.6 ns | 0.301 ns at ss | 0.330 ns at ss | 0.303 ns at ss | met |
-| clock-pin slew at tt (sign-off rule) | at most 150 ps | met (sign-off clocks, 125.5 ps) | met (sign-off clocks) | met (sign-off clocks, 139.5 ps) | met |
-| transition on other nets | A and A1 1.5 ns, B 1.0 ns | no violation (sign-off electrical) | no pin over 1.0 ns | 268 pins over 1.5 ns at ss (worst 3.85 ns), 30 at tt, none at ff; 52 over their capacitance at ss, 5 at tt | A, B met; A1 open |
-| hold buffers | under 2% of cell area | 0.41% (1,085 cells) | 0.41% | 0.41% | met |
-| static IR drop at ss, each SRAM at 3 mW | 3% a rail | 0.62% (9.85 mV) | 0.62% (9.85 mV) | 0.62% (9.85 mV) | met |
-| routing, antennas, DRC, LVS | clean | clean (sign-off routing, antenna, drc, lvs) | clean | clean (sign-off routing, antenna, drc, lvs) | met |
-| global route before detailed routing | no overflow | 99 tracks over the router's reserve | not rerouted globally | only changed nets routed | open |
-| spare cells | about 1 to 2% of cell area, by region | 84 clusters, 2,292 cells, 21,065 um², 1.9% | kept as A's | 427 used (365 gates, 62 flops) and 40 `buf_4` | met |
-| ECO share of stepping A's cells | B at most 4%; A1 no cell added, removed, moved or resized | | 0.67% (377 added, 233 resized, 6 moved; the ECO's own count 386, 233, 0) | 0 added, removed, moved or resized (sign-off frozen); met5, via4, pins, outline and clock tree kept | met |
-| equivalence | B with A; A1 with the patched RTL; A with the RTL, X not don't-care | sign-off equiv and rtl; `make equiv` | sign-off equiv and `make equiv-b` | sign-off equiv and rtl against the patched RTL; `make equiv-a1` | met |
-| outline at 55% starting utilization (at most 5,742,000 um²) | 55% | 6,499,494 um², 40.8% (42.0% with spares at placement) | same | same | open (listed miss) |
-| carrier symbol rate | 200 Msym/s | 200.0 | same RTL | 200.0 | met |
-| bench, gate simulation, coverage | all pass; 90% | all pass; 98.6% lines, 97.4% branches | same RTL | all pass, twelve runs; 98.9% lines, 97.9% branches | met |
-| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 19 of 20 | same RTL | 25 of 30 and 19 of 20 | open (listed miss) |
-| hand-off views of each stepping | LEF, netlist, Liberty and SPEF at ss, tt, ff, SDC per mode, GDS; clock ports at 1.0 ns | `make handoff-a` | `make handoff-b` | `make handoff-a1` | met |
+| setup, func and shift, every corner | 10 ns (shift 40 ns), 0.3 ns uncertainty, 5% OCV | +0.009 ns at ss (own timing +0.009) | +0.067 ns at ss (own timing +0.066) | not built | A, B met; A1 open |
+| hold, func and shift, every corner | 0.04 ns uncertainty (B 0.06 ns) | +0.120 ns at ff | +0.100 ns | not built | A, B met |
+| clk_sym insertion from the pin at ss, every sink, both modes | 3.5 to 4.0 ns | 3.524 to 3.924 ns | 3.517 to 3.912 ns | not built | A, B met |
+| clk_sym skew, every corner | at most 0.6 ns | 0.400 ns at ss | 0.396 ns at ss | not built | A, B met |
+| clock-pin slew at tt (sign-off rule) | at most 150 ps | met (sign-off clocks) | met (sign-off clocks) | not built | A, B met |
+| transition on other nets | A and A1 1.5 ns, B 1.0 ns | no violation (sign-off electrical) | no pin over 1.0 ns | not built | A, B met |
+| hold buffers | under 2% of cell area | 0.20% (567 cells) | +0.100 nsAREA | not built | A, B met |
+| static IR drop at ss, each SRAM at 3 mW | 3% a rail | 0.62% (9.88 mV) | 0.62% (9.88 mV) | not built | A, B met |
+| routing, antennas, LVS | clean | clean (sign-off routing, antenna, lvs) | clean | 2,312 router violations on the changed nets | A, B met; A1 open |
+| DRC (the kit's deck) | clean | 68 mcon cuts over 0.17 um (ct.1_b) | clean (no fault on the deck) | not built | A open (listed); B met |
+| global route before detailed routing | no overflow | 180 tracks after the router's passes | not rerouted globally | changed nets: 201 tracks, 44 edges short | open |
+| spare cells | about 1 to 2% of cell area, by region | 84 clusters, 2,340 cells, 21,245 um², 1.9% | kept as A's | 501 mapped (431 gates, 70 flops) and 45 `buf_4` | met |
+| ECO share of stepping A's cells | B at most 4%; A1 no cell added, removed, moved or resized | | 0.82% (420 added, 338 resized, 0 moved) | not built | B met |
+| equivalence | B with A; A1 with the patched RTL; A with the RTL, X not don't-care | sign-off equiv and rtl; `make equiv` | sign-off equiv and `make equiv-b` | not built | A, B met |
+| scan shift on the final netlist | every chain | 16 chains (19,498 flops), both damaged cases caught | same chains, both caught | not built | A, B met |
+| outline at 55% starting utilization (at most 5,742,000 um²) | 55% | 6,499,494 um² on release 1.1's outline | same | same | open (listed miss) |
+| carrier symbol rate | 200 Msym/s | 200.0 | same RTL | not built | met |
+| bench, gate simulation, coverage, port-level benches | all pass; 90% | all pass; 98.4% lines, 97.0% branches; 9 port-level runs | same RTL | A1's port-level run passes on its patched RTL | met |
+| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 17 of 20 | same RTL | not run | open (listed miss) |
+| hand-off views of each stepping | LEF, netlist, Liberty and SPEF at ss, tt, ff, SDC per mode, GDS; clock ports at 1.0 ns | `make handoff-a` | `make handoff-b` | not built | A, B met |
 
 Closed: timing in both modes at every corner for steppings A and B, the `clk_sym` insertion
-window, skew and the sign-off's clock-pin slew at tt for all three steppings on the sign-off's
-extraction, the electrical limits of A and B (1.0 ns on every net in B), routing, antennas, DRC,
-LVS, power and IR drop, crossings, the bench with coverage and gate simulation (twelve runs for
-A1), the read-path bench, the scan chains (16 chains, no spare on them), the equivalence of A's
-routed netlist with the RTL without the reference's X as don't-care, B's frozen objects, ECO
-share and equivalence with A, the spare cells in A (kept by B), A1's frozen base layers, met5 and
-via4, its equivalence with the patched RTL and its clean routing, and the hand-off views of all
-three steppings with 1.0 ns at the clock ports. Steppings A and B have nothing open beyond
-release 1.2's listed misses.
+window and skew, the sign-off's clock-pin slew at tt, the electrical limits of A and B (1.0 ns on
+every net in B), routing, antennas, LVS, power and IR drop, crossings, the bench with coverage
+and gate simulation, the port-level benches, the read-path bench, the scan chains of A and B on
+their final netlists (16 chains, no spare on them), the equivalence of A's routed netlist with
+the RTL without the reference's X as don't-care, B's frozen objects, ECO share and equivalence
+with A, the spare cells in A (kept by B), and the hand-off views of A and B with 1.0 ns at the
+clock ports.
 
 Open, each with its figure and cause:
-- Stepping A1's timing: setup -5.687 ns at ss on 44 endpoints (met at tt), 268 pins over 1.5 ns
-  and 52 over their capacitance at ss (run 37; rows of [signoff/pending](signoff/pending)). The
-  check of 365 gates and 62 flops spreads over the west spare clusters, which stand about 170 um
-  apart, farther than a 1x spare drives, with one `buf_4` each; its worst path runs 14 levels
-  over nine clusters, and 194 nets over their driver's reach find no buffer
-  ([runs/19_a1_pipeline.rst](runs/19_a1_pipeline.rst)). Denser core clusters over the ingress
-  took release 1.3's check to -2.2 to -3.8 ns, but with them the `clk_sym` tree spread 0.51 to
-  0.68 ns and missed the insertion window in each of seven settings, so stepping A keeps release
-  1.3's clusters ([runs/18_dense_spares.rst](runs/18_dense_spares.rst)). A1 is not fit for
-  hand-off.
+- The sign-off's DRC on stepping A: 68 mcon cuts of 0.295 um against the 0.17 um of rule
+  ct.1_b, each where a router via's mcon overlaps the mcon of an `sdfstp_1` scan flop, which the
+  router's own check does not report (run 39; row of [signoff/pending](signoff/pending)). Run
+  38's layout of the same RTL and stepping B's layout (run 40) are clean of it. B's sign-off
+  failed because that row, written during the run, named B too.
+- Stepping A1 is not built on run 39. The check with held stream errors maps to 431 gates and 70
+  flops on 501 spares; the global route of its 810 changed nets ends with 44 gcell edges short of
+  tracks along the west edge of the bank field, two detailed route calls leave 2,312 violations
+  on them, and the final step's route of the antenna diodes stops
+  ([runs/20_port_defects.rst](runs/20_port_defects.rst)). Its checks, scan shift and sign-off did
+  not run, and CI reports the stop as open under the pending row `a1-route`. A1 is not fit for
+  hand-off. Run 37's A1 (on release 1.3's A, without the mends) missed setup by 5.687 ns at ss
+  and its electrical limits, rows that stay listed.
 - The 55% outline (die area at most 5,742,000 um², the die-area goal of every configuration).
-  Three attempts missed it (table above). The release ships release 1.1's outline, 6.50 mm² at
-  40.8% starting utilization.
-- Global route ends with 99 tracks over the router's reserve before detailed routing (all with
-  free tracks beneath; 124 in release 1.3's first run, 146 in release 1.2). Detailed routing
-  finishes without violations. On other placer seeds the outline ended at 488 tracks or did not
-  route ([runs/08_outline.rst](runs/08_outline.rst)).
-- Mutants: 25 of 30 caught against 26 (19 of 20 in control logic). The locked bench takes no
-  input that adds traffic: its eleven runs are all listed, its other plusargs change no traffic,
-  and its vector file is locked. Survivors 8 and 12 do change outputs at the ports: they move
-  `fec_credit_valid` and `fec_credit_carrier` in time, within what the specification leaves
-  free, and change no symbol output. Survivor 8 changes a read group's grant order; under the
-  heaviest traffic it delays a lane's reads, and so its page frees and credit returns, by at most
-  19 cycles against about 33 that would empty a FIFO, so no bench check fails on it and only the
-  bound assertions of `make unit-checks` and the read-path bench catch it. Survivor 12 changes
-  the order in which returned credits are issued. Survivors 7, 14, 29 and 106 are argued in
-  [runs/06_mutants.rst](runs/06_mutants.rst) to change no output.
-- A1's 62 new flops are on no scan chain; 0.42% of the connected pins of A1's logic cells (1,532
-  of 368,360, on the 467 used spares) are lost to scan test, counted on run 37 by
-  `eco/stepping_a1/scan_cost.py` ([doc/integration.rst](doc/integration.rst), Stepping A1).
+  Three attempts missed it (table above). The release ships release 1.1's outline, 6.50 mm².
+- Global route ends with 180 tracks over the router's reserve before detailed routing (all with
+  free tracks beneath; 91 in run 34). Detailed routing finishes without violations
+  ([runs/08_outline.rst](runs/08_outline.rst)).
+- Mutants: 25 of 30 caught against 26 (17 of 20 in control logic, 2 more proved equivalent). The
+  locked bench takes no input that adds traffic: its eleven runs are all listed, its other
+  plusargs change no traffic, and its vector file is locked. Survivors 8 and 12 do change
+  outputs at the ports: they move `fec_credit_valid` and `fec_credit_carrier` in time, within
+  what the specification leaves free, and change no symbol output. Survivor 8 changes a read
+  group's grant order; under the heaviest traffic it delays a lane's reads, and so its page frees
+  and credit returns, by at most 19 cycles against about 33 that would empty a FIFO, so no bench
+  check fails on it and only the bound assertions of `make unit-checks` and the read-path bench
+  catch it. Survivor 12 changes the order in which returned credits are issued. Survivors 7, 14
+  and 28 (the lane ticket request) are argued in [runs/06_mutants.rst](runs/06_mutants.rst) to
+  change no output.
+- A frame dropped after its enqueue keeps its pages and credits until the scheduler reaches it,
+  so a disabled carrier holds them (interface specification, Credits).
 - `IRQ_ENABLE` bit 4 of A1 is write-only and reads 0, so that the locked bench's read-back of
   `IRQ_ENABLE`, which expects stepping A's value, passes unchanged.
 - Inside the read channels each bit of a row's AND-OR is one gate fed by three banks, so two
@@ -205,7 +250,7 @@ Open, each with its figure and cause:
 | `rtl/` | SystemVerilog, one module per file; top `rtl/atemoya_sfa.sv` |
 | `tb/` | self-checking top-level testbench (`+test=` runs in `design.json`), bound assertions, scan-shift and four-state benches |
 | `model/` | Python reference model and its tests; `model/murphi/` protocol models |
-| `tests/` | the read-path bench (`tests/read_path/`), and in `tests/cases/` the inputs of the project's own checks: the scenario A vectors that the model writes, and the damaged cases of the floorplan and scan-shift checks |
+| `tests/` | the read-path bench (`tests/read_path/`), the port-level benches of the configuration taken at the strobe and the kept ticket (`tests/superframe/`) and of sequence drops, the slave after a fabric reset and A1's first-beat drops (`tests/stream_bus/`), and in `tests/cases/` the inputs of the project's own checks: the scenario A vectors that the model writes, and the damaged cases of the floorplan and scan-shift checks |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review (`design_review.rst`), integration notes (`integration.rst`) |
 | `flow/` | constraints by mode, flow settings (`config.mk`) and stage scripts |
 | `eco/` | the stepping B ECO (constraints, script, make rules, frozen-object check) and stepping A1 (RTL and bench patches, cone mapping, spare assignment, map and route of the changed nets, make rules) |
@@ -225,7 +270,7 @@ protocol models.
 
 | command | what it does |
 | --- | --- |
-| `make check` | the test command: sign-off lock, design, bench, mutants and coverage; model tests; the flow through detailed routing with its checks; stepping B's ECO with its checks and its equivalence with A, and stepping A1's ECO with its flow checks, clean routing, the sign-off's frozen check and its equivalence with the patched RTL, both beside the later checks; the early sign-off; the floorplan check; scan shift, four-state check, the bench with bound assertions, the read-path bench with its detect case, and equivalence; prints `N passed, M failed` |
+| `make check` | the test command: sign-off lock, design, bench, mutants and coverage; model tests; the flow through detailed routing with its checks; stepping B's ECO with its checks and its equivalence with A, and stepping A1's ECO with its flow checks, clean routing, the sign-off's frozen check and its equivalence with the patched RTL, both beside the later checks; the early sign-off; the floorplan check; four-state check, the bench with bound assertions, the read-path bench with its detect case, the port-level benches with the superframe bench's detect runs, and equivalence; last, the scan shift and its damaged cases on the final netlist of every stepping; prints `N passed, M failed` |
 | `make handoff` | the three steppings to GDS and their hand-off views (LEF, netlist, Liberty and SPEF per corner, SDC per mode, GDS): A's under `build/flow/handoff` (`make handoff-a`), B's under `build/stepping_b/handoff` (`make handoff-b`), A1's under `build/stepping_a1/handoff` (`make handoff-a1`) |
 | `make stepping-b` | stepping B from stepping A's routed database, under `build/stepping_b` |
 | `make stepping-a1` | stepping A1 from stepping A's routed database and spares, under `build/stepping_a1` |
