@@ -36,19 +36,19 @@ synthesis. Run 38 (the flow of release 1.3 unchanged) missed the `clk_sym` inser
 cluster a third `inv_2` and a fifth `nor2_1` for A1's larger check (run 39). Stepping B (run 40)
 and A1 (run 41) were built again on run 39. The figures below are from `make signoff` on commit
 890ff99 in a build folder that held runs 39 and 40 from the same settings, and from
-stepping A1 built by `make stepping-a1` on run 39.
+`make stepping-a1` on run 39, which stopped.
 
 | configuration | sign-off | what is open |
 | --- | --- | --- |
 | stepping A (run 39) | SIGNOFF FAIL: 26 passed, failed: drc; open: mutants, goals | 68 mcon cuts over 0.17 um (rule ct.1_b) at `sdfstp_1` scan flops, now listed; mutants 25 of 30; die area |
 | stepping B (run 40) | SIGNOFF FAIL: 27 passed, failed: drc; open: mutants, goals | the drc item is the pending row of A's ct.1_b faults, which matched B too, whose deck found no fault (the row is now A's alone); mutants 25 of 30; die area |
-| stepping A1 (run 41) | A1_VERDICT | the changed nets do not route clean (2,312 router violations on them after the second round), and A1's setup and electrical limits; not fit for hand-off |
+| stepping A1 (run 41) | not built, so not signed off | the changed nets do not route clean (2,312 router violations on them after the second round) and the antenna round's splice stops; A1's setup and electrical rows stay listed from run 37; not fit for hand-off |
 
 **No stepping is signed off.** Steppings A and B met timing, the insertion window, their
 electrical limits, LVS, IR drop and the project's own checks. Stepping A missed the sign-off's
 DRC on one rule that the router's own check does not see, and stepping B's sign-off failed on
-the pending row of those faults, which named B as well although B has none. Stepping A1's patch, 431 gates and 70 flops
-on 501 spares, no longer fits the wiring over the ingress: the global route of its 810 changed
+the pending row of those faults, which named B as well although B has none. Stepping A1's
+patch, 431 gates and 70 flops on 501 spares, no longer fits the wiring over the ingress: the global route of its 810 changed
 nets ends with 44 gcell edges short of tracks along the west edge of the bank field. Release
 1.3 (45bc9d7, runs 34 to 36) and run 37's A1 (834eb7a on release 1.3's A) stand as recorded
 below, and are rebuilt from those commits; they carry the defects above.
@@ -178,7 +178,7 @@ sign-off's extraction.
 | clk_sym skew, every corner | at most 0.6 ns | 0.400 ns at ss | 0.396 ns at ss | not built | A, B met |
 | clock-pin slew at tt (sign-off rule) | at most 150 ps | met (sign-off clocks) | met (sign-off clocks) | not built | A, B met |
 | transition on other nets | A and A1 1.5 ns, B 1.0 ns | no violation (sign-off electrical) | no pin over 1.0 ns | not built | A, B met |
-| hold buffers | under 2% of cell area | 0.20% (567 cells) | +0.100 nsAREA | not built | A, B met |
+| hold buffers | under 2% of cell area | 0.20% (567 cells) | 0.20% | not built | A, B met |
 | static IR drop at ss, each SRAM at 3 mW | 3% a rail | 0.62% (9.88 mV) | 0.62% (9.88 mV) | not built | A, B met |
 | routing, antennas, LVS | clean | clean (sign-off routing, antenna, lvs) | clean | 2,312 router violations on the changed nets | A, B met; A1 open |
 | DRC (the kit's deck) | clean | 68 mcon cuts over 0.17 um (ct.1_b) | clean (no fault on the deck) | not built | A open (listed); B met |
