@@ -344,8 +344,8 @@ module superframe_tb;
     if (c != traffic_carrier) return;
     if (test_name == "pl_scramble_init" && s == 0) plan = {0, 1, 2, -3};
     if (test_name == "pl_scramble_init" && s == 1) plan = {3, 4, 5};
-    if (test_name == "kept_ticket" && s == 0) plan = {0, -71};
-    if (test_name == "kept_ticket" && s == 1) plan = {2};
+    if ((test_name == "kept_ticket" || test_name == "kept_ticket_7") && s == 0) plan = {0, -71};
+    if ((test_name == "kept_ticket" || test_name == "kept_ticket_7") && s == 1) plan = {2};
   endfunction
 
   // expected superframe of each carrier
@@ -621,8 +621,8 @@ module superframe_tb;
         if (!detect) write_in_superframe(0, 300, ADDR_PL_SCRAMBLE_INIT + 4 * traffic_carrier, 32'h1D2B7);
         superframes = 2;
       end
-      "kept_ticket": begin
-        traffic_carrier = 2;
+      "kept_ticket", "kept_ticket_7": begin
+        traffic_carrier = test_name == "kept_ticket" ? 2 : 7;
         configure(200);
         reg_write(ADDR_QUEUE + 8 * 12 + 4, queue_word(2, 0, traffic_carrier));
         reg_write(ADDR_QUEUE + 8 * 40 + 4, queue_word(1, 0, traffic_carrier));
@@ -646,7 +646,7 @@ module superframe_tb;
     endcase
 
     wait_superframes(superframes);
-    if (test_name == "kept_ticket") begin
+    if (test_name == "kept_ticket" || test_name == "kept_ticket_7") begin
       reg_expect(ADDR_DROP_COUNT, 32'hFFFF, 1, "DROP_COUNT");
       reg_expect(ADDR_IRQ_STATUS, 32'hF, 32'h2, "IRQ_STATUS");
     end else begin
