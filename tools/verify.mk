@@ -190,7 +190,7 @@ stream-bus-a1: a1-copies
 
 # the superframe bench: configuration held for the running superframe, and a kept ticket that can never fit
 SUPERFRAME_DIR = $(DFT)/superframe
-SUPERFRAME_RUNS = hdr_gain sf_format sf_scramble_init pl_scramble_init kept_ticket
+SUPERFRAME_RUNS = hdr_gain sf_format sf_scramble_init pl_scramble_init kept_ticket kept_ticket_7
 SUPERFRAME_RUN = $(SIM) sim $(SIM_MODELS) $(RTL_FILES) tb/sfa_tb_pkg.sv tests/superframe/superframe_tb.sv \
 	--top superframe_tb --seed 1 --threads 2
 .PHONY: superframe-bench superframe-bench-detects
