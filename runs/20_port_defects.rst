@@ -207,8 +207,9 @@ Control survivors 101 (lane 7's release of a held ticket stuck at 0) and 105 (la
 copy loaded every cycle) sit in the new logic, which the locked bench never exercises. With each
 fault put into every lane, the superframe bench fails: ``kept_ticket`` on 101, and ``hdr_gain``,
 ``sf_format``, ``sf_scramble_init`` and ``pl_scramble_init`` on 105. ``sf_format`` checks every
-carrier and so covers 105 as drawn; ``kept_ticket`` uses carrier 2 alone, so 101 as drawn in lane 7
-stays uncovered. Control survivor 107 (``u_scheduler.frame_valid`` never reset) and survivor 28
+carrier and so covers 105 as drawn. ``kept_ticket`` uses carrier 2 alone, so the bench gained
+``kept_ticket_7``, the same case on carrier 7, which fails with 101 and passes on the RTL. The
+sign-off's mutant check runs the locked bench alone and still counts both as survivors. Control survivor 107 (``u_scheduler.frame_valid`` never reset) and survivor 28
 (the lane ticket request) are release 1.3's survivors 106 and 29 under new numbers, whose
 arguments in ``06_mutants.rst`` stand.
 
