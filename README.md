@@ -54,11 +54,9 @@ nets ends with 44 gcell edges short of tracks along the west edge of the bank fi
 below, and are rebuilt from those commits; they carry the defects above.
 
 `bash .ci/run` runs the test command, `make check`, in a fresh build folder. Its run on commit
-261e279, in a fresh clone with an empty HOME and beside the `make signoff` run, gave 11 passed, 0
-failed, in 2,223 s; its a1 and scan steps report stepping A1's stop as open under the pending row
-`a1-route`, with the checks that did not run. Later commits add the superframe bench's run
-`kept_ticket_7` (its make targets passed on their own, and its detect run failed as it must) and
-change documents, records and pending texts.
+4a6760c, in a fresh clone with an empty HOME, gave 11 passed, 0 failed, in 1,759 s (on 261e279,
+beside the `make signoff` run, 2,223 s); its a1 and scan steps report stepping A1's stop as open
+under the pending row `a1-route`, with the checks that did not run.
 
 ## Release 1.3
 
