@@ -145,7 +145,10 @@ Runs 39 to 41
 from the same settings, so that the hand-off views, B's ECO, the checks and the sign-off ran
 again. It took about 150 minutes and ended with ``failed: signoff-a signoff-b stepping-a1``. Stepping
 B's sign-off failed on its DRC item only because the pending row of A's ct.1_b faults, written
-during the run, named B as well; B's deck found no fault. The row now names A alone.
+during the run, named B as well; B's deck found no fault. The row now names A alone, and
+``signoff run signoff/atemoya_sfa_b.toml --only drc`` with it passes DRC on run 40 (3 of 3
+items, SIGNOFF PARTIAL; ``runs/excerpts/run40_b_drc.txt``). The whole sign-off of B was not run
+again.
 
 ============================  ================================  ========================  =================================================
 figure                        stepping A, run 34 (release 1.3)  stepping A, run 39        stepping B, run 40

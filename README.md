@@ -41,7 +41,7 @@ and A1 (run 41) were built again on run 39. The figures below are from `make sig
 | configuration | sign-off | what is open |
 | --- | --- | --- |
 | stepping A (run 39) | SIGNOFF FAIL: 26 passed, failed: drc; open: mutants, goals | 68 mcon cuts over 0.17 um (rule ct.1_b) at `sdfstp_1` scan flops, now listed; mutants 25 of 30; die area |
-| stepping B (run 40) | SIGNOFF FAIL: 27 passed, failed: drc; open: mutants, goals | the drc item is the pending row of A's ct.1_b faults, which matched B too, whose deck found no fault (the row is now A's alone); mutants 25 of 30; die area |
+| stepping B (run 40) | SIGNOFF FAIL: 27 passed, failed: drc; open: mutants, goals | the drc item is the pending row of A's ct.1_b faults, which matched B too, whose deck found no fault; with the row now A's alone, a drc-only run passes (runs/excerpts/run40_b_drc.txt); mutants 25 of 30; die area |
 | stepping A1 (run 41) | not built, so not signed off | the changed nets do not route clean (2,312 router violations on them after the second round) and the antenna round's splice stops; A1's setup and electrical rows stay listed from run 37; not fit for hand-off |
 
 **No stepping is signed off.** Steppings A and B met timing, the insertion window, their
