@@ -169,7 +169,7 @@ $(LAYOUT_DIR)/5_3_route.odb: $(LAYOUT_DIR)/5_3_route.key
 
 # fill, checks and the final database; the DEF is written before extraction
 $(LAYOUT_DIR)/6_final.key: FORCE $(LAYOUT_DIR)/5_3_route.odb
-	@$(HASH) $@ --files $(LAYOUT_DIR)/5_3_route.def $(SDC_FILE) $(SHIFT_SDC_FILE) $(SCRIPTS_DIR)/final.tcl $(SCRIPTS_DIR)/report.tcl \
+	@$(HASH) $@ --files $(LAYOUT_DIR)/5_3_route.def $(SDC_FILE) $(SHIFT_SDC_FILE) $(SCRIPTS_DIR)/final.tcl $(SCRIPTS_DIR)/pin_vias.tcl $(SCRIPTS_DIR)/report.tcl \
 		$(SCRIPTS_DIR)/load.tcl --values "FILL_CELLS=$(FILL_CELLS)"
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.key
 	@start=$$(date +%s); $(call run_pnr,$(SCRIPTS_DIR)/final.tcl,$(LOGS)/6_final.log); $(STAGE_TIME)

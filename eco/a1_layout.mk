@@ -92,7 +92,7 @@ a1-ci:
 # After an antenna fault on a changed net the final step connects a spare diode, writes the DEF
 # and the changed nets again in place of the patch's, and they are routed once more.
 $(A1_DIR)/6_final.key: FORCE $(A1_DIR)/6_route.def
-	@$(HASH) $@ --files $(A1_DIR)/6_route.def eco/stepping_a1.tcl $(SCRIPTS_DIR)/load.tcl \
+	@$(HASH) $@ --files $(A1_DIR)/6_route.def eco/stepping_a1.tcl $(SCRIPTS_DIR)/pin_vias.tcl $(SCRIPTS_DIR)/load.tcl \
 		--values "FILL_CELLS=$(FILL_CELLS)" "A1_ANTENNA_ROUNDS=$(A1_ANTENNA_ROUNDS)" "A1_DIODE_REACH=$(A1_DIODE_REACH)"
 $(addprefix $(A1_DIR)/,6_final.odb 6_final.def 6_final.v) &: $(A1_DIR)/6_final.key
 	@start=$$(date +%s); \

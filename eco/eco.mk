@@ -55,7 +55,7 @@ endef
 # clean.
 ECO_ROUNDS = 4
 $(STEPPING_B_DIR)/6_eco.key: FORCE
-	@$(HASH) $@ --files $(ECO_START_FILES) eco/stepping_b.tcl eco/extract_round.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
+	@$(HASH) $@ --files $(ECO_START_FILES) eco/stepping_b.tcl $(SCRIPTS_DIR)/pin_vias.tcl eco/extract_round.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
 		eco/atemoya_sfa_b.sdc $(SCRIPTS_DIR)/load.tcl $(RCX_RULES_MAX) $(RCX_RULES_MIN) --values "ECO_ROUNDS=$(ECO_ROUNDS)" \
 		"ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)" "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" "THREADS=$(THREADS)" \
 		"KIT_VIA_RESISTANCE=$(KIT_VIA_RESISTANCE)"

@@ -789,6 +789,9 @@ if {$faults > 0 && $::env(A1_ROUND) < $::env(A1_ANTENNA_ROUNDS)} {
   }
 }
 
+source $::env(SCRIPTS_DIR)/pin_vias.tcl
+remove_redundant_pin_vias
+
 # checks of the finished layout
 check_placement -verbose
 puts "wiring faults: [check_wiring]"

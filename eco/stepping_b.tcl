@@ -213,6 +213,8 @@ if {$touched > 0} {
       -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_time_limit $::env(DETAILED_ROUTE_TIME_LIMIT) -verbose 1
   }
 }
+source $::env(SCRIPTS_DIR)/pin_vias.tcl
+remove_redundant_pin_vias
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -4,6 +4,9 @@ load_design 5_3_route
 source $::env(SCRIPTS_DIR)/report.tcl
 set reports $::env(REPORTS_DIR)
 
+source $::env(SCRIPTS_DIR)/pin_vias.tcl
+remove_redundant_pin_vias
+
 # fill, then the supply pins of every cell
 filler_placement $::env(FILL_CELLS)
 global_connect
