@@ -1,9 +1,10 @@
-# The router can reach a pin's metal port and then drop a via to the pin's li1 port beside it.
-# That via adds no connection, since the cell joins its ports inside, but where the cell's own
+# The router can reach a pin's metal port and also drop a via to the pin's li1 port beside it.
+# The cut adds no connection, since the cell joins its ports inside, but where the cell's own
 # mcon under the port is missing from the LEF the two cuts overlap and the deck reads one cut
-# 0.295 um long (ct.1_b). Such a via is taken out where it stands alone on its path, a wire of
-# the net on the via's upper layer ends at the same point inside a port of the same pin, and no
-# wire of the lower layer starts there.
+# 0.295 um long (ct.1_b). Such a via is replaced by a patch of its upper-layer pad where it
+# stands alone on its path, a wire of the net on that layer ends at the same point inside a port
+# of the same pin, and no wire of the lower layer starts there. The pad stays because it fills
+# the notch between the port and the wire.
 
 proc pin_via_rect {box} {
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
@@ -113,6 +114,7 @@ proc remove_redundant_pin_vias {} {
     }
 
     set kept {}
+    set replaced 0
     foreach path $paths {
       set items [lindex $path 3]
       set redundant 0
@@ -132,14 +134,20 @@ proc remove_redundant_pin_vias {} {
       }
       if {$redundant} {
         puts "redundant pin via: [$net getName] [$via getName] at $x $y"
+        set pad {}
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getName] eq $top} { set pad [pin_via_rect $box] }
+        }
+        lappend kept [list [$via getTopLayer] [lindex $path 1] [lindex $path 2] [list [list POINT $x $y] [list RECT {*}$pad]]]
         incr removed
+        set replaced 1
       } else {
         lappend kept $path
       }
     }
-    if {[llength $kept] < [llength $paths]} {
+    if {$replaced} {
       pin_via_encode $wire $kept
     }
   }
-  puts "redundant pin vias removed: $removed ($unread wires with junctions not read)"
+  puts "redundant pin vias replaced by pads: $removed ($unread wires with junctions not read)"
 }
