@@ -22,3 +22,6 @@ export POST_DETAIL_ROUTE_TCL = tools/hooks/post_route.tcl
 define run_pnr
 	$(PNR) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
+
+# pins that laypnr's detailed router reports walled in by fixed wires, from its log, one a line
+walled_pins = grep "DRT-9911" $(1) | sed 's/.*fixed wires: //' | tr ', ' '\n\n' | grep /
