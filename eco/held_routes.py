@@ -621,6 +621,14 @@ def neighbours(args):
                 boxes.append((layers, x1 - margin, y1 - margin, x2 + margin, y2 + margin, True))
     if wanted:
         raise SystemExit(f"FAIL cells not in {args.def_file}: {' '.join(sorted(wanted))}")
+    # boxes by bin, so that each shape meets only the boxes near it
+    bin_size = tech.units(20)
+    bins = {}
+    for box in boxes:
+        for column in range(box[1] // bin_size, box[3] // bin_size + 1):
+            for row in range(box[2] // bin_size, box[4] // bin_size + 1):
+                bins.setdefault((column, row), []).append(box)
+
     # the clock tree's wires of a non-default rule are moved only to reach a pin
     found = set()
     for entry in design.entries:
@@ -629,7 +637,6 @@ def neighbours(args):
         # supply nets keep their wiring, and the scratch DEF cannot route them
         if re.search(r"\+\s*USE\s+(POWER|GROUND)", entry.head):
             continue
-        near = [box for box in boxes if box[5] or entry.rule is None]
         for shape in regular_shapes(entry.wiring, entry.rule, tech, guard=True):
             if shape[0] == "via":
                 layers = set(tech.routing_layers(shape[1]))
@@ -638,8 +645,10 @@ def neighbours(args):
             else:
                 layers = {shape[1]}
                 x1, y1, x2, y2 = shape[2:]
-            if any(layers & box[0] and x1 <= box[3] and x2 >= box[1] and y1 <= box[4] and y2 >= box[2]
-                   for box in near):
+            near = [box for column in range(x1 // bin_size, x2 // bin_size + 1)
+                    for row in range(y1 // bin_size, y2 // bin_size + 1) for box in bins.get((column, row), ())]
+            if any((box[5] or entry.rule is None) and layers & box[0] and x1 <= box[3] and x2 >= box[1]
+                   and y1 <= box[4] and y2 >= box[2] for box in near):
                 found.add(entry.name)
                 break
     Path(args.out).write_text("".join(f"{name}\n" for name in sorted(found)))

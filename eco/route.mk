@@ -8,14 +8,13 @@ HELD_ROUTES_LEF = $(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES)
 
 # detailed route calls in one session, and rounds that route held neighbours of the faults again
 ROUTE_CALLS = 4
-ROUTE_ROUNDS = 4
+ROUTE_ROUNDS = 6
 # held nets this close (um) to a pin without access or to a violation on a changed net are routed
 # again with the changed nets
 ROUTE_MARGIN = 1.0
 # A round that leaves more violations on changed nets than this ends the rounds with its faults.
-# Run 37's rounds left at most 314, and the held neighbours of 1,929 took 16 minutes to find while
-# four calls had taken the count down by a third only.
-ROUTE_MAX_PLACES = 500
+# The held neighbours of 2,300 violations take about a minute to find.
+ROUTE_MAX_PLACES = 5000
 
 ROUTE_CHANGED_SETTINGS = MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT \
 	GRT_CONGESTION_ITERATIONS ANTENNA_RATIO_MARGIN THREADS ROUTE_CALLS ROUTE_ROUNDS ROUTE_MARGIN ROUTE_MAX_PLACES
@@ -29,7 +28,7 @@ $(A1_DIR)/6_route.key: FORCE $(A1_DIR)/6_eco.def $(A1_DIR)/changed_nets.txt
 	@$(HASH) $@ --files $(A1_DIR)/6_eco.def $(A1_DIR)/changed_nets.txt eco/held_routes.py eco/route_changed.tcl \
 		$(HELD_ROUTES_LEF) --values $(foreach name,$(ROUTE_CHANGED_SETTINGS),"$(name)=$($(name))")
 
-# A round that ends on a pin without access, or with violations on changed nets, hands the held
+# A round that ends on a pin without access or walled in, or with violations on changed nets, hands the held
 # nets beside them to the next round, which routes them again with the changed nets. They are
 # listed in route_extra_nets.txt. Antenna faults left on changed nets fail nothing here and are
 # listed in antenna_nets.txt for the layout step's diodes. The spliced DEF is checked again. Faults
@@ -56,7 +55,8 @@ $(A1_DIR)/6_route.def: $(A1_DIR)/6_route.key
 			echo "changed nets not routed clean after round $$round: $$places violations, over $(ROUTE_MAX_PLACES)" \
 				| tee $(A1_DIR)/route_faults.txt; break; \
 		fi; \
-		pins=$$(grep -o "No access point for [^ ]*" $(A1_LOGS)/6_route.log | cut -d" " -f5 | sort -u); \
+		pins=$$( { grep -o "No access point for [^ ]*" $(A1_LOGS)/6_route.log | cut -d" " -f5; \
+			$(call walled_pins,$(A1_LOGS)/6_route.log); } | sort -u); \
 		touch $(A1_DIR)/route_neighbours.txt $(A1_DIR)/route_places.txt; \
 		$(HELD_ROUTES) neighbours --def $(A1_DIR)/6_eco.def --changed $(A1_DIR)/changed_nets.txt --extra $(ROUTE_EXTRA) \
 			--lef $(HELD_ROUTES_LEF) --pins $$pins --places $(A1_DIR)/route_places.txt --margin $(ROUTE_MARGIN) \
