@@ -4,6 +4,12 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(MACRO_LEF_FILES)] {
 set reports $::env(ROUTE_REPORTS)
 file mkdir $reports
 
+# supply nets keep their wiring, and the scratch DEF cannot route them
+proc supply_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  expr {$net ne "NULL" && [$net getSigType] in {POWER GROUND}}
+}
+
 # violations of a DRC report by the changed nets they touch, and the held nets beside them
 proc count_violations {report changed} {
   set on_changed 0
@@ -31,7 +37,7 @@ proc count_violations {report changed} {
       set name [string map {\\ {}} [string range $source 4 end]]
       if {[dict exists $changed $name]} {
         set touched 1
-      } else {
+      } elseif {![supply_net $name]} {
         lappend others $name
       }
     }
