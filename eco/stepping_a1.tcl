@@ -442,6 +442,17 @@ if {$step eq "map"} {
     }
   }
   puts "clk_sym: [dict size $leaves] ungated leaf nets"
+  set leaf_weak [dict create]
+  dict for {name sinks} $leaves {
+    set weak 0
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {_1$} [[[$iterm getInst] getMaster] getName]]} {
+        set weak 1
+      }
+    }
+    dict set leaf_weak $name $weak
+  }
+  puts "clk_sym: [llength [lsearch -all [dict values $leaf_weak] 1]] of them with a 1x driver"
 
   # insertion of every clk_sym sink at the slow corner, from stepping A's clock report
   set insertion [dict create]
@@ -502,7 +513,14 @@ if {$step eq "map"} {
       lappend nearby [list $name $gap]
     }
     set nearby [lsort -real -index 1 $nearby]
-    set candidates [lmap entry $nearby {expr {[lindex $entry 1] <= $::env(A1_CLOCK_REACH) ? $entry : [continue]}}]
+
+    # A leaf that the tree gave a 1x driver was sized for its own sinks: a new sink 55 um away on
+    # an inv_1 leaf took its clock pins to 182 ps at tt, against 150. Such a leaf is taken last.
+    set strong [lmap entry $nearby {expr {[dict get $leaf_weak [lindex $entry 0]] ? [continue] : $entry}}]
+    set candidates [lmap entry $strong {expr {[lindex $entry 1] <= $::env(A1_CLOCK_REACH) ? $entry : [continue]}}]
+    if {[llength $candidates] == 0 && [llength $strong]} {
+      set candidates [lrange $strong 0 0]
+    }
     if {[llength $candidates] == 0} {
       set candidates [lrange $nearby 0 0]
     }
