@@ -606,19 +606,23 @@ def neighbours(args):
         else:
             layers = {tech.order[index - 1], tech.order[index + 1]}
         boxes.append((layers, x1 - margin, y1 - margin, x2 + margin, y2 + margin, False))
-    wanted = {pin.rpartition("/")[0]: [] for pin in args.pins}
-    for pin in args.pins:
-        wanted[pin.rpartition("/")[0]].append(pin.rpartition("/")[2])
+    # Wires of a non-default rule beside a pin without access are moved too, and beside a walled-in
+    # pin they are not: in run 45 a walled-in pin freed clk_sym_trunk_net_1, whose new route took
+    # every clk_sym sink 0.44 ns later, out of the insertion window.
+    wanted = {}
+    for pins, rules in ((args.pins, True), (args.walled, False)):
+        for pin in pins:
+            wanted.setdefault(pin.rpartition("/")[0], []).append((pin.rpartition("/")[2], rules))
     for line in design.section("COMPONENTS"):
         match = re.match(r"\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
         if not match or plain(match[1]) not in wanted:
             continue
-        for term in wanted.pop(plain(match[1])):
+        for term, rules in wanted.pop(plain(match[1])):
             for layer, x1, y1, x2, y2 in placed_pin(tech, match[2], (int(match[3]), int(match[4])), match[5], term):
                 index = tech.order.index(layer)
                 layers = {name for name in tech.order[index:] if name in tech.width}
                 layers = set(sorted(layers, key=tech.order.index)[:3])
-                boxes.append((layers, x1 - margin, y1 - margin, x2 + margin, y2 + margin, True))
+                boxes.append((layers, x1 - margin, y1 - margin, x2 + margin, y2 + margin, rules))
     if wanted:
         raise SystemExit(f"FAIL cells not in {args.def_file}: {' '.join(sorted(wanted))}")
     # boxes by bin, so that each shape meets only the boxes near it
@@ -652,7 +656,7 @@ def neighbours(args):
                 found.add(entry.name)
                 break
     Path(args.out).write_text("".join(f"{name}\n" for name in sorted(found)))
-    print(f"held nets beside {len(args.pins)} pins without access and {len(list(filter(None, places)))} "
+    print(f"held nets beside {len(args.pins)} pins without access, {len(args.walled)} walled in and {len(list(filter(None, places)))} "
           f"violations: {len(found)}")
 
 
@@ -670,6 +674,7 @@ def main():
     commands.choices["splice"].add_argument("--routed", required=True, help="scratch DEF after routing")
     commands.choices["splice"].add_argument("--out", required=True)
     commands.choices["neighbours"].add_argument("--pins", nargs="*", default=[], help="pins without access, as CELL/PIN")
+    commands.choices["neighbours"].add_argument("--walled", nargs="*", default=[], help="pins walled in, as CELL/PIN")
     commands.choices["neighbours"].add_argument("--places", help="violations on changed nets: layer and corners in um")
     commands.choices["neighbours"].add_argument("--margin", default="0.5", help="distance from the pin in um")
     commands.choices["neighbours"].add_argument("--out", required=True, help="held nets found, one a line")

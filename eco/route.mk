@@ -55,11 +55,11 @@ $(A1_DIR)/6_route.def: $(A1_DIR)/6_route.key
 			echo "changed nets not routed clean after round $$round: $$places violations, over $(ROUTE_MAX_PLACES)" \
 				| tee $(A1_DIR)/route_faults.txt; break; \
 		fi; \
-		pins=$$( { grep -o "No access point for [^ ]*" $(A1_LOGS)/6_route.log | cut -d" " -f5; \
-			$(call walled_pins,$(A1_LOGS)/6_route.log); } | sort -u); \
+		pins=$$(grep -o "No access point for [^ ]*" $(A1_LOGS)/6_route.log | cut -d" " -f5 | sort -u); \
+		walled=$$($(call walled_pins,$(A1_LOGS)/6_route.log) | sort -u); \
 		touch $(A1_DIR)/route_neighbours.txt $(A1_DIR)/route_places.txt; \
 		$(HELD_ROUTES) neighbours --def $(A1_DIR)/6_eco.def --changed $(A1_DIR)/changed_nets.txt --extra $(ROUTE_EXTRA) \
-			--lef $(HELD_ROUTES_LEF) --pins $$pins --places $(A1_DIR)/route_places.txt --margin $(ROUTE_MARGIN) \
+			--lef $(HELD_ROUTES_LEF) --pins $$pins --walled $$walled --places $(A1_DIR)/route_places.txt --margin $(ROUTE_MARGIN) \
 			--out $(A1_DIR)/route_beside.txt || exit 1; \
 		cat $(A1_DIR)/route_beside.txt >> $(A1_DIR)/route_neighbours.txt; \
 		added=$$(sort -u $(A1_DIR)/route_neighbours.txt | grep -vxF -f $(ROUTE_EXTRA)); \
