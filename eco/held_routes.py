@@ -655,6 +655,14 @@ def neighbours(args):
                    and y1 <= box[4] and y2 >= box[2] for box in near):
                 found.add(entry.name)
                 break
+    # Nets that the router's report names beside violations are routed again as well, apart from
+    # the tree's wires of a non-default rule: in run 45 a short against clk_sym_trunk_net_1 freed
+    # it, and its new route took every clk_sym sink 0.44 ns later.
+    named = set(Path(args.named).read_text().split()) if args.named else set()
+    for entry in design.entries:
+        if plain(entry.name) in named and plain(entry.name) not in changed and entry.rule is None \
+                and not re.search(r"\+\s*USE\s+(POWER|GROUND)", entry.head):
+            found.add(entry.name)
     Path(args.out).write_text("".join(f"{name}\n" for name in sorted(found)))
     print(f"held nets beside {len(args.pins)} pins without access, {len(args.walled)} walled in and {len(list(filter(None, places)))} "
           f"violations: {len(found)}")
@@ -675,6 +683,7 @@ def main():
     commands.choices["splice"].add_argument("--out", required=True)
     commands.choices["neighbours"].add_argument("--pins", nargs="*", default=[], help="pins without access, as CELL/PIN")
     commands.choices["neighbours"].add_argument("--walled", nargs="*", default=[], help="pins walled in, as CELL/PIN")
+    commands.choices["neighbours"].add_argument("--named", help="nets that the router's report names beside violations")
     commands.choices["neighbours"].add_argument("--places", help="violations on changed nets: layer and corners in um")
     commands.choices["neighbours"].add_argument("--margin", default="0.5", help="distance from the pin in um")
     commands.choices["neighbours"].add_argument("--out", required=True, help="held nets found, one a line")

@@ -59,10 +59,9 @@ $(A1_DIR)/6_route.def: $(A1_DIR)/6_route.key
 		walled=$$($(call walled_pins,$(A1_LOGS)/6_route.log) | sort -u); \
 		touch $(A1_DIR)/route_neighbours.txt $(A1_DIR)/route_places.txt; \
 		$(HELD_ROUTES) neighbours --def $(A1_DIR)/6_eco.def --changed $(A1_DIR)/changed_nets.txt --extra $(ROUTE_EXTRA) \
-			--lef $(HELD_ROUTES_LEF) --pins $$pins --walled $$walled --places $(A1_DIR)/route_places.txt --margin $(ROUTE_MARGIN) \
+			--lef $(HELD_ROUTES_LEF) --pins $$pins --walled $$walled --places $(A1_DIR)/route_places.txt --named $(A1_DIR)/route_neighbours.txt --margin $(ROUTE_MARGIN) \
 			--out $(A1_DIR)/route_beside.txt || exit 1; \
-		cat $(A1_DIR)/route_beside.txt >> $(A1_DIR)/route_neighbours.txt; \
-		added=$$(sort -u $(A1_DIR)/route_neighbours.txt | grep -vxF -f $(ROUTE_EXTRA)); \
+		added=$$(sort -u $(A1_DIR)/route_beside.txt | grep -vxF -f $(ROUTE_EXTRA)); \
 		if [ -z "$$added" -o $$round -eq $(ROUTE_ROUNDS) ]; then \
 			echo "changed nets not routed clean after round $$round" | tee $(A1_DIR)/route_faults.txt; break; \
 		fi; \
