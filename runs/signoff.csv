@@ -43,8 +43,8 @@ atemoya_sfa_b,exceptions,14
 atemoya_sfa_b,hold_slack_ns,0.100202
 atemoya_sfa_b,max_delays_ns,10
 atemoya_sfa_b,period_ns,10
-atemoya_sfa_b,power_mw,245.801
+atemoya_sfa_b,power_mw,245.8
 atemoya_sfa_b,setup_slack_ns,0.067235
 atemoya_sfa_b,synth_cells,92643
 atemoya_sfa_b,timed_endpoints,113828
-atemoya_sfa_b,wire_length_um,6.8627e+06
+atemoya_sfa_b,wire_length_um,6.86274e+06
