@@ -12,24 +12,22 @@ instantiates it with no parameter override. The ports and registers are
 specified in ``doc/interface.rst`` and the design behind them in
 ``doc/plan.rst``.
 
-This is the hand-off of release 1.3, built by its second release run from
-commit 45bc9d7, runs 34 (stepping A), 35 (stepping B) and 36 (stepping A1) of
-``runs/README.rst``. Stepping A1 changed after that release: its check now
-runs one cycle after the beat, from registers. Its figures below are those of
-run 37, A1 built from commit 834eb7a on release 1.3's stepping A and signed
-off alone; steppings A and B did not change.
-Release 1.3 adds spare cells to stepping A and makes stepping A1, a metal-only
-change on them. The RTL of A and B, the ports, port budgets, outline, pins and
-supply straps are those of release 1.2, so the top sees only new clock
-figures and slacks in A's and B's views. Every stepping is extracted as the
-sign-off extracts, and the ``clk_sym`` tree meets its insertion window on that
-extraction in all three (Clocks). Figures that rest on an estimate are marked
+The figures below are those of the current layout, built from the mended RTL:
+runs 42 (stepping A), 43 (stepping B) and 46 (stepping A1) of
+``runs/README.rst``. Release 1.3, built by its second release run from commit
+45bc9d7 (runs 34 to 36), is the last release, and carries the port defects
+that the mended RTL removes.
+Stepping A carries spare cells, and stepping A1 is a metal-only change on
+them. The ports, port budgets, outline, pins and supply straps are those of
+release 1.2. Every stepping is extracted as the sign-off extracts, and the
+``clk_sym`` tree meets its insertion window on that extraction in all three
+(Clocks). Figures that rest on an estimate are marked
 as planned. The block is not signed off (see `Status`_).
 
 .. figure:: ../runs/layout_stepping_a.png
    :width: 70%
 
-   Routed layout of stepping A, run 39.
+   Routed layout of stepping A, run 42.
 
 Deliverables
 ------------
@@ -82,7 +80,7 @@ runs stepping A's stages, so stepping A must be routed before ``make
 handoff-b`` runs (``make handoff-a`` or ``make route``). Stepping B's
 abstract is written from its own database. The ECO changes no pin, outline
 or supply strap, so below the ``MACRO`` line the abstracts differ only in
-antenna figures. On run 40 none differs; on run 35 one pin, ``scan_in[11]``,
+antenna figures. On run 43 none differs; on run 35 one pin, ``scan_in[11]``,
 differed, where the ECO sized the cell behind it. ``make handoff-b`` compares the two and prints the result,
 which informs and does not fail the target.
 
@@ -191,7 +189,7 @@ Static drop is judged at ss, 100 C, 1.60 V with each SRAM taken at 3 mW. The
 block's limit is 3% of 1.60 V, 48 mV a rail, from the strap ends to the
 cells. The drops of the levels add, so the top must budget its own drop from
 the chip's supply to the strap ends within the chip's total, on top of the
-block's share. On run 39 the sign-off measured 0.62% (9.88 mV) with every
+block's share. On run 42 the sign-off measured 0.62% (9.88 mV) with every
 strap end fed, and the workload drew 245.8 mW at ss, about 154 mA a rail, or
 about 1.1 mA a strap end on the 146 ``VDD`` ends. On release 1.3 (run 34) it
 drew 242.0 mW and dropped 9.85 mV, and stepping B dropped the same. The block thus used about a fifth of its 3%
@@ -220,7 +218,7 @@ may not grow to hide skew. Any difference between the top's arrival at the
 encoder or shaper and the block's mean arrival comes out of the port budget.
 
 ==========================================  ===============  ==============================  ==============================
-figure at ss                                limit            stepping A, run 39              stepping B, run 40
+figure at ss                                limit            stepping A, run 42              stepping B, run 43
 ==========================================  ===============  ==============================  ==============================
 ``clk_sym`` insertion delay from the pin    3.5 to 4.0 ns    3.524 to 3.924 ns (mean 3.709)  3.517 to 3.912 ns (mean 3.701)
 ``clk_sym`` skew, SRAM clock pins included  at most 0.6 ns   0.400 ns                        0.396 ns
@@ -230,7 +228,7 @@ hold uncertainty, both clocks                                0.04 ns            
 setup uncertainty, both clocks                               0.3 ns                          0.3 ns
 ==========================================  ===============  ==============================  ==============================
 
-Stepping A1 was not built on run 39 (see `Stepping A1`_). At tt the ``clk_sym`` sinks see 1.970 to
+Stepping A1 (run 46) sees 3.538 to 3.951 ns at ss with a skew of 0.414 ns (see `Stepping A1`_). At tt the ``clk_sym`` sinks see 1.970 to
 2.175 ns from the pin and at ff 1.297 to 1.434 ns (stepping A), which the tt and ff views carry
 as written from each stepping's own parasitics. Every figure here is on the sign-off's
 extraction, from the DEF with the kit's contact resistances, which the steppings use for their
@@ -340,13 +338,13 @@ file of its own. Its register-to-register paths are the functional mode's,
 which are timed at 100 and 50 MHz, so capture at 25 MHz has setup margin on
 them, but capture is not timed as a mode.
 Paths between ``clk_sym`` and ``clk_fab`` have no hold check in any mode,
-and the two trees differ in insertion by 3.07 ns at ss (run 39), so each
+and the two trees differ in insertion by 3.07 ns at ss (run 42), so each
 capture cycle must pulse one clock only, or the test program must mask the
 registers that take data across the handshake.
 
 Full scan has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains
 0 to 14 are on ``clk_sym`` and chain 15 is on ``clk_fab``, and no chain
-mixes clocks. In run 39 chains 0 to 14 hold 1,292 or 1,293 flops each and
+mixes clocks. In run 42 chains 0 to 14 hold 1,292 or 1,293 flops each and
 chain 15 holds 114, so a load takes about 52 us at 25 MHz. In shift the ``ahb_`` ports, ``rst_fab_n`` and chain 15 are timed on
 ``clk_fab`` and every other port on ``clk_sym``.
 
@@ -407,31 +405,28 @@ Liberty will report these 304 pins and needs the same listing.
 Status
 ------
 
-The current layout is stepping A of run 39 and stepping B of run 40, built by
-``make signoff`` from the mended RTL. Stepping A1 is not built on it (see
-`Stepping A1`_). Release 1.3 (runs 34 to 36, commit 45bc9d7) carries the
-defects that the mended RTL removes. The block is not signed off. These items
-are open:
+The current layout is stepping A of run 42, stepping B of run 43 and stepping
+A1 of run 46, built from the mended RTL. Release 1.3 (runs 34 to 36, commit
+45bc9d7) carries the defects that the mended RTL removes. The block is not
+signed off. These items are open:
 
 ========================================  =================================  ==========================
 item                                      figure                             target
 ========================================  =================================  ==========================
 die area, every stepping                  6,499,494 um², the release         5,742,000 um², the 55%
                                           outline                            outline
-DRC of steppings A and B                  68 mcon cuts over 0.17 um          clean
-                                          (ct.1_b, run 39)
 global route before detailed routing      180 tracks after the router's      no overflow
-                                          passes (run 39)
+                                          passes (run 39's route, which
+                                          run 42 keeps)
 mutants of the RTL                        25 of 30 caught                    26 of 30
-stepping A1                               not built; see Stepping A1,        built and signed off
-                                          Open items
+stepping A1 setup and electrical limits   setup -10.967 ns at ss (run 46)    met; see Stepping A1
 ========================================  =================================  ==========================
 
-On run 39 detailed routing finishes without router violations, no antenna
-fault is left, and the insertion window, the skew and the clock-path slew
-are met. The Liberty views limit the edge at both clock ports to 1.0 ns. The
-README lists every open item with its figure and cause, and
-``signoff/pending`` holds the rows of the sign-off.
+On run 42 detailed routing finishes without router violations, no antenna
+fault is left, the deck's DRC is clean, and the insertion window, the skew
+and the clock-path slew are met. The Liberty views limit the edge at both
+clock ports to 1.0 ns. The README lists every open item with its figure and
+cause, and ``signoff/pending`` holds the rows of the sign-off.
 
 Stepping B
 ----------
@@ -442,7 +437,7 @@ routed database with no RTL change, so the ports, pins, outline, SRAMs,
 flops and clock tree are those of stepping A, and the abstract, pin table
 and power grid above hold for both. Only its own constraints and the cells
 that the ECO adds or resizes differ. The ECO runs on stepping A's database
-with its spare cells (run 40), which it leaves as they are; its
+with its spare cells (run 43), which it leaves as they are; its
 rounds and its final parasitics now come from the sign-off's extraction.
 
 =========================  ====================  ====================
@@ -593,8 +588,8 @@ Spare cells
 Stepping A carries 84 clusters: 24 of the west kind, 12 of the field kind
 along the read channels and 48 of the east kind. The table gives the spares
 of each kind in stock, taken by A1's map and left after it, by region (run
-39's stock and the map of run 41, which was not routed clean; run 37 used 467
-on release 1.3's stock).
+42's stock, which is run 39's, and A1's map, which takes the same spares in runs 41 and 46;
+run 37 used 467 on release 1.3's stock).
 
 =================  =================  =================  =================
 kind               west               field              east
@@ -656,40 +651,32 @@ moved and resized at 0.
 Open items
 ~~~~~~~~~~
 
-Stepping A1 is not fit for hand-off. On the current stepping A (run 39) it is
-not built: its check with held stream errors maps to 431 gates and 70 flops,
-the changed nets do not route clean (2,312 router violations on them after
-the second round, with the global route 201 tracks over and 44 gcell edges
-short of tracks along the west edge of the bank field), and the final step's
-route of the antenna diodes stops (``runs/20_port_defects.rst``). The last
-A1 that was built and signed off is run 37, on release 1.3's stepping A,
-without the held stream errors. In run 37 it meets the frozen table, the
-equivalence, the routing, the hold target and the insertion window with its
-new sinks, and misses setup at ss and its electrical limits at ss and tt. The
-release run's figures (run 36, the check in the beat's cycle) stand beside
-them.
+Stepping A1 is not fit for hand-off. On the current stepping A (run 42) it is
+built as run 46. It meets the frozen table, the equivalence, the routing,
+the hold target and the insertion window with its new sinks, and misses
+setup at ss and tt and its electrical limits at every corner. Run 37, on
+release 1.3's stepping A without the held stream errors, stands beside it.
 
 ==================================  ==========================================  ==========================================
-figure                              stepping A1 (run 37, commit 834eb7a)        release run (run 36)
+figure                              stepping A1 (run 46, commit ffef2f3)        run 37 (commit 834eb7a)
 ==================================  ==========================================  ==========================================
-cells added, removed, moved,        0, 0, 0, 0 (sign-off frozen check); 427     0, 0, 0, 0; 312 spares and 40 ``buf_4``,
-resized                             spares and 40 ``buf_4`` used, 702 changed   572 changed nets, 57 held nets routed
-                                    nets and 275 held nets beside them routed   again
-                                    again
+cells added, removed, moved,        0, 0, 0, 0 (sign-off frozen check); 501     0, 0, 0, 0; 427 spares and 40 ``buf_4``,
+resized                             spares (431 gates, 70 flops) with 45        702 changed nets and 275 held nets
+                                    ``buf_4``, 809 changed nets and 1,704 held  beside them routed again
+                                    nets beside them routed again
 met5, via4, pins, outline           unchanged                                   unchanged
 equivalence with the patched RTL    proved (sign-off equiv and rtl)             proved
 router faults, antennas             none                                        none
-new clock sinks                     62, 3.732 to 3.905 ns at ss, edges at most  44, 3.755 to 3.881 ns, edges at most
-                                    0.140 ns at tt                              0.130 ns
-all clk_sym sinks at ss             3.608 to 3.912 ns, skew 0.303 ns            3.606 to 3.910 ns, skew 0.303 ns
-setup                               -5.687 ns at ss (44 of 43,734 endpoints,    -11.876 ns at ss (939 endpoints),
-                                    the worst on the new flops), met at tt;     -0.952 ns at tt (8); hold +0.111 ns
-                                    hold +0.111 ns
-transition at ss                    268 pins over 1.5 ns (worst 3.85 ns), 52    270 pins (worst 6.98 ns), 38 over
-                                    over their capacitance limit; 30 pins over  capacitance; 109 and 25 pins at tt and ff
-                                    1.5 ns and 5 over capacitance at tt; none
-                                    at ff
-hold-buffer share                   0.41%                                       0.41%
+new clock sinks                     70, 3.694 to 3.875 ns at ss, edges at most  62, 3.732 to 3.905 ns at ss, edges at most
+                                    0.133 ns at tt                              0.140 ns at tt
+all clk_sym sinks at ss             3.538 to 3.951 ns, skew 0.414 ns            3.608 to 3.912 ns, skew 0.303 ns
+setup                               -10.967 ns at ss on 957 of 45,062           -5.687 ns at ss (44 of 43,734 endpoints,
+                                    endpoints, -0.133 ns at tt on one; hold     the worst on the new flops), met at tt;
+                                    +0.120 ns                                   hold +0.111 ns
+transition and capacitance          487 pins over 1.5 ns (worst 6.66 ns), 99    268 pins over 1.5 ns (worst 3.85 ns), 52
+                                    over their capacitance limit at ss; 103     over their capacitance limit at ss; 30
+                                    and 19 at tt; 12 and 3 at ff                and 5 at tt; none at ff
+hold-buffer share                   0.20%                                       0.41%
 ==================================  ==========================================  ==========================================
 
 In run 37 the cause of the misses is the place and drive of the spares. The check takes

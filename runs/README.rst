@@ -53,6 +53,11 @@ beside this file.
    "39", "run 38 with a clkinv_8 for the four clock gates beyond 500 um and a third inv_2 and fifth nor2_1 in each west spare cluster (attempt t4 of 20_port_defects.rst)", detailed route and sign-off, +0.009, 0, +0.120, 180, 0, "72,421 synthesized / 2,340 spares; sign-off DRC 68 ct.1_b"
    "40", "stepping B, ECO on run 39", detailed route and sign-off, +0.067, 0, "+0.100 (0.06 ns uncertainty)", n/a, 0, "0.82% of cells changed"
    "41", "stepping A1 on run 39's spares: the check with held stream errors (431 gates, 70 flops)", "route of the changed nets, not built", n/a, n/a, n/a, "201 (changed nets)", "2,312 on changed nets", "501 spares used"
+   "42", "run 39 with the router's vias on pin ports beside an mcon that the LEF leaves out replaced by their met1 pads (34 vias)", detailed route and sign-off, +0.009, 0, +0.120, 180, 0, "72,421 synthesized; sign-off DRC clean"
+   "43", "stepping B, ECO on run 42", detailed route and sign-off, +0.067, 0, "+0.100 (0.06 ns uncertainty)", n/a, 0, "0.81% of cells changed"
+   "44", "stepping A1 on run 42, route rounds that free the held wires around walled-in pins", "detailed route, sign-off to LVS", -10.044, -3005, +0.121, n/a, 0, "501 spares used; clock-pin slew 182.5 ps at tt"
+   "45", "run 44 with no new flop on a clock leaf of a 1x driver (commits f539851 and fd134cd, the same result)", "detailed route and A1's checks", -11.138, -2210, +0.121, n/a, 0, "501 spares used; a freed trunk net put every clk_sym sink 0.44 ns late"
+   "46", "run 45 with the clock tree's wires of a non-default rule never freed as neighbours", detailed route and sign-off, -10.967, -2349, +0.120, n/a, 0, "501 spares used"
 
 Records: ``01_cell_count.rst`` (runs 1 and 2, and the choice of ``NUM_CARRIERS``),
 ``02_crossings.rst`` (runs 2 to 4), ``03_first_route.rst`` (runs 5 and 6),
@@ -66,7 +71,8 @@ and 25), ``15_eco_timing.rst`` (stepping B's timing against the sign-off's, run 
 attempts a1-1 to a1-3), ``14_release.rst`` (release 1.3, runs 29 to 31 and its second release run, 34 to 36),
 ``18_dense_spares.rst`` (denser spares, runs 32 and 33, attempts d1 to d8, m1 to m4 and the trees fd0 to fs2),
 ``19_a1_pipeline.rst`` (stepping A1's check one cycle after the beat, run 37 and attempts p1 to p7),
-``20_port_defects.rst`` (the mended port defects, runs 38 to 41 and the tree attempts t1 to t5). The floorplan attempts of
+``20_port_defects.rst`` (the mended port defects, runs 38 to 41 and the tree attempts t1 to t5),
+``21_pin_vias.rst`` (the ct.1_b faults and stepping A1 routed again, runs 42 to 46). The floorplan attempts of
 release 1.1 (base, lim, wk, s, f, h, i, j and k) are in ``08_outline.rst`` and its clock-tree
 attempts (a3, d, e and g) in ``09_clock_tree.rst``; they ran on the read-group netlist through
 global route or detailed route and are named there rather than numbered here. So are release
