@@ -13,11 +13,11 @@ which flags three stream protocol errors in `IRQ_STATUS` bit 4.
 
 ![Routed layout, stepping A](runs/layout_stepping_a.png)
 
-The picture is run 39 of [runs/README.rst](runs/README.rst), stepping A with the mended RTL:
+The picture is run 42 of [runs/README.rst](runs/README.rst), stepping A with the mended RTL:
 3.21 x 2.02 mm, the bank field of 3 x 4 SRAMs in the middle, the two queue-table SRAMs in the
 west corners with ingress, registers and scheduler between them, crossbar and eight lanes east.
 
-## Mended port defects (runs 38 to 41)
+## Mended port defects (runs 38 to 46)
 
 Five defects seen at the ports are mended in the RTL and in stepping A1's patch
 ([runs/20_port_defects.rst](runs/20_port_defects.rst)): the lanes take `HDR_GAIN`,
@@ -27,36 +27,41 @@ superframe cannot hold is dropped and counted, the slave ends an ERROR begun aft
 when another slave's data phase ends, and A1 no longer flags the beats of a frame dropped at its
 first beat. Each has a run in the port-level benches `tests/superframe` and `tests/stream_bus`
 that fails on commit b6164b9 and passes now. The interface specification states the behaviour
-in each case. The scan shift simulation and its damaged cases now run on the final netlist of
+in each case. The scan shift simulation and its damaged cases run on the final netlist of
 every stepping.
 
 The mends add 472 configuration registers to the lanes, so stepping A was laid out again from
-synthesis. Run 38 (the flow of release 1.3 unchanged) missed the `clk_sym` insertion window by
-3 ps at five sinks. The farthest lane gates now get a `clkinv_8` driver, and each west spare
-cluster a third `inv_2` and a fifth `nor2_1` for A1's larger check (run 39). Stepping B (run 40)
-and A1 (run 41) were built again on run 39. The figures below are from `make signoff` on commit
-890ff99 in a build folder that held runs 39 and 40 from the same settings, and from
-`make stepping-a1` on run 39, which stopped.
+synthesis (runs 38 and 39). Run 39 failed the sign-off's DRC on 34 router vias at `sdfstp_1`
+set pins, each beside an mcon of the cell that the LEF leaves out, which the deck read as cuts
+0.295 um long (rule ct.1_b). A step before fill now replaces such a via by its met1 pad (run 42,
+[runs/21_pin_vias.rst](runs/21_pin_vias.rst)). Stepping B was built again on it (run 43). The
+route of stepping A1's changed nets now frees the held wires around walled-in pins, and A1 is
+built on run 42 (run 46), after run 44 put a new flop on a weak clock leaf and run 45's route
+moved a clock trunk.
+
+The figures below are from `make signoff` on commit 77f4b08 in a build folder that held run 39
+from the same settings (stepping A's final stage onward), from `signoff run` of A and B with
+their checks on commit 85290ea on that build, and from `make stepping-a1`, A1's checks and its
+sign-off on commit ffef2f3 on the same stepping A. Later commits change records, pending texts and
+documents only. No single `make signoff` has run on the final commit.
 
 | configuration | sign-off | what is open |
 | --- | --- | --- |
-| stepping A (run 39) | SIGNOFF FAIL: 26 passed, failed: drc; open: mutants, goals | 68 mcon cuts over 0.17 um (rule ct.1_b) at `sdfstp_1` scan flops, now listed; mutants 25 of 30; die area |
-| stepping B (run 40) | SIGNOFF FAIL: 27 passed, failed: drc; open: mutants, goals | the drc item is the pending row of A's ct.1_b faults, which matched B too, whose deck found no fault; with the row now A's alone, a drc-only run passes (runs/excerpts/run40_b_drc.txt); mutants 25 of 30; die area |
-| stepping A1 (run 41) | not built, so not signed off | the changed nets do not route clean (2,312 router violations on them after the second round) and the antenna round's splice stops; A1's setup and electrical rows stay listed from run 37; not fit for hand-off |
+| stepping A (run 42) | SIGNOFF OPEN: 27 passed, open: mutants, goals | mutants 25 of 30; die area |
+| stepping B (run 43) | SIGNOFF OPEN: 28 passed, open: mutants, goals | mutants 25 of 30; die area |
+| stepping A1 (run 46) | SIGNOFF OPEN: 26 passed, open: mutants, slack, electrical, goals | setup -10.967 ns at ss and -0.133 ns at tt, transition and capacitance at every corner (both listed); mutants 25 of 30; die area; not fit for hand-off |
 
-**No stepping is signed off.** Steppings A and B met timing, the insertion window, their
-electrical limits, LVS, IR drop and the project's own checks. Stepping A missed the sign-off's
-DRC on one rule that the router's own check does not see, and stepping B's sign-off failed on
-the pending row of those faults, which named B as well although B has none. Stepping A1's
-patch, 431 gates and 70 flops on 501 spares, no longer fits the wiring over the ingress: the global route of its 810 changed
-nets ends with 44 gcell edges short of tracks along the west edge of the bank field. Release
-1.3 (45bc9d7, runs 34 to 36) and run 37's A1 (834eb7a on release 1.3's A) stand as recorded
-below, and are rebuilt from those commits; they carry the defects above.
+**No stepping is signed off.** Steppings A and B have nothing open beyond the mutant score and
+the die area, which hold every stepping (see the release below). Stepping A1 misses setup and
+its electrical limits by far: its check with held stream errors, 431 gates and 70 flops, stands
+on west spare clusters about 170 um apart, beyond what a 1x spare drives. It is not fit for
+hand-off. Release 1.3 (45bc9d7, runs 34 to 36) and run 37's A1 (834eb7a on release 1.3's A)
+stand as recorded below, and are rebuilt from those commits; they carry the defects above.
 
 `bash .ci/run` runs the test command, `make check`, in a fresh build folder. Its run on commit
-4a6760c, in a fresh clone with an empty HOME, gave 11 passed, 0 failed, in 1,759 s (on 261e279,
-beside the `make signoff` run, 2,223 s); its a1 and scan steps report stepping A1's stop as open
-under the pending row `a1-route`, with the checks that did not run.
+ffef2f3, in a fresh clone with an empty HOME and beside stepping A1's sign-off, gave 11 passed,
+0 failed, in 3,379 s, over the 30 minutes that CI aims at: the route of A1's changed nets now
+takes four rounds (1,596 s of the 1,753 s of A1's map and route).
 
 ## Release 1.3
 
@@ -162,64 +167,52 @@ and the `--release` runs of A and B only, since releases 1.0 to 1.2 have no step
 
 ## Targets and results
 
-Figures are those of runs 39 (stepping A) and 40 (stepping B), from `make signoff` on commit
-890ff99 and the project's own checks. Stepping A1 was not built on run 39 (run 41); its
-column gives what its map and route reached, and run 37's figures (the last A1 built and signed
-off, on release 1.3's stepping A) are in [doc/integration.rst](doc/integration.rst). The
-insertion delay is measured from the `clk_sym` pin, and every stepping's own timing is on the
-sign-off's extraction.
+Figures are those of runs 42 (stepping A), 43 (stepping B) and 46 (stepping A1), from the runs
+named above and the project's own checks. The insertion delay is measured from the `clk_sym`
+pin, and every stepping's own timing is on the sign-off's extraction.
 
-| target | limit | stepping A (run 39) | stepping B (run 40) | stepping A1 (run 41) | status |
+| target | limit | stepping A (run 42) | stepping B (run 43) | stepping A1 (run 46) | status |
 | --- | --- | --- | --- | --- | --- |
-| setup, func and shift, every corner | 10 ns (shift 40 ns), 0.3 ns uncertainty, 5% OCV | +0.009 ns at ss (own timing +0.009) | +0.067 ns at ss (own timing +0.066) | not built | A, B met; A1 open |
-| hold, func and shift, every corner | 0.04 ns uncertainty (B 0.06 ns) | +0.120 ns at ff | +0.100 ns | not built | A, B met |
-| clk_sym insertion from the pin at ss, every sink, both modes | 3.5 to 4.0 ns | 3.524 to 3.924 ns | 3.517 to 3.912 ns | not built | A, B met |
-| clk_sym skew, every corner | at most 0.6 ns | 0.400 ns at ss | 0.396 ns at ss | not built | A, B met |
-| clock-pin slew at tt (sign-off rule) | at most 150 ps | met (sign-off clocks) | met (sign-off clocks) | not built | A, B met |
-| transition on other nets | A and A1 1.5 ns, B 1.0 ns | no violation (sign-off electrical) | no pin over 1.0 ns | not built | A, B met |
-| hold buffers | under 2% of cell area | 0.20% (567 cells) | 0.20% | not built | A, B met |
-| static IR drop at ss, each SRAM at 3 mW | 3% a rail | 0.62% (9.88 mV) | 0.62% (9.88 mV) | not built | A, B met |
-| routing, antennas, LVS | clean | clean (sign-off routing, antenna, lvs) | clean | 2,312 router violations on the changed nets | A, B met; A1 open |
-| DRC (the kit's deck) | clean | 68 mcon cuts over 0.17 um (ct.1_b) | clean (no fault on the deck) | not built | A open (listed); B met |
-| global route before detailed routing | no overflow | 180 tracks after the router's passes | not rerouted globally | changed nets: 201 tracks, 44 edges short | open |
+| setup, func and shift, every corner | 10 ns (shift 40 ns), 0.3 ns uncertainty, 5% OCV | +0.009 ns at ss (own timing +0.009) | +0.067 ns at ss (own timing +0.066) | -10.967 ns at ss on 957 endpoints, -0.133 ns at tt on one | A, B met; A1 open |
+| hold, func and shift, every corner | 0.04 ns uncertainty (B 0.06 ns) | +0.120 ns at ff | +0.100 ns | +0.120 ns | met |
+| clk_sym insertion from the pin at ss, every sink, both modes | 3.5 to 4.0 ns | 3.524 to 3.924 ns | 3.517 to 3.912 ns | 3.538 to 3.951 ns | met |
+| clk_sym skew, every corner | at most 0.6 ns | 0.400 ns at ss | 0.396 ns at ss | 0.414 ns at ss | met |
+| clock-pin slew at tt (sign-off rule) | at most 150 ps | met (sign-off clocks) | met (sign-off clocks) | met (sign-off clocks) | met |
+| transition on other nets | A and A1 1.5 ns, B 1.0 ns | no violation (sign-off electrical) | no pin over 1.0 ns | 487 pins over 1.5 ns at ss (worst 6.66 ns), 103 at tt, 12 at ff | A, B met; A1 open |
+| hold buffers | under 2% of cell area | 0.20% (567 cells) | 0.20% | 0.20% | met |
+| static IR drop at ss, each SRAM at 3 mW | 3% a rail | 0.62% (9.88 mV) | 0.62% (9.88 mV) | met (sign-off ir) | met |
+| routing, antennas, LVS | clean | clean (sign-off routing, antenna, lvs) | clean | clean (sign-off routing, antenna, lvs) | met |
+| DRC (the kit's deck) | clean | clean | clean | clean | cleanSTATUS |
+| global route before detailed routing | no overflow | 180 tracks after the router's passes (run 39's route) | not rerouted globally | not rerouted globally | open |
 | spare cells | about 1 to 2% of cell area, by region | 84 clusters, 2,340 cells, 21,245 um², 1.9% | kept as A's | 501 mapped (431 gates, 70 flops) and 45 `buf_4` | met |
-| ECO share of stepping A's cells | B at most 4%; A1 no cell added, removed, moved or resized | | 0.82% (420 added, 338 resized, 0 moved) | not built | B met |
-| equivalence | B with A; A1 with the patched RTL; A with the RTL, X not don't-care | sign-off equiv and rtl; `make equiv` | sign-off equiv and `make equiv-b` | not built | A, B met |
-| scan shift on the final netlist | every chain | 16 chains (19,498 flops), both damaged cases caught | same chains, both caught | not built | A, B met |
+| ECO share of stepping A's cells | B at most 4%; A1 no cell added, removed, moved or resized | | 0.81% (420 added, 338 resized, 0 moved) | none (sign-off frozen) | met |
+| equivalence | B with A; A1 with the patched RTL; A with the RTL, X not don't-care | sign-off equiv and rtl; `make equiv` | sign-off equiv and `make equiv-b` | sign-off rtl and `make equiv-a1` | met |
+| scan shift on the final netlist | every chain | 16 chains (19,498 flops), both damaged cases caught | same chains, both caught | 16 chains, both damaged cases caught | met |
 | outline at 55% starting utilization (at most 5,742,000 um²) | 55% | 6,499,494 um² on release 1.1's outline | same | same | open (listed miss) |
-| carrier symbol rate | 200 Msym/s | 200.0 | same RTL | not built | met |
-| bench, gate simulation, coverage, port-level benches | all pass; 90% | all pass; 98.4% lines, 97.0% branches; 9 port-level runs | same RTL | A1's port-level run passes on its patched RTL | met |
-| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 17 of 20 | same RTL | not run | open (listed miss) |
-| hand-off views of each stepping | LEF, netlist, Liberty and SPEF at ss, tt, ff, SDC per mode, GDS; clock ports at 1.0 ns | `make handoff-a` | `make handoff-b` | not built | A, B met |
+| carrier symbol rate | 200 Msym/s | 200.0 | same RTL | 200.0 on its patched RTL | met |
+| bench, gate simulation, coverage, port-level benches | all pass; 90% | all pass; 98.4% lines, 97.0% branches; 9 port-level runs | same RTL | A1's bench and port-level run pass on its patched RTL | met |
+| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 17 of 20 | same RTL | 25 of 30 and 17 of 20 (its patched RTL's own draw) | open (listed miss) |
+| hand-off views of each stepping | LEF, netlist, Liberty and SPEF at ss, tt, ff, SDC per mode, GDS; clock ports at 1.0 ns | `make handoff-a` | `make handoff-b` | `make handoff-a1` | met |
 
 Closed: timing in both modes at every corner for steppings A and B, the `clk_sym` insertion
 window and skew, the sign-off's clock-pin slew at tt, the electrical limits of A and B (1.0 ns on
-every net in B), routing, antennas, LVS, power and IR drop, crossings, the bench with coverage
-and gate simulation, the port-level benches, the read-path bench, the scan chains of A and B on
-their final netlists (16 chains, no spare on them), the equivalence of A's routed netlist with
-the RTL without the reference's X as don't-care, B's frozen objects, ECO share and equivalence
-with A, the spare cells in A (kept by B), and the hand-off views of A and B with 1.0 ns at the
-clock ports.
+every net in B), routing, antennas, DRC, LVS, power and IR drop, crossings, the bench with
+coverage and gate simulation, the port-level benches, the read-path bench, the scan chains of
+every stepping on its final netlist (16 chains, no spare on them), the equivalence of A's routed
+netlist with the RTL without the reference's X as don't-care, B's frozen objects, ECO share and
+equivalence with A, A1's frozen objects and equivalence with its patched RTL, the spare cells in
+A (kept by B), and the hand-off views of every stepping with 1.0 ns at the clock ports.
 
 Open, each with its figure and cause:
-- The sign-off's DRC on stepping A: 68 mcon cuts of 0.295 um against the 0.17 um of rule
-  ct.1_b, each where a router via's mcon overlaps the mcon of an `sdfstp_1` scan flop, which the
-  router's own check does not report (run 39; row of [signoff/pending](signoff/pending)). Run
-  38's layout of the same RTL and stepping B's layout (run 40) are clean of it. B's sign-off
-  failed because that row, written during the run, named B too.
-- Stepping A1 is not built on run 39. The check with held stream errors maps to 431 gates and 70
-  flops on 501 spares; the global route of its 810 changed nets ends with 44 gcell edges short of
-  tracks along the west edge of the bank field, two detailed route calls leave 2,312 violations
-  on them, and the final step's route of the antenna diodes stops
-  ([runs/20_port_defects.rst](runs/20_port_defects.rst)). Its checks, scan shift and sign-off did
-  not run, and CI reports the stop as open under the pending row `a1-route`. A1 is not fit for
-  hand-off. Run 37's A1 (on release 1.3's A, without the mends) missed setup by 5.687 ns at ss
-  and its electrical limits, rows that stay listed.
+- Stepping A1's setup and electrical limits: setup misses by 10.967 ns at ss on 957 endpoints and by 0.133 ns at tt on one (run 46), 487 pins are over the 1.5 ns transition limit at ss (worst 6.66 ns), 103 at tt and 12 at ff, and 99, 19 and 3 pins over their capacitance limits. The check's 431 gates and 70 flops
+  stand on west spare clusters about 170 um apart, beyond the roughly 150 um that a 1x spare
+  drives, with one `buf_4` each ([runs/19_a1_pipeline.rst](runs/19_a1_pipeline.rst),
+  [runs/21_pin_vias.rst](runs/21_pin_vias.rst)). A1 is not fit for hand-off.
 - The 55% outline (die area at most 5,742,000 um², the die-area goal of every configuration).
   Three attempts missed it (table above). The release ships release 1.1's outline, 6.50 mm².
-- Global route ends with 180 tracks over the router's reserve before detailed routing (all with
-  free tracks beneath; 91 in run 34). Detailed routing finishes without violations
-  ([runs/08_outline.rst](runs/08_outline.rst)).
+- Global route ends with 180 tracks over the router's reserve before detailed routing (run 39's
+  route, which runs 42 to 46 keep; all with free tracks beneath; 91 in run 34). Detailed routing
+  finishes without violations ([runs/08_outline.rst](runs/08_outline.rst)).
 - Mutants: 25 of 30 caught against 26 (17 of 20 in control logic, 2 more proved equivalent). The
   locked bench takes no input that adds traffic: its eleven runs are all listed, its other
   plusargs change no traffic, and its vector file is locked. Survivors 8 and 12 do change
