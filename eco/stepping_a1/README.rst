@@ -10,6 +10,7 @@ are in ``eco/a1_logic.mk`` and write to ``build/stepping_a1``.
 file              content
 ================  ==================================================================
 ``rtl.patch``     the RTL change, applied to a copy of ``rtl/``
+``superseded/``   the check before this one, which the build does not read (below)
 ``bench.patch``   the testbench change with the ``stream_error`` run, applied to a
                   copy of ``tb/``
 ``cones.py``      finds the changed registers, extracts their cones and maps them
@@ -62,29 +63,37 @@ layout step places the patch on spare cells and proves its own netlist.
 The change
 ----------
 
-The stream-error check of ``rtl.patch`` runs one cycle after the beat. The
-ingress's decision on a beat (``consume``, ``act_start``, ``live``), the
-beat's fields (carrier, frame start, page start, last, size) and the beat
-count of its carrier's page are taken into 17 ``seen_*`` registers, and the
-check and the page counters work from those. Each carrier counts the pages of
-its frame itself (``page_index``, 5 bits), so the counters share no adder, and
-compares its count with its frame size's last page; the checked beat's carrier
-selects that compare and the frame size. A stepping A net is thus loaded by
-one register where the check reads it, and the check's own paths start at a
-register. Bit 4 of ``IRQ_STATUS`` then rises one cycle later than a check in
-the beat's cycle would set it (interface specification, Stepping A1: stream
-errors). The mapping onto the spare kinds is for area (``tools/eco_patch.tcl``).
+The stream-error check of ``rtl.patch`` judges a beat one cycle after the
+ingress takes it. In the beat's cycle the ingress's decision (``consume``,
+``act_start``, ``live``, the new-page step), the beat's carrier as stepping A
+decodes it (``beat_select``), and the first terms of each error are taken into
+``seen_*`` registers. So are the page index of the beat's carrier and the
+compares of its page count with the last positions for its frame size: both
+are selected by ``beat_select`` in that cycle. The carriers' page indices
+(``page_index``, 5 bits each) share one increment: the next cycle adds one to
+the registered index, or clears it on a frame start, and writes it back to the
+beat's carrier. A page index changes only on a frame-start or new-page beat of
+its carrier, which leaves that carrier's page count at 1, so the index read in
+the beat's cycle is the one that the check needs on every beat whose count can
+be a last position. Held errors, the release on the first-beat answer and
+``stream_error`` are as in the check before, so bit 4 of ``IRQ_STATUS`` rises
+at edge s + 3 (interface specification, Stepping A1: stream errors). The
+mapping onto the spare kinds is for area (``tools/eco_patch.tcl``).
 
-Layout on release 1.3's stepping A
-----------------------------------
+``superseded/rtl_ffef2f3.patch`` is the check before this one, in which each
+carrier counted its own pages from 17 ``seen_*`` registers. Neither the build
+nor CI reads it. It runs as ``eco/stepping_a1/rtl.patch`` at commit ffef2f3
+(``runs/21_pin_vias.rst``, run 46).
 
-On stepping A of release 1.3 the change is 2 changed registers
-(``u_regs.irq`` and ``u_regs.control_data_q[4]``) and 62 new ones:
-``u_ingress.page_index`` (40 bits), the 17 ``u_ingress.seen_*`` registers and
-``u_ingress.stream_error`` in the west, ``u_regs.stream_event``,
-``u_regs.irq_status[4]`` and ``u_regs.stream_irq_enable`` in the east. The
-west takes 408 spare cells with its flops (the most used kind, ``nor2_1``, at
-92% of the west stock) and the east 18, 365 gates in all. The single net
-between the two parts is the output of ``u_regs.stream_event``, which crosses
-the bank field through the field clusters' ``buf_4`` cells
-(``runs/19_a1_pipeline.rst``).
+Layout on stepping A
+--------------------
+
+On stepping A (run 42) the change is 2 changed registers (``u_regs.irq`` and
+``u_regs.control_data_q[4]``) and 75 new ones: ``u_ingress.page_index`` (40
+bits), 23 ``u_ingress.seen_*`` registers, ``u_ingress.held_error`` (8) and
+``u_ingress.stream_error`` in the ingress, and ``u_regs.stream_event``,
+``u_regs.irq_status[4]`` and ``u_regs.stream_irq_enable`` in the registers.
+The patch maps to 292 gates, 271 of them on the west clusters. The net from
+``u_regs.stream_event``, which the map puts in the west, to
+``u_regs.irq_status[4]`` in the east crosses the bank field through ``buf_4``
+cells (``runs/22_a1_shared_index.rst``).

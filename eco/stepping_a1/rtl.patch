@@ -8,7 +8,7 @@
  
    // scheduler and lanes
    logic [NUM_CARRIERS-1:0]                      want_ticket;
-@@ -246,6 +247,7 @@
+@@ -247,6 +248,7 @@
      .irq            (irq_sym),
      .init_done      (init_done),
      .ingress_drop   (ingress_drop),
@@ -16,7 +16,7 @@
      .scheduler_drop (scheduler_drop),
      .underrun       (underrun),
      .early_strobe   (early_strobe),
-@@ -309,7 +311,8 @@
+@@ -310,7 +312,8 @@
      .return_ready       (return_ready),
      .open_valid         (open_valid),
      .open_queue         (open_queue),
@@ -38,144 +38,125 @@
  );
  
    localparam int ANSWER_DEPTH = 4;
-@@ -951,6 +952,144 @@
+@@ -951,6 +952,125 @@
      end
    end
  
-+  // Stream errors (stepping A1). The check runs one cycle after the beat, on registered copies of the
-+  // beat's fields and of the ingress decision, so that it loads each net of the ingress that it reads
-+  // once and starts its own logic from registers.
-+  localparam int SELECT_BITS = $clog2(NUM_CARRIERS);
++  // Stream errors (stepping A1). The check runs one cycle after the beat. In the beat's cycle, the
++  // ingress decision and the beat's fields are registered, and so are the page index and the frame
++  // size of the beat's carrier, selected by the beat's carrier, and the compares of the beat's page
++  // count with the last positions. The check and the page-index update then work from registers.
++  logic [NUM_CARRIERS-1:0]      seen_select;
++  logic                         seen_consume;
++  logic                         seen_unknown;
++  logic                         seen_start_error;
++  logic                         seen_page_error;
++  logic                         seen_body_last;
++  logic                         seen_step;
++  logic                         seen_clear;
++  logic [4:0]                   seen_index;
++  logic [2:0]                   seen_last_count;
++  logic [NUM_CARRIERS-1:0][4:0] page_index;
 +
-+  logic                    seen_consume;
-+  logic [CARRIER_BITS-1:0] seen_carrier;
-+  logic                    seen_start;
-+  logic                    seen_live;
-+  logic                    seen_frame_start;
-+  logic                    seen_page_start;
-+  logic [5:0]              seen_count;
-+  logic                    seen_last;
-+  logic [1:0]              seen_size;
++  // the page index and frame size of the beat's carrier
++  // A page index changes only on a frame-start or new-page beat of its carrier, which leaves that
++  // carrier's page count at 1. The index read here is therefore the one that the check of the beat
++  // needs whenever the beat's page count is 2 or more, which the last positions and a new page have.
++  logic [4:0] beat_index;
++  logic [1:0] beat_frame_size;
++
++  always_comb begin
++    beat_index = '0;
++    beat_frame_size = '0;
++    for (int c = 0; c < NUM_CARRIERS; c++) begin
++      beat_index = beat_index | ({5{beat_select[c]}} & page_index[c]);
++      beat_frame_size = beat_frame_size | ({2{beat_select[c]}} & frame_size[c]);
++    end
++  end
++
++  // The last positions (1012, 506 and 253) are a page index and the beats already in the page
++  // (31 and 20, 15 and 26, 7 and 29). None of them is a multiple of 32, so the beat after a full page
++  // (count 32) never matches.
++  logic [2:0] beat_last_count;
++
++  assign beat_last_count[0] = (beat_frame_size == SIZE_NORMAL) & (selected_count == 6'd20);
++  assign beat_last_count[1] = (beat_frame_size == SIZE_MEDIUM) & (selected_count == 6'd26);
++  assign beat_last_count[2] = (beat_frame_size == SIZE_SHORT) & (selected_count == 6'd29);
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
++      seen_select <= '0;
 +      seen_consume <= 1'b0;
-+      seen_carrier <= '0;
-+      seen_start <= 1'b0;
-+      seen_live <= 1'b0;
-+      seen_frame_start <= 1'b0;
-+      seen_page_start <= 1'b0;
-+      seen_count <= '0;
-+      seen_last <= 1'b0;
-+      seen_size <= '0;
++      seen_unknown <= 1'b0;
++      seen_start_error <= 1'b0;
++      seen_page_error <= 1'b0;
++      seen_body_last <= 1'b0;
++      seen_step <= 1'b0;
++      seen_clear <= 1'b0;
++      seen_index <= '0;
++      seen_last_count <= '0;
 +    end else begin
++      seen_select <= beat_select;
 +      seen_consume <= consume;
-+      seen_carrier <= beat_carrier;
-+      seen_start <= act_start;
-+      seen_live <= live;
-+      seen_frame_start <= beat_frame_start;
-+      seen_page_start <= beat_user[TUSER_PAGE_START];
-+      seen_count <= selected_count;
-+      seen_last <= beat_last;
-+      seen_size <= beat_size;
++      seen_unknown <= ~beat_known;
++      seen_start_error <= beat_last & act_start & (beat_size != 2'd3);
++      seen_page_error <= live & ~beat_frame_start & beat_user[TUSER_PAGE_START] & ~selected_count[5];
++      seen_body_last <= live & ~beat_frame_start & beat_last;
++      seen_step <= consume & act_new_page;
++      seen_clear <= consume & act_start;
++      seen_index <= beat_index;
++      seen_last_count <= beat_last_count;
 +    end
 +  end
 +
-+  // page index of each carrier's frame, for the position of a beat in its frame; each carrier counts
-+  // its own pages, so the counters need no shared adder
-+  logic [NUM_CARRIERS-1:0][4:0] page_index;
-+  logic [NUM_CARRIERS-1:0]      seen_select;
-+  logic [NUM_CARRIERS-1:0]      index_last;
-+  logic                         seen_known;
-+  logic                         seen_new_page;
++  // the page index of each carrier's frame: 0 at its frame-start beat, one more at each new page
++  logic [4:0] next_index;
 +
-+  assign seen_known = seen_carrier < CARRIER_BITS'(NUM_CARRIERS);
-+  assign seen_new_page = seen_live & ~seen_frame_start & seen_page_start & seen_count[5];
-+
-+  always_comb begin
-+    for (int c = 0; c < NUM_CARRIERS; c++) begin
-+      seen_select[c] = seen_consume & (seen_carrier == CARRIER_BITS'(c));
-+      case (frame_size[c])
-+        SIZE_NORMAL: index_last[c] = page_index[c] == 5'd31;
-+        SIZE_MEDIUM: index_last[c] = page_index[c] == 5'd15;
-+        SIZE_SHORT: index_last[c] = page_index[c] == 5'd7;
-+        default: index_last[c] = 1'b0;
-+      endcase
-+    end
-+  end
++  assign next_index = seen_clear ? 5'd0 : seen_index + 5'd1;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      page_index <= '0;
 +    end else begin
 +      for (int c = 0; c < NUM_CARRIERS; c++) begin
-+        if (seen_select[c] && seen_start) begin
-+          page_index[c] <= '0;
-+        end
-+        if (seen_select[c] && seen_new_page) begin
-+          page_index[c] <= page_index[c] + 1'b1;
++        if (seen_select[c] && (seen_step || seen_clear)) begin
++          page_index[c] <= next_index;
 +        end
 +      end
 +    end
 +  end
 +
-+  // the checked beat's carrier: its page index against the last page, and its frame size
-+  // A frame's size changes only on its frame-start beat, whose position is not compared.
-+  logic       selected_index_last;
-+  logic [1:0] selected_size;
-+  logic       position_last;
-+
-+  assign selected_index_last = index_last[seen_carrier[SELECT_BITS-1:0]];
-+  assign selected_size = frame_size[seen_carrier[SELECT_BITS-1:0]];
-+
-+  // The last positions (1012, 506 and 253) are compared as page index and beats already in the page.
-+  // None of them is a multiple of 32, so the beat after a full page (count 32) never matches.
-+  always_comb begin
-+    case (selected_size)
-+      SIZE_NORMAL: position_last = selected_index_last & (seen_count == 6'd20);
-+      SIZE_MEDIUM: position_last = selected_index_last & (seen_count == 6'd26);
-+      SIZE_SHORT: position_last = selected_index_last & (seen_count == 6'd29);
-+      default: position_last = 1'b0;
-+    endcase
-+  end
-+
-+  // a new page inside a page or a misplaced last beat in the body of a frame, a carrier out of range,
-+  // and a last beat on a frame-start beat
++  // a new page inside a page, or a last beat off its frame size's last position, in the body of a
++  // frame; a carrier out of range; a last beat on a frame-start beat
++  logic position_last;
 +  logic body_error;
-+  logic carrier_error;
-+  logic start_error;
 +
-+  assign body_error = seen_live & ~seen_frame_start
-+                    & ((seen_page_start & ~seen_count[5]) | (seen_last & ~position_last));
-+  assign carrier_error = ~seen_known;
-+  assign start_error = seen_last & seen_start & (seen_size != 2'd3);
++  assign position_last = (seen_last_count[0] & (seen_index == 5'd31))
++                       | (seen_last_count[1] & (seen_index == 5'd15))
++                       | (seen_last_count[2] & (seen_index == 5'd7));
++  assign body_error = seen_page_error | (seen_body_last & ~position_last);
 +
 +  // A body error of a frame whose first-beat lookup has not answered is held until the answer, and
 +  // forgotten if the first-beat checks drop the frame, because its beats are then discards.
 +  logic [NUM_CARRIERS-1:0] lookup_open;
 +  logic [NUM_CARRIERS-1:0] held_error;
++  logic                    held_new;
 +  logic                    seen_waiting;
 +  logic                    error_release;
 +
-+  always_comb begin
-+    for (int c = 0; c < NUM_CARRIERS; c++) begin
-+      lookup_open[c] = seen_select[c] & check_wait[c];
-+    end
-+  end
-+
++  assign lookup_open = seen_select & check_wait;
++  assign held_new = seen_consume & body_error;
 +  assign seen_waiting = |lookup_open;
 +  assign error_release = ~answer_bad & (|(answer_select & held_error)
-+                                      | (body_error & |(answer_select & lookup_open)));
++                                      | (held_new & |(answer_select & lookup_open)));
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      held_error <= '0;
 +      stream_error <= 1'b0;
 +    end else begin
-+      for (int c = 0; c < NUM_CARRIERS; c++) begin
-+        held_error[c] <= (held_error[c] | (lookup_open[c] & body_error)) & ~answer_select[c];
-+      end
-+      stream_error <= (seen_consume & (carrier_error | start_error | (body_error & ~seen_waiting)))
++      held_error <= (held_error | (lookup_open & {NUM_CARRIERS{held_new}})) & ~answer_select;
++      stream_error <= (seen_consume & (seen_unknown | seen_start_error | (body_error & ~seen_waiting)))
 +                    | error_release;
 +    end
 +  end
