@@ -506,10 +506,12 @@ item                   stepping A                      stepping A1
                                                        write-1-to-clear
 ``IRQ_ENABLE`` bit 4   reads 0, ignores writes         taken on a write, reads 0
 ``ahb_irq``            from bits 0 to 3                also from bit 4 when it is enabled
-new registers                                          70 flops on spare ``dfrtp_1`` cells: the
-                                                       beat's fields and the ingress decision
-                                                       (17 ``u_ingress.seen_*``), the page
-                                                       index of each carrier's frame
+new registers                                          75 flops on spare ``dfrtp_1`` cells: the
+                                                       beat's decoded carrier, the ingress
+                                                       decision, the first error terms, the
+                                                       selected page index and the last-position
+                                                       compares (23 ``u_ingress.seen_*``), the
+                                                       page index of each carrier's frame
                                                        (``u_ingress.page_index``, 40 bits), a
                                                        held error of each carrier
                                                        (``u_ingress.held_error``, 8 bits),
@@ -520,7 +522,7 @@ new registers                                          70 flops on spare ``dfrtp
 changed registers                                      ``u_regs.irq`` and
                                                        ``u_regs.control_data_q[4]`` take their D
                                                        input from the new logic
-clock tree                                             new sinks (62 in run 37) on ungated
+clock tree                                             new sinks (75 in run 47) on ungated
                                                        ``clk_sym`` leaves, at most two a leaf
 wiring                                                 met1 to met4 and via to via3 on the changed
                                                        nets alone

@@ -42,26 +42,28 @@ moved a clock trunk.
 The figures below are from `make signoff` on commit 77f4b08 in a build folder that held run 39
 from the same settings (stepping A's final stage onward), from `signoff run` of A and B with
 their checks on commit 85290ea on that build, and from `make stepping-a1`, A1's checks and its
-sign-off on commit ffef2f3 on the same stepping A. Later commits change records, pending texts and
-documents only. No single `make signoff` has run on the final commit.
+sign-off on commit 0fe4899 on the same stepping A (run 47, [runs/22_a1_shared_index.rst](runs/22_a1_shared_index.rst)). Later commits change records, pending texts and
+documents only. Stepping A1's previous check, which run 46 built, stays in the tree as
+`eco/stepping_a1/superseded/rtl_ffef2f3.patch`, outside the build and CI; it runs as
+`eco/stepping_a1/rtl.patch` at commit ffef2f3. No single `make signoff` has run on the final commit.
 
 | configuration | sign-off | what is open |
 | --- | --- | --- |
 | stepping A (run 42) | SIGNOFF OPEN: 27 passed, open: mutants, goals | mutants 25 of 30; die area |
 | stepping B (run 43) | SIGNOFF OPEN: 28 passed, open: mutants, goals | mutants 25 of 30; die area |
-| stepping A1 (run 46) | SIGNOFF OPEN: 26 passed, open: mutants, slack, electrical, goals | setup -10.967 ns at ss and -0.133 ns at tt, transition and capacitance at every corner (both listed); mutants 25 of 30; die area; not fit for hand-off |
+| stepping A1 (run 47) | SIGNOFF OPEN: 26 passed, open: mutants, slack, electrical, goals | setup -3.697 ns at ss (met at tt and ff), transition and capacitance at every corner (both listed); mutants 25 of 30; die area; not fit for hand-off |
 
 **No stepping is signed off.** Steppings A and B have nothing open beyond the mutant score and
-the die area, which hold every stepping (see the release below). Stepping A1 misses setup and
-its electrical limits by far: its check with held stream errors, 431 gates and 70 flops, stands
-on west spare clusters about 170 um apart, beyond what a 1x spare drives. It is not fit for
-hand-off. Release 1.3 (45bc9d7, runs 34 to 36) and run 37's A1 (834eb7a on release 1.3's A)
+the die area, which hold every stepping (see the release below). Stepping A1 misses setup at ss
+by 3.7 ns and its electrical limits at every corner: its check, 292 gates and 75 flops, stands on
+15 west spare clusters about 170 um apart, beyond what a 1x spare drives, and loads stepping A's
+carrier decode. It is not fit for hand-off. Release 1.3 (45bc9d7, runs 34 to 36) and run 37's A1 (834eb7a on release 1.3's A)
 stand as recorded below, and are rebuilt from those commits; they carry the defects above.
 
 `bash .ci/run` runs the test command, `make check`, in a fresh build folder. Its run on commit
-ffef2f3, in a fresh clone with an empty HOME and beside stepping A1's sign-off, gave 11 passed,
-0 failed, in 3,379 s, over the 30 minutes that CI aims at: the route of A1's changed nets now
-takes four rounds (1,596 s of the 1,753 s of A1's map and route).
+0fe4899, in a fresh clone with an empty HOME and beside stepping A1's build and sign-off, gave 11
+passed, 0 failed, in 3,106 s, over the 30 minutes that CI aims at: the route of A1's changed nets
+takes four rounds (1,099 to 1,346 s).
 
 ## Release 1.3
 
@@ -167,24 +169,24 @@ and the `--release` runs of A and B only, since releases 1.0 to 1.2 have no step
 
 ## Targets and results
 
-Figures are those of runs 42 (stepping A), 43 (stepping B) and 46 (stepping A1), from the runs
+Figures are those of runs 42 (stepping A), 43 (stepping B) and 47 (stepping A1), from the runs
 named above and the project's own checks. The insertion delay is measured from the `clk_sym`
 pin, and every stepping's own timing is on the sign-off's extraction.
 
-| target | limit | stepping A (run 42) | stepping B (run 43) | stepping A1 (run 46) | status |
+| target | limit | stepping A (run 42) | stepping B (run 43) | stepping A1 (run 47) | status |
 | --- | --- | --- | --- | --- | --- |
-| setup, func and shift, every corner | 10 ns (shift 40 ns), 0.3 ns uncertainty, 5% OCV | +0.009 ns at ss (own timing +0.009) | +0.067 ns at ss (own timing +0.066) | -10.967 ns at ss on 957 endpoints, -0.133 ns at tt on one | A, B met; A1 open |
+| setup, func and shift, every corner | 10 ns (shift 40 ns), 0.3 ns uncertainty, 5% OCV | +0.009 ns at ss (own timing +0.009) | +0.067 ns at ss (own timing +0.066) | -3.697 ns at ss on 930 endpoints, met at tt and ff | A, B met; A1 open |
 | hold, func and shift, every corner | 0.04 ns uncertainty (B 0.06 ns) | +0.120 ns at ff | +0.100 ns | +0.120 ns | met |
-| clk_sym insertion from the pin at ss, every sink, both modes | 3.5 to 4.0 ns | 3.524 to 3.924 ns | 3.517 to 3.912 ns | 3.538 to 3.951 ns | met |
-| clk_sym skew, every corner | at most 0.6 ns | 0.400 ns at ss | 0.396 ns at ss | 0.414 ns at ss | met |
+| clk_sym insertion from the pin at ss, every sink, both modes | 3.5 to 4.0 ns | 3.524 to 3.924 ns | 3.517 to 3.912 ns | 3.540 to 3.935 ns | met |
+| clk_sym skew, every corner | at most 0.6 ns | 0.400 ns at ss | 0.396 ns at ss | 0.395 ns at ss | met |
 | clock-pin slew at tt (sign-off rule) | at most 150 ps | met (sign-off clocks) | met (sign-off clocks) | met (sign-off clocks) | met |
-| transition on other nets | A and A1 1.5 ns, B 1.0 ns | no violation (sign-off electrical) | no pin over 1.0 ns | 487 pins over 1.5 ns at ss (worst 6.66 ns), 103 at tt, 12 at ff | A, B met; A1 open |
+| transition on other nets | A and A1 1.5 ns, B 1.0 ns | no violation (sign-off electrical) | no pin over 1.0 ns | 288 pins over 1.5 ns at ss (worst 6.28 ns), 86 at tt, 50 at ff | A, B met; A1 open |
 | hold buffers | under 2% of cell area | 0.20% (567 cells) | 0.20% | 0.20% | met |
 | static IR drop at ss, each SRAM at 3 mW | 3% a rail | 0.62% (9.88 mV) | 0.62% (9.88 mV) | met (sign-off ir) | met |
 | routing, antennas, LVS | clean | clean (sign-off routing, antenna, lvs) | clean | clean (sign-off routing, antenna, lvs) | met |
-| DRC (the kit's deck) | clean | clean | clean | clean | cleanSTATUS |
+| DRC (the kit's deck) | clean | clean | clean | clean | met |
 | global route before detailed routing | no overflow | 180 tracks after the router's passes (run 39's route) | not rerouted globally | not rerouted globally | open |
-| spare cells | about 1 to 2% of cell area, by region | 84 clusters, 2,340 cells, 21,245 um², 1.9% | kept as A's | 501 mapped (431 gates, 70 flops) and 45 `buf_4` | met |
+| spare cells | about 1 to 2% of cell area, by region | 84 clusters, 2,340 cells, 21,245 um², 1.9% | kept as A's | 367 mapped (292 gates, 75 flops) and 41 `buf_4` | met |
 | ECO share of stepping A's cells | B at most 4%; A1 no cell added, removed, moved or resized | | 0.81% (420 added, 338 resized, 0 moved) | none (sign-off frozen) | met |
 | equivalence | B with A; A1 with the patched RTL; A with the RTL, X not don't-care | sign-off equiv and rtl; `make equiv` | sign-off equiv and `make equiv-b` | sign-off rtl and `make equiv-a1` | met |
 | scan shift on the final netlist | every chain | 16 chains (19,498 flops), both damaged cases caught | same chains, both caught | 16 chains, both damaged cases caught | met |
@@ -204,10 +206,7 @@ equivalence with A, A1's frozen objects and equivalence with its patched RTL, th
 A (kept by B), and the hand-off views of every stepping with 1.0 ns at the clock ports.
 
 Open, each with its figure and cause:
-- Stepping A1's setup and electrical limits: setup misses by 10.967 ns at ss on 957 endpoints and by 0.133 ns at tt on one (run 46), 487 pins are over the 1.5 ns transition limit at ss (worst 6.66 ns), 103 at tt and 12 at ff, and 99, 19 and 3 pins over their capacitance limits. The check's 431 gates and 70 flops
-  stand on west spare clusters about 170 um apart, beyond the roughly 150 um that a 1x spare
-  drives, with one `buf_4` each ([runs/19_a1_pipeline.rst](runs/19_a1_pipeline.rst),
-  [runs/21_pin_vias.rst](runs/21_pin_vias.rst)). A1 is not fit for hand-off.
+- Stepping A1's setup and electrical limits: setup misses by 3.697 ns at ss on 930 endpoints and is met at tt and ff (run 47; run 46 missed by 10.967 ns at ss and 0.133 ns at tt), 288 pins are over the 1.5 ns transition limit at ss (worst 6.28 ns), 86 at tt and 50 at ff, and 49, 13 and 7 pins over their capacitance limits, more than run 37's at tt and ff. The check's 292 gates stand on 15 west spare clusters about 170 um apart, beyond the roughly 150 um that a 1x spare drives; the page-index write-back nets span up to five clusters, and selecting by stepping A's carrier decode slows A's own ingress paths ([runs/22_a1_shared_index.rst](runs/22_a1_shared_index.rst)). A1 is not fit for hand-off.
 - The 55% outline (die area at most 5,742,000 um², the die-area goal of every configuration).
   Three attempts missed it (table above). The release ships release 1.1's outline, 6.50 mm².
 - Global route ends with 180 tracks over the router's reserve before detailed routing (run 39's
