@@ -83,8 +83,31 @@ Run 47
 q1 is committed (commit 0fe4899): ``eco/stepping_a1/rtl.patch`` holds the new check, and run
 46's check stays as ``eco/stepping_a1/superseded/rtl_ffef2f3.patch``, outside the build and CI.
 Run 47 is ``make stepping-a1`` of that commit in a fresh clone on run 42's database, followed by
-A1's checks and its sign-off with ``--record``; its figures are in the table below and in
-``excerpts/run47_a1.txt``.
+A1's checks and its sign-off with ``--record`` (``excerpts/run47_a1.txt``). Its final DEF is
+byte for byte q1's. All of A1's checks passed: the changed nets routed clean in four rounds
+(1,346 s), frozen 9/9 with no cell added, removed, moved or resized, equivalence with the patched
+RTL, clock window 3.540 to 3.935 ns at ss with skew 0.395 ns, scan shift with both damaged cases
+caught, ``stream-bus-a1``, and an abstract whose 629 pins equal stepping A's.
+
+==================================  ==========================================
+sign-off, run 47                    figure
+==================================  ==========================================
+verdict                             SIGNOFF OPEN, 26 passed; open: mutants,
+                                    slack, electrical, goals
+setup                               -3.697 ns at ss on 930 of 45,067 endpoints
+                                    (1,013 ns in all); met at tt and ff
+hold                                +0.120 ns
+transition                          288 pins at ss (worst 6.28 ns), 86 at tt,
+                                    50 at ff
+capacitance                         49 pins at ss (worst 274 fF), 13 at tt,
+                                    7 at ff
+mutants                             25 of 30
+DRC, LVS, routing, antenna, IR,     pass
+power, frozen, equivalence
+==================================  ==========================================
+
+CI (``bash .ci/run``) on 0fe4899, in a fresh clone with an empty HOME beside run 47: 11 passed,
+0 failed, 3,106 s.
 
 What stays open
 ---------------

@@ -36,8 +36,8 @@ set pins, each beside an mcon of the cell that the LEF leaves out, which the dec
 0.295 um long (rule ct.1_b). A step before fill now replaces such a via by its met1 pad (run 42,
 [runs/21_pin_vias.rst](runs/21_pin_vias.rst)). Stepping B was built again on it (run 43). The
 route of stepping A1's changed nets now frees the held wires around walled-in pins, and A1 is
-built on run 42 (run 46), after run 44 put a new flop on a weak clock leaf and run 45's route
-moved a clock trunk.
+built on run 42 (run 47, with the check's shared page-index update of
+[runs/22_a1_shared_index.rst](runs/22_a1_shared_index.rst)).
 
 The figures below are from `make signoff` on commit 77f4b08 in a build folder that held run 39
 from the same settings (stepping A's final stage onward), from `signoff run` of A and B with
