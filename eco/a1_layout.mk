@@ -20,6 +20,17 @@ export A1_REACH_BUFFER = 800
 export A1_ISOLATE_LOADS = 2
 export A1_ISOLATE_ARRIVAL ?= 8.5
 export A1_ISOLATE_REACH = 120
+# drive check after the buffers: a net estimated at more than A1_DRIVE_SHARE of its driver's
+# capacitance limit at tt takes two inverting stages (inv_2 or nand2_2), the first within
+# A1_PAIR_REACH um of the driver, or else one mux2_1 as a buffer there; a net of stepping A that
+# no buffer isolated hands only its patch loads to them. The estimate is A1_WIRE_CAP fF per um of
+# span, and A1_WIRE_CAP_LOAD more for each load after the first: about the 90th percentile of
+# run 47's patch nets on the extraction at tt.
+export A1_DRIVE_LIB = $(TYPICAL_LIB)
+export A1_DRIVE_SHARE = 0.8
+export A1_PAIR_REACH = 180
+export A1_WIRE_CAP = 0.25
+export A1_WIRE_CAP_LOAD = 0.02
 # clock hook-up: the leaves within this many um of a new flop, and the new sinks a leaf may take
 export A1_CLOCK_REACH = 50
 export A1_LEAF_SINKS = 2
@@ -36,36 +47,44 @@ export A1_FAR_SPAN ?= 4
 # spares that the map leaves alone, besides those that the router found without pin access
 export A1_SKIP_SPARES ?=
 
-.PHONY: stepping-a1 a1-checks a1-frozen a1-clock-report a1-hold-area handoff-a1 a1-ci
+.PHONY: stepping-a1 a1-checks a1-flow-checks a1-frozen a1-clock-report a1-hold-area handoff-a1 a1-ci
 
 # The map step routes the patch itself, and a make that has already looked at 6_route.def would
 # route it again afterwards, so the layout after the map runs in a second make.
+# The first make takes the patch's cones beside stepping A's clock report, and the second runs the
+# parasitic extraction beside the GDS.
 stepping-a1:
-	@$(MAKE) --no-print-directory $(A1_DIR)/6_eco.def
-	@$(MAKE) --no-print-directory $(A1_DIR)/6_final_ss.spef $(A1_DIR)/6_final.gds
+	@$(MAKE) --no-print-directory -j2 $(A1_DIR)/6_eco.def
+	@$(MAKE) --no-print-directory -j2 $(A1_DIR)/6_final_ss.spef $(A1_DIR)/6_final.gds
 
 # the patch on the spare cells: the map report, the connected DEF and the nets whose pins changed
 $(A1_DIR)/6_eco.key: FORCE $(A1_DIR)/patch.json
 	@$(HASH) $@ --files $(A1_LAYOUT_START) $(A1_DIR)/patch.json eco/stepping_a1.tcl $(A1_ASSIGN) $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) \
-		$(SCRIPTS_DIR)/clock_report.py $(SCRIPTS_DIR)/clock_report.tcl \
+		$(SCRIPTS_DIR)/clock_report.py $(SCRIPTS_DIR)/clock_report.tcl $(A1_DRIVE_LIB) \
 		--values "A1_REACH_1X=$(A1_REACH_1X)" "A1_REACH_BUFFER=$(A1_REACH_BUFFER)" "A1_CLOCK_REACH=$(A1_CLOCK_REACH)" \
 		"A1_LEAF_SINKS=$(A1_LEAF_SINKS)" "INSERTION_MAX=$(INSERTION_MAX)" \
 		"A1_ISOLATE_LOADS=$(A1_ISOLATE_LOADS)" "A1_ISOLATE_ARRIVAL=$(A1_ISOLATE_ARRIVAL)" "A1_ISOLATE_REACH=$(A1_ISOLATE_REACH)" "A1_SKIP_SPARES=$(A1_SKIP_SPARES)" \
-		"A1_ANNEAL_STEPS=$(A1_ANNEAL_STEPS)" "A1_REACH_WEIGHT=$(A1_REACH_WEIGHT)" "A1_FAR_SPAN=$(A1_FAR_SPAN)"
+		"A1_ANNEAL_STEPS=$(A1_ANNEAL_STEPS)" "A1_REACH_WEIGHT=$(A1_REACH_WEIGHT)" "A1_FAR_SPAN=$(A1_FAR_SPAN)" \
+		"A1_DRIVE_SHARE=$(A1_DRIVE_SHARE)" "A1_PAIR_REACH=$(A1_PAIR_REACH)" "A1_WIRE_CAP=$(A1_WIRE_CAP)" \
+		"A1_WIRE_CAP_LOAD=$(A1_WIRE_CAP_LOAD)"
 # The new flops' clock leaves are chosen on stepping A's clock arrivals at the slow corner, which
 # the clock report measures. Its verdict on A is the clock-report target's, so only its log is read.
 # A spare whose pin the router cannot reach through A's wiring (DRT-0073) is left to the map, and
 # the patch is mapped and routed again.
 A1_ACCESS_ROUNDS = 4
-$(A1_DIR)/6_eco.def $(A1_DIR)/changed_nets.txt &: $(A1_DIR)/6_eco.key
-	@mkdir -p $(A1_LOGS)/stepping_a $(A1_REPORTS)
-	@rm -f $(A1_DIR)/blocked_spares.txt && touch $(A1_DIR)/blocked_spares.txt
-	@start=$$(date +%s); python3 $(SCRIPTS_DIR)/clock_report.py --def $(abspath $(A1_START))/6_final.def \
+A1_CLOCK_A = $(A1_LOGS)/stepping_a/clock_ss_func.log
+$(A1_CLOCK_A): $(A1_LAYOUT_START) $(SCRIPTS_DIR)/clock_report.py $(SCRIPTS_DIR)/clock_report.tcl
+	@mkdir -p $(A1_LOGS)/stepping_a
+	@python3 $(SCRIPTS_DIR)/clock_report.py --def $(abspath $(A1_START))/6_final.def \
 		--spef $(abspath $(A1_START))/6_final_CORNER.spef --logs $(A1_LOGS)/stepping_a --corners ss --modes func \
 		--insertion $(INSERTION_MIN) $(INSERTION_MAX) --skew $(SKEW_MAX) --slew-limit $(CLOCK_SLEW_LIMIT) \
-		> $(A1_LOGS)/stepping_a/clock_report.log 2>&1; \
+		> $(A1_LOGS)/stepping_a/clock_report.log 2>&1; test -s $@
+$(A1_DIR)/6_eco.def $(A1_DIR)/changed_nets.txt &: $(A1_DIR)/6_eco.key $(A1_CLOCK_A)
+	@mkdir -p $(A1_LOGS)/stepping_a $(A1_REPORTS)
+	@rm -f $(A1_DIR)/blocked_spares.txt && touch $(A1_DIR)/blocked_spares.txt
+	@start=$$(date +%s); \
 	for round in $$(seq 1 $(A1_ACCESS_ROUNDS)); do \
-		A1_STEP=map A1_CLOCK_LOG=$(A1_LOGS)/stepping_a/clock_ss_func.log $(A1_ENV) \
+		A1_STEP=map A1_CLOCK_LOG=$(A1_CLOCK_A) $(A1_ENV) \
 			$(call run_pnr,eco/stepping_a1.tcl,$(A1_LOGS)/6_eco.log); \
 		grep -E "^patch:|^nets over" $(A1_LOGS)/6_eco.log; \
 		$(MAKE) --no-print-directory $(A1_DIR)/6_route.def && break; \
@@ -80,8 +99,8 @@ $(A1_DIR)/6_eco.def $(A1_DIR)/changed_nets.txt &: $(A1_DIR)/6_eco.key
 # While signoff/pending lists A1's build as failing (a1-route), a build that stops is reported
 # open and the checks that need it as not run; any other stop fails.
 a1-ci:
-	@if $(MAKE) --no-print-directory stepping-a1; then \
-		$(MAKE) --no-print-directory -j2 a1-checks equiv-a1; \
+	@if $(MAKE) --no-print-directory -j2 $(A1_DIR)/6_eco.def && $(MAKE) --no-print-directory $(A1_DIR)/6_final.odb; then \
+		$(MAKE) --no-print-directory -j4 -k $(A1_DIR)/6_final.gds a1-flow-checks a1-frozen equiv-a1; \
 	elif grep -q "^a1-route " signoff/pending; then \
 		echo "open a1-route: stepping A1's build stopped, so a1-checks and equiv-a1 did not run"; \
 	else \
@@ -124,8 +143,12 @@ $(A1_DIR)/6_final.gds: $(A1_DIR)/6_final.odb $(SCRIPTS_DIR)/stream.py
 	@tail -2 $(A1_LOGS)/6_gds.log
 
 # the checks of stepping A's flow with A's constraints and A1's pending rows, then the sign-off's
-# frozen check
-a1-checks: $(A1_DIR)/6_final_ss.spef
+# frozen check; CI runs the two side by side
+a1-checks:
+	@status=0; $(MAKE) --no-print-directory a1-flow-checks || status=1; \
+	$(MAKE) --no-print-directory a1-frozen || status=1; \
+	exit $$status
+a1-flow-checks: $(A1_DIR)/6_final_ss.spef
 	@for mode in func shift; do \
 		CHECK_MODE=$$mode $(A1_ENV) $(call run_pnr,$(SCRIPTS_DIR)/flow_checks.tcl,$(A1_LOGS)/flow_checks_$$mode.log); \
 	done
@@ -138,7 +161,6 @@ a1-checks: $(A1_DIR)/6_final_ss.spef
 		sed 's/^/open a1-route: /' $(A1_DIR)/route_faults.txt; \
 	elif [ -s $(A1_DIR)/route_faults.txt ]; then sed 's/^/FAIL /' $(A1_DIR)/route_faults.txt; status=1; \
 	else echo "changed nets routed clean"; fi; \
-	$(MAKE) --no-print-directory a1-frozen || status=1; \
 	exit $$status
 
 # no cell added, removed, moved or resized, met5 and via4 as in stepping A

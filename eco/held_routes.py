@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 
 import argparse
+import multiprocessing
+import os
 import re
 import sys
 from pathlib import Path
@@ -13,6 +15,28 @@ WIRING_START = re.compile(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)\b")
 
 def plain(name):
     return name.replace("\\", "")
+
+
+# Per-net work over many held nets runs in forked worker processes, THREADS of them, on slices of
+# one list; the results come back in the list's order, so the output is the same for any count.
+_SHARED = {}
+
+
+def _run_slice(task):
+    function, start, end = task
+    return function(_SHARED, start, end)
+
+
+def in_slices(function, count, shared):
+    _SHARED.clear()
+    _SHARED.update(shared)
+    jobs = max(1, int(os.environ.get("THREADS", "1")))
+    if jobs == 1 or count < 1000:
+        return [function(_SHARED, 0, count)]
+    size = -(-count // (jobs * 4))
+    tasks = [(function, start, min(count, start + size)) for start in range(0, count, size)]
+    with multiprocessing.get_context("fork").Pool(jobs) as pool:
+        return pool.map(_run_slice, tasks)
 
 
 # technology: routing layer widths, via layers and non-default rules
@@ -130,6 +154,9 @@ class Def:
         self.sections = {}
         starts = {}
         for index, line in enumerate(self.lines):
+            # a section starts and ends at the line's first column, in capitals
+            if not line[:1].isupper():
+                continue
             match = re.match(r"([A-Z]+) (\d+) ;\s*$", line)
             if match and match[1] not in starts:
                 starts[match[1]] = index
@@ -378,31 +405,49 @@ def scratch(args):
         raise SystemExit(f"FAIL {args.def_file} has no SPECIALNETS section")
 
     # held nets become special nets with their shapes fixed
+    held_entries = [entry for entry in design.entries if plain(entry.name) not in changed]
+    converted = [item for part in in_slices(_special_wiring, len(held_entries), {"entries": held_entries, "tech": tech})
+                 for item in part]
     held_lines = []
     held = routed = shapes_count = 0
-    for entry in design.entries:
-        if plain(entry.name) in changed:
-            continue
+    for entry, (error, lines, count) in zip(held_entries, converted):
         head = re.sub(r"\s*\+\s*NONDEFAULTRULE\s+\S+", "", entry.head)
         held_lines.append(head)
         held += 1
-        if entry.wiring:
-            try:
-                shapes = regular_shapes(entry.wiring, entry.rule, tech, guard=True)
-            except (ValueError, IndexError) as error:
-                raise SystemExit(f"FAIL net {entry.name}: {error}")
-            lines = special_lines(shapes, tech)
-            if lines:
-                held_lines.append(f"      + ROUTED {lines[0]}")
-                held_lines += [f"      NEW {line}" for line in lines[1:]]
-                routed += 1
-                shapes_count += len(shapes)
+        if error:
+            raise SystemExit(f"FAIL net {entry.name}: {error}")
+        if entry.wiring and lines:
+            held_lines.append(f"      + ROUTED {lines[0]}")
+            held_lines += [f"      NEW {line}" for line in lines[1:]]
+            routed += 1
+            shapes_count += count
         held_lines[-1] += " ;"
 
-    # changed nets keep their connections and lose their wiring
+    # Changed nets keep their connections and lose their wiring. After a round that routed, they
+    # take that round's wiring instead and the held nets freed beside its violations keep theirs,
+    # all as regular wiring that the router repairs where it must.
+    previous = {}
+    if args.previous:
+        last_round = Def(args.previous)
+        defined = set(via_definitions(design.section("VIAS")))
+        routed_vias = set(via_definitions(last_round.section("VIAS")))
+        previous = {plain(entry.name): entry.wiring for entry in last_round.entries if entry.wiring}
+        strange = {token for wiring in previous.values() for token in TOKEN.findall(wiring)} & (routed_vias - defined)
+        if strange:
+            raise SystemExit(f"FAIL {args.previous} uses vias that {args.def_file} does not define: {' '.join(sorted(strange))}")
+    first = set(read_changed(args.changed, design))
     changed_lines = []
+    kept = 0
     for entry in design.entries:
-        if plain(entry.name) in changed:
+        if plain(entry.name) not in changed:
+            continue
+        wiring = previous.get(plain(entry.name)) if args.previous else None
+        if wiring is None and args.previous and plain(entry.name) not in first:
+            wiring = entry.wiring or None
+        if wiring:
+            changed_lines.append(f"{entry.head}\n      {wiring.lstrip()} ;")
+            kept += 1
+        else:
             changed_lines.append(entry.head + " ;")
 
     start, end = design.sections["SPECIALNETS"]
@@ -411,7 +456,24 @@ def scratch(args):
     lines = design.lines[:start] + [f"SPECIALNETS {specials + held} ;"] + design.lines[start + 1:end] + held_lines
     lines += design.lines[end:len(before)] + [f"NETS {len(changed_lines)} ;"] + changed_lines + ["END NETS"] + after
     Path(args.out).write_text("\n".join(lines))
-    print(f"held nets {held} ({routed} with wiring, {shapes_count} shapes), changed nets {len(changed_lines)}")
+    print(f"held nets {held} ({routed} with wiring, {shapes_count} shapes), changed nets {len(changed_lines)}"
+          + (f", {kept} with wiring from the last round" if args.previous else ""))
+
+
+# a held net's wiring as special paths: (error, lines, shape count) for each net of a slice
+def _special_wiring(shared, start, end):
+    results = []
+    for entry in shared["entries"][start:end]:
+        if not entry.wiring:
+            results.append((None, [], 0))
+            continue
+        try:
+            shapes = regular_shapes(entry.wiring, entry.rule, shared["tech"], guard=True)
+        except (ValueError, IndexError) as error:
+            results.append((str(error), [], 0))
+            continue
+        results.append((None, special_lines(shapes, shared["tech"]), len(shapes)))
+    return results
 
 
 def via_definitions(lines):
@@ -463,13 +525,12 @@ def splice(args):
     held_names = {plain(entry.name) for entry in design.entries} - changed
     given = special_entries(held_scratch, held_names)
     kept = special_entries(routed, held_names)
+    names = sorted(held_names)
     differ = []
-    for name in sorted(held_names):
-        try:
-            same = sorted(special_shapes(given.get(name, ""), tech)) == sorted(special_shapes(kept.get(name, ""), tech))
-        except (ValueError, IndexError) as error:
-            raise SystemExit(f"FAIL held net {name} in the router's DEF: {error}")
-        if not same:
+    for part in in_slices(_held_differ, len(names), {"names": names, "given": given, "kept": kept, "tech": tech}):
+        for name, error in part:
+            if error:
+                raise SystemExit(f"FAIL held net {name} in the router's DEF: {error}")
             differ.append(name)
     if differ:
         failures.append(f"the router changed the shapes of {len(differ)} held nets: {' '.join(differ[:10])}")
@@ -528,6 +589,19 @@ def splice(args):
     if args.extra and Path(args.extra).exists():
         extra = [line.strip() for line in Path(args.extra).read_text().splitlines() if line.strip()]
         print(f"held nets routed again: {len(extra)}" + (f" ({' '.join(extra)})" if extra else ""))
+
+
+# held nets of a slice whose shapes the router changed, with an error where a net can't be read
+def _held_differ(shared, start, end):
+    results = []
+    given, kept, tech = shared["given"], shared["kept"], shared["tech"]
+    for name in shared["names"][start:end]:
+        try:
+            if sorted(special_shapes(given.get(name, ""), tech)) != sorted(special_shapes(kept.get(name, ""), tech)):
+                results.append((name, None))
+        except (ValueError, IndexError) as error:
+            results.append((name, str(error)))
+    return results
 
 
 # the written DEF read back against the input
@@ -590,6 +664,28 @@ def placed_pin(tech, master, origin, orient, term):
 # held nets whose wiring comes within the margin of the given pins on the pin's layer or the two
 # above it, which the router needs to reach the pin, or of the places of violations on changed
 # nets on the same layers
+# held nets of a slice with a shape in one of the boxes
+def _near_boxes(shared, start, end):
+    tech, bins, bin_size = shared["tech"], shared["bins"], shared["bin_size"]
+    found = []
+    for entry in shared["entries"][start:end]:
+        for shape in regular_shapes(entry.wiring, entry.rule, tech, guard=True):
+            if shape[0] == "via":
+                layers = set(tech.routing_layers(shape[1]))
+                x1 = x2 = shape[2]
+                y1 = y2 = shape[3]
+            else:
+                layers = {shape[1]}
+                x1, y1, x2, y2 = shape[2:]
+            near = [box for column in range(x1 // bin_size, x2 // bin_size + 1)
+                    for row in range(y1 // bin_size, y2 // bin_size + 1) for box in bins.get((column, row), ())]
+            if any((box[5] or entry.rule is None) and layers & box[0] and x1 <= box[3] and x2 >= box[1]
+                   and y1 <= box[4] and y2 >= box[2] for box in near):
+                found.append(entry.name)
+                break
+    return found
+
+
 def neighbours(args):
     design = Def(args.def_file)
     changed = read_changed(args.changed, design, args.extra)
@@ -634,27 +730,13 @@ def neighbours(args):
                 bins.setdefault((column, row), []).append(box)
 
     # the clock tree's wires of a non-default rule are moved only to reach a pin
+    # supply nets keep their wiring, and the scratch DEF cannot route them
+    candidates = [entry for entry in design.entries if plain(entry.name) not in changed and entry.wiring
+                  and not re.search(r"\+\s*USE\s+(POWER|GROUND)", entry.head)]
     found = set()
-    for entry in design.entries:
-        if plain(entry.name) in changed or not entry.wiring:
-            continue
-        # supply nets keep their wiring, and the scratch DEF cannot route them
-        if re.search(r"\+\s*USE\s+(POWER|GROUND)", entry.head):
-            continue
-        for shape in regular_shapes(entry.wiring, entry.rule, tech, guard=True):
-            if shape[0] == "via":
-                layers = set(tech.routing_layers(shape[1]))
-                x1 = x2 = shape[2]
-                y1 = y2 = shape[3]
-            else:
-                layers = {shape[1]}
-                x1, y1, x2, y2 = shape[2:]
-            near = [box for column in range(x1 // bin_size, x2 // bin_size + 1)
-                    for row in range(y1 // bin_size, y2 // bin_size + 1) for box in bins.get((column, row), ())]
-            if any((box[5] or entry.rule is None) and layers & box[0] and x1 <= box[3] and x2 >= box[1]
-                   and y1 <= box[4] and y2 >= box[2] for box in near):
-                found.add(entry.name)
-                break
+    for part in in_slices(_near_boxes, len(candidates), {"entries": candidates, "tech": tech, "bins": bins,
+                                                          "bin_size": bin_size}):
+        found.update(part)
     # Nets that the router's report names beside violations are routed again as well, apart from
     # the tree's wires of a non-default rule: in run 45 a short against clk_sym_trunk_net_1 freed
     # it, and its new route took every clk_sym sink 0.44 ns later.
@@ -678,6 +760,7 @@ def main():
         command.add_argument("--extra", help="held nets to route again with the changed nets, one a line")
         command.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cell LEFs")
     commands.choices["scratch"].add_argument("--out", required=True, help="scratch DEF to route")
+    commands.choices["scratch"].add_argument("--previous", help="the router's DEF of the last round, whose wiring the changed nets keep")
     commands.choices["splice"].add_argument("--scratch", required=True, help="scratch DEF given to the router")
     commands.choices["splice"].add_argument("--routed", required=True, help="scratch DEF after routing")
     commands.choices["splice"].add_argument("--out", required=True)

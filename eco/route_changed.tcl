@@ -96,16 +96,20 @@ if {[info exists ::env(ROUTE_CHECK_DEF)]} {
   repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 
   # every other net is special, so the router takes its wiring as fixed metal
+  # Each call ends after ROUTE_END_ITER iterations: on a few violations walled in by held wires the
+  # router's later iterations gained nothing for minutes (13 minutes on 5 violations in the third
+  # round of attempt s1, runs/23_a1_drive.rst), where the next round frees the held nets beside them.
   # The router stops a call once its count falls too slowly, and a further call goes on from its
   # wires, so it is called again while the changed nets keep violations and the count falls by a
-  # quarter or more (at least 2). A slower fall leaves the rest to the next round, which routes the
-  # held neighbours of the violations again and clears them sooner than more calls do.
+  # quarter or more (at least 2), and more than ROUTE_LEAVE are left. A slower fall, or a few
+  # violations, leaves the rest to the next round, which routes the held neighbours of the
+  # violations again and clears them sooner than more calls do.
   set last -1
   for {set call 1} {$call <= $::env(ROUTE_CALLS)} {incr call} {
-    detailed_route -output_drc $reports/6_route_drc.rpt -bridge_antennas -verbose 1
+    detailed_route -output_drc $reports/6_route_drc.rpt -bridge_antennas -verbose 1 -droute_end_iter $::env(ROUTE_END_ITER)
     lassign [count_violations $reports/6_route_drc.rpt $changed] on_changed held_alone neighbours places
     puts "detailed route call $call: $on_changed violations on changed nets, $held_alone among held nets alone"
-    if {$on_changed == 0 || ($last >= 0 && $last - $on_changed < max(2, $last / 4))} {
+    if {$on_changed <= $::env(ROUTE_LEAVE) || ($last >= 0 && $last - $on_changed < max(2, $last / 4))} {
       break
     }
     set last $on_changed

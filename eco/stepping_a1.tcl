@@ -624,6 +624,7 @@ if {$step eq "map"} {
   set isolated [lsort -real -decreasing -index 8 [lmap entry $long_nets {expr {[lindex $entry 7] ? $entry : [continue]}}]]
   set others [lsort -real -decreasing -index 6 [lmap entry $long_nets {expr {[lindex $entry 7] || [lindex $entry 6] >= $::env(A1_FAR_SPAN) ? [continue] : $entry}}]]
   set buffers_used 0
+  set isolate_left {}
   puts $map "\nnet driver span reach arrival hops"
   set unbuffered 0
   foreach entry [concat $far_nets $isolated $others] {
@@ -698,11 +699,159 @@ if {$step eq "map"} {
     if {[span [list $current {*}$places]] > $reach} {
       incr unbuffered
     }
+    if {$existing && [llength $hops] == 0} {
+      lappend isolate_left [list $name $driver $loads]
+    }
     puts $map [format "%s %s %.0f %.0f %.2f %s" $name [[$driver getInst] getName] $length [lindex $entry 5] \
       [lindex $entry 8] [expr {[llength $hops] ? $hops : "-"}]]
   }
   puts "nets over their driver's reach: [llength $long_nets], left over it for want of a buf_4: $unbuffered"
   puts "buffers used: $buffers_used, buf_4 left: [llength [dict get $free sky130_fd_sc_hd__buf_4]]"
+
+  # Drive check. The reach above is one length for every 1x kind, but a 1x o21ai or nor2 may
+  # drive half the capacitance of a 1x nand2 or flop at tt, and the span ignores the loads. Each
+  # net that a patch cell drives is estimated from its span and loads; one over
+  # A1_DRIVE_SHARE of its driver's capacitance limit at tt takes two inverting stages, the first
+  # within A1_PAIR_REACH of its driver. A net of stepping A that found no buffer above and is over
+  # in the same way hands its patch loads to such stages.
+  set drive_limit [dict create]
+  set lib [open $::env(A1_DRIVE_LIB)]
+  set cell ""
+  while {[gets $lib line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} continue
+    if {$cell ne "" && ![dict exists $drive_limit $cell] && [regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      dict set drive_limit $cell [expr {1000.0 * $value}]
+    }
+  }
+  close $lib
+  proc estimate_ff {places} {
+    return [expr {[span $places] * ($::env(A1_WIRE_CAP) + $::env(A1_WIRE_CAP_LOAD) * ([llength $places] - 2))}]
+  }
+  set left_loads [dict create]
+  foreach entry $isolate_left {
+    lassign $entry name driver loads
+    dict set left_loads $name $loads
+  }
+  set weak {}
+  foreach name [lsort [dict keys $::changed]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [string match spare_* $name] || [dict exists $leaves $name] || [$net getSigType] in {POWER GROUND}} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} continue
+    # stepping A's net: only its patch loads move, and only where no buffer took them above
+    set patch_driver [string match spare_* [[$driver getInst] getName]]
+    if {!$patch_driver && ![dict exists $left_loads $name]} continue
+    set master [[[$driver getInst] getMaster] getName]
+    if {![dict exists $drive_limit $master]} {
+      error "no capacitance limit for $master in $::env(A1_DRIVE_LIB)"
+    }
+    set estimate [estimate_ff [list [center [$driver getInst]] {*}[lmap iterm $loads {center [$iterm getInst]}]]]
+    set limit [dict get $drive_limit $master]
+    if {$estimate > $::env(A1_DRIVE_SHARE) * $limit} {
+      set moved [expr {$patch_driver ? $loads : [dict get $left_loads $name]}]
+      lappend weak [list $name $driver $moved $estimate $limit $::env(A1_PAIR_REACH)]
+    }
+  }
+  set weak [lsort -decreasing -command {apply {{a b} {
+    set ra [expr {[lindex $a 3] / [lindex $a 4]}]
+    set rb [expr {[lindex $b 3] / [lindex $b 4]}]
+    expr {$ra < $rb ? -1 : $ra > $rb}}}} $weak]
+  # An inverting stage is a free inv_2, or a free nand2_2 with both inputs joined; a mux2_1 with
+  # its select and other input left on the cluster's low tie is a buffer in one stage, taken where
+  # no inverting stage stands within reach.
+  proc nearest_free {masters place reach} {
+    set best ""
+    foreach master $masters {
+      if {![dict exists $::free $master]} continue
+      foreach spare [dict get $::free $master] {
+        set gap [distance [lrange $spare 2 3] $place]
+        if {$gap <= $reach && ($best eq "" || $gap < [lindex $best 1])} {
+          set best [list $spare $gap $master]
+        }
+      }
+    }
+    if {$best ne ""} {
+      lassign $best spare gap master
+      set position [lsearch -exact [dict get $::free $master] $spare]
+      dict set ::free $master [lreplace [dict get $::free $master] $position $position]
+    }
+    return $best
+  }
+  proc stage_in {inst} {
+    set master [[$inst getMaster] getName]
+    switch -- $master {
+      sky130_fd_sc_hd__inv_2 { return [list [$inst findITerm A]] }
+      sky130_fd_sc_hd__nand2_2 { return [list [$inst findITerm A] [$inst findITerm B]] }
+      sky130_fd_sc_hd__mux2_1 { return [list [$inst findITerm A0]] }
+    }
+    error "no stage of $master"
+  }
+  proc stage_out {inst} {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__mux2_1"} {
+      return [$inst findITerm X]
+    }
+    return [$inst findITerm Y]
+  }
+  set inverting {sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2}
+  puts $map "\nnet driver estimate limit (fF) stages"
+  set pairs 0
+  set singles 0
+  set weak_left 0
+  foreach entry $weak {
+    lassign $entry name driver loads estimate limit reach
+    set from [center [$driver getInst]]
+    set stages {}
+    set first [nearest_free $inverting $from $reach]
+    if {$first ne ""} {
+      set second [nearest_free $inverting [lrange [lindex $first 0] 2 3] 1e9]
+      if {$second eq ""} {
+        dict lappend ::free [lindex $first 2] [lindex $first 0]
+      } else {
+        set stages [list [lindex $first 0 0] [lindex $second 0 0]]
+      }
+    }
+    if {[llength $stages] == 0} {
+      set single [nearest_free sky130_fd_sc_hd__mux2_1 $from $reach]
+      if {$single ne ""} {
+        set stages [list [lindex $single 0 0]]
+      }
+    }
+    if {[llength $stages] == 0} {
+      incr weak_left
+      puts $map [format "%s %s %.0f %.0f -" $name [[$driver getInst] getName] $estimate $limit]
+      continue
+    }
+    set label [string map {\\[ [ \\] ]} $name]
+    set source [$driver getNet]
+    set index 0
+    foreach stage $stages {
+      incr index
+      set out [new_net "${label}_stage$index"]
+      foreach iterm [stage_in $stage] {
+        rewire $iterm $source
+      }
+      rewire [stage_out $stage] $out
+      set source $out
+    }
+    foreach iterm $loads {
+      rewire $iterm $source
+    }
+    if {[llength $stages] == 2} {
+      incr pairs
+    } else {
+      incr singles
+    }
+    puts $map [format "%s %s %.0f %.0f %s" $name [[$driver getInst] getName] $estimate $limit [lmap stage $stages {$stage getName}]]
+  }
+  puts "nets over their drive at tt: [llength $weak], pairs of inverting stages: $pairs, mux2_1 buffers: $singles, left without a stage: $weak_left"
 
   # spares left by region, and near the changed units
   puts $map "\nleft by region"
