@@ -2,10 +2,11 @@
 
 CHECK_LOG := build/check
 
-# The function checks, mostly simulation, run beside the flow and its checks, and both ECOs on the
-# routed stepping A beside the checks that follow the flow. Stepping A1 is built by its own target
-# first, whose second make keeps the route of the changed nets from running twice (a1-ci). The scan
-# shift waits for all three steppings, since it runs on their routed netlists.
+# The function checks, mostly simulation, run beside the flow and its checks. Both ECOs start on
+# the routed stepping A as soon as its parasitics are written, beside the flow's own checks and the
+# checks that follow. Stepping A1 is built by its own target, whose second make keeps the route of
+# the changed nets from running twice (a1-ci). The scan shift of A and B waits for B's ECO, and A1's
+# for A1's build, since they run on the routed netlists.
 SCAN_CHECKS = scan-shift scan-shift-detects scan-shift-b scan-shift-b-detects
 check:
 	@mkdir -p $(CHECK_LOG)
@@ -14,23 +15,33 @@ check:
 		COMMAND="signoff run signoff/atemoya_sfa.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/function" & \
 	function=$$!; \
 	$(MAKE) --no-print-directory check-step STEP=model COMMAND="python3 -m pytest -q -p no:cacheprovider model"; \
+	if $(MAKE) --no-print-directory $(LAYOUT_DIR)/6_final_ss.spef > $(CHECK_LOG)/layout.log 2>&1; then \
+		( $(MAKE) --no-print-directory check-step STEP=eco COMMAND="$(MAKE) --no-print-directory eco-checks equiv-b"; \
+		  $(MAKE) --no-print-directory check-step STEP=scan COMMAND="$(MAKE) --no-print-directory $(SCAN_CHECKS)" ) & \
+		eco=$$!; \
+		$(MAKE) --no-print-directory check-step STEP=a1 COMMAND="$(MAKE) --no-print-directory a1-ci" & \
+		a1=$$!; \
+	else \
+		tail -40 $(CHECK_LOG)/layout.log; \
+		echo "eco fail" >> $(CHECK_LOG)/results; echo "scan fail" >> $(CHECK_LOG)/results; \
+		echo "a1 fail" >> $(CHECK_LOG)/results; echo "scan-a1 fail" >> $(CHECK_LOG)/results; \
+		eco=; a1=; \
+	fi; \
 	$(MAKE) --no-print-directory check-step STEP=flow COMMAND="$(MAKE) --no-print-directory ci-flow"; \
-	$(MAKE) --no-print-directory check-step STEP=eco COMMAND="$(MAKE) --no-print-directory eco-checks equiv-b" & \
-	eco=$$!; \
-	$(MAKE) --no-print-directory check-step STEP=a1 COMMAND="$(MAKE) --no-print-directory a1-ci" & \
-	a1=$$!; \
 	$(MAKE) --no-print-directory check-step STEP=early COMMAND="$(MAKE) --no-print-directory early"; \
 	$(MAKE) --no-print-directory check-step STEP=floorplan COMMAND="$(MAKE) --no-print-directory check-floorplan check-floorplan-detects"; \
 	$(MAKE) --no-print-directory check-step STEP=xcheck COMMAND="$(MAKE) --no-print-directory xcheck"; \
 	$(MAKE) --no-print-directory check-step STEP=units COMMAND="$(MAKE) --no-print-directory unit-checks read-path-bench read-path-bench-detects stream-bus-all superframe-bench superframe-bench-detects"; \
 	$(MAKE) --no-print-directory check-step STEP=equiv COMMAND="$(MAKE) --no-print-directory equiv"; \
 	wait $$function $$eco $$a1; \
-	$(MAKE) --no-print-directory check-step STEP=scan COMMAND="$(MAKE) --no-print-directory $(SCAN_CHECKS) scan-checks-a1"; \
+	if [ -n "$$a1" ]; then \
+		$(MAKE) --no-print-directory check-step STEP=scan-a1 COMMAND="$(MAKE) --no-print-directory scan-checks-a1"; \
+	fi; \
 	passed=$$(grep -c ' pass$$' $(CHECK_LOG)/results || true); \
 	failed=$$(grep -c ' fail$$' $(CHECK_LOG)/results || true); \
 	cat $(CHECK_LOG)/results; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -eq 11
+	test $$failed -eq 0 -a $$passed -eq 12
 
 # A1's scan shift needs its final layout, which a build that stops under a1-route leaves unwritten.
 scan-checks-a1:
