@@ -31,6 +31,18 @@ export A1_DRIVE_SHARE = 0.8
 export A1_PAIR_REACH = 180
 export A1_WIRE_CAP = 0.25
 export A1_WIRE_CAP_LOAD = 0.02
+# tap check after the drive check: a net of stepping A that feeds patch pins directly is estimated
+# at ss from its own load in stepping A's parasitics, with A1_TAP_CAP fF per um from each patch
+# pin to the nearest pin of the net (the median of run 48's routed taps, detours included) and
+# A1_PIN_CAP fF a pin. One over its driver's capacitance limit at ss hands the patch pins to a
+# mux2_1, or to a dlygate4sd3_1 where the net arrives by A1_SLOW_STAGE_ARRIVAL ns at ss (clock
+# insertion included), placed so that the net and the stage each stay within A1_TAP_KEEP of
+# their limits by the same estimate.
+export A1_SLOW_LIB = $(SLOW_LIB)
+export A1_TAP_CAP = 0.31
+export A1_PIN_CAP = 4
+export A1_TAP_KEEP = 0.95
+export A1_SLOW_STAGE_ARRIVAL = 6.5
 # clock hook-up: the leaves within this many um of a new flop, and the new sinks a leaf may take
 export A1_CLOCK_REACH = 50
 export A1_LEAF_SINKS = 2
@@ -60,13 +72,14 @@ stepping-a1:
 # the patch on the spare cells: the map report, the connected DEF and the nets whose pins changed
 $(A1_DIR)/6_eco.key: FORCE $(A1_DIR)/patch.json
 	@$(HASH) $@ --files $(A1_LAYOUT_START) $(A1_DIR)/patch.json eco/stepping_a1.tcl $(A1_ASSIGN) $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) \
-		$(SCRIPTS_DIR)/clock_report.py $(SCRIPTS_DIR)/clock_report.tcl $(A1_DRIVE_LIB) \
+		$(SCRIPTS_DIR)/clock_report.py $(SCRIPTS_DIR)/clock_report.tcl $(A1_DRIVE_LIB) $(A1_SLOW_LIB) \
 		--values "A1_REACH_1X=$(A1_REACH_1X)" "A1_REACH_BUFFER=$(A1_REACH_BUFFER)" "A1_CLOCK_REACH=$(A1_CLOCK_REACH)" \
 		"A1_LEAF_SINKS=$(A1_LEAF_SINKS)" "INSERTION_MAX=$(INSERTION_MAX)" \
 		"A1_ISOLATE_LOADS=$(A1_ISOLATE_LOADS)" "A1_ISOLATE_ARRIVAL=$(A1_ISOLATE_ARRIVAL)" "A1_ISOLATE_REACH=$(A1_ISOLATE_REACH)" "A1_SKIP_SPARES=$(A1_SKIP_SPARES)" \
 		"A1_ANNEAL_STEPS=$(A1_ANNEAL_STEPS)" "A1_REACH_WEIGHT=$(A1_REACH_WEIGHT)" "A1_FAR_SPAN=$(A1_FAR_SPAN)" \
 		"A1_DRIVE_SHARE=$(A1_DRIVE_SHARE)" "A1_PAIR_REACH=$(A1_PAIR_REACH)" "A1_WIRE_CAP=$(A1_WIRE_CAP)" \
-		"A1_WIRE_CAP_LOAD=$(A1_WIRE_CAP_LOAD)"
+		"A1_WIRE_CAP_LOAD=$(A1_WIRE_CAP_LOAD)" "A1_TAP_CAP=$(A1_TAP_CAP)" "A1_PIN_CAP=$(A1_PIN_CAP)" \
+		"A1_TAP_KEEP=$(A1_TAP_KEEP)" "A1_SLOW_STAGE_ARRIVAL=$(A1_SLOW_STAGE_ARRIVAL)"
 # The new flops' clock leaves are chosen on stepping A's clock arrivals at the slow corner, which
 # the clock report measures. Its verdict on A is the clock-report target's, so only its log is read.
 # A spare whose pin the router cannot reach through A's wiring (DRT-0073) is left to the map, and

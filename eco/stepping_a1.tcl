@@ -185,6 +185,7 @@ if {$step eq "map"} {
   # stepping A's nets that the patch reads
   set known [dict create]
   set arrivals [dict create]
+  set a_caps [dict create]
   set drivers [dict create]
   foreach element $elements {
     dict for {pin name} [dict get $element pins] {
@@ -200,6 +201,8 @@ if {$step eq "map"} {
           set pin [get_pins -quiet [$driver getName]/[[$iterm getMTerm] getName]]
           if {$pin ne ""} {
             dict set arrivals $name [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+            # the net's own load at ss in stepping A, for the tap check after the buffers
+            dict set a_caps $name [expr {1e15 * [[$pin net] capacitance [sta::find_corner slow] max]}]
           }
         }
       }
@@ -852,6 +855,125 @@ if {$step eq "map"} {
     puts $map [format "%s %s %.0f %.0f %s" $name [[$driver getInst] getName] $estimate $limit [lmap stage $stages {$stage getName}]]
   }
   puts "nets over their drive at tt: [llength $weak], pairs of inverting stages: $pairs, mux2_1 buffers: $singles, left without a stage: $weak_left"
+
+  # Tap check. A net of stepping A that still feeds patch pins directly is judged at ss: its own
+  # load in stepping A's parasitics, and A1_TAP_CAP fF for each um from a patch pin to the nearest
+  # pin of the net, with A1_PIN_CAP for the pin. One over its driver's capacitance limit at ss
+  # hands its patch pins to a buffer stage: a free mux2_1 (A0, its select and other input on the
+  # cluster's low tie) or, on a net that arrives by A1_SLOW_STAGE_ARRIVAL ns at ss in stepping A, a
+  # free dlygate4sd3_1. The stage stands where the net keeps within A1_TAP_KEEP of its limit with
+  # the stage's pin, and the stage drives the patch pins within A1_TAP_KEEP of its own limit; of
+  # such places the one with the least wire, a mux2_1 before a dlygate4sd3_1.
+  set slow_limit [dict create]
+  set lib [open $::env(A1_SLOW_LIB)]
+  set cell ""
+  while {[gets $lib line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} continue
+    if {$cell ne "" && ![dict exists $slow_limit $cell] && [regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      dict set slow_limit $cell [expr {1000.0 * $value}]
+    }
+  }
+  close $lib
+  proc nearest_of {place places} {
+    set best ""
+    foreach other $places {
+      set gap [distance $place $other]
+      if {$best eq "" || $gap < $best} {
+        set best $gap
+      }
+    }
+    return $best
+  }
+  set taps {}
+  dict for {name loads} $patch_loads {
+    set patch_name [string map {\\[ [ \\] ]} $name]
+    if {[dict exists $new_nets $patch_name] || ![dict exists $a_caps $patch_name]} continue
+    set net [$block findNet $name]
+    set driver ""
+    set a_places {}
+    set direct {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+      if {[string match spare_* [$inst getName]]} {
+        if {[$iterm isInputSignal] && [lsearch -exact $loads $iterm] >= 0} {
+          lappend direct $iterm
+        }
+      } else {
+        lappend a_places [center $inst]
+      }
+    }
+    if {$driver eq "" || [llength $direct] == 0 || [string match spare_* [[$driver getInst] getName]]} continue
+    set master [[[$driver getInst] getMaster] getName]
+    if {![dict exists $slow_limit $master]} {
+      error "no capacitance limit for $master in $::env(A1_SLOW_LIB)"
+    }
+    set load_places [lmap iterm $direct {center [$iterm getInst]}]
+    set estimate [dict get $a_caps $patch_name]
+    foreach place $load_places {
+      set estimate [expr {$estimate + $::env(A1_TAP_CAP) * [nearest_of $place $a_places] + $::env(A1_PIN_CAP)}]
+    }
+    set limit [dict get $slow_limit $master]
+    if {$estimate > $limit} {
+      set arrival [expr {[dict exists $arrivals $patch_name] ? [dict get $arrivals $patch_name] : 0.0}]
+      lappend taps [list $name $direct $load_places $a_places $estimate $limit $arrival]
+    }
+  }
+  set taps [lsort -decreasing -command {apply {{a b} {
+    set ra [expr {[lindex $a 4] / [lindex $a 5]}]
+    set rb [expr {[lindex $b 4] / [lindex $b 5]}]
+    expr {$ra < $rb ? -1 : $ra > $rb}}}} $taps]
+  puts $map "\nnet estimate limit (fF) at ss, arrival (ns), stage, its load (fF)"
+  set tapped 0
+  foreach entry $taps {
+    lassign $entry name direct load_places a_places estimate limit arrival
+    set a_cap [dict get $a_caps [string map {\\[ [ \\] ]} $name]]
+    set kinds sky130_fd_sc_hd__mux2_1
+    if {$arrival <= $::env(A1_SLOW_STAGE_ARRIVAL)} {
+      lappend kinds sky130_fd_sc_hd__dlygate4sd3_1
+    }
+    set best ""
+    foreach kind $kinds {
+      if {$best ne "" || ![dict exists $free $kind]} continue
+      set stage_limit [dict get $slow_limit $kind]
+      foreach spare [dict get $free $kind] {
+        set place [lrange $spare 2 3]
+        set tap [nearest_of $place $a_places]
+        set kept [expr {$a_cap + $::env(A1_TAP_CAP) * $tap + $::env(A1_PIN_CAP)}]
+        if {$kept > $::env(A1_TAP_KEEP) * $limit} continue
+        set wire 0.0
+        set driven 0.0
+        foreach other $load_places {
+          set gap [distance $place $other]
+          set wire [expr {$wire + $gap}]
+          set driven [expr {$driven + $::env(A1_TAP_CAP) * $gap + $::env(A1_PIN_CAP)}]
+        }
+        if {$driven > $::env(A1_TAP_KEEP) * $stage_limit} continue
+        if {$best eq "" || $tap + $wire < [lindex $best 1]} {
+          set best [list $spare [expr {$tap + $wire}] $kind $driven]
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts $map [format "%s %.0f %.0f %.2f - -" $name $estimate $limit $arrival]
+      continue
+    }
+    lassign $best spare - kind driven
+    set position [lsearch -exact [dict get $free $kind] $spare]
+    dict set free $kind [lreplace [dict get $free $kind] $position $position]
+    set stage [lindex $spare 0]
+    set out [new_net "[string map {\\[ [ \\] ]} $name]_tap"]
+    rewire [$stage findITerm [expr {$kind eq "sky130_fd_sc_hd__mux2_1" ? "A0" : "A"}]] [$block findNet $name]
+    rewire [$stage findITerm X] $out
+    foreach iterm $direct {
+      rewire $iterm $out
+    }
+    incr tapped
+    puts $map [format "%s %.0f %.0f %.2f %s %.0f" $name $estimate $limit $arrival [$stage getName] $driven]
+  }
+  puts "nets of stepping A over their limit at ss with the patch pins: [llength $taps], given a stage: $tapped"
 
   # spares left by region, and near the changed units
   puts $map "\nleft by region"
