@@ -43,7 +43,12 @@ export A1_TAP_CAP = 0.31
 export A1_PIN_CAP = 4
 export A1_TAP_KEEP = 0.95
 export A1_SLOW_STAGE_ARRIVAL = 6.5
-# clock hook-up: the leaves within this many um of a new flop, and the new sinks a leaf may take
+# clock hook-up: the leaves within this many um of a new flop, and the new sinks a leaf may take;
+# a leaf takes them within the load at which its driver reaches A1_LEAF_EDGE ns at ss (about
+# 0.121 ns at tt by the ratio of 1.63 to 1.68 seen on run 49's leaves, against the sign-off's
+# 0.150 ns on clock pins, which leaves room for the route's detours)
+export A1_LEAF_BUDGET = eco/stepping_a1/leaf_budget.py
+export A1_LEAF_EDGE = 0.20
 export A1_CLOCK_REACH = 50
 export A1_LEAF_SINKS = 2
 # routes of the changed nets, each after spare diode_2 cells within reach (um) have taken the antenna faults
@@ -72,14 +77,14 @@ stepping-a1:
 # the patch on the spare cells: the map report, the connected DEF and the nets whose pins changed
 $(A1_DIR)/6_eco.key: FORCE $(A1_DIR)/patch.json
 	@$(HASH) $@ --files $(A1_LAYOUT_START) $(A1_DIR)/patch.json eco/stepping_a1.tcl $(A1_ASSIGN) $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) \
-		$(SCRIPTS_DIR)/clock_report.py $(SCRIPTS_DIR)/clock_report.tcl $(A1_DRIVE_LIB) $(A1_SLOW_LIB) \
+		$(SCRIPTS_DIR)/clock_report.py $(SCRIPTS_DIR)/clock_report.tcl $(A1_DRIVE_LIB) $(A1_SLOW_LIB) $(A1_LEAF_BUDGET) \
 		--values "A1_REACH_1X=$(A1_REACH_1X)" "A1_REACH_BUFFER=$(A1_REACH_BUFFER)" "A1_CLOCK_REACH=$(A1_CLOCK_REACH)" \
 		"A1_LEAF_SINKS=$(A1_LEAF_SINKS)" "INSERTION_MAX=$(INSERTION_MAX)" \
 		"A1_ISOLATE_LOADS=$(A1_ISOLATE_LOADS)" "A1_ISOLATE_ARRIVAL=$(A1_ISOLATE_ARRIVAL)" "A1_ISOLATE_REACH=$(A1_ISOLATE_REACH)" "A1_SKIP_SPARES=$(A1_SKIP_SPARES)" \
 		"A1_ANNEAL_STEPS=$(A1_ANNEAL_STEPS)" "A1_REACH_WEIGHT=$(A1_REACH_WEIGHT)" "A1_FAR_SPAN=$(A1_FAR_SPAN)" \
 		"A1_DRIVE_SHARE=$(A1_DRIVE_SHARE)" "A1_PAIR_REACH=$(A1_PAIR_REACH)" "A1_WIRE_CAP=$(A1_WIRE_CAP)" \
 		"A1_WIRE_CAP_LOAD=$(A1_WIRE_CAP_LOAD)" "A1_TAP_CAP=$(A1_TAP_CAP)" "A1_PIN_CAP=$(A1_PIN_CAP)" \
-		"A1_TAP_KEEP=$(A1_TAP_KEEP)" "A1_SLOW_STAGE_ARRIVAL=$(A1_SLOW_STAGE_ARRIVAL)"
+		"A1_TAP_KEEP=$(A1_TAP_KEEP)" "A1_SLOW_STAGE_ARRIVAL=$(A1_SLOW_STAGE_ARRIVAL)" "A1_LEAF_EDGE=$(A1_LEAF_EDGE)"
 # The new flops' clock leaves are chosen on stepping A's clock arrivals at the slow corner, which
 # the clock report measures. Its verdict on A is the clock-report target's, so only its log is read.
 # A spare whose pin the router cannot reach through A's wiring (DRT-0073) is left to the map, and

@@ -457,6 +457,42 @@ if {$step eq "map"} {
   }
   puts "clk_sym: [llength [lsearch -all [dict values $leaf_weak] 1]] of them with a 1x driver"
 
+  # clock budget of each leaf: the load at which its driver's output transition at ss, at the
+  # driver's input transition in stepping A, reaches A1_LEAF_EDGE (the kit's slow tables, by
+  # leaf_budget.py), less the leaf's own load in stepping A's parasitics at ss
+  set leaf_load [dict create]
+  set requests {}
+  dict for {name sinks} $leaves {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set slew 0.0
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        set pin [get_pins -quiet [$inst getName]/[[$input getMTerm] getName]]
+        if {$pin ne ""} {
+          set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+      }
+      set output [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$output eq ""} {
+        error "no timing pin for the driver of $name"
+      }
+      dict set leaf_load $name [expr {1e15 * [[$output net] capacitance [sta::find_corner slow] max]}]
+      lappend requests "$name [[$inst getMaster] getName] $slew"
+    }
+  }
+  set leaf_budget [dict create]
+  foreach line [split [exec python3 $::env(A1_LEAF_BUDGET) --lib $::env(A1_SLOW_LIB) --edge $::env(A1_LEAF_EDGE) \
+      << [join $requests "\n"]] "\n"] {
+    lassign $line name load
+    dict set leaf_budget $name [expr {$load - [dict get $leaf_load $name]}]
+  }
+  if {[dict size $leaf_budget] != [llength $requests]} {
+    error "leaf budgets: [dict size $leaf_budget] of [llength $requests] leaves answered"
+  }
+  set leaf_added [dict create]
+
   # insertion of every clk_sym sink at the slow corner, from stepping A's clock report
   set insertion [dict create]
   set file [open $::env(A1_CLOCK_LOG)]
@@ -497,7 +533,7 @@ if {$step eq "map"} {
     dict lappend reset_flops $unit [list $inst [center $inst] [$reset getNet]]
   }
   set new_sinks [dict create]
-  puts $map "\nflop leaf driver_distance leaf_sinks latest_insertion room"
+  puts $map "\nflop leaf driver_distance leaf_sinks latest_insertion room added_load budget (fF)"
   set index 0
   foreach element $elements {
     if {[dict get $element unit] eq ""} {
@@ -520,7 +556,22 @@ if {$step eq "map"} {
     # A leaf that the tree gave a 1x driver was sized for its own sinks: a new sink 55 um away on
     # an inv_1 leaf took its clock pins to 182 ps at tt, against 150. Such a leaf is taken last.
     set strong [lmap entry $nearby {expr {[dict get $leaf_weak [lindex $entry 0]] ? [continue] : $entry}}]
-    set candidates [lmap entry $strong {expr {[lindex $entry 1] <= $::env(A1_CLOCK_REACH) ? $entry : [continue]}}]
+    # A leaf takes the new sink only while its estimated added load, A1_TAP_CAP fF for each um
+    # from a new sink to the leaf's nearest sink and A1_PIN_CAP a pin, stays within its budget:
+    # of such leaves, those within reach, or else the nearest. Where no strong leaf has room, the
+    # nearest strong leaf takes it, as the report says.
+    set affordable {}
+    foreach entry $strong {
+      lassign $entry name gap
+      set added [expr {([dict exists $leaf_added $name] ? [dict get $leaf_added $name] : 0.0) + $::env(A1_TAP_CAP) * $gap + $::env(A1_PIN_CAP)}]
+      if {![dict exists $leaf_budget $name] || $added <= [dict get $leaf_budget $name]} {
+        lappend affordable $entry
+      }
+    }
+    set candidates [lmap entry $affordable {expr {[lindex $entry 1] <= $::env(A1_CLOCK_REACH) ? $entry : [continue]}}]
+    if {[llength $candidates] == 0 && [llength $affordable]} {
+      set candidates [lrange $affordable 0 0]
+    }
     if {[llength $candidates] == 0 && [llength $strong]} {
       set candidates [lrange $strong 0 0]
     }
@@ -537,8 +588,10 @@ if {$step eq "map"} {
     lassign $best leaf gap latest
     rewire [$inst findITerm CLK] [$block findNet $leaf]
     dict incr new_sinks $leaf
-    puts $map [format "%s %s %.1f %d %.3f %.3f" [dict get $element name] $leaf $gap [llength [dict get $leaves $leaf]] \
-      $latest [expr {$::env(INSERTION_MAX) - $latest}]]
+    dict set leaf_added $leaf [expr {([dict exists $leaf_added $leaf] ? [dict get $leaf_added $leaf] : 0.0) + $::env(A1_TAP_CAP) * $gap + $::env(A1_PIN_CAP)}]
+    set budget [expr {[dict exists $leaf_budget $leaf] ? [format %.1f [dict get $leaf_budget $leaf]] : "-"}]
+    puts $map [format "%s %s %.1f %d %.3f %.3f %.1f %s%s" [dict get $element name] $leaf $gap [llength [dict get $leaves $leaf]] \
+      $latest [expr {$::env(INSERTION_MAX) - $latest}] [dict get $leaf_added $leaf] $budget [expr {[llength $affordable] ? "" : " over budget"}]]
 
     # reset from the nearest flop of the same unit
     set nearest ""
