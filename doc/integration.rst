@@ -228,7 +228,7 @@ hold uncertainty, both clocks                                0.04 ns            
 setup uncertainty, both clocks                               0.3 ns                          0.3 ns
 ==========================================  ===============  ==============================  ==============================
 
-Stepping A1 (run 46) sees 3.538 to 3.951 ns at ss with a skew of 0.414 ns (see `Stepping A1`_). At tt the ``clk_sym`` sinks see 1.970 to
+Stepping A1 (run 50) sees 3.528 to 3.943 ns at ss with a skew of 0.415 ns (see `Stepping A1`_). At tt the ``clk_sym`` sinks see 1.970 to
 2.175 ns from the pin and at ff 1.297 to 1.434 ns (stepping A), which the tt and ff views carry
 as written from each stepping's own parasitics. Every figure here is on the sign-off's
 extraction, from the DEF with the kit's contact resistances, which the steppings use for their
@@ -406,7 +406,7 @@ Status
 ------
 
 The current layout is stepping A of run 42, stepping B of run 43 and stepping
-A1 of run 46, built from the mended RTL. Release 1.3 (runs 34 to 36, commit
+A1 of run 50, built from the mended RTL. Release 1.3 (runs 34 to 36, commit
 45bc9d7) carries the defects that the mended RTL removes. The block is not
 signed off. These items are open:
 
@@ -419,7 +419,9 @@ global route before detailed routing      180 tracks after the router's      no 
                                           passes (run 39's route, which
                                           run 42 keeps)
 mutants of the RTL                        25 of 30 caught                    26 of 30
-stepping A1 setup and electrical limits   setup -10.967 ns at ss (run 46)    met; see Stepping A1
+stepping A1 setup and electrical limits   setup -4.236 ns at ss, 239 and 11  met; see Stepping A1
+                                          pins over the transition limit
+                                          at ss and tt (run 50)
 ========================================  =================================  ==========================
 
 On run 42 detailed routing finishes without router violations, no antenna
@@ -522,7 +524,7 @@ new registers                                          75 flops on spare ``dfrtp
 changed registers                                      ``u_regs.irq`` and
                                                        ``u_regs.control_data_q[4]`` take their D
                                                        input from the new logic
-clock tree                                             new sinks (75 in run 47) on ungated
+clock tree                                             new sinks (75 in run 50) on ungated
                                                        ``clk_sym`` leaves, at most two a leaf
 wiring                                                 met1 to met4 and via to via3 on the changed
                                                        nets alone
@@ -550,10 +552,13 @@ A's stages.
 3. ``eco/stepping_a1.tcl`` puts the patch on the spares and rewires their
    pins (``6_eco.def``, ``changed_nets.txt``, ``reports/a1_map.rpt``).
 4. Only the changed nets are routed, with every other wire held
-   (``6_route.def``). A spare whose pin the router cannot reach through
-   stepping A's wiring is left, and the patch is mapped and routed again. A
-   spare ``diode_2`` within 50 um takes each antenna fault on a changed net,
-   and the changed nets are routed again, for at most three rounds.
+   (``6_route.def``). A round that leaves violations on changed nets, or a
+   pin without access, frees the held nets beside them for the next round,
+   which starts from the wiring that the last round left. A spare whose pin
+   the router cannot reach through stepping A's wiring is left, and the patch
+   is mapped and routed again. A spare ``diode_2`` within 50 um takes each
+   antenna fault on a changed net, and the changed nets are routed again, for
+   at most three rounds.
 5. The final database, netlist and DEF are written from the routed DEF, and
    A1 is extracted and timed at every corner with stepping A's constraints,
    and streamed to GDS.
@@ -563,9 +568,14 @@ length, weighted by logic depth, with a penalty for a net beyond its driver's
 reach. An element may take a stronger spare of its kind (``nand2_2`` for
 ``nand2_1``), which the annealing prefers where the net that it drives is
 long. A flop keeps to the cells of its own unit. Its clock is the ungated leaf
-within 50 um that has taken fewer than two new sinks and whose latest sink
-has the most room before the 4.0 ns end of the insertion window, read from
-stepping A's clock report at ss. Its reset is the reset net of the nearest
+within 50 um that has taken fewer than two new sinks, has room in its load
+budget, and whose latest sink has the most room before the 4.0 ns end of the
+insertion window, read from stepping A's clock report at ss; where no leaf
+within 50 um has room, the nearest that has. A leaf's budget is the load at
+which its driver, at its input transition in stepping A, reaches 0.20 ns at ss
+in the kit's slow tables (about 0.121 ns at tt), less the leaf's own load in
+stepping A's parasitics; a new sink is counted as 0.31 fF for each um to the
+leaf's nearest sink and 4 fF for its pin. Its reset is the reset net of the nearest
 flop of its unit. A 1x cell is taken to drive 150 um of wire, a cell of drive
 n n times that, and ``buf_4`` 800 um. A net that spans more than its driver's
 reach hands its patch loads to a chain of spare ``buf_4`` cells, the first
@@ -580,9 +590,39 @@ near such a driver is taken, the map may use a free ``mux2_2`` as the buffer,
 with its select and second input left on the cluster's low tie, but stepping
 A's clusters hold none. The stream error crosses the bank field as the output
 of ``u_regs.stream_event``, which the map puts beside its input in the west,
-through four ``buf_4`` (one in cluster w11 and three in the field clusters
-f04 to f06). In run 36 that net found no free ``buf_4`` and crossed
-unbuffered (``runs/19_a1_pipeline.rst``).
+through five ``buf_4`` (one in cluster w17 and four in the field clusters f04
+to f07).
+
+After the ``buf_4`` chains a drive check runs, since the reach above is one
+length for every 1x kind while a 1x ``o21ai_1`` or ``nor2_1`` has about half
+the capacitance limit of a 1x ``nand2_1``, ``mux2_1`` or flop. The load of
+each net that a patch cell drives is estimated as 0.25 fF per um of its span
+and 0.02 fF/um more for each load after the first (about the 90th percentile
+of run 47's patch nets at tt). A net over 0.8 of its driver's limit at tt
+takes two inverting stages beside its driver, each a free ``inv_2`` or a free
+``nand2_2`` with its inputs joined, the first within 180 um of the driver, or
+where none is free a ``mux2_1`` there with its select and other input on the
+cluster's low tie. A net of stepping A that found no ``buf_4`` above and is
+over in the same way hands its patch loads to such stages. On run 50 this
+takes 13 pairs and 2 ``mux2_1`` for 21 nets; 6 nets, among them stepping A's
+``_005822_`` and ``_026870_``, find no free stage within reach
+(``runs/23_a1_drive.rst``).
+
+A tap check follows. Each net of stepping A that still feeds patch pins
+directly is estimated at ss: its own load in stepping A's parasitics, which
+the map step reads, plus 0.31 fF for each um from a patch pin to the nearest
+pin of the net (the median of run 48's routed taps, detours included) and
+4 fF a pin. A net over its driver's capacitance limit at ss hands its patch
+pins to one buffer stage: a free ``mux2_1``, or, where the net arrives by
+6.5 ns at ss in stepping A (clock insertion included), a free
+``dlygate4sd3_1``, which the clusters around the ingress still hold. The
+stage stands where the net with the stage's pin and the stage with the patch
+pins each stay within 0.95 of their limits by the same estimate, at the
+least wire, a ``mux2_1`` before a ``dlygate4sd3_1``. On run 50, 26 nets are
+over and 7 find a stage: four ``dlygate4sd3_1`` (``net19682``,
+``frame_size[3]``, ``page_count[28]`` and ``[3]``) and three ``mux2_1``
+(``page_count[33]`` and ``[45]``, ``net11367``), all of them ingress flops
+or 1x drivers with one or two far patch pins (``runs/24_a1_taps.rst``).
 
 Spare cells
 ~~~~~~~~~~~
@@ -590,41 +630,43 @@ Spare cells
 Stepping A carries 84 clusters: 24 of the west kind, 12 of the field kind
 along the read channels and 48 of the east kind. The table gives the spares
 of each kind in stock, taken by A1's map and left after it, by region (run
-42's stock, which is run 39's, and A1's map, which takes the same spares in runs 41 and 46;
-run 37 used 467 on release 1.3's stock).
+42's stock, which is run 39's, and run 49's map: 367 patch cells, 41
+``buf_4``, 28 drive stages and 7 tap stages).
 
 =================  =================  =================  =================
 kind               west               field              east
                    (stock/used/left)  (stock/used/left)  (stock/used/left)
 =================  =================  =================  =================
-``dfrtp_1``        192 / 68 / 124     36 / 1 / 35        144 / 1 / 143
-``mux2_1``         96 / 38 / 58       24 / 0 / 24        96 / 0 / 96
-``a22oi_1``        48 / 31 / 17       12 / 1 / 11        48 / 3 / 45
-``a21oi_1``        48 / 28 / 20       12 / 1 / 11        48 / 2 / 46
-``o21ai_1``        48 / 23 / 25       12 / 0 / 12        48 / 1 / 47
-``nand2_1``        96 / 62 / 34       36 / 3 / 33        144 / 8 / 136
-``nand2_2``        48 / 35 / 13       0                  0
-``nor2_1``         120 / 106 / 14     24 / 5 / 19        96 / 1 / 95
-``xor2_1``         48 / 10 / 38       12 / 0 / 12        48 / 0 / 48
-``xnor2_1``        48 / 10 / 38       24 / 0 / 24        96 / 0 / 96
-``inv_2``          72 / 60 / 12       12 / 3 / 9         48 / 0 / 48
-``buf_4``          24 / 24 / 0        24 / 10 / 14       48 / 11 / 37
-``dlygate4sd3_1``  24 / 0 / 24        12 / 0 / 12        48 / 0 / 48
+``dfrtp_1``        192 / 73 / 119     36 / 0 / 36        144 / 2 / 142
+``mux2_1``         96 / 46 / 50       24 / 0 / 24        96 / 0 / 96
+``a22oi_1``        48 / 26 / 22       12 / 1 / 11        48 / 3 / 45
+``a21oi_1``        48 / 21 / 27       12 / 0 / 12        48 / 3 / 45
+``o21ai_1``        48 / 27 / 21       12 / 0 / 12        48 / 1 / 47
+``nand2_1``        96 / 52 / 44       36 / 3 / 33        144 / 9 / 135
+``nand2_2``        48 / 27 / 21       0                  0
+``nor2_1``         120 / 58 / 62      24 / 1 / 23        96 / 2 / 94
+``xor2_1``         48 / 0 / 48        12 / 0 / 12        48 / 0 / 48
+``xnor2_1``        48 / 4 / 44        24 / 0 / 24        96 / 0 / 96
+``inv_2``          72 / 36 / 36       12 / 0 / 12        48 / 3 / 45
+``buf_4``          24 / 22 / 2        24 / 8 / 16        48 / 11 / 37
+``dlygate4sd3_1``  24 / 4 / 20        12 / 0 / 12        48 / 0 / 48
 ``diode_2``        48 / 0 / 48        12 / 0 / 12        48 / 0 / 48
 =================  =================  =================  =================
 
-A next change in the ingress finds few ``inv_2`` and ``nor2_1`` left there and
-no ``buf_4``.
+A next change in the ingress finds two ``buf_4`` left in the west, both in
+its outer clusters, the inverting stages near cluster w03 taken, and in the
+clusters around the ingress (w07, w08, w10, w11) no free buffer or inverter
+but ``xor2_1``, ``xnor2_1`` and, in w10, a ``dlygate4sd3_1``.
 
 The map report, ``build/stepping_a1/reports/a1_map.rpt``, lists each patch
 element with its spare and the distance from the cells that it connects to,
-the clock leaf and reset net of each new flop, the ``buf_4`` chains, and the
-spares left by region and within 350 um of ``u_ingress`` and ``u_regs``.
+the clock leaf and reset net of each new flop, the ``buf_4`` chains, the
+drive check's estimates and stages, the tap check's, and the spares left by region and within 350 um of ``u_ingress`` and ``u_regs``.
 
 Test
 ~~~~
 
-The new flops (70 in the current patch) are on no scan chain, so a test
+The new flops (75 in the current patch) are on no scan chain, so a test
 program can neither load nor unload them. In capture they take the value of their own logic, and
 their outputs are unknown to the pattern generator. The faults of the used
 spares are therefore lost to scan test: on run 37 the 467 used spares have
@@ -638,8 +680,9 @@ Checks
 ~~~~~~
 
 ``make a1-checks`` runs stepping A's flow checks on A1 with stepping A's
-constraints and A1's rows of ``signoff/pending``, and the sign-off's frozen
-check against stepping A's DEF. ``make equiv-a1`` proves A1's final netlist
+constraints and A1's rows of ``signoff/pending`` (``make a1-flow-checks``),
+and the sign-off's frozen check against stepping A's DEF (``make
+a1-frozen``); CI runs the two side by side. ``make equiv-a1`` proves A1's final netlist
 equal to the synthesized netlist of the patched RTL, register by register,
 with ``scan_en`` and ``test_mode`` held at 0. ``make a1-clock-report`` lists
 every new sink with its insertion at ss and its edge at tt besides the clock
@@ -654,42 +697,51 @@ Open items
 ~~~~~~~~~~
 
 Stepping A1 is not fit for hand-off. On the current stepping A (run 42) it is
-built as run 46. It meets the frozen table, the equivalence, the routing,
-the hold target and the insertion window with its new sinks, and misses
-setup at ss and tt and its electrical limits at every corner. Run 37, on
-release 1.3's stepping A without the held stream errors, stands beside it.
+built as run 50. It meets the frozen table, the equivalence, the routing,
+the hold target and the insertion window with its new sinks, meets setup at
+tt and ff and has no pin over its electrical limits at ff, and misses setup
+at ss and its electrical limits at ss and tt. Run 37, on release 1.3's
+stepping A without the held stream errors, stands beside it.
 
 ==================================  ==========================================  ==========================================
-figure                              stepping A1 (run 46, commit ffef2f3)        run 37 (commit 834eb7a)
+figure                              stepping A1 (run 50, commit 1324b67)        run 37 (commit 834eb7a)
 ==================================  ==========================================  ==========================================
-cells added, removed, moved,        0, 0, 0, 0 (sign-off frozen check); 501     0, 0, 0, 0; 427 spares and 40 ``buf_4``,
-resized                             spares (431 gates, 70 flops) with 45        702 changed nets and 275 held nets
-                                    ``buf_4``, 809 changed nets and 1,704 held  beside them routed again
-                                    nets beside them routed again
+cells added, removed, moved,        0, 0, 0, 0 (sign-off frozen check); 367     0, 0, 0, 0; 427 spares and 40 ``buf_4``,
+resized                             spares (292 gates, 75 flops), 41            702 changed nets and 275 held nets
+                                    ``buf_4``, 28 drive and 7 tap stages, 707   beside them routed again
+                                    changed nets and 2,203 held nets beside
+                                    them routed again
 met5, via4, pins, outline           unchanged                                   unchanged
 equivalence with the patched RTL    proved (sign-off equiv and rtl)             proved
 router faults, antennas             none                                        none
-new clock sinks                     70, 3.694 to 3.875 ns at ss, edges at most  62, 3.732 to 3.905 ns at ss, edges at most
-                                    0.133 ns at tt                              0.140 ns at tt
-all clk_sym sinks at ss             3.538 to 3.951 ns, skew 0.414 ns            3.608 to 3.912 ns, skew 0.303 ns
-setup                               -10.967 ns at ss on 957 of 45,062           -5.687 ns at ss (44 of 43,734 endpoints,
-                                    endpoints, -0.133 ns at tt on one; hold     the worst on the new flops), met at tt;
+new clock sinks                     75, 3.696 to 3.909 ns at ss, edges at most  62, 3.732 to 3.905 ns at ss, edges at most
+                                    0.137 ns at tt                              0.140 ns at tt
+all clk_sym sinks at ss             3.528 to 3.943 ns, skew 0.415 ns            3.608 to 3.912 ns, skew 0.303 ns
+setup                               -4.236 ns at ss on 916 of 45,067            -5.687 ns at ss (44 of 43,734 endpoints,
+                                    endpoints, met at tt and ff; hold           the worst on the new flops), met at tt;
                                     +0.120 ns                                   hold +0.111 ns
-transition and capacitance          487 pins over 1.5 ns (worst 6.66 ns), 99    268 pins over 1.5 ns (worst 3.85 ns), 52
-                                    over their capacitance limit at ss; 103     over their capacitance limit at ss; 30
-                                    and 19 at tt; 12 and 3 at ff                and 5 at tt; none at ff
+transition and capacitance          239 pins over 1.5 ns (worst 3.40 ns), 46    268 pins over 1.5 ns (worst 3.85 ns), 52
+                                    over their capacitance limit at ss; 11      over their capacitance limit at ss; 30
+                                    and 3 at tt; none at ff                     and 5 at tt; none at ff
 hold-buffer share                   0.20%                                       0.41%
 ==================================  ==========================================  ==========================================
 
-In run 37 the cause of the misses is the place and drive of the spares. The check takes
-365 gates and 62 flops, so it spreads over the 24 west clusters, which stand
-about 170 um apart, farther than the roughly 150 um that a 1x spare drives.
-Its worst path runs from ``u_ingress.seen_carrier[0]`` through the carrier
-select, the last-position compare and the error terms, 14 levels over nine
-clusters, into ``u_ingress.stream_error``. The west clusters hold one
-``buf_4`` each, and all 24 are used, so 194 patch nets over their driver's
-reach find no buffer. Registering the check took the miss from -11.9 to
--5.7 ns and the capacitance misses from 38 to 52 pins
+In run 50 the cause of the misses is still the place and drive of the
+spares. The check takes 292 gates and 75 flops over the west clusters, which
+stand about 170 um apart, farther than the roughly 150 um that a 1x spare
+drives, and 22 of the 24 west ``buf_4`` are taken. Its worst path runs inside
+the check, from ``u_ingress.seen_index[0]`` through the ``buf_4`` hops of
+``eco_n80`` in clusters w18 and w19 to ``u_ingress.stream_error``. The pins
+over the transition limit at ss sit on stepping A's carrier decode nets that
+the check reads with nine and ten patch pins (``_034990_``, ``_036367_``),
+on ``buf_4`` hops and second drive stages with up to eleven patch loads, on
+A's ingress flops and 1x drivers whose far patch pins found no free stage,
+and on two-pin nets of 1x spares one cluster apart. Such nets cross the limit
+with all their pins at once: on the same stages the count at ss read 222 to
+293 with the route alone (``runs/24_a1_taps.rst``).
+
+In run 37 the check took 365 gates and 62 flops. Registering the check took
+that form from -11.9 to -5.7 ns and the capacitance misses from 38 to 52 pins
 (``runs/19_a1_pipeline.rst``). Denser core clusters over the ingress took the
 first form of the check to -2.2 to -3.8 ns but widened the ``clk_sym`` tree
 past its insertion window, so stepping A keeps these clusters

@@ -1163,17 +1163,25 @@ removed, moved or resized, fill included.
    of four times their driver's reach or more take theirs first, then an A net
    that the patch loads twice or more, or that arrives after 8.5 ns at ss in A,
    hands those loads to a buf_4 beside its driver, ahead of the patch's other
-   nets, and the stream error crosses the field through the field clusters. The changed registers'
+   nets, and the stream error crosses the field through the field clusters.
+   A net whose estimated load, from its span and loads, is over 0.8 of its
+   driver's capacitance limit at tt then takes two inverting spares (or a
+   spare ``mux2_1``) beside its driver, and a net of A whose own load at ss
+   with its patch pins is estimated over its driver's limit hands them to a
+   spare ``mux2_1`` or ``dlygate4sd3_1`` where one fits. The changed registers'
    D pins, the new flops' clocks and resets, and the spare pins are rewired by
    plain connect and disconnect commands. A new flop takes its clock from an
    ungated ``clk_sym`` leaf net of A's tree near it, with at most two new sinks
-   on a leaf and the leaf with the most room in the insertion window first,
+   on a leaf, within the load at which the leaf's driver stays under 0.20 ns
+   at ss, and the leaf with the most room in the insertion window first,
    and its reset from the reset net of its nearest flop in the same unit.
 5. Only the changed nets are routed: the new nets, the spare tie nets that lose
    pins, the old D nets, and the clock leaf and reset nets that gain sinks. In
    a scratch session from A1's DEF every other net is a special net with its
    shapes fixed, the changed nets are routed, and their wiring is joined to A's
-   in A1's DEF, so every other wire and via stays as A drew it. met5 and via4
+   in A1's DEF, so every other wire and via stays as A drew it. A round
+   that leaves violations frees the held nets beside them, and the next round
+   starts from the wiring that it left. met5 and via4
    are not touched. A spare diode_2 takes an antenna fault on a new net, since
    the ECO can add no diode.
 6. A1 is extracted and timed with A's constraints at every corner, hold at the

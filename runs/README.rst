@@ -59,6 +59,9 @@ beside this file.
    "45", "run 44 with no new flop on a clock leaf of a 1x driver (commits f539851 and fd134cd, the same result)", "detailed route and A1's checks", -11.138, -2210, +0.121, n/a, 0, "501 spares used; a freed trunk net put every clk_sym sink 0.44 ns late"
    "46", "run 45 with the clock tree's wires of a non-default rule never freed as neighbours", detailed route and sign-off, -10.967, -2349, +0.120, n/a, 0, "501 spares used"
    "47", "stepping A1 on run 42 with one shared page-index update selected in the beat's cycle (commit 0fe4899, attempt q1 of 22_a1_shared_index.rst)", detailed route and sign-off, -3.697, -1013, +0.120, n/a, 0, "367 spares used (292 gates, 75 flops)"
+   "48", "run 47's map with a drive check after the buffers (13 inverting pairs, 2 mux2_1) and a route whose rounds start from the last round's wiring (commit f794620, attempt s4 of 23_a1_drive.rst)", detailed route and sign-off, -4.462, -1688, +0.120, n/a, 0, "367 spares, 41 buf_4 and 28 drive stages used; route 285 s"
+   "49", "run 48's map with a tap check at ss (4 dlygate4sd3_1 and 3 mux2_1 as stages) on CI's rebuild of run 42 (commit 72ec545, attempt t2 of 24_a1_taps.rst)", detailed route and sign-off, -3.748, -1489, +0.120, n/a, 0, "sign-off failed clocks: 163 ps at tt on a leaf with two new sinks"
+   "50", "run 49 with clock-leaf load budgets for the new flops (commit 1324b67, attempt t4 of 24_a1_taps.rst)", detailed route and sign-off, -4.236, -1048, +0.120, n/a, 0, "367 spares, 41 buf_4, 28 drive and 7 tap stages; clocks pass; 239 transition pins at ss"
 
 Records: ``01_cell_count.rst`` (runs 1 and 2, and the choice of ``NUM_CARRIERS``),
 ``02_crossings.rst`` (runs 2 to 4), ``03_first_route.rst`` (runs 5 and 6),
@@ -74,7 +77,10 @@ attempts a1-1 to a1-3), ``14_release.rst`` (release 1.3, runs 29 to 31 and its s
 ``19_a1_pipeline.rst`` (stepping A1's check one cycle after the beat, run 37 and attempts p1 to p7),
 ``20_port_defects.rst`` (the mended port defects, runs 38 to 41 and the tree attempts t1 to t5),
 ``21_pin_vias.rst`` (the ct.1_b faults and stepping A1 routed again, runs 42 to 46),
-``22_a1_shared_index.rst`` (stepping A1 with one shared page-index update, run 47 and attempts q1 to q9). The floorplan attempts of
+``22_a1_shared_index.rst`` (stepping A1 with one shared page-index update, run 47 and attempts q1 to q9),
+``23_a1_drive.rst`` (stepping A1's drive check and faster route, run 48 and attempts s1 to s8),
+``24_a1_taps.rst`` (stepping A1's tap check and clock-leaf budgets, runs 49 and 50 and attempts
+t1 to t4). The floorplan attempts of
 release 1.1 (base, lim, wk, s, f, h, i, j and k) are in ``08_outline.rst`` and its clock-tree
 attempts (a3, d, e and g) in ``09_clock_tree.rst``; they ran on the read-group netlist through
 global route or detailed route and are named there rather than numbered here. So are release

@@ -26,11 +26,11 @@ atemoya_sfa_a1,exceptions,14
 atemoya_sfa_a1,hold_slack_ns,0.120202
 atemoya_sfa_a1,max_delays_ns,10
 atemoya_sfa_a1,period_ns,10
-atemoya_sfa_a1,power_mw,246.344
-atemoya_sfa_a1,setup_slack_ns,-3.69661
+atemoya_sfa_a1,power_mw,246.368
+atemoya_sfa_a1,setup_slack_ns,-4.23586
 atemoya_sfa_a1,synth_cells,73017
 atemoya_sfa_a1,timed_endpoints,114128
-atemoya_sfa_a1,wire_length_um,6.99744e+06
+atemoya_sfa_a1,wire_length_um,6.99984e+06
 atemoya_sfa_b,bench_carrier_msym_per_s,200
 atemoya_sfa_b,cell_area_um2,1.1472e+06
 atemoya_sfa_b,core_area_um2,6.38909e+06

@@ -6,20 +6,23 @@ Stepping A1 adds the stream error flag of the interface specification
 the change and the script that maps it onto A's spare cells. The make targets
 are in ``eco/a1_logic.mk`` and write to ``build/stepping_a1``.
 
-================  ==================================================================
-file              content
-================  ==================================================================
-``rtl.patch``     the RTL change, applied to a copy of ``rtl/``
-``superseded/``   the check before this one, which the build does not read (below)
-``bench.patch``   the testbench change with the ``stream_error`` run, applied to a
-                  copy of ``tb/``
-``cones.py``      finds the changed registers, extracts their cones and maps them
-                  onto the spare kinds, and writes the patch description
-``assign.py``     chooses a spare for every patch gate and flop, of its kind or a
-                  stronger one of the same function, by simulated annealing over
-                  the patch's wire length, weighted by logic depth, with a penalty
-                  for nets beyond their driver's reach
-================  ==================================================================
+==================  ==================================================================
+file                content
+==================  ==================================================================
+``rtl.patch``       the RTL change, applied to a copy of ``rtl/``
+``superseded/``     the check before this one, which the build does not read (below)
+``bench.patch``     the testbench change with the ``stream_error`` run, applied to a
+                    copy of ``tb/``
+``cones.py``        finds the changed registers, extracts their cones and maps them
+                    onto the spare kinds, and writes the patch description
+``assign.py``       chooses a spare for every patch gate and flop, of its kind or a
+                    stronger one of the same function, by simulated annealing over
+                    the patch's wire length, weighted by logic depth, with a penalty
+                    for nets beyond their driver's reach
+``leaf_budget.py``  the largest load at which a clock leaf's driver keeps its
+                    output transition within a bound, from the kit's slow tables, for
+                    the choice of the new flops' clock leaves
+==================  ==================================================================
 
 The layout step (``eco/stepping_a1.tcl``, ``eco/a1_layout.mk``) and the
 routing of the changed nets (``eco/held_routes.py``, ``eco/route_changed.tcl``,
@@ -96,4 +99,11 @@ bits), 23 ``u_ingress.seen_*`` registers, ``u_ingress.held_error`` (8) and
 The patch maps to 292 gates, 271 of them on the west clusters. The net from
 ``u_regs.stream_event``, which the map puts in the west, to
 ``u_regs.irq_status[4]`` in the east crosses the bank field through ``buf_4``
-cells (``runs/22_a1_shared_index.rst``).
+cells (``runs/22_a1_shared_index.rst``). After the ``buf_4`` chains, 21 nets
+whose estimated load exceeds 0.8 of their driver's capacitance limit at tt
+take two inverting spares or a ``mux2_1`` beside their driver where one is
+free: 13 pairs and 2 ``mux2_1`` in run 50, among them the page-index write
+enables and the shared next-index bits (``runs/23_a1_drive.rst``). A tap check
+at ss then hands the far patch pins of 7 of stepping A's nets to a spare
+``mux2_1`` or ``dlygate4sd3_1``, and each new flop takes a clock leaf within
+its driver's load budget (``runs/24_a1_taps.rst``).

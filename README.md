@@ -36,13 +36,16 @@ set pins, each beside an mcon of the cell that the LEF leaves out, which the dec
 0.295 um long (rule ct.1_b). A step before fill now replaces such a via by its met1 pad (run 42,
 [runs/21_pin_vias.rst](runs/21_pin_vias.rst)). Stepping B was built again on it (run 43). The
 route of stepping A1's changed nets now frees the held wires around walled-in pins, and A1 is
-built on run 42 (run 47, with the check's shared page-index update of
-[runs/22_a1_shared_index.rst](runs/22_a1_shared_index.rst)).
+built on run 42's stepping A (run 50, with the check's shared page-index update of
+[runs/22_a1_shared_index.rst](runs/22_a1_shared_index.rst), the drive check and faster route
+of [runs/23_a1_drive.rst](runs/23_a1_drive.rst), and the tap check and clock-leaf budgets of
+[runs/24_a1_taps.rst](runs/24_a1_taps.rst)).
 
 The figures below are from `make signoff` on commit 77f4b08 in a build folder that held run 39
 from the same settings (stepping A's final stage onward), from `signoff run` of A and B with
 their checks on commit 85290ea on that build, and from `make stepping-a1`, A1's checks and its
-sign-off on commit 0fe4899 on the same stepping A (run 47, [runs/22_a1_shared_index.rst](runs/22_a1_shared_index.rst)). Later commits change records, pending texts and
+sign-off on commit 1324b67 on stepping A as CI rebuilt it on commit c4a3ead, which gives run
+42's figures (run 50, [runs/24_a1_taps.rst](runs/24_a1_taps.rst)). Later commits change records, pending texts and
 documents only. Stepping A1's previous check, which run 46 built, stays in the tree as
 `eco/stepping_a1/superseded/rtl_ffef2f3.patch`, outside the build and CI; it runs as
 `eco/stepping_a1/rtl.patch` at commit ffef2f3. No single `make signoff` has run on the final commit.
@@ -51,19 +54,18 @@ documents only. Stepping A1's previous check, which run 46 built, stays in the t
 | --- | --- | --- |
 | stepping A (run 42) | SIGNOFF OPEN: 27 passed, open: mutants, goals | mutants 25 of 30; die area |
 | stepping B (run 43) | SIGNOFF OPEN: 28 passed, open: mutants, goals | mutants 25 of 30; die area |
-| stepping A1 (run 47) | SIGNOFF OPEN: 26 passed, open: mutants, slack, electrical, goals | setup -3.697 ns at ss (met at tt and ff), transition and capacitance at every corner (both listed); mutants 25 of 30; die area; not fit for hand-off |
+| stepping A1 (run 50) | SIGNOFF OPEN: 26 passed, open: mutants, slack, electrical, goals | setup -4.236 ns at ss (met at tt and ff), transition and capacitance at ss and tt (both listed, none at ff); mutants 25 of 30; die area; not fit for hand-off |
 
 **No stepping is signed off.** Steppings A and B have nothing open beyond the mutant score and
 the die area, which hold every stepping (see the release below). Stepping A1 misses setup at ss
-by 3.7 ns and its electrical limits at every corner: its check, 292 gates and 75 flops, stands on
-15 west spare clusters about 170 um apart, beyond what a 1x spare drives, and loads stepping A's
-carrier decode. It is not fit for hand-off. Release 1.3 (45bc9d7, runs 34 to 36) and run 37's A1 (834eb7a on release 1.3's A)
+by 4.2 ns and its electrical limits at ss and tt, with none over at ff: its check, 292 gates and
+75 flops, stands on west spare clusters about 170 um apart, beyond what a 1x spare drives, and
+loads stepping A's ingress nets, whose drivers stand too far from a free spare to be isolated.
+Against run 37 it has fewer pins over their limits at ss and tt, but the count at ss moves by
+tens of pins with the route alone. It is not fit for hand-off. Release 1.3 (45bc9d7, runs 34 to 36) and run 37's A1 (834eb7a on release 1.3's A)
 stand as recorded below, and are rebuilt from those commits; they carry the defects above.
 
-`bash .ci/run` runs the test command, `make check`, in a fresh build folder. Its run on commit
-0fe4899, in a fresh clone with an empty HOME and beside stepping A1's build and sign-off, gave 11
-passed, 0 failed, in 3,106 s, over the 30 minutes that CI aims at: the route of A1's changed nets
-takes four rounds (1,099 to 1,346 s).
+`bash .ci/run` runs the test command, `make check`, in a fresh build folder. On commit c4a3ead (stepping A1 as in run 48) it passed with 12 passed and 0 failed in 801 s, against the aim of 30 minutes ([runs/23_a1_drive.rst](runs/23_a1_drive.rst)); the CI run on the final commit is in [runs/24_a1_taps.rst](runs/24_a1_taps.rst).
 
 ## Release 1.3
 
@@ -169,24 +171,24 @@ and the `--release` runs of A and B only, since releases 1.0 to 1.2 have no step
 
 ## Targets and results
 
-Figures are those of runs 42 (stepping A), 43 (stepping B) and 47 (stepping A1), from the runs
+Figures are those of runs 42 (stepping A), 43 (stepping B) and 50 (stepping A1), from the runs
 named above and the project's own checks. The insertion delay is measured from the `clk_sym`
 pin, and every stepping's own timing is on the sign-off's extraction.
 
-| target | limit | stepping A (run 42) | stepping B (run 43) | stepping A1 (run 47) | status |
+| target | limit | stepping A (run 42) | stepping B (run 43) | stepping A1 (run 50) | status |
 | --- | --- | --- | --- | --- | --- |
-| setup, func and shift, every corner | 10 ns (shift 40 ns), 0.3 ns uncertainty, 5% OCV | +0.009 ns at ss (own timing +0.009) | +0.067 ns at ss (own timing +0.066) | -3.697 ns at ss on 930 endpoints, met at tt and ff | A, B met; A1 open |
+| setup, func and shift, every corner | 10 ns (shift 40 ns), 0.3 ns uncertainty, 5% OCV | +0.009 ns at ss (own timing +0.009) | +0.067 ns at ss (own timing +0.066) | -4.236 ns at ss on 916 endpoints, met at tt and ff | A, B met; A1 open |
 | hold, func and shift, every corner | 0.04 ns uncertainty (B 0.06 ns) | +0.120 ns at ff | +0.100 ns | +0.120 ns | met |
-| clk_sym insertion from the pin at ss, every sink, both modes | 3.5 to 4.0 ns | 3.524 to 3.924 ns | 3.517 to 3.912 ns | 3.540 to 3.935 ns | met |
-| clk_sym skew, every corner | at most 0.6 ns | 0.400 ns at ss | 0.396 ns at ss | 0.395 ns at ss | met |
+| clk_sym insertion from the pin at ss, every sink, both modes | 3.5 to 4.0 ns | 3.524 to 3.924 ns | 3.517 to 3.912 ns | 3.528 to 3.943 ns | met |
+| clk_sym skew, every corner | at most 0.6 ns | 0.400 ns at ss | 0.396 ns at ss | 0.415 ns at ss | met |
 | clock-pin slew at tt (sign-off rule) | at most 150 ps | met (sign-off clocks) | met (sign-off clocks) | met (sign-off clocks) | met |
-| transition on other nets | A and A1 1.5 ns, B 1.0 ns | no violation (sign-off electrical) | no pin over 1.0 ns | 288 pins over 1.5 ns at ss (worst 6.28 ns), 86 at tt, 50 at ff | A, B met; A1 open |
+| transition on other nets | A and A1 1.5 ns, B 1.0 ns | no violation (sign-off electrical) | no pin over 1.0 ns | 239 pins over 1.5 ns at ss (worst 3.40 ns), 11 at tt, none at ff; capacitance 46, 3 and none | A, B met; A1 open |
 | hold buffers | under 2% of cell area | 0.20% (567 cells) | 0.20% | 0.20% | met |
 | static IR drop at ss, each SRAM at 3 mW | 3% a rail | 0.62% (9.88 mV) | 0.62% (9.88 mV) | met (sign-off ir) | met |
 | routing, antennas, LVS | clean | clean (sign-off routing, antenna, lvs) | clean | clean (sign-off routing, antenna, lvs) | met |
 | DRC (the kit's deck) | clean | clean | clean | clean | met |
 | global route before detailed routing | no overflow | 180 tracks after the router's passes (run 39's route) | not rerouted globally | not rerouted globally | open |
-| spare cells | about 1 to 2% of cell area, by region | 84 clusters, 2,340 cells, 21,245 um², 1.9% | kept as A's | 367 mapped (292 gates, 75 flops) and 41 `buf_4` | met |
+| spare cells | about 1 to 2% of cell area, by region | 84 clusters, 2,340 cells, 21,245 um², 1.9% | kept as A's | 367 mapped (292 gates, 75 flops), 41 `buf_4`, 28 drive stages and 7 tap stages | met |
 | ECO share of stepping A's cells | B at most 4%; A1 no cell added, removed, moved or resized | | 0.81% (420 added, 338 resized, 0 moved) | none (sign-off frozen) | met |
 | equivalence | B with A; A1 with the patched RTL; A with the RTL, X not don't-care | sign-off equiv and rtl; `make equiv` | sign-off equiv and `make equiv-b` | sign-off rtl and `make equiv-a1` | met |
 | scan shift on the final netlist | every chain | 16 chains (19,498 flops), both damaged cases caught | same chains, both caught | 16 chains, both damaged cases caught | met |
@@ -206,7 +208,7 @@ equivalence with A, A1's frozen objects and equivalence with its patched RTL, th
 A (kept by B), and the hand-off views of every stepping with 1.0 ns at the clock ports.
 
 Open, each with its figure and cause:
-- Stepping A1's setup and electrical limits: setup misses by 3.697 ns at ss on 930 endpoints and is met at tt and ff (run 47; run 46 missed by 10.967 ns at ss and 0.133 ns at tt), 288 pins are over the 1.5 ns transition limit at ss (worst 6.28 ns), 86 at tt and 50 at ff, and 49, 13 and 7 pins over their capacitance limits, more than run 37's at tt and ff. The check's 292 gates stand on 15 west spare clusters about 170 um apart, beyond the roughly 150 um that a 1x spare drives; the page-index write-back nets span up to five clusters, and selecting by stepping A's carrier decode slows A's own ingress paths ([runs/22_a1_shared_index.rst](runs/22_a1_shared_index.rst)). A1 is not fit for hand-off.
+- Stepping A1's setup and electrical limits: setup misses by 4.236 ns at ss on 916 endpoints and is met at tt and ff (run 50; run 48 -4.462 ns, run 37 -5.687 ns), 239 pins are over the 1.5 ns transition limit at ss (worst 3.40 ns), 11 at tt and none at ff, and 46, 3 and no pins over their capacitance limits (run 48: 276, 4, 0 and 50, 1, 0; run 37: 268, 30, 0 and 52, 5, 0). The check's 292 gates stand on west spare clusters about 170 um apart, beyond the roughly 150 um that a 1x spare drives; it reads stepping A's carrier decode with up to ten patch pins a net, and the clusters around the ingress have no free buffer left for A's nets that it loads. Nets near the limit cross it with all their pins at once, so the count at ss moves by tens of pins with the route alone: on the same stages attempt t3 read 293 ([runs/24_a1_taps.rst](runs/24_a1_taps.rst), [runs/23_a1_drive.rst](runs/23_a1_drive.rst)). A1 is not fit for hand-off.
 - The 55% outline (die area at most 5,742,000 um², the die-area goal of every configuration).
   Three attempts missed it (table above). The release ships release 1.1's outline, 6.50 mm².
 - Global route ends with 180 tracks over the router's reserve before detailed routing (run 39's
@@ -261,7 +263,7 @@ protocol models.
 
 | command | what it does |
 | --- | --- |
-| `make check` | the test command: sign-off lock, design, bench, mutants and coverage; model tests; the flow through detailed routing with its checks; stepping B's ECO with its checks and its equivalence with A, and stepping A1's ECO with its flow checks, clean routing, the sign-off's frozen check and its equivalence with the patched RTL, both beside the later checks; the early sign-off; the floorplan check; four-state check, the bench with bound assertions, the read-path bench with its detect case, the port-level benches with the superframe bench's detect runs, and equivalence; last, the scan shift and its damaged cases on the final netlist of every stepping; prints `N passed, M failed` |
+| `make check` | the test command: sign-off lock, design, bench, mutants and coverage; model tests; the flow through detailed routing with its checks; from stepping A's parasitics on, stepping B's ECO with its checks, its equivalence with A and then the scan shift of A and B with their damaged cases, and stepping A1's ECO with its flow checks, clean routing, the sign-off's frozen check and its equivalence with the patched RTL, both beside the later checks; the early sign-off; the floorplan check; four-state check, the bench with bound assertions, the read-path bench with its detect case, the port-level benches with the superframe bench's detect runs, and equivalence; last, A1's scan shift and its damaged cases; prints `N passed, M failed` (12 steps) |
 | `make handoff` | the three steppings to GDS and their hand-off views (LEF, netlist, Liberty and SPEF per corner, SDC per mode, GDS): A's under `build/flow/handoff` (`make handoff-a`), B's under `build/stepping_b/handoff` (`make handoff-b`), A1's under `build/stepping_a1/handoff` (`make handoff-a1`) |
 | `make stepping-b` | stepping B from stepping A's routed database, under `build/stepping_b` |
 | `make stepping-a1` | stepping A1 from stepping A's routed database and spares, under `build/stepping_a1` |
