@@ -140,9 +140,9 @@ runs inside the check, from ``u_ingress.seen_index[0]`` (``spare_w03_dfrtp_1_1``
 (``spare_w14_dfrtp_1_1``). The held-error behaviour is unchanged (the RTL patch is as in run
 48), and its port-level run, ``stream-bus-a1``, passes on the patched RTL.
 
-CI (``bash .ci/run``) last ran on commit c4a3ead, which builds stepping A1 as run 48: 12
-passed, 0 failed, 801 s (``23_a1_drive.rst``). Run 50's code had not been through CI when
-this record was written.
+CI (``bash .ci/run`` with an empty ``HOME`` in a fresh clone, which runs ``make check``) on
+commit bde5d8a, the record commit after 1324b67: 12 passed, 0 failed, 746 s against the aim
+of 30 minutes. Its stepping A1 final DEF is byte for byte run 50's.
 
 What stays open
 ---------------

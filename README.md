@@ -65,7 +65,7 @@ Against run 37 it has fewer pins over their limits at ss and tt, but the count a
 tens of pins with the route alone. It is not fit for hand-off. Release 1.3 (45bc9d7, runs 34 to 36) and run 37's A1 (834eb7a on release 1.3's A)
 stand as recorded below, and are rebuilt from those commits; they carry the defects above.
 
-`bash .ci/run` runs the test command, `make check`, in a fresh build folder. On commit c4a3ead (stepping A1 as in run 48) it passed with 12 passed and 0 failed in 801 s, against the aim of 30 minutes ([runs/23_a1_drive.rst](runs/23_a1_drive.rst)); the CI run on the final commit is in [runs/24_a1_taps.rst](runs/24_a1_taps.rst).
+`bash .ci/run` runs the test command, `make check`, in a fresh build folder. On commit bde5d8a, whose code is run 50's, it passed with 12 passed and 0 failed in 746 s, against the aim of 30 minutes, and built stepping A1 byte for byte as run 50 ([runs/24_a1_taps.rst](runs/24_a1_taps.rst)).
 
 ## Release 1.3
 
