@@ -112,7 +112,8 @@ pending list, the changed nets routed clean, frozen 9/9 with no cell added, remo
 resized, equivalence with the patched RTL, clock window 3.528 to 3.943 ns at ss with skew
 0.415 ns (75 new sinks, 3.696 to 3.909 ns, edges at most 0.137 ns at tt, none of them over its
 leaf's budget), hold-buffer share 0.20%, scan shift with both damaged cases caught,
-``stream-bus-a1`` and an abstract whose 629 pins equal stepping A's.
+``stream-bus-a1`` and an abstract whose 629 pins equal stepping A's. The layout picture ``layout_stepping_a1.png``
+is drawn from run 50's final DEF.
 
 ==================================  ==========================================
 sign-off, run 50                    figure

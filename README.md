@@ -16,6 +16,10 @@ which flags three stream protocol errors in `IRQ_STATUS` bit 4.
 The picture is run 42 of [runs/README.rst](runs/README.rst), stepping A with the mended RTL:
 3.21 x 2.02 mm, the bank field of 3 x 4 SRAMs in the middle, the two queue-table SRAMs in the
 west corners with ingress, registers and scheduler between them, crossbar and eight lanes east.
+Stepping A1 of run 50 keeps that placement and changes only wiring:
+[runs/layout_stepping_a1.png](runs/layout_stepping_a1.png), drawn from its final DEF by the
+flow's picture script (`make -o build/stepping_a1/6_final.odb build/stepping_a1/6_final.png
+LAYOUT_DIR=build/stepping_a1 LOGS=build/stepping_a1/logs` after `make stepping-a1`).
 
 ## Mended port defects (runs 38 to 46)
 
